@@ -1,0 +1,331 @@
+Interface specification
+=======================
+
+``str_bank`` takes the channelizer's tagged sample stream for ``NUM_CARRIERS``
+return carriers (N, 16 in this build), finds each burst's symbol timing from its
+preamble and sends the burst's symbols, interpolated at the estimated instants,
+to the burst decoder array. This note gives everything that is visible at the
+ports, and it is the reference for the testbench and the reference model in
+``model/``. Numbers are decimal unless written with ``0x``. Bit fields are
+written ``[msb:lsb]``.
+
+Ports
+-----
+
+=================  ====  =====  ==========  ============================================
+Port               Dir   Width  Clock       Function
+=================  ====  =====  ==========  ============================================
+``core_clk``       in    1                  core clock, 1.056 GHz
+``core_rst_n``     in    1      async       core reset, active low
+``in_valid``       in    1      core_clk    input beat valid (no ready: the stream never stalls)
+``in_data``        in    38     core_clk    input beat
+``dec_clk``        in    1                  decoder clock, 750 MHz, asynchronous to ``core_clk``
+``dec_rst_n``      in    1      async       decoder-side reset, active low
+``out_valid``      out   1      dec_clk     output record valid
+``out_ready``      in    1      dec_clk     decoder accepts the record
+``out_data``       out   64     dec_clk     output record
+``scan_en``        in    1      static      scan shift enable, 0 in functional mode
+``scan_in``        in    16     both        scan chain inputs
+``scan_out``       out   16     both        scan chain outputs
+=================  ====  =====  ==========  ============================================
+
+A transfer on the output port happens at a rising edge of ``dec_clk`` where
+``out_valid`` and ``out_ready`` are both 1. ``out_data`` and ``out_valid`` are
+held until the transfer.
+
+Input beat
+----------
+
+=============  ======================================================
+Bits           Sample beat (bit 37 = 0)
+=============  ======================================================
+``[37]``       0
+``[36:32]``    carrier tag c
+``[31:24]``    I of the first sample (signed)
+``[23:16]``    Q of the first sample
+``[15:8]``     I of the second sample
+``[7:0]``      Q of the second sample
+=============  ======================================================
+
+A configuration beat has bit 37 set, a carrier tag in ``[36:32]`` and a
+configuration word in ``[31:0]`` (see below).
+
+Rounds and pairing
+~~~~~~~~~~~~~~~~~~
+
+Each carrier runs at four samples a symbol, so it needs two beats a symbol. The
+channelizer sends its beats in rounds of 2N counted beats, one round a symbol
+period, and every round holds exactly two beats of every carrier, in any order.
+One carrier may therefore take consecutive beats. Gaps (``in_valid`` = 0) may
+fall anywhere.
+
+- A counted beat is a sample beat or a configuration beat whose tag is below N,
+  except an ``ALIGN`` beat. Beats with a tag of N or more are not counted and
+  carry no samples.
+- Rounds are numbered r = 0, 1, 2, ... from the last ``ALIGN``. A round ends
+  after its 2N-th counted beat.
+- In round r, the first counted beat of carrier c gives its samples 0 and 1 of
+  symbol r, and the second gives samples 2 and 3. A third or later beat of a
+  carrier in one round is dropped.
+- A configuration beat takes the place of a sample beat of the carrier named by
+  its tag, and that carrier's two samples of that beat are zero. The channelizer
+  uses this to insert configuration without moving any carrier's pairing.
+- The four samples of carrier c in round r form one 64-bit word, written to
+  carrier c's window buffer at address r mod 256 when the second beat arrives:
+  ``[63:56]`` I0, ``[55:48]`` Q0, ``[47:40]`` I1, ``[39:32]`` Q1, ``[31:24]``
+  I2, ``[23:16]`` Q2, ``[15:8]`` I3, ``[7:0]`` Q3. Sample i of carrier c (from the
+  alignment, i = 4r + j) is sample j of the word of round r.
+- If a carrier's second beat does not arrive in a round, no word is written for
+  it in that round.
+
+The superframe length L (1 to 2048 symbols) comes with ``ALIGN``. Round r lies
+in superframe f = floor(r / L) at superframe symbol s = r mod L.
+
+Configuration words
+-------------------
+
+``[31:28]`` is the opcode. Fields not listed are ignored.
+
+=====  ==============  ============================================================
+Code   Name            Action
+=====  ==============  ============================================================
+0x0    ``NOP``         none (still takes its carrier's slot)
+0x1    ``PLAN_LOW``    ``[27:0]`` go to bits ``[27:0]`` of the plan staging register
+0x2    ``PLAN_WRITE``  writes ``{[5:0], staging[27:0]}`` to address ``[15:8]`` of the next plan
+0x3    ``PLAN_COMMIT`` commits the next plan with entry count ``[8:0]`` (0 to 256)
+0x4    ``ALIGN``       starts a new timeline with L = ``[10:0]`` + 1 (takes no slot)
+0x5    ``UW_LOW``      unique word bits ``[15:0]`` = ``[15:0]``
+0x6    ``UW_HIGH``     unique word bits ``[31:16]`` = ``[15:0]``
+0x7    ``PARAMS``      leak shift x = ``[3:0]``, UW threshold = ``[8:4]``
+0x8 to 0xF             as ``NOP``
+=====  ==============  ============================================================
+
+A configuration word takes effect for the beats that follow it. After a core
+reset the unique word, threshold and x are 0 and both plans are empty
+(count 0, not committed).
+
+- x = 0 turns the leak off. x from 1 to 8 sets the tap 1 - 2^-x. Values 9 to 15
+  act as 8.
+- The threshold is 0 to 16. Values 17 to 31 never give a hit.
+- The unique word and the threshold are read when a symbol is correlated, which
+  follows the input by a varying time. Change them only while no burst is active.
+
+``ALIGN``
+~~~~~~~~~
+
+The beat after an ``ALIGN`` beat is the first counted beat of round 0, with
+every carrier's pairing restarted. If a plan is committed at that moment it
+comes into force at once (see below). After a core reset no beat is counted and
+no burst starts until the first ``ALIGN``. A burst in the first superframe after
+an ``ALIGN`` must start at symbol 1 or later, because its first symbol may use a
+sample of the round before its start.
+
+Frame plan
+----------
+
+The bank holds two plans of 256 entries, the plan in force and the next plan.
+Configuration writes only the next plan.
+
+=============  ======================================================
+Entry bits     Field
+=============  ======================================================
+``[33:23]``    start symbol s0 in the superframe (0 to L - 1)
+``[22:18]``    carrier c
+``[17:11]``    preamble length P in symbols (2 to 64)
+``[10:0]``     burst length B in symbols (P to 2047, and at least 64)
+=============  ======================================================
+
+- A burst occupies rounds r0 to r0 + B - 1, where r0 is the round of its start
+  symbol. Its preamble is rounds r0 to r0 + P - 1.
+- Entries of a plan are in non-decreasing start order. The scheduler walks the
+  plan in force from address 0 up to its count, and takes an entry during the
+  round before its start symbol. An entry reached with a start below the symbol
+  being fetched is skipped. At most N entries share one start symbol.
+- The switch point of superframe f is the start of its round L - 1. There, if a
+  plan is committed, the two plans swap roles: the committed plan is in force
+  for superframe f + 1 (its start-0 entries are taken during round L - 1), and
+  the old plan becomes the next plan, not committed, still holding its entries.
+  Without a commit the plan in force repeats.
+- A write or commit that arrives before the switch point counts for the next
+  superframe. One that arrives at or after it goes to the plan after that.
+- A carrier's bursts must not overlap and must follow in start order.
+- Each carrier holds three burst contexts. An entry that finds its carrier's
+  three contexts full is dropped. With P at most 64, B at least 64 and the
+  output port free, three are enough.
+- Every entry taken for carrier c gets a burst number, a 3-bit count of the
+  entries taken for c since the core reset, starting at 0.
+
+Timing estimate
+---------------
+
+For every counted sample beat of a carrier in a round of its burst, the
+estimator updates two signed 24-bit accumulators, ``re`` and ``im``. With the
+beat's samples (Ia, Qa) and (Ib, Qb), ``e(a) = Ia*Ia + Qa*Qa`` and likewise
+``e(b)``, the terms are the squared magnitudes rotated by a quarter symbol per
+sample (Oerder and Meyr):
+
+=============  =============  =============
+Beat in round  term_re        term_im
+=============  =============  =============
+first          ``+e(a)``      ``-e(b)``
+second         ``-e(a)``      ``+e(b)``
+=============  =============  =============
+
+- First beat of round r0: ``acc = term``.
+- Other beats of the preamble: ``acc = acc + term``.
+- Beats after the preamble, up to the end of the burst:
+  ``acc = acc - (acc >>> x) + term`` (with x = 0, ``acc = acc + term``).
+  This is the integrating filter with tap 1 - 2^-x of "A new frequency
+  estimator applied to burst transmission" (Bergogne, Sehier and Bousquet,
+  section I), used here for the timing rather than the frequency estimate.
+- ``>>>`` is an arithmetic shift. Sums are taken modulo 2^24. P of at most 64
+  and x of at most 8 keep them inside the range.
+- Outside its bursts a carrier's accumulators hold. A configuration beat in a
+  burst round adds zero terms but still leaks.
+
+Estimates are taken after the second beat of rounds r0 + P - 1 + 128j, for
+j = 0, 1, ... while the round is in the burst. Estimate j is the timing offset
+
+    tau_j = -arg(re + i*im) / 2pi, in turns of a symbol, as a 12-bit fraction,
+
+computed exactly as follows. X and Y are ``re`` and ``im`` sign-extended to 26
+bits, and z is a 16-bit angle in units of 2^-16 turn.
+
+1. If X < 0: X = -X, Y = -Y, z = 0x8000. Otherwise z = 0.
+2. For i = 0 to 11: if Y >= 0, then X, Y = X + (Y >>> i), Y - (X >>> i) and
+   z = z + A[i]; otherwise X, Y = X - (Y >>> i), Y + (X >>> i) and z = z - A[i],
+   all modulo 2^16 for z.
+3. tau = ((-z) mod 2^16) >> 4.
+
+A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5
+(round(2^16 atan(2^-i) / 2pi)).
+
+Interpolation
+-------------
+
+Symbol k of a burst (k = 0 to B - 1) uses estimate j(k) = 0 for k < P - 1, and
+floor((k - P + 1) / 128) otherwise. Its position p_k, in units of 2^-10 sample
+and modulo 2^20, is
+
+    p_0 = 4096 * r0 + tau_0
+    p_k = p_(k-1) + 4096 + d_k,  d_k = tau_j(k) - tau_j(k-1) as a signed 12-bit value.
+
+So a symbol steps four samples, and a change of estimate moves it by less than
+two samples either way, across the wrap of tau in both directions. The sample
+index is n = p[19:10] (modulo 1024, i.e. address n >> 2, sample n & 3 of the
+word) and the fraction is mu = p[9:0]. The unwrapped index counts from 4 * r0
+and is used to tell which round's word holds a sample.
+
+For I and for Q separately, with the samples xm = x[n-1], x0 = x[n],
+x1 = x[n+1], x2 = x[n+2] (8-bit signed), the cubic Lagrange interpolant scaled by
+6 is evaluated by Horner's rule:
+
+    a3 = -xm + 3*x0 - 3*x1 + x2
+    a2 = 3*xm - 6*x0 + 3*x1
+    a1 = -2*xm - 3*x0 + 6*x1 - x2
+    a0 = 6*x0
+    h1 = a2 + ((a3 * mu) >>> 10)
+    h2 = a1 + ((h1 * mu) >>> 10)
+    y  = a0 + ((h2 * mu) >>> 10)
+
+y fits in 14 bits signed. The hard decision q is 0 for (I >= 0, Q >= 0), 1 for
+(I < 0, Q >= 0), 2 for (I < 0, Q < 0) and 3 for (I >= 0, Q < 0).
+
+A symbol is sent only once every word it uses has been written in the burst's
+own timeline, so each record is a function of the input stream alone.
+
+Unique-word correlator
+----------------------
+
+For k >= 1 the differential decision is dd_k = (q_k - q_(k-1)) mod 4. The unique
+word holds 16 differential symbols, uw[j] = UW bits ``[2j+1:2j]``. Symbol k of a
+burst is a hit when k >= 16 and the number of j in 0 to 15 with
+dd_(k-15+j) = uw[j] is at least the threshold. The history belongs to the
+burst and starts empty at k = 0.
+
+Output record
+-------------
+
+=============  ======================================================
+Bits           Field
+=============  ======================================================
+``[63:59]``    carrier
+``[58]``       first symbol of the burst (k = 0)
+``[57]``       last symbol of the burst (k = B - 1)
+``[56]``       unique-word hit
+``[55:45]``    symbol index k
+``[44:33]``    tau_j(k)
+``[32:30]``    burst number
+``[29:28]``    hard decision q
+``[27:14]``    I, y of the I rail (14-bit signed)
+``[13:0]``     Q, y of the Q rail
+=============  ======================================================
+
+Records of one burst leave in order of k. Records of different bursts may
+interleave in any order.
+
+Throughput and latency
+----------------------
+
+- The bank takes two samples a cycle without stalling and, with ``out_ready``
+  high, sends every record of a fully booked plan, on average one symbol every
+  two core cycles.
+- The first record of a burst is written into the output FIFO at most 32 core
+  cycles after the last beat of its preamble is at the input port, when no other
+  burst is waiting.
+- Symbols are issued against output credit: the FIFO holds 128 records, and no
+  symbol is issued for which no FIFO entry is sure to be free. A full FIFO
+  therefore never drops a record.
+
+Cases where requests meet
+-------------------------
+
+==============================================  ================================================
+Case                                            Outcome
+==============================================  ================================================
+Window read and ingress write to one buffer     Never issued: the write is known a cycle ahead,
+in one cycle                                    and the scheduler issues another carrier or none.
+One carrier on consecutive beats                Both beats count; the accumulator bypass makes
+                                                the second see the first.
+Plan write or commit inside the prefetch lead   Counts for the superframe after next (see
+(at or after the switch point)                  Frame plan).
+Configuration beat for a carrier with an        The beat's two samples are zero in that
+active burst                                    carrier's word and estimate.
+Several carriers ready in one cycle             Round robin over carriers; order between bursts
+                                                is free.
+FIFO full                                       No issue until credit returns; nothing is lost.
+Window overrun                                  A burst whose next symbol would use a word 128
+                                                or more rounds older than its carrier's newest
+                                                word is abandoned: its remaining records are
+                                                not sent, so the records sent are a prefix.
+Fourth burst of one carrier                     Entry dropped (three contexts).
+==============================================  ================================================
+
+Resets
+------
+
+Both resets are asynchronous at the port, synchronized in their own domain and
+applied synchronously. Each must be held low for at least 4 cycles of its own
+clock, and both clocks must run during a reset and for 16 ``dec_clk`` cycles
+after the later one ends.
+
+- Core reset alone: every plan, context, accumulator and configuration value is
+  cleared, and the bank waits for ``ALIGN``. The output FIFO is emptied on both
+  sides, and records not yet read are lost. Beats sampled at the first two
+  rising edges of ``core_clk`` at which ``core_rst_n`` is high are dropped; the
+  beat at the third is the first one accepted.
+- Decoder reset alone: the output FIFO is emptied on both sides. The core keeps
+  running; records that reach the FIFO before the handshake between the two
+  sides ends are dropped, and later ones are delivered.
+- In both cases ``out_valid`` is 0 while either side is in reset and stays 0
+  until a record written after the handshake arrives. A record from before the
+  reset is never sent after it. The first transfer can happen at the first
+  ``dec_clk`` edge where ``out_valid`` is 1.
+
+Scan
+----
+
+``scan_en`` = 1 shifts the 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with both
+clocks at 10 ns. Chains 0 to 14 hold ``core_clk`` registers and chain 15 the
+``dec_clk`` registers. In functional mode ``scan_en`` is 0 and ``scan_out`` is
+not specified.
