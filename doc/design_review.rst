@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+reviews that had no part in writing it. Each finding below came with a failing
+case worked through the plan. The first table holds the findings of the first
+review (R1 to R11), the second those of a later review of the plan (S1 to S5).
+The last column names the testbench run (``+test=NAME``), assertion or flow run
+that covers the finding; its state is in ``tb/pending`` and ``signoff/pending``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - All 16 carriers end a 32-symbol preamble together and release 512
+       symbols. Issuing one a cycle against a port that drains 0.71 a core
+       cycle overflows the 128-entry FIFO.
+     - high
+     - The scheduler issues only against output credit (128 less entries held
+       less records in flight). Catch-up runs at the port rate.
+     - ``aligned`` (preambles of 32 and 64 on every carrier, every reference
+       record must appear); assertion on a write into a full FIFO in
+       ``str_egress``
+   * - R2
+     - One new word a symbol cannot follow the offset: after a step past a word
+       boundary the next symbol needs two new words, and a burst's first symbol
+       finds the previous burst's word in the register.
+     - high
+     - A symbol that needs two new words gets a read-only slot ahead of it. The
+       position rule of the interface specification makes every step four
+       samples plus the change of estimate.
+     - ``long_drift`` (0.2% rate offset both ways, dithering at the wrap, all
+       four base phases), bit-exact against the model
+   * - R3
+     - A synchronous reset misses a clock-gated bank that sees no traffic
+       during the reset, so a stale burst sends records after release.
+     - high
+     - The synchronized reset is ORed into every clock-gate enable.
+     - ``core_reset`` (carrier idle during a reset in mid-burst); four-state
+       simulation from X
+   * - R4
+     - A short pulse on ``dec_rst_n`` is caught by the core side and missed by
+       the decoder side, which then reads stale entries.
+     - high
+     - The FIFO sides reset by handshake; the specification gives a minimum
+       reset length of 4 cycles and requires both clocks to run.
+     - ``dec_reset`` (pulses at several phases; ``out_valid`` low until new
+       records, no stale record)
+   * - R5
+     - Three or four CORDIC iterations a stage miss 947 ps (956 and 1,195 ps in
+       a quick synthesis).
+     - high
+     - Two iterations a stage, twelve in all; latency 25 of 32 cycles.
+     - Synthesis of ``str_cordic`` at SS; latency check at the FIFO write
+   * - R6
+     - After a core reset alone nothing realigns the superframe, so every later
+       plan entry is taken late.
+     - medium
+     - ``ALIGN`` restarts the timeline; after a core reset the plans are empty
+       and nothing starts until ``ALIGN``.
+     - ``core_reset`` (reset at an arbitrary phase, ``ALIGN``, bursts checked
+       against the model)
+   * - R7
+     - The throughput figure depends on its window: an arbitrary 20,000-cycle
+       window reads 0.495 to 0.512 on a correct design.
+     - medium
+     - The figure counts whole superframes of a periodic, fully booked plan
+       loaded beforehand.
+     - ``workload`` (``FIGURE out_symbols_per_cycle``)
+   * - R8
+     - A read lost to an ingress write and retried the next cycle meets the next
+       symbol's read to the same macro.
+     - medium
+     - The write is known a cycle ahead, and the scheduler never issues a read
+       to a buffer in the cycle that ingress writes it.
+     - ``consecutive`` (carrier 3 on eight consecutive beats); assertions on
+       double booking in ``str_window``
+   * - R9
+     - With every carrier starting at the superframe boundary, the plan in force
+       becomes readable only at the wrap, and the last entry is ready about 17
+       cycles late.
+     - medium
+     - Entries are taken during the round before their start, and the switch
+       point is the start of round L - 1.
+     - ``boundary`` (every carrier at the boundary, reverse tie order, last plan
+       write just before the switch point)
+   * - R10
+     - M6 and M8 are both horizontal, so a grid of M5, M6, M8 and M9 reaches the
+       cells through few vias.
+     - medium
+     - Sparse vertical M7 straps join M6 to M8, with a cut pitch that keeps the
+       V6 spacing rule.
+     - Grid and static drop in sign-off, fed at the bump points
+   * - R11
+     - The locked ``cells = 96000`` is twice the planned 48,000.
+     - medium
+     - None. The figure is a ceiling, because synthesis settings alone move the
+       count by half; the planned 48,000 stands and each synthesis is recorded
+       against it.
+     - Cell count of each synthesis in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A configuration beat or a core reset that ends between a carrier's two
+       beats shifts that carrier's pairing by half a symbol for good.
+     - high
+     - Pairing follows rounds of 2N beats; a configuration beat takes its
+       carrier's slot with zero samples; ``ALIGN`` restarts every carrier's
+       pairing, and after a core reset nothing counts until ``ALIGN``.
+     - ``config_plan`` (configuration beats in live traffic), ``core_reset``
+   * - S2
+     - Two contexts a carrier are too few when a short burst follows one with a
+       long preamble that is still being caught up.
+     - medium
+     - Three contexts a carrier, with the preamble at most 64 and a burst at
+       least 64 symbols, both stated in the interface specification.
+     - ``aligned`` (back-to-back bursts with 64-symbol preambles on every carrier)
+   * - S3
+     - A core reset clears the write pointer while the handshake request is
+       still crossing, and the read side, seeing the pointer first, sends a stale
+       record.
+     - high
+     - The side in reset sends its request first and holds its Gray pointer;
+       pointers are cleared only after the acknowledge.
+     - ``core_reset`` and ``dec_reset``; RTL simulation gives both
+       synchronizers the same delay, so the skew itself is covered only by the
+       structure of ``str_egress``
+   * - S4
+     - The plan swap is undefined when the next plan was not rewritten, is
+       shorter, or is half written at the wrap.
+     - medium
+     - ``PLAN_COMMIT`` carries the entry count. The plans swap at the switch
+       point only if one was committed; otherwise the plan in force repeats.
+     - ``config_plan``
+   * - S5
+     - The carry-save fallback for the accumulator gives wrong sums once the
+       leak is on, because shifting sum and carry apart is not shifting their
+       total.
+     - medium
+     - The fallback is not used. The accumulators are binary and the loop
+       closes in one cycle.
+     - Synthesis and placed timing of ``str_estimator``

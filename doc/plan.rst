@@ -1,0 +1,221 @@
+Implementation plan
+===================
+
+``str_bank`` recovers symbol timing for the bursts of ``NUM_CARRIERS`` return
+carriers and hands each burst's symbols, interpolated at the estimated symbol
+instants, to the burst decoder array. The hub chip places four copies, one per
+channelizer group. The block is flat, on ASAP7, with 20 SRAM macros at 16
+carriers. What is visible at the ports is specified in ``interface.rst``. This
+note gives the units, memories, clocks, floorplan and budgets, and derives the
+main sizes.
+
+Data path
+---------
+
+Samples flow north to south. The channelizer's stream enters on the north edge,
+each carrier's samples are written into its window buffer in the macro row, and
+the interpolator below the row reads them back and sends symbols out on the
+south edge.
+
+======================  ======================  ==================================================
+Unit                    Module                  Job
+======================  ======================  ==================================================
+Ingress                 ``str_ingress``         input register, rounds and pairing, window write
+Configuration           ``str_config``          x, threshold, unique word, L, plan writes
+Estimator               ``str_estimator``       squared magnitudes, quarter-symbol rotation,
+                                                per-carrier accumulate with leak
+CORDIC                  ``str_cordic``          vectoring, timing offset of the sum
+Scheduler               ``str_scheduler``       frame plan, contexts, symbol issue, output credit
+Window buffer           ``str_window``          buffer wrappers, arbitration, pipelined read
+Interpolator            ``str_farrow``          cubic Farrow on I and Q
+Unique-word correlator  ``str_uw_correlator``   hard decisions, differential correlation
+Egress                  ``str_egress``          two-clock FIFO, valid/ready port
+======================  ======================  ==================================================
+
+Wrappers keep kit cells and macros out of the units: ``str_sram_256x64``,
+``str_sram_256x34``, ``str_regfile_64x64``, ``str_clock_gate``, ``str_sync`` and
+``str_reset_sync``.
+
+The main decisions:
+
+- Every burst symbol, preamble included, is interpolated and sent. With a fully
+  booked plan the output rate equals the input symbol rate, 0.5 symbols a cycle.
+- Time is counted in rounds of 2N beats, one a symbol period, so that a
+  carrier's pairing of beats into symbols follows from the stream alone. A
+  configuration beat takes a carrier's slot and carries zero samples, so it
+  moves no carrier's pairing.
+- The accumulator loop is one cycle. The carrier's accumulator is read one stage
+  ahead from the registered tag, with a one-entry bypass for the same carrier on
+  consecutive beats. The loop is the bypass mux, the leak shift (x one-hot, one
+  AND-OR level), a 4:2 compression of (acc, -(acc >>> x), +-I^2, +-Q^2) and a
+  24-bit add.
+- The CORDIC runs two vectoring iterations a stage, because each iteration is a
+  full 26-bit carry-propagate add. Twelve iterations give the 12-bit offset that
+  the interpolator's 10-bit fraction needs.
+- Long bursts are tracked by a new estimate every 128 rounds. A symbol steps
+  four samples plus the change of estimate, so the base pointer never skips or
+  repeats a symbol across the wrap of the offset.
+- The interpolator keeps each carrier's previous word, so a symbol usually needs
+  one new word. A symbol that needs two new words gets a read-only slot ahead of
+  it. Issue capacity is one read a cycle against 0.5 needed.
+- The window read is pipelined over three cycles: address register at the
+  macro; access and a 4:1 AND-OR within a group of four macros into a group
+  register under the group; 4:1 select of the group registers at the
+  interpolator.
+- Ingress never stalls and its write is known a cycle ahead, so the scheduler
+  never issues a read to a buffer in the cycle that ingress writes it.
+- The scheduler issues one symbol a cycle at most, round robin, and only against
+  output credit: 128 FIFO entries, less those held, less the records between
+  issue and FIFO write.
+- Each carrier has three burst contexts, so a short burst that follows one with
+  a long preamble still finds a context while the first is caught up.
+
+Latency
+-------
+
+The bound counts from the last beat of the burst's preamble at the input port
+to the burst's first record written into the output FIFO, with no other burst
+waiting.
+
+===========================================  ============
+Step                                         Core cycles
+===========================================  ============
+Input register                               1
+Squares, rotation, accumulator read          1
+Last accumulate                              1
+Estimate hand-off to the CORDIC              1
+CORDIC, quadrant step and six stages         7
+Offset to base pointer and fraction, issue   2
+Second word of the first symbol              1
+Window read                                  3
+Farrow, selection and Horner steps           6
+Hard decision and record                     1
+FIFO write                                   1
+Total                                        25 of 32
+===========================================  ============
+
+Memories
+--------
+
+================  =====================  =====  ======================================  ========================
+Memory            Macro                  Count  Contents                                Ports
+================  =====================  =====  ======================================  ========================
+Window buffer     ``fakeram_256x64``     N      256 symbols of one carrier              single port
+Frame plan        ``fakeram7_256x34``    2      plan in force and next plan             single port each
+Output FIFO       ``fakeregfile_64x64``  2      even and odd entries of one 128-entry   write on ``core_clk``,
+                                                FIFO                                    read on ``dec_clk``
+================  =====================  =====  ======================================  ========================
+
+The kit ships only a typical timing view of each macro, so timing on them is an
+estimate and carries a 10% derate. The kit's simulation model of the register
+file has the wrong ports and its RAM models OR new data into the array, so the
+project keeps its own models in ``tb/macros``. Every macro pin is on M4 on the
+macro's west edge, and inputs need 50 ps of hold at every corner.
+
+Clocks, resets and modes
+------------------------
+
+=============  ==========  ============================  ======  ============================
+Clock          Port        func                          shift   Registers
+=============  ==========  ============================  ======  ============================
+``core_clk``   west edge   947 ps                        10 ns   all but the FIFO read side
+``dec_clk``    west edge   1,333 ps, asynchronous        10 ns   FIFO read side, output port
+=============  ==========  ============================  ======  ============================
+
+Setup uncertainty is 28 ps on ``core_clk`` and 40 ps on ``dec_clk``, and hold
+uncertainty 8 ps, in both modes. OCV is 5% early and late on cells and nets.
+
+- ``core_rst_n`` and ``dec_rst_n`` are synchronized into their own domain and
+  applied synchronously, because ASAP7's scan flops have no asynchronous reset.
+- The synchronized reset is ORed into every clock-gate enable, so a gated bank
+  that sees no traffic during the reset is still cleared.
+- The two sides of the output FIFO reset by handshake. The side in reset sends a
+  request first and clears its pointers only after the other side has stopped
+  and acknowledged, so no pointer change is seen before the request.
+- Gray pointers, the handshake and the reset inputs cross with
+  ``set_max_delay`` of one core period.
+- In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. Scan is full, with
+  16 chains: 15 on ``core_clk`` and one on ``dec_clk``. Clock gates are ICG cells
+  with the test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle, long axis east-west, at 53% utilization of the
+core (cells, taps and macros).
+
+- Macros take 16 x 16.72 x 42 + 2 x 8.93 x 42 + 2 x 8.36 x 28 = 12,454 um2.
+- With A um2 of standard cells the core is (A + 12,454) / 0.53 um2, and its
+  width is twice the square root of that. At the plan's estimate of 7,000 um2 of
+  cells the core is 36,700 um2, 383 by 96 um. The first synthesis gives the real
+  cell area, and the outline is fixed from it at RTL freeze.
+- From south to north: a logic band of about 32 um, the macro row (42 um and its
+  halos) and a logic band of about 20 um. Ingress, configuration and estimator
+  sit in the north band under the input pins. Scheduler, interpolator,
+  correlator and egress sit in the south band.
+- The window buffers form eight mirrored pairs in one row, carriers 0 to 7 west
+  of the centre and 8 to 15 east of it. The west macro of each pair is flipped
+  (MY), so both pin edges face a 6 um channel. Channels are routing only, under
+  a hard placement blockage, because rows that short get no taps.
+- The two plan macros form a pair of their own in the centre of the row, above
+  the scheduler.
+- The two FIFO macros sit flush with the south edge at the west end, pins facing
+  east, next to the decoder-side logic and the ``out_`` pins.
+- Row width at N = 16: eight pairs of 39.44 um and the plan pair of 23.86 um make
+  339.4 um, which leaves about 40 um of a 383 um core for the row's ends. At 19
+  carriers the row leaves under 2 um and at 20 it does not fit, so the sizing
+  study stops at 18.
+- Write data come down the channels from the north band, and read data leave
+  them southwards into group registers under each group of two pairs. North-south
+  wires cross the row on M5 and M7.
+
+Clock tree and power grid
+-------------------------
+
+``core_clk`` enters on the west edge and runs as a buffered trunk to the centre
+of the south band, where a balanced tree serves both bands. The SRAM clock pins
+are taken off the register tree so that each macro's clock leads its interface
+registers by about the macros' 50 ps hold time, set at the fast corner, where
+hold binds. ``dec_clk`` has a small local tree at the west end.
+
+Supplies are VDD and VSS. Rails are on M1 and M2, straps on M5 (vertical) and M6
+(horizontal), also over the macros to reach their M4 pins, sparse vertical straps
+on M7, and a mesh on M8 and M9, with no signal above M7. M6 and M8 are both
+horizontal, so the M7 straps carry the current between them, and the vias
+between M6 and M7 get a cut pitch that keeps the V6 spacing rule. The drop is
+computed with feed points where the hub chip's bumps land on the M9 straps, and
+each SRAM draws its stated power: 2.0 mW a window buffer, 1.0 mW a plan macro and
+1.2 mW a FIFO macro, 36.4 mW in all. The limit is 3% a rail for the block and
+the chip together; the block's share is set in the integration notes.
+
+Timing budget
+-------------
+
+Period 947 ps. After 28 ps of uncertainty, about 60 ps of scan-flop
+clock-to-output, 40 ps of setup and the 5% derate, about 760 ps are left for
+logic and wire at SS.
+
+=====================================  ====================================================
+Path                                   Plan
+=====================================  ====================================================
+Input port to input register           360 ps outside, register next to the pins
+Accumulator loop                       665 ps (SLVT) to 790 ps (LVT) in early syntheses
+Macro to group register                240 ps access with derate, 60 um of wire, one AND-OR
+Group register to interpolator         up to 190 um of buffered wire, one 4:1
+CORDIC stage                           two 26-bit add/subtract steps, about 700 ps
+Farrow stage                           one 13 by 10 multiply and an add
+FIFO read to ``out_data``              register at the pins, 600 ps outside of 1,333
+=====================================  ====================================================
+
+We synthesize with LVT as the base Vt and let repair use SLVT where a path needs
+it, within 28% of cells. The adder cells stay unmapped, because ASAP7's full
+adder is slow at this period.
+
+Late kit update
+---------------
+
+After frozen sign-off the kit bans inverters and buffers below x2 in all three
+Vts and the half and full adders, and wire capacitance rises 10% on M1 to M3 and
+6% on M4 to M7. We design for it now: placement density stays low enough for the
+upsizes, the adders are never mapped, and the build derives the banned list and
+the scaled extraction from the installed kit.
