@@ -1,0 +1,117 @@
+TOP          = str_bank
+FLOW_BUILD   = build/flow
+FLOW_THREADS = 8
+
+include flow/cells.mk
+FLOW_MACROS = fakeram_256x64 fakeram7_256x34 fakeregfile_64x64
+# KIT FILES
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_NLDM      = $(PLATFORM_DIR)/lib/NLDM
+kit_libs = $(foreach group,AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+             OA_$(1)_$(2)_nldm_211120.lib.gz SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+             SEQ_$(1)_$(2)_nldm_220123.lib,$(LIB_NLDM)/asap7sc7p5t_$(group))
+MACRO_LIBS = $(foreach macro,$(FLOW_MACROS),$(LIB_NLDM)/$(macro).lib)
+
+# Synthesis maps to the base Vt at SS; layout may add SLVT.
+SYNTH_LIBS       = $(call kit_libs,LVT,SS) $(MACRO_LIBS)
+LAYOUT_SLOW_LIBS = $(call kit_libs,LVT,SS) $(call kit_libs,SLVT,SS) $(MACRO_LIBS)
+LAYOUT_FAST_LIBS = $(call kit_libs,LVT,FF) $(call kit_libs,SLVT,FF) $(MACRO_LIBS)
+SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(foreach macro,$(FLOW_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+LAYOUT_LEFS = $(SYNTH_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export LAYOUT_SLOW_LIBS LAYOUT_FAST_LIBS
+
+include tools/flow.mk
+-include tb/bench.mk
+
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC  = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+export FLOW_SDC = $(CURDIR)/$(FUNC_SDC)
+export PLATFORM_DIR
+
+SYNTH_DIR     = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+RESULTS       = $(FLOW_BUILD)/orfs/results/asap7/$(TOP)/base
+LOGS          = $(FLOW_BUILD)/orfs/logs/asap7/$(TOP)/base
+REPORTS       = $(FLOW_BUILD)/orfs/reports/asap7/$(TOP)/base
+FLOW_SCRIPTS  = $(wildcard flow/*.tcl) flow/config.mk flow/cells.mk
+
+.PHONY: synth floorplan place cts route final outline ci picture \
+        gds lef liberty netlist spef sdc views clean-flow
+
+# STAGES
+# Each stage saves its database under $(RESULTS), and starts from the one
+# before it, so a stage reruns alone once its own scripts change.
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb $(FLOW_BUILD)/$(TOP)_placed.def
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+
+$(SYNTH_NETLIST): $(RTL) $(FUNC_SDC) flow/cells.mk tools/synth.tcl tools/flow.mk
+	$(call run_synthesis,$(TOP),$(RTL),$(FUNC_SDC),$(SYNTH_DIR))
+
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
+	rm -f $(RESULTS)/1_*
+	$(ORFS) synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_SCRIPTS)
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# OUTLINE
+# Core and die from the synthesized cell area at 53% utilization.
+outline: $(RESULTS)/1_synth.odb
+	FLOW_DB=$(RESULTS)/1_synth.odb $(call run_layout_script,flow/outline.tcl,$(FLOW_BUILD)/outline.log)
+	grep -A20 'OUTLINE' $(FLOW_BUILD)/outline.log
+
+# PLACED VIEWS
+# A DEF for sign-off's early checks and for the picture.
+$(FLOW_BUILD)/$(TOP)_placed.def: $(RESULTS)/3_place.odb
+	FLOW_DB=$< FLOW_DEF=$@ FLOW_REPORT=$(FLOW_BUILD)/placed_timing.txt \
+	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/placed_views.log)
+
+$(FLOW_BUILD)/$(TOP)_gp.def: $(RESULTS)/3_3_place_gp.odb
+	FLOW_DB=$< FLOW_DEF=$@ FLOW_NETLIST=$(FLOW_BUILD)/$(TOP)_gp.v \
+	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/gp_views.log)
+
+picture: $(FLOW_BUILD)/$(TOP)_placed.def
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(FLOW_BUILD)/$(TOP)_placed.png \
+	  FLOW_LEFS='$(LAYOUT_LEFS)' \
+	  openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+# CI
+# Sources and bench, the flow through global placement with its checks,
+# equivalence of that netlist with the RTL, and the early sign-off checks on
+# its DEF.
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(FLOW_BUILD)/signoff-ci
+	$(MAKE) $(FLOW_BUILD)/$(TOP)_gp.def
+	FLOW_DB=$(RESULTS)/3_3_place_gp.odb \
+	  $(call run_layout_script,flow/check_flow.tcl,$(FLOW_BUILD)/check_flow.log)
+	$(call run_eqcheck,$(TOP),$(RTL),$(FLOW_BUILD)/$(TOP)_gp.v,$(SYNTH_DIR)/stages,$(FLOW_BUILD)/eqcheck)
+	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/$(TOP)_gp.def
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+print-%:
+	@echo '$($*)'

@@ -1,0 +1,60 @@
+export DESIGN_NAME     = str_bank
+export DESIGN_NICKNAME = str_bank
+export PLATFORM        = asap7
+
+FLOW_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+include $(FLOW_ROOT)/flow/cells.mk
+
+# SYNTHESIS
+# The netlist comes from our own synthesis step (SYNTH_NETLIST_FILES).
+export VERILOG_FILES = $(FLOW_ROOT)/rtl/str_bank.sv
+export SDC_FILE      = $(FLOW_ROOT)/constraints/func.sdc
+export FLOW_SDC      = $(SDC_FILE)
+
+# CELLS AND CORNERS
+# The platform overwrites DONT_USE_CELLS, so ours is an override.
+export ASAP7_USE_VT = $(FLOW_VT)
+override export DONT_USE_CELLS = $(FLOW_DONT_USE)
+export CORNER = WC
+export CORNERS = slow fast
+
+FLOW_MACROS = fakeram_256x64 fakeram7_256x34 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(FLOW_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(FLOW_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+export NUM_CORES ?= 8
+
+# FLOORPLAN
+# Outline 4:1, from the synthesized cell area at 53% of the core (cells,
+# taps and macros); derived in runs/ and printed by 'make outline'.
+export DIE_AREA  = 0 0 391.68 97.92
+export CORE_AREA = 1.08 1.08 390.60 96.84
+
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X   = 3
+export MACRO_ROWS_HALO_Y   = 2
+export IO_CONSTRAINTS      = $(FLOW_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_ROOT)/flow/scan_swap.tcl
+export PDN_TCL             = $(FLOW_ROOT)/flow/pdn.tcl
+
+# ROUTING LAYERS
+# Signals stay on M2 to M7; M8 and M9 carry power.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export SCAN_ASYNC_INPUTS = core_rst_n dec_rst_n
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+
+# CLOCK TREE
+# Port budgets follow the tree, so the SDC is read again once it is built
+# and timing is repaired after that (post_cts.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,43 @@
+# VIEWS OF A PLACED STAGE
+# DEF for sign-off and pictures, timing at both corners, and optionally the
+# netlist with and without the scan outputs (the second for equivalence).
+define_corners slow fast
+foreach lib $::env(LAYOUT_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LAYOUT_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(FLOW_DB)
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_def $::env(FLOW_DEF)
+
+if {[info exists ::env(FLOW_REPORT)]} {
+  set report $::env(FLOW_REPORT)
+  report_tns -digits 1 > $report
+  report_wns -digits 1 >> $report
+  report_worst_slack -max -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
+  report_design_area >> $report
+}
+
+if {[info exists ::env(FLOW_NETLIST)]} {
+  write_verilog -remove_cells {TAPCELL*} $::env(FLOW_NETLIST)
+
+  # The scan outputs are left off the copy that is proved against the RTL,
+  # where they are tied low.
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} {
+      $bterm disconnect
+      odb::dbBTerm_destroy $bterm
+    }
+  }
+  write_verilog -remove_cells {TAPCELL*} [file rootname $::env(FLOW_NETLIST)]_eq.v
+}

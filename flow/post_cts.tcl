@@ -1,0 +1,9 @@
+# REPAIR AFTER THE TREE
+# With the tree built, the SDC sets port delays from the registers' mean
+# clock arrival, so it is read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,51 @@
+include = "signoff/str_bank.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/str_bank.v"
+def = "build/flow/str_bank_final.def"
+gds = "build/flow/orfs/results/asap7/str_bank/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+# The kit's views, with our own simulation models: the kit's RAM models OR new
+# data into the array, and its register file model has the wrong ports.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "dec_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into its own reset synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low"
+
+# POWER
+# Feed points where the hub chip's bumps land on the M9 straps: each rail's
+# bumps stand 50 um apart, and each bump feeds its strap over a 16 um pad.
+[power]
+mode = "func"
