@@ -9,7 +9,7 @@ module ICGx1_ASAP7_75t_L (
   reg enable_latch;
 
   // Latch open while CLK is low
-  always @(CLK or ENA or SE) begin
+  always_latch begin
     if (CLK == 1'b0) begin
       enable_latch = ENA | SE;
     end
