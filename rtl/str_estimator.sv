@@ -110,11 +110,13 @@ module str_estimator #(
     input logic [7:0]         select
   );
     logic signed [23:0] base;
+    logic signed [23:0] shifted;
     logic [23:0]        leak_term;
     base = start ? 24'sd0 : previous;
     leak_term = '0;
     for (int i = 1; i <= 8; i++) begin
-      leak_term = leak_term | ({24{leak & select[i-1]}} & ~(base >>> i));
+      shifted = base >>> i;
+      leak_term = leak_term | ({24{leak & select[i-1]}} & ~shifted);
     end
     return base + $signed(leak_term) + term + 24'(leak);
   endfunction

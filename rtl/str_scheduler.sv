@@ -219,8 +219,9 @@ module str_scheduler #(
     // Issue state of the head burst
     logic [10:0]      k;
     logic [21:0]      position;       // word, sample, fraction of the first of the four samples
-    logic [7:0]       countdown;      // symbols to the next change of estimate
+    logic [7:0]       countdown;      // symbols left on the estimate in use
     logic [9:0]       previous_word;
+    logic             previous_ok;    // previous word read for this burst
 
     // Words written
     logic [9:0]       newest;
@@ -262,6 +263,7 @@ module str_scheduler #(
     logic       grant_here;
     logic       symbol_here;
     logic       at_switch;
+    logic       switch_step;
     logic       pop;
     logic       last;
     logic       overrun;
@@ -286,7 +288,8 @@ module str_scheduler #(
     assign grant_here = rd_grant[c];
     assign symbol_here = grant_here & ~slot_q[c];
     assign at_switch = countdown == 8'd0;
-    assign pop = symbol_here & at_switch;
+    assign switch_step = issue_init & ~head_done & at_switch & (head_estimates == 2'd2);
+    assign pop = switch_step;
     assign overflow = push & (estimates[push_slot] == 2'd2) & ~(pop & push_head);
     assign last = k == head_length - 11'd1;
     assign done_now = (symbol_here & last) | (issue_init & ~head_done & overrun) | (overflow & push_head);
@@ -372,7 +375,6 @@ module str_scheduler #(
     logic [11:0] first_tau;
     logic [21:0] init_position;
     logic [11:0] delta;
-    logic [12:0] step;
     logic [9:0]  word_low;
     logic [1:0]  offset;
     logic [9:0]  word_high;
@@ -380,31 +382,45 @@ module str_scheduler #(
 
     assign first_tau = (head_estimates != 2'd0) ? head_tau_a : tau_value;
     assign init_position = {head_start, 12'd0} + 22'($signed({1'b0, first_tau}) - 13'sd1024);
-    assign delta = at_switch ? head_tau_b - head_tau_a : 12'd0;
-    assign step = 13'd4096 + 13'($signed(delta));
+    assign delta = head_tau_b - head_tau_a;
     assign word_low = position[21:12];
     assign offset = position[11:10];
     assign word_high = word_low + 10'(offset != 2'd0);
 
     str_clock_gate u_issue_gate (
       .clk         (clk),
-      .enable      (init | grant_here | rst),
+      .enable      (init | switch_step | grant_here | rst),
       .test_enable (scan_en),
       .gated_clk   (issue_clk)
     );
 
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        previous_ok <= 1'b0;
+      end else if (init) begin
+        previous_ok <= 1'b0;
+      end else if (grant_here) begin
+        previous_ok <= 1'b1;
+      end
+    end
+
+    // The change of estimate moves the symbol at the switch itself, so it is
+    // applied in a step of its own before that symbol is issued.
     always_ff @(posedge issue_clk) begin
       if (init) begin
         k <= '0;
         position <= init_position;
         countdown <= 8'(head_preamble) + 8'd127;
+      end else if (switch_step) begin
+        position <= position + 22'($signed(delta));
+        countdown <= 8'd128;
       end else if (slot_q[c]) begin
         previous_word <= word_low;
       end else begin
         previous_word <= word_high;
         k <= k + 11'd1;
-        countdown <= at_switch ? 8'd127 : countdown - 8'd1;
-        position <= position + 22'(step);
+        countdown <= countdown - 8'd1;
+        position[21:12] <= word_low + 10'd1;
       end
     end
 
@@ -430,21 +446,19 @@ module str_scheduler #(
     // cycle's grant never meets the write.
     logic [9:0] lag_low;
     logic       words_ok;
-    logic       estimate_ok;
     logic       need_slot;
 
     assign lag_low = newest - word_low;
     assign words_ok = (lag_low < 10'(run)) & ((offset == 2'd0) | (lag_low != 10'd0));
     assign overrun = ~lag_low[9] & (lag_low[8:7] != 2'd0);
-    assign estimate_ok = ~at_switch | (head_estimates == 2'd2);
-    assign need_slot = (offset != 2'd0) & ((k == 11'd0) | (previous_word != word_low));
+    assign need_slot = (offset != 2'd0) & (~previous_ok | (previous_word != word_low));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         ready_q[c] <= 1'b0;
         slot_q[c] <= 1'b0;
       end else begin
-        ready_q[c] <= issue_init & ~head_done & ~done_now & words_ok & estimate_ok & ~notice & ~grant_here & ~align;
+        ready_q[c] <= issue_init & ~head_done & ~done_now & ~at_switch & words_ok & ~notice & ~grant_here & ~align;
         slot_q[c] <= need_slot;
       end
     end
@@ -457,7 +471,7 @@ module str_scheduler #(
       k == 11'd0,
       last,
       k,
-      at_switch ? head_tau_b : head_tau_a,
+      head_tau_a,
       head_burst
     };
 
