@@ -99,6 +99,7 @@ module str_bank #(
     .cfg_valid         (cfg_valid),
     .cfg_word          (cfg_word),
     .round_end         (round_end),
+    .beat_counted      (ev_valid),
     .leak_select       (leak_select),
     .threshold         (threshold),
     .unique_word       (unique_word),

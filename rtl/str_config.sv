@@ -5,6 +5,7 @@ module str_config (
   input  logic        cfg_valid,
   input  logic [31:0] cfg_word,
   input  logic        round_end,
+  input  logic        beat_counted,
   output logic [7:0]  leak_select,        // one-hot leak shift, bit i-1 for x = i
   output logic [4:0]  threshold,
   output logic [31:0] unique_word,
@@ -84,33 +85,30 @@ module str_config (
     end
   end
 
-  always_ff @(posedge clk) begin
-    plan_wr_select <= ~plan_force_select;
-    plan_wr_addr <= cfg_word[15:8];
-    plan_wr_data <= {cfg_word[5:0], staging};
-  end
-
   // SUPERFRAME AND SWITCH POINT
-  // A commit carried by the last beat before the switch point still counts
-  // for the coming superframe, so the swap looks at this beat's commit too.
+  // A round starts with its first counted beat. The switch and the walk of
+  // each round happen there, ahead of that beat's own configuration word, so
+  // a word that arrives between two rounds counts for the round before.
   logic [10:0] length_m1;
   logic [10:0] symbol;
-  logic [10:0] symbol_next;
+  logic        round_open;
+  logic        timeline_new;    // no round started since the ALIGN
+  logic        round_start;
+  logic        last_symbol;
   logic        committed;
   logic [8:0]  next_count;
-  logic        committed_now;
-  logic [8:0]  next_count_now;
-  logic        switch_now;
+  logic        swap;
 
-  assign symbol_next = (symbol == length_m1) ? 11'd0 : symbol + 11'd1;
-  assign committed_now = committed | op_commit;
-  assign next_count_now = op_commit ? cfg_word[8:0] : next_count;
-  assign switch_now = op_align | (round_end & (symbol_next == length_m1));
+  assign round_start = beat_counted & ~round_open;
+  assign last_symbol = symbol == length_m1;
+  assign swap = (op_align | (round_start & last_symbol)) & committed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       length_m1 <= '0;
       symbol <= '0;
+      round_open <= 1'b0;
+      timeline_new <= 1'b0;
       committed <= 1'b0;
       next_count <= '0;
       plan_force_select <= 1'b0;
@@ -119,25 +117,39 @@ module str_config (
       walk_restart <= 1'b0;
       walk_target <= '0;
     end else begin
-      walk_start <= op_align | round_end;
-      walk_restart <= switch_now;
+      walk_start <= round_start;
+      walk_restart <= last_symbol | timeline_new;
+      walk_target <= last_symbol ? 11'd0 : symbol + 11'd1;
       if (op_align) begin
         length_m1 <= cfg_word[10:0];
         symbol <= '0;
-        walk_target <= (cfg_word[10:0] == 11'd0) ? 11'd0 : 11'd1;
+        round_open <= 1'b0;
+        timeline_new <= 1'b1;
       end else if (round_end) begin
-        symbol <= symbol_next;
-        walk_target <= (symbol_next == length_m1) ? 11'd0 : symbol_next + 11'd1;
+        symbol <= last_symbol ? 11'd0 : symbol + 11'd1;
+        round_open <= 1'b0;
+      end else if (round_start) begin
+        round_open <= 1'b1;
+        timeline_new <= 1'b0;
       end
-      if (switch_now & committed_now) begin
-        committed <= 1'b0;
+      if (swap) begin
         plan_force_select <= ~plan_force_select;
-        plan_count <= next_count_now;
-      end else if (op_commit) begin
+        plan_count <= next_count;
+      end
+      if (op_commit) begin
         committed <= 1'b1;
         next_count <= cfg_word[8:0];
+      end else if (swap) begin
+        committed <= 1'b0;
       end
     end
+  end
+
+  // A write in the beat that swaps goes to the plan that is next after it.
+  always_ff @(posedge clk) begin
+    plan_wr_select <= plan_force_select ^ ~swap;
+    plan_wr_addr <= cfg_word[15:8];
+    plan_wr_data <= {cfg_word[5:0], staging};
   end
 
 endmodule

@@ -122,7 +122,7 @@ module str_scheduler #(
   assign take_length = entry[10:0];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | align) begin
       walk_on <= 1'b0;
       walk_next <= '0;
       walk_read <= '0;
@@ -150,31 +150,27 @@ module str_scheduler #(
   end
 
   // OUTPUT CREDIT
-  // A record leaves the in-flight count two cycles after its FIFO write, by
-  // when the FIFO's held count includes it, so credit is never counted twice
-  // short.
+  // The FIFO's held count takes a record in the cycle after its write, so
+  // the record leaves the in-flight count one cycle late, never early.
   logic [7:0]              in_flight;
   logic [7:0]              in_flight_next;
-  logic                    written_1;
-  logic                    written_2;
+  logic                    written_q;
   logic                    credit_ok;
   logic [NUM_CARRIERS-1:0] ready_q;
   logic [NUM_CARRIERS-1:0] slot_q;
   logic                    symbol_issue;
 
   assign symbol_issue = |(rd_grant & ~slot_q);
-  assign in_flight_next = in_flight + 8'(symbol_issue) - 8'(written_2);
+  assign in_flight_next = in_flight + 8'(symbol_issue) - 8'(written_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_flight <= '0;
-      written_1 <= 1'b0;
-      written_2 <= 1'b0;
+      written_q <= 1'b0;
       credit_ok <= 1'b0;
     end else begin
       in_flight <= in_flight_next;
-      written_1 <= record_written;
-      written_2 <= written_1;
+      written_q <= record_written;
       credit_ok <= (9'(held) + 9'(in_flight_next)) < 9'd128;
     end
   end
