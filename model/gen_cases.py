@@ -151,8 +151,7 @@ class Script:
         self.gap_rate = 0.0
         self.extra_rate = 0.0
         self.lag_rounds = 70
-        self.stalls = []
-        self.dec_resets = []
+        self.groups = []
         self.marks = None
         self.window = 0
         self.latency_carrier = None
@@ -450,12 +449,16 @@ def run_consecutive(s):
             return [carrier] * 6 + slots
         return order
 
+    # the flush starts about a round after the preamble ends in round 67
     s.until(4 + 60)
-    s.one_round(order=ending(3))
-    for _ in range(4):
-        s.one_round(order=opening(3))
+    for _ in range(2):
         s.one_round(order=ending(3))
+        s.one_round(order=opening(3))
+    s.one_round(order=ending(3))
     s.one_round(order=eight(3, (12, 13, 14, 15)))
+    for _ in range(2):
+        s.one_round(order=ending(3))
+        s.one_round(order=opening(3))
     s.until(110 + 60)
     s.rounds(3, order=ending(3))
     s.one_round(order=opening(3, 6))
@@ -521,10 +524,10 @@ def run_backpressure(s):
     s.dec_hold(1, 1, 1)
     s.until(236)
     stall_from = s.cycle()
-    stall_dec = int(150 * ROUND_BEATS * 0.947 / 1.333)
+    stall_dec = int(210 * ROUND_BEATS * 0.947 / 1.333)
     s.dec_hold(stall_dec, 1, 0, anchor=stall_from)
     s.dec_hold(1, 1, 1)
-    s.stalls.append((stall_from, stall_from + int(stall_dec * 1.333 / 0.947)))
+    s.groups.append(("overrun", stall_from, stall_from + int(stall_dec * 1.333 / 0.947), 100))
     s.until(560)
 
 
@@ -585,7 +588,7 @@ def run_dec_reset(s):
         anchor = s.cycle() + phase
         s.dec_hold(pulse, 0, 0, anchor=anchor)
         s.dec_hold(1, 1, 1)
-        s.dec_resets.append((anchor - 300, anchor + 250, None))
+        s.groups.append(("decoder reset", anchor - 300, anchor + 250, 0))
 
     # a pulse into a full FIFO: its records must be lost
     s.until(270)
@@ -593,7 +596,7 @@ def run_dec_reset(s):
     s.dec_hold(500, 1, 0, anchor=anchor)
     s.dec_hold(4, 0, 0)
     s.dec_hold(1, 1, 1)
-    s.dec_resets.append((anchor - 300, anchor + int(504 * 1.333 / 0.947) + 250, 64))
+    s.groups.append(("decoder reset", anchor - 300, anchor + int(504 * 1.333 / 0.947) + 250, 64))
     s.until(430)
 
 
@@ -725,21 +728,20 @@ def classify(script, bank):
         if burst.killed:
             mode = MODE_PREFIX
             reasons.append("core reset")
-        for low, high in script.stalls:
-            if first <= high and last >= low:
-                mode = MODE_PREFIX
-                reasons.append("overrun")
-        if len(burst.records) < burst.length and not burst.killed and mode == MODE_EXACT:
+        if len(burst.records) < burst.length and not burst.killed:
             mode = MODE_PREFIX
             reasons.append("stream ends")
-        exposed = []
-        for index, (low, high, _) in enumerate(script.dec_resets):
-            if first <= high and last >= low:
-                exposed.append(index + 1)
+        exposed = [index + 1 for index, (_, low, high, _) in enumerate(script.groups) if first <= high and last >= low]
+        kinds = set(script.groups[index - 1][0] for index in exposed)
         if exposed and mode == MODE_EXACT:
-            mode = MODE_GAP if len(exposed) == 1 else MODE_SUBSET
+            if kinds == {"overrun"}:
+                mode = MODE_PREFIX
+            elif kinds == {"decoder reset"} and len(exposed) == 1:
+                mode = MODE_GAP
+            else:
+                mode = MODE_SUBSET
             group = exposed[0] if len(exposed) == 1 else 0
-            reasons.append("decoder reset")
+            reasons += sorted(kinds)
         modes.append((mode, group, reasons))
     return modes
 
@@ -790,9 +792,9 @@ def write_case(directory, script, bank, modes):
     params[15] = script.window
     for position, index in enumerate(marks):
         params[9 + position] = index
-    params[16] = len(script.dec_resets)
-    for position, (_, _, lost) in enumerate(script.dec_resets):
-        params[17 + position] = lost or 0
+    params[16] = len(script.groups)
+    for position, (_, _, _, lost) in enumerate(script.groups):
+        params[17 + position] = lost
     hexfile(os.path.join(directory, "stim.hex"), script.name,
             "%s; core_rst_n, in_valid, in_data for each core clock edge" % script.description, stim, 10)
     hexfile(os.path.join(directory, "dec.hex"), script.name,
@@ -801,7 +803,7 @@ def write_case(directory, script, bank, modes):
             "check, epoch, carrier, burst number, group, first record, record count", table, 16)
     hexfile(os.path.join(directory, "expect.hex"), script.name, "expected records, burst by burst", records, 16)
     hexfile(os.path.join(directory, "params.hex"), script.name,
-            "counts, latency probe, drain, marks, lost-record floors", params, 8)
+            "counts, latency probe, drain, marks, groups and the records each must lose", params, 8)
 
 
 def mark_bursts(script, bank):
