@@ -23,7 +23,7 @@ bench-build: $(BENCH_BIN)
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TOP)
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -j $(BENCH_THREADS) --top-module str_bank_tb \
+	verilator --binary --timing --assert -Wno-fatal -j $(BENCH_THREADS) --top-module str_bank_tb \
 	  -Mdir $(BENCH_DIR)/obj -o ../Vstr_bank_tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TOP) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; exit 1)
 
@@ -42,7 +42,7 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
 bench: $(BENCH_BIN)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  $(MAKE) --no-print-directory bench-$$run || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-$$run || failed=$$((failed + 1)); \
 	done; \
 	echo "$$failed of $(words $(BENCH_RUNS)) runs failed, logs in $(BENCH_DIR)"; \
 	[ $$failed -eq 0 ]

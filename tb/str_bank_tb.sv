@@ -94,32 +94,35 @@ module str_bank_tb;
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= SHOWN_ERRORS) $display("CHECK FAILED at %0t ps: %s", $time, text);
+    if (errors <= SHOWN_ERRORS) $display("CHECK FAILED at %0.3f ns: %s", $realtime, text);
     if (errors == SHOWN_ERRORS + 1) $display("further failures are counted, not shown");
   endfunction
 
-  function automatic bit readable(string path);
-    int handle;
-    handle = $fopen(path, "r");
-    if (handle == 0) return 1'b0;
-    $fclose(handle);
-    return 1'b1;
+  // A missing file leaves its array at zero, which the count checks below catch.
+  function automatic void load();
+    foreach (stim[i]) stim[i] = '0;
+    foreach (dec_script[i]) dec_script[i] = '0;
+    foreach (burst_table[i]) burst_table[i] = '0;
+    foreach (expected[i]) expected[i] = '0;
+    foreach (params[i]) params[i] = '0;
+    $readmemh({case_dir, "params.hex"}, params);
+    $readmemh({case_dir, "stim.hex"}, stim);
+    $readmemh({case_dir, "dec.hex"}, dec_script);
+    $readmemh({case_dir, "bursts.hex"}, burst_table);
+    $readmemh({case_dir, "expect.hex"}, expected);
   endfunction
 
-  function automatic bit load(string name);
-    string path;
-    path = {case_dir, name};
-    if (!readable(path)) begin
-      fail({"cannot read ", path});
-      return 1'b0;
+  function automatic bit consistent();
+    int total;
+    total = 0;
+    if (stim_count == 0 || stim_count > STIM_DEPTH || dec_count == 0 || dec_count > DEC_DEPTH
+        || burst_count > BURST_DEPTH || record_count > RECORD_DEPTH) return 1'b0;
+    for (int b = 0; b < burst_count; b++) begin
+      if (int'(burst_table[b][47:24]) != total) return 1'b0;
+      total += int'(burst_table[b][23:12]);
     end
-    case (name)
-      "stim.hex":   $readmemh(path, stim);
-      "dec.hex":    $readmemh(path, dec_script);
-      "bursts.hex": $readmemh(path, burst_table);
-      "expect.hex": $readmemh(path, expected);
-      default:      $readmemh(path, params);
-    endcase
+    if (total != record_count) return 1'b0;
+    if (stim[stim_count - 1] === 40'b0 || dec_script[dec_count - 1] === 64'b0) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -205,10 +208,14 @@ module str_bank_tb;
     if (!fits(b, record)) begin
       int want;
       want = last_k[b] + 1;
-      if (want < burst_size[b]) fail($sformatf("record mismatch in epoch %0d\n  got      %s\n  expected %s",
-                                               epoch, describe(record), describe(expected[burst_first[b] + want])));
-      else fail($sformatf("record beyond the expected ones in epoch %0d: %s", epoch, describe(record)));
-      return -1;
+      if (want >= burst_size[b]) begin
+        fail($sformatf("record beyond the expected ones in epoch %0d: %s", epoch, describe(record)));
+        return -1;
+      end
+      fail($sformatf("record mismatch in epoch %0d\n  got      %s\n  expected %s",
+                     epoch, describe(record), describe(expected[burst_first[b] + want])));
+      // A record in its place with wrong fields still takes that place, so one bad record gives one failure.
+      if (k != want) return -1;
     end
     if (k != last_k[b] + 1) jumps[b]++;
     last_k[b] = k;
@@ -221,8 +228,8 @@ module str_bank_tb;
   // CORE SIDE STIMULUS
   bit     stim_done = 1'b0;
   longint stim_end_cycle = 0;
-  int     latency_cycle;
-  int     latency_burst;
+  int     latency_cycle = -1;
+  int     latency_burst = -1;
   realtime latency_beat_time = -1.0;
 
   always @(posedge core_clk) begin
@@ -349,9 +356,8 @@ module str_bank_tb;
       lost[burst_group[b]] += burst_size[b] - received[b];
     end
     for (int g = 1; g <= int'(params[16]); g++) begin
-      $display("decoder reset %0d: %0d records lost", g, lost[g]);
-      if (lost[g] < int'(params[16 + g])) fail($sformatf("decoder reset %0d lost %0d records, at least %0d were held",
-                                                         g, lost[g], params[16 + g]));
+      $display("group %0d: %0d records never arrived, at least %0d must not", g, lost[g], params[16 + g]);
+      if (lost[g] < int'(params[16 + g])) fail($sformatf("group %0d lost only %0d records", g, lost[g]));
     end
   endfunction
 
@@ -360,13 +366,10 @@ module str_bank_tb;
       $display("no +test=NAME given");
       $display("BENCH FAIL");
       $finish;
+      wait (1'b0);
     end
     case_dir = {"tests/cases/", test_name, "/"};
-    foreach (params[i]) params[i] = '0;
-    if (!(load("params.hex") && load("stim.hex") && load("dec.hex") && load("bursts.hex") && load("expect.hex"))) begin
-      $display("BENCH FAIL");
-      $finish;
-    end
+    load();
     stim_count    = int'(params[0]);
     dec_count     = int'(params[1]);
     burst_count   = int'(params[2]);
@@ -380,11 +383,11 @@ module str_bank_tb;
       mark_time[m] = -1.0;
       mark_accepted[m] = 0;
     end
-    if (stim_count == 0 || stim_count > STIM_DEPTH || dec_count > DEC_DEPTH || burst_count > BURST_DEPTH
-        || record_count > RECORD_DEPTH) begin
-      $display("vector counts out of range in %s", case_dir);
+    if (!consistent()) begin
+      $display("vectors in %s missing or inconsistent", case_dir);
       $display("BENCH FAIL");
       $finish;
+      wait (1'b0);
     end
     build_keys();
     for (int b = 0; b < burst_count; b++) if (burst_mode[b] == MODE_EXACT) exact_left++;
@@ -423,6 +426,7 @@ module str_bank_tb;
     $display("BENCH FAIL");
     $error("watchdog expired");
     $finish;
+    wait (1'b0);
   end
 
 endmodule
