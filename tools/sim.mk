@@ -14,7 +14,7 @@ POPPY_OPTIONS := --top str_bank_tb --seed $(POPPY_SEED) --threads $(BENCH_THREAD
 
 $(POPPY_DIR)/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TOP) design.json
 	@mkdir -p $(POPPY_DIR)
-	printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TOP) > $@
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TOP) > $@
 
 # The simulator exits 1 on $error or a failed assertion; the last line must still be BENCH PASS.
 $(addprefix bench-poppy-,$(BENCH_RUNS)): bench-poppy-%: $(POPPY_DIR)/files.f
@@ -31,7 +31,7 @@ $(addprefix bench-poppy-,$(BENCH_RUNS)): bench-poppy-%: $(POPPY_DIR)/files.f
 bench-poppy: $(POPPY_DIR)/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  $(MAKE) --no-print-directory bench-poppy-$$run || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-poppy-$$run || failed=$$((failed + 1)); \
 	done; \
 	echo "$$failed of $(words $(BENCH_RUNS)) runs failed in the simulator, logs in $(POPPY_DIR)"; \
 	[ $$failed -eq 0 ]
