@@ -66,7 +66,8 @@ fall anywhere.
   after its 2N-th counted beat.
 - In round r, the first counted beat of carrier c gives its samples 0 and 1 of
   symbol r, and the second gives samples 2 and 3. A third or later beat of a
-  carrier in one round is dropped.
+  carrier in one round is dropped whole, a configuration word included, but
+  still counts towards the end of the round.
 - A configuration beat takes the place of a sample beat of the carrier named by
   its tag, and that carrier's two samples of that beat are zero. The channelizer
   uses this to insert configuration without moving any carrier's pairing.
@@ -100,7 +101,8 @@ Code   Name            Action
 0x8 to 0xF             as ``NOP``
 =====  ==============  ============================================================
 
-A configuration word takes effect for the beats that follow it. After a core
+A configuration word takes effect for the beats that follow it. Configuration
+words are also taken before the first ``ALIGN`` after a reset. After a core
 reset the unique word, threshold and x are 0 and both plans are empty
 (count 0, not committed).
 
@@ -114,8 +116,9 @@ reset the unique word, threshold and x are 0 and both plans are empty
 ~~~~~~~~~
 
 The beat after an ``ALIGN`` beat is the first counted beat of round 0, with
-every carrier's pairing restarted. If a plan is committed at that moment it
-comes into force at once (see below). After a core reset no beat is counted and
+every carrier's pairing restarted. Every burst context is abandoned, so the
+records already sent of an unfinished burst are a prefix of its records. If a
+plan is committed at that moment it comes into force at once (see below). After a core reset no beat is counted and
 no burst starts until the first ``ALIGN``. A burst in the first superframe after
 an ``ALIGN`` must start at symbol 1 or later, because its first symbol may use a
 sample of the round before its start.
@@ -153,7 +156,10 @@ Entry bits     Field
   three contexts full is dropped. With P at most 64, B at least 64 and the
   output port free, three are enough.
 - Every entry taken for carrier c gets a burst number, a 3-bit count of the
-  entries taken for c since the core reset, starting at 0.
+  entries taken for c since the core reset, starting at 0. A dropped entry
+  uses up its number.
+- The bank does not check P and B. An entry outside the limits above is taken
+  as it is; its records are not specified.
 
 Timing estimate
 ---------------
