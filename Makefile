@@ -37,9 +37,11 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 RESULTS       = $(FLOW_BUILD)/orfs/results/asap7/$(TOP)/base
 LOGS          = $(FLOW_BUILD)/orfs/logs/asap7/$(TOP)/base
 REPORTS       = $(FLOW_BUILD)/orfs/reports/asap7/$(TOP)/base
-FLOW_SCRIPTS  = $(wildcard flow/*.tcl) flow/config.mk flow/cells.mk
+FLOORPLAN_INPUTS = flow/config.mk flow/cells.mk flow/macros.tcl flow/pins.tcl \
+                   flow/scan_swap.tcl flow/pdn.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan place cts route final outline ci picture \
+.PHONY: synth floorplan place cts route final outline picture \
+        ci ci-sources ci-flow eqcheck early check-floorplan \
         gds lef liberty netlist spef sdc views clean-flow
 
 # STAGES
@@ -59,16 +61,16 @@ $(RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
 	rm -f $(RESULTS)/1_*
 	$(ORFS) synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_SCRIPTS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl
 	$(ORFS) do-cts
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
@@ -94,21 +96,36 @@ $(FLOW_BUILD)/$(TOP)_gp.def: $(RESULTS)/3_3_place_gp.odb
 	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/gp_views.log)
 
 picture: $(FLOW_BUILD)/$(TOP)_placed.def
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(FLOW_BUILD)/$(TOP)_placed.png \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(CURDIR)/$(FLOW_BUILD)/$(TOP)_placed.png \
 	  FLOW_LEFS='$(LAYOUT_LEFS)' \
 	  openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+# FLOORPLAN AND SCAN CHECK
+# The placed design against the floorplan and scan targets.
+check-floorplan: $(FLOW_BUILD)/$(TOP)_placed.def
+	CHECK_DEF=$< CHECK_LEFS='$(LAYOUT_LEFS)' CHECK_NETLIST=$(SYNTH_NETLIST) CHECK_CONFIG=flow/config.mk \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(chain|FAIL|floorplan|utilization)' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
 # CI
 # Sources and bench, the flow through global placement with its checks,
 # equivalence of that netlist with the RTL, and the early sign-off checks on
 # its DEF.
-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(FLOW_BUILD)/signoff-ci
-	$(MAKE) $(FLOW_BUILD)/$(TOP)_gp.def
+ci: ci-sources ci-flow eqcheck early
+
+ci-sources:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(FLOW_BUILD)/signoff-sources
+
+ci-flow: $(FLOW_BUILD)/$(TOP)_gp.def
 	FLOW_DB=$(RESULTS)/3_3_place_gp.odb \
 	  $(call run_layout_script,flow/check_flow.tcl,$(FLOW_BUILD)/check_flow.log)
-	$(call run_eqcheck,$(TOP),$(RTL),$(FLOW_BUILD)/$(TOP)_gp.v,$(SYNTH_DIR)/stages,$(FLOW_BUILD)/eqcheck)
-	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/$(TOP)_gp.def
+	tail -1 $(FLOW_BUILD)/check_flow.log
+
+eqcheck: $(FLOW_BUILD)/$(TOP)_gp.def
+	$(call run_eqcheck,$(TOP),$(RTL),$(FLOW_BUILD)/$(TOP)_gp_eq.v,$(SYNTH_DIR)/stages,$(FLOW_BUILD)/eqcheck)
+
+early: $(FLOW_BUILD)/$(TOP)_gp.def
+	signoff run signoff/$(TOP).toml --early $< -j $(FLOW_THREADS)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

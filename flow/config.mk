@@ -29,9 +29,10 @@ export NUM_CORES ?= 8
 
 # FLOORPLAN
 # Outline 4:1, from the synthesized cell area at 53% of the core (cells,
-# taps and macros); derived in runs/ and printed by 'make outline'.
-export DIE_AREA  = 0 0 391.68 97.92
-export CORE_AREA = 1.08 1.08 390.60 96.84
+# taps and macros): 6,454 um2 of cells from the first full synthesis,
+# 12,454 um2 of macros and 176 um2 of taps ('make outline'; runs/001).
+export DIE_AREA  = 0 0 384.48 96.12
+export CORE_AREA = 1.08 1.08 383.40 95.04
 
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
 export MACRO_ROWS_HALO_X   = 3

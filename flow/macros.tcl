@@ -23,8 +23,8 @@ proc macros_of {master pattern} {
     if {[[$inst getMaster] getName] ne $master || ![string match $pattern [$inst getName]]} {
       continue
     }
-    if {![regexp {\[(\d+)\]} [$inst getName] -> index]} {
-      set index [llength $found]
+    if {![regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
+      utl::error FLW 22 "no index in the name of [$inst getName]"
     }
     lappend found [list $index $inst]
   }
@@ -40,11 +40,12 @@ proc place {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-proc block_channel {x0 y0 x1 y1} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  odb::dbBlockage_create [ord::get_db_block] \
-    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+# Hard placement blockage over the channel between the placed pair; place_macro
+# snaps the macros to the M4 track grid, so their boxes give the edges.
+proc block_channel {west east} {
+  set wbox [$west getBBox]
+  set ebox [$east getBBox]
+  odb::dbBlockage_create [ord::get_db_block] [$wbox xMax] [$wbox yMin] [$ebox xMin] [$wbox yMax]
 }
 
 set windows [macros_of fakeram_256x64 *]
@@ -69,7 +70,7 @@ set centre [expr {($core_x0 + $core_x1) / 2}]
 proc place_pair {west east x y width channel height} {
   place $west $x $y MY
   place $east [expr {$x + $width + $channel}] $y R0
-  block_channel [expr {$x + $width}] $y [expr {$x + $width + $channel}] [expr {$y + $height}]
+  block_channel $west $east
 }
 
 # PLAN MEMORIES

@@ -15,6 +15,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The scan ports carry no function with scan_en at 0; the SDC holds them to one
+# period at the flops, with no delay outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # MACROS
 # The kit's views, with our own simulation models: the kit's RAM models OR new
 # data into the array, and its register file model has the wrong ports.
