@@ -89,11 +89,8 @@ outline: $(RESULTS)/1_synth.odb
 # A DEF for sign-off's early checks and for the picture.
 $(FLOW_BUILD)/$(TOP)_placed.def: $(RESULTS)/3_place.odb
 	FLOW_DB=$< FLOW_DEF=$@ FLOW_REPORT=$(FLOW_BUILD)/placed_timing.txt \
+	  FLOW_NETLIST=$(FLOW_BUILD)/$(TOP)_placed.v \
 	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/placed_views.log)
-
-$(FLOW_BUILD)/$(TOP)_gp.def: $(RESULTS)/3_3_place_gp.odb
-	FLOW_DB=$< FLOW_DEF=$@ FLOW_NETLIST=$(FLOW_BUILD)/$(TOP)_gp.v \
-	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/gp_views.log)
 
 picture: $(FLOW_BUILD)/$(TOP)_placed.def
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(CURDIR)/$(FLOW_BUILD)/$(TOP)_placed.png \
@@ -108,23 +105,25 @@ check-floorplan: $(FLOW_BUILD)/$(TOP)_placed.def
 	  status=$$?; grep -E '^(chain|FAIL|floorplan|utilization)' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
 # CI
-# Sources and bench, the flow through global placement with its checks,
-# equivalence of that netlist with the RTL, and the early sign-off checks on
-# its DEF.
+# Sources and bench, the flow through placement with its checks, equivalence
+# of the placed netlist with the RTL, and the early sign-off checks on its DEF.
 ci: ci-sources ci-flow eqcheck early
 
 ci-sources:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(FLOW_BUILD)/signoff-sources
 
-ci-flow: $(FLOW_BUILD)/$(TOP)_gp.def
-	FLOW_DB=$(RESULTS)/3_3_place_gp.odb \
+# Fails on a constraint that matches nothing, an unconstrained endpoint, an
+# illegal macro or an unconnected supply.
+ci-flow: $(FLOW_BUILD)/$(TOP)_placed.def
+	FLOW_DB=$(RESULTS)/3_place.odb \
 	  $(call run_layout_script,flow/check_flow.tcl,$(FLOW_BUILD)/check_flow.log)
+	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(FLOW_BUILD)/check_flow.log
 	tail -1 $(FLOW_BUILD)/check_flow.log
 
-eqcheck: $(FLOW_BUILD)/$(TOP)_gp.def
-	$(call run_eqcheck,$(TOP),$(RTL),$(FLOW_BUILD)/$(TOP)_gp_eq.v,$(SYNTH_DIR)/stages,$(FLOW_BUILD)/eqcheck)
+eqcheck: $(FLOW_BUILD)/$(TOP)_placed.def
+	$(call run_eqcheck,$(TOP),$(RTL),$(FLOW_BUILD)/$(TOP)_placed_eq.v,$(SYNTH_DIR)/stages,$(FLOW_BUILD)/eqcheck)
 
-early: $(FLOW_BUILD)/$(TOP)_gp.def
+early: $(FLOW_BUILD)/$(TOP)_placed.def
 	signoff run signoff/$(TOP).toml --early $< -j $(FLOW_THREADS)
 
 clean-flow:

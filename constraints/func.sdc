@@ -14,8 +14,7 @@ set_clock_uncertainty -setup 40 [get_clocks dec_clk]
 set_clock_uncertainty -hold 8 [get_clocks dec_clk]
 
 # MODE
-# Scan shift is off in functional mode. The layout flow leaves scan_en free,
-# so that the shift paths between flops also get hold repair.
+# Scan shift is off in functional mode.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # scan_en is 0 in functional mode: the flops take D.
   set_case_analysis 0 [get_ports scan_en]
@@ -57,6 +56,16 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set_input_delay {*}$dec_outside 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$dec_outside 0 [get_ports {scan_out[15]}]
+
+# Synthesis and layout leave scan_en free, so that the shift paths between
+# flops also get hold repair. It is static while the clocks run at speed and
+# feeds both domains, so it is bounded by ten core periods, with no hold
+# check, instead of a clocked budget.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay 0 [get_ports scan_en]
+  set_max_delay [expr {10 * $core_period}] -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
 
 # RESET INPUTS
 # Both resets are asynchronous at the port and enter only their reset
