@@ -1,0 +1,6 @@
+run,stage,synth_cells,registers,placed_cells,utilization_pct,slvt_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,note
+001,synthesis,44048,9853,,53.1,0,,,,,,first full synthesis: 6453.5 um2 of cells; outline 384.48 x 96.12 um derived from it
+002,placement,44048,9853,46911,56,4.2,82.0,0,-12.8,,,ideal clocks at SS; floorplan check failed on channel blockages and FIFO edge
+003,placement,44062,9853,,,,-482.4,-3475343.6,-22.8,,,scan_en given a clocked input delay of 0: its tree to every SE pin and clock gate misses
+003,placement,43886,9853,,,,4.3,0,-3451.0,,,scan_en under a ten-cycle multicycle: cross-clock hold of -3451 ps to dec_clk flops
+004,placement,43813,9853,47037,56,5.1,50.2,0,-12.8,,,scan_en bounded by ten core periods without hold; flow and floorplan checks pass
