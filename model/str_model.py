@@ -118,6 +118,7 @@ class Burst:
         self.unique_word = None
         self.threshold = None
         self.killed = False
+        self.cut = False
         self.records = []
 
     def last_round(self):
@@ -254,9 +255,9 @@ class Bank:
                 each.half = None
 
     def _align(self, word):
-        alive = [b for b in self.bursts_alive() if b.timeline == self.timeline]
-        for burst in alive:
-            self.warn("ALIGN while burst %d of carrier %d waits for words" % (burst.number, burst.carrier))
+        for burst in self.bursts_alive():
+            burst.cut = True
+            burst.end_cycle = self.cycle
         self.aligned = True
         self.timeline += 1
         self.superframe_length = (word & 0x7FF) + 1
