@@ -404,16 +404,40 @@ def run_config_plan(s):
     s.until(3 * length + 2)
     s.config([commit_word(0, junk=0x7FFFF)], carriers=(15,))
     s.until(4 * length + 40)
-    plan_c = sort_plan([(1, 1, 32, 64), (1, 2, 24, 64), (3, 3, 16, 72), (20, 5, 40, 64)])
+    plan_d = sort_plan([(1, 0, 2, 150), (1, 1, 64, 120), (3, 2, 21, 200), (5, 3, 13, 160),
+                        (10, 4, 50, 180), (12, 5, 7, 190), (15, 6, 33, 150), (30, 7, 30, 170),
+                        (30, 8, 45, 120), (40, 9, 5, 150), (8, 10, 61, 100), (20, 11, 40, 190),
+                        (25, 12, 17, 140), (50, 13, 9, 160), (58, 14, 2, 160), (59, 15, 64, 100)])
     s.config([params_word(5, 12)] + uw_words(0xD2B4C6A1))
-    s.config(plan_table(plan_c, junk) + [commit_word(len(plan_c))])
+    s.config(plan_table(plan_d, junk) + [commit_word(len(plan_d))])
     s.flush_config()
 
-    # realignment with a committed plan, then without one
-    s.align(200, junk=0x1234)
+    # realignment with a committed plan
+    s.align(240, junk=0x1234)
+    s.until(30)
+
+    # Realignment with another plan cuts every burst, some with their first estimate still in the CORDIC.
+    plan_e = sort_plan([(1, 0, 20, 64), (2, 1, 5, 70), (4, 2, 40, 66), (1, 3, 33, 80),
+                        (6, 4, 9, 72), (3, 5, 55, 64), (9, 6, 14, 75), (2, 7, 27, 64),
+                        (12, 8, 3, 68), (5, 9, 48, 70), (3, 10, 20, 64), (8, 11, 11, 78),
+                        (15, 12, 36, 64), (4, 13, 60, 64), (10, 14, 24, 70), (7, 15, 6, 66)])
+    s.config(plan_table(plan_e, junk) + [commit_word(len(plan_e))], carriers=(1, 8, 10, 15))
+    s.until(59)
+    if s.pending:
+        raise ValueError("config_plan: plan E not written before the cut")
+
+    def last_beats(script):
+        closing = [14, 4, 11, 7]
+        slots = [c for c in range(CARRIERS) for _ in range(1 if c in closing else 2)]
+        script.rng.shuffle(slots)
+        return slots + closing
+    s.one_round(order=last_beats)
+    s.align(240)
     s.until(100)
-    s.align(200)
-    s.until(95)
+
+    # realignment without a commit: the plan in force starts again
+    s.align(120)
+    s.until(100)
 
 
 def run_consecutive(s):
@@ -483,7 +507,8 @@ def run_aligned(s):
 
 
 def run_backpressure(s):
-    s.description = "random out_ready with long low stretches, then an overrun"
+    s.description = "random out_ready with long low stretches, an overrun, then three contexts held on every carrier"
+    s.gap_rate = 0.02
     s.lag_rounds = 40
     s.start()
     s.align(2048)
@@ -502,6 +527,9 @@ def run_backpressure(s):
     plan += stalled
     for carrier in (0, 1, 2, 3, 12, 13, 14, 15):
         plan.append((440 + carrier, carrier, 24, 80))
+    for carrier in range(CARRIERS):
+        for index in range(3):
+            plan.append((560 + 64 * index + carrier, carrier, 6 + (carrier + 4 * index) % 11, 64))
     plan = sort_plan(plan)
     s.config(plan_table(plan) + [commit_word(len(plan))])
     s.flush_config()
@@ -528,11 +556,17 @@ def run_backpressure(s):
     s.dec_hold(stall_dec, 1, 0, anchor=stall_from)
     s.dec_hold(1, 1, 1)
     s.groups.append(("overrun", stall_from, stall_from + int(stall_dec * 1.333 / 0.947), 100))
-    s.until(560)
+
+    # A stall of 95 rounds, short of an overrun, makes every carrier hold all three contexts.
+    s.until(570)
+    s.dec_hold(int(95 * ROUND_BEATS * 0.947 / 1.333), 1, 0, anchor=s.cycle())
+    s.dec_hold(1, 1, 1)
+    s.until(810)
 
 
 def run_core_reset(s):
     s.description = "core reset alone in mid-traffic, then ALIGN and bursts checked exactly"
+    s.gap_rate = 0.02
     s.start()
     s.align(2048)
     s.config([params_word(5, 12)] + uw_words(0x71C2B3A4))
@@ -566,6 +600,7 @@ def run_core_reset(s):
 def run_dec_reset(s):
     s.description = "decoder reset pulses alone in mid-traffic"
     s.lag_rounds = 10
+    s.gap_rate = 0.02
     s.start()
     s.align(2048)
     s.config([params_word(4, 13)] + uw_words(0x8E1D4B27))
@@ -573,9 +608,13 @@ def run_dec_reset(s):
     plan = []
     for carrier in range(CARRIERS):
         start = 2 + rng.randint(0, 40)
-        while start < 330:
-            length = rng.randint(64, 100)
-            plan.append((start, carrier, rng.choice((16, 32, 48)), length))
+        long_preambles = {1: [5, 60], 2: [40, 25], 3: [12, 53]}.get(carrier)
+        while True:
+            length = rng.randint(180, 200) if long_preambles else rng.randint(64, 100)
+            if start + length > 420:
+                break
+            preamble = long_preambles.pop(0) if long_preambles else rng.randint(2, 64)
+            plan.append((start, carrier, preamble, length))
             start += length + rng.randint(2, 30)
     plan = sort_plan(plan)
     s.config(plan_table(plan) + [commit_word(len(plan))])
@@ -602,16 +641,19 @@ def run_dec_reset(s):
 
 def run_long_drift(s):
     s.description = "long bursts with the symbol rate 0.2% off, a dithering offset and four base phases"
+    s.gap_rate = 0.02
     s.start()
     s.align(2048)
     s.config([params_word(5, 14)] + uw_words(0xC3A5E10F))
-    plan = [(2, 1, 64, 1500), (3, 2, 64, 1500), (5, 3, 64, 1200)]
+    # Each carrier's second preamble is 65 - P, so both values of every bit of P - 1 occur.
+    plan = [(2, 1, 64, 1500), (3, 2, 64, 1500), (5, 3, 64, 1200), (4, 0, 37, 900), (910, 0, 28, 500)]
     for index, carrier in enumerate((4, 5, 6, 7)):
-        plan.append((10 + 10 * index, carrier, 32, 200))
-        plan.append((400 + 10 * index, carrier, 64, 160))
-    for carrier in range(8, 16):
-        plan.append((20 + 7 * carrier, carrier, 48, 300))
-        plan.append((700 + 9 * carrier, carrier, 24, 400))
+        plan.append((10 + 10 * index, carrier, (21, 45, 53, 61)[index], 200))
+        plan.append((400 + 10 * index, carrier, 65 - (21, 45, 53, 61)[index], 600))
+    first = (5, 13, 29, 37, 50, 58, 63, 2)
+    for index, carrier in enumerate(range(8, 16)):
+        plan.append((20 + 7 * carrier, carrier, first[index], 300))
+        plan.append((700 + 9 * carrier, carrier, 65 - first[index], 400))
     plan = sort_plan(plan)
     s.config(plan_table(plan) + [commit_word(len(plan))])
     s.flush_config()
@@ -622,11 +664,24 @@ def run_long_drift(s):
     for index, carrier in enumerate((4, 5, 6, 7)):
         s.signal[(carrier, 0)] = {"delta": 0.125 + 0.25 * index}
         s.signal[(carrier, 1)] = {"delta": 0.125 + 0.25 * ((index + 2) % 4)}
+
+    # ready mostly high, so symbols queue behind their estimates now and then
+    pattern_rng = random.Random(9)
+    s.dec_hold(1, 1, 1, anchor=s.cycle())
+    total = 0
+    while total < 1500 * ROUND_BEATS:
+        low = pattern_rng.randint(120, 200) if pattern_rng.random() < 0.03 else pattern_rng.randint(1, 8)
+        high = pattern_rng.randint(10, 60)
+        s.dec_hold(low, 1, 0)
+        s.dec_hold(high, 1, 1)
+        total += low + high
+    s.dec_hold(1, 1, 1)
     s.until(3 + 1500 + 4)
 
 
 def run_boundary(s):
     s.description = "every carrier starting at the superframe boundary, plan ties reversed"
+    s.gap_rate = 0.02
     length = 100
     s.start()
     s.align(length)
@@ -706,8 +761,12 @@ def transmissions_for(script, bank, seed):
             start = setting.get("delta", rng.uniform(0.05, 0.95))
             delta = drift_delta(start, setting.get("rate", 0.0))
         unique_word = burst.unique_word if burst.unique_word is not None else 0
-        result.append(Transmission(burst.carrier, starts[burst.timeline] + burst.r0, burst.length,
-                                   burst.preamble, unique_word, delta, rng.getrandbits(32)))
+        first_round = starts[burst.timeline] + burst.r0
+        length = burst.length
+        if burst.cut:
+            length = min(length, script.align_rounds[burst.end_cycle] - first_round)
+        result.append(Transmission(burst.carrier, first_round, length, burst.preamble, unique_word, delta,
+                                   rng.getrandbits(32)))
     return result
 
 
@@ -728,7 +787,10 @@ def classify(script, bank):
         if burst.killed:
             mode = MODE_PREFIX
             reasons.append("core reset")
-        if len(burst.records) < burst.length and not burst.killed:
+        if burst.cut:
+            mode = MODE_PREFIX
+            reasons.append("ALIGN")
+        if len(burst.records) < burst.length and not (burst.killed or burst.cut):
             mode = MODE_PREFIX
             reasons.append("stream ends")
         exposed = [index + 1 for index, (_, low, high, _) in enumerate(script.groups) if first <= high and last >= low]
