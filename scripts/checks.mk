@@ -1,0 +1,90 @@
+# OWN CHECKS
+# The targets that the sign-off command does not measure. Each check prints
+# its FIGURE, and fails on a miss and whenever it cannot run. The four-state
+# check is in tools/checks.mk, and utilization at the outline is part of
+# check-floorplan.
+CHECK_DIR          = build/checks
+CHECK_THREADS      = 4
+CHECK_RTL         := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECK_MACRO_MODELS = tb/macros/fakeram_256x64.v tb/macros/fakeram7_256x34.v tb/macros/fakeregfile_64x64.v
+CHECK_RTL_MODELS   = $(CHECK_MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.v
+CHECK_CELL_MODELS  = $(CHECK_DIR)/cells/asap7_cells_L.v $(CHECK_DIR)/cells/asap7_cells_SL.v
+CHECK_LEFS        ?= $(LAYOUT_LEFS)
+
+LATENCY_CASE ?= tests/cases/single_burst
+VT_DESIGN    ?= $(FLOW_BUILD)/$(TOP)_final.def
+SCAN_NETLIST ?= $(FLOW_BUILD)/$(TOP)_placed.v
+
+OWN_CHECKS = check-latency check-vt check-scan check-xprop check-floorplan
+
+.PHONY: checks check-latency check-vt check-scan check-bad-inputs
+
+checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $(words $(OWN_CHECKS)) own checks failed"; \
+	[ $$failed -eq 0 ]
+
+# CELL MODELS
+# The kit's models under the LVT and SLVT names, outside the repository.
+$(CHECK_CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py --out $(CHECK_DIR)/cells
+
+# LATENCY
+# A probe bench on the RTL, from the last preamble beat at in_data to the
+# egress write of the burst's first record.
+LATENCY_BIN = $(CHECK_DIR)/latency/Vstr_latency_tb
+
+$(LATENCY_BIN): $(CHECK_RTL) $(CHECK_RTL_MODELS) tests/latency/str_latency_tb.sv
+	@mkdir -p $(CHECK_DIR)/latency
+	verilator --binary --timing --assert -Wno-fatal -j $(CHECK_THREADS) --top-module str_latency_tb \
+	  -Mdir $(CHECK_DIR)/latency/obj -o ../Vstr_latency_tb $^ \
+	  > $(CHECK_DIR)/latency/build.log 2>&1 || (tail -30 $(CHECK_DIR)/latency/build.log; exit 1)
+
+check-latency: $(LATENCY_BIN)
+	python3 scripts/check_latency.py --binary $(LATENCY_BIN) --case $(LATENCY_CASE) \
+	  --log $(CHECK_DIR)/latency/$(notdir $(LATENCY_CASE)).log
+
+# SLVT SHARE
+check-vt:
+	python3 scripts/check_vt_share.py $(VT_DESIGN)
+
+# SCAN SHIFT
+check-scan: $(CHECK_CELL_MODELS)
+	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --lef $(CHECK_LEFS) \
+	  --models $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) --out $(CHECK_DIR)/scan
+
+# BAD INPUTS
+# Every check must fail on each of these, and the scan check must pass on
+# the small netlist that the bad ones are made from.
+# $(call must_fail,LABEL,COMMAND)
+define must_fail
+if $(2) > $(CHECK_DIR)/bad/$(1).log 2>&1; then \
+  echo "$(1): passed, but must fail"; failed=$$((failed + 1)); \
+else \
+  echo "$(1): fails, $$(grep -E 'FAIL|ERROR' $(CHECK_DIR)/bad/$(1).log | head -1)"; \
+fi;
+endef
+
+check-bad-inputs: $(LATENCY_BIN) $(CHECK_CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/bad; failed=0; \
+	$(call must_fail,latency-waiting,python3 scripts/check_latency.py --binary $(LATENCY_BIN) \
+	  --case tests/cases/check_latency/waiting --log $(CHECK_DIR)/bad/latency-waiting.sim.log) \
+	$(call must_fail,latency-missing,python3 scripts/check_latency.py --binary $(LATENCY_BIN) \
+	  --case tests/cases/check_latency/missing --log $(CHECK_DIR)/bad/latency-missing.sim.log) \
+	for design in tests/cases/check_vt/*; do \
+	  $(call must_fail,vt-$$(basename $$design),python3 scripts/check_vt_share.py $$design) \
+	done; \
+	$(call must_fail,vt-missing,python3 scripts/check_vt_share.py tests/cases/check_vt/missing.def) \
+	for netlist in se_low broken; do \
+	  $(call must_fail,scan-$$netlist,python3 scripts/check_scan.py --netlist tests/cases/check_scan/$$netlist.v \
+	    --lef $(CHECK_LEFS) --models $(CHECK_CELL_MODELS) --out $(CHECK_DIR)/bad/scan-$$netlist) \
+	done; \
+	python3 scripts/check_scan.py --netlist tests/cases/check_scan/good.v --lef $(CHECK_LEFS) \
+	  --models $(CHECK_CELL_MODELS) --out $(CHECK_DIR)/bad/scan-good > $(CHECK_DIR)/bad/scan-good.log 2>&1 \
+	  && echo "scan-good: passes" || { echo "scan-good: fails, but must pass"; failed=$$((failed + 1)); }; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop-bad-inputs || failed=$$((failed + 1)); \
+	echo "$$failed bad inputs were not caught"; \
+	[ $$failed -eq 0 ]
