@@ -47,11 +47,11 @@ $(SYNTH) ref --top $(1) $(foreach lib,$(LAYOUT_SLOW_LIBS),--lib $(lib)) \
 cp $(3) $(5)/in/net.v
 cp -r $(4) $(5)/in/stages
 sed -e 's|@TOP@|$(1)|g' \
-    -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(LAYOUT_SLOW_LIBS)))|' \
+    -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(LAYOUT_SLOW_LIBS)))'|" \
     tools/eqcheck.yaml > $(5)/job.yaml
 cd $$(realpath $(5)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -15 eqcheck.log; exit $$status
 endef
 comma := ,
-space :=
-space +=
+empty :=
+space := $(empty) $(empty)
