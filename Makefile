@@ -41,8 +41,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/cells.mk flow/macros.tcl flow/pins.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl $(FUNC_SDC)
 
 .PHONY: synth floorplan place cts route final outline picture \
-        ci ci-sources ci-flow eqcheck early check-floorplan \
-        gds lef liberty netlist spef sdc views clean-flow
+        ci ci-sources ci-flow eqcheck early check-floorplan clean-flow
 
 # STAGES
 # Each stage saves its database under $(RESULTS), and starts from the one
@@ -52,7 +51,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(FLOW_BUILD)/$(TOP)_placed.def
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.odb
+final: $(RESULTS)/6_final.odb $(FLOW_BUILD)/$(TOP)_final.def
 
 $(SYNTH_NETLIST): $(RTL) $(FUNC_SDC) flow/cells.mk tools/synth.tcl tools/flow.mk
 	$(call run_synthesis,$(TOP),$(RTL),$(FUNC_SDC),$(SYNTH_DIR))
@@ -91,6 +90,11 @@ $(FLOW_BUILD)/$(TOP)_placed.def: $(RESULTS)/3_place.odb
 	FLOW_DB=$< FLOW_DEF=$@ FLOW_REPORT=$(FLOW_BUILD)/placed_timing.txt \
 	  FLOW_NETLIST=$(FLOW_BUILD)/$(TOP)_placed.v \
 	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/placed_views.log)
+
+# The routed DEF that sign-off reads.
+$(FLOW_BUILD)/$(TOP)_final.def: $(RESULTS)/6_final.odb
+	FLOW_DB=$< FLOW_DEF=$@ FLOW_REPORT=$(FLOW_BUILD)/final_timing.txt \
+	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/final_views.log)
 
 picture: $(FLOW_BUILD)/$(TOP)_placed.def
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(CURDIR)/$(FLOW_BUILD)/$(TOP)_placed.png \

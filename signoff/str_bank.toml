@@ -41,6 +41,16 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 
 # CROSSINGS
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.write_gray*", "u_egress.read_gray*"]
+reason = "Gray-coded FIFO pointers: one bit changes for each write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.write_request$*", "u_egress.read_request$*", "u_egress.read_ack$*"]
+reason = "FIFO reset handshake: each level is held until the other side has seen it"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "dec_rst_n"]
 modes = ["func"]
