@@ -66,7 +66,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl

@@ -49,13 +49,21 @@ set_input_delay {*}$dec_outside -min 0 [get_ports out_ready]
 
 # SCAN PORTS
 # Chains 0 to 14 are on core_clk and chain 15 on dec_clk. The ports carry no
-# function here, so they are only held to one period at the flops.
+# function here, so they get only a token 100 ps outside.
+set core_scan_inputs {}
+set core_scan_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
-  set_input_delay {*}$core_outside 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$core_outside 0 [get_ports "scan_out\[$chain\]"]
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$dec_outside 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$dec_outside 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$core_outside -max 100 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 100 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$dec_outside -max 100 [get_ports {scan_in[15]}]
+set_input_delay {*}$dec_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$dec_outside -max 100 [get_ports {scan_out[15]}]
+set_output_delay {*}$dec_outside -min 0 [get_ports {scan_out[15]}]
 
 # Synthesis and layout leave scan_en free, so that the shift paths between
 # flops also get hold repair. It is static while the clocks run at speed and

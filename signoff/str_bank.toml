@@ -16,13 +16,13 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # SCAN PORTS IN FUNCTIONAL MODE
-# The scan ports carry no function with scan_en at 0; the SDC holds them to one
-# period at the flops, with no delay outside.
+# The scan ports carry no function with scan_en at 0; the SDC gives them a
+# token 100 ps outside.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # MACROS
 # The kit's views, with our own simulation models: the kit's RAM models OR new
