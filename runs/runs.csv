@@ -4,3 +4,6 @@ run,stage,synth_cells,registers,placed_cells,utilization_pct,slvt_pct,setup_wns_
 003,placement,44062,9853,,,,-482.4,-3475343.6,-22.8,,,scan_en given a clocked input delay of 0: its tree to every SE pin and clock gate misses
 003,placement,43886,9853,,,,4.3,0,-3451.0,,,scan_en under a ten-cycle multicycle: cross-clock hold of -3451 ps to dec_clk flops
 004,placement,43813,9853,47037,56,5.1,50.2,0,-12.8,,,scan_en bounded by ten core periods without hold; flow and floorplan checks pass
+005,placement,43838,9852,47752,56,4.5,-15.7,-15.7,-12.8,,,RTL with the committed FIFO; placed netlist proved equal to the RTL
+006,placement,43838,9852,,56,,-48.4,-48.4,-12.7,,,scan ports given 100 ps in func; early sign-off PARTIAL (lock placement exceptions constrained sdc pass)
+007,placement,43838,9852,46766,55,1.2,57.2,0,-9.0,,,setup repair after detailed placement; equivalence flow and floorplan checks pass
