@@ -49,7 +49,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/cells.mk flow/macros.tcl flow/pins.tcl \
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(FLOW_BUILD)/$(TOP)_placed.def
-cts: $(RESULTS)/4_cts.odb
+cts: $(RESULTS)/4_cts.odb $(FLOW_BUILD)/$(TOP)_cts.def
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb $(FLOW_BUILD)/$(TOP)_final.def
 
@@ -91,9 +91,13 @@ $(FLOW_BUILD)/$(TOP)_placed.def: $(RESULTS)/3_place.odb
 	  FLOW_NETLIST=$(FLOW_BUILD)/$(TOP)_placed.v \
 	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/placed_views.log)
 
+$(FLOW_BUILD)/$(TOP)_cts.def: $(RESULTS)/4_cts.odb
+	FLOW_DB=$< FLOW_DEF=$@ FLOW_REPORT=$(FLOW_BUILD)/cts_timing.txt FLOW_TREE_BUILT=1 \
+	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/cts_views.log)
+
 # The routed DEF that sign-off reads.
 $(FLOW_BUILD)/$(TOP)_final.def: $(RESULTS)/6_final.odb
-	FLOW_DB=$< FLOW_DEF=$@ FLOW_REPORT=$(FLOW_BUILD)/final_timing.txt \
+	FLOW_DB=$< FLOW_DEF=$@ FLOW_REPORT=$(FLOW_BUILD)/final_timing.txt FLOW_TREE_BUILT=1 \
 	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/final_views.log)
 
 picture: $(FLOW_BUILD)/$(TOP)_placed.def

@@ -57,6 +57,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 # and timing is repaired after that (post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 5
 
 export SKIP_REPORT_METRICS = 1

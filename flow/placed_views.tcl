@@ -1,4 +1,4 @@
-# VIEWS OF A PLACED STAGE
+# VIEWS OF A SAVED STAGE
 # DEF for sign-off and pictures, timing at both corners, and optionally the
 # netlist with and without the scan outputs (the second for equivalence).
 define_corners slow fast
@@ -9,7 +9,16 @@ foreach lib $::env(LAYOUT_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(FLOW_DB)
+
+# Behind a clock tree the port delays count from the registers' mean clock
+# arrival, and the clocks are propagated.
+if {[info exists ::env(FLOW_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
+if {[info exists ::env(FLOW_TREE_BUILT)]} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
@@ -24,6 +33,10 @@ if {[info exists ::env(FLOW_REPORT)]} {
   report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 >> $report
   report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
+  if {[info exists ::env(FLOW_TREE_BUILT)]} {
+    report_clock_skew -digits 1 >> $report
+    report_clock_latency -digits 1 >> $report
+  }
   report_design_area >> $report
 }
 
