@@ -152,6 +152,7 @@ class Script:
         self.extra_rate = 0.0
         self.lag_rounds = 70
         self.groups = []
+        self.late = {}
         self.marks = None
         self.window = 0
         self.latency_carrier = None
@@ -206,9 +207,10 @@ class Script:
 
     # ROUNDS
     def shuffled_order(self):
-        order = [c for c in range(CARRIERS) for _ in range(2)]
+        closing = list(self.late.get(self.bank_round, ()))
+        order = [c for c in range(CARRIERS) for _ in range(1 if c in closing else 2)]
         self.rng.shuffle(order)
-        return order
+        return order + closing
 
     def place_config(self, order):
         placed = {}
@@ -417,10 +419,13 @@ def run_config_plan(s):
     s.until(30)
 
     # Realignment with another plan cuts every burst, some with their first estimate still in the CORDIC.
-    plan_e = sort_plan([(1, 0, 20, 64), (2, 1, 5, 70), (4, 2, 40, 66), (1, 3, 33, 80),
-                        (6, 4, 9, 72), (3, 5, 55, 64), (9, 6, 14, 75), (2, 7, 27, 64),
-                        (12, 8, 3, 68), (5, 9, 48, 70), (3, 10, 20, 64), (8, 11, 11, 78),
-                        (15, 12, 36, 64), (4, 13, 60, 64), (10, 14, 24, 70), (7, 15, 6, 66)])
+    # Carriers 4, 7, 11 and 14 start again at once. Carriers 1, 8, 10 and 15, cut in their
+    # preambles, are taken again with the same preamble in the round where the old one would
+    # have ended, counting rounds across the realignment.
+    plan_e = sort_plan([(1, 0, 20, 64), (5, 1, 64, 70), (4, 2, 40, 66), (1, 3, 33, 80),
+                        (1, 4, 9, 72), (3, 5, 55, 64), (9, 6, 14, 75), (1, 7, 27, 64),
+                        (15, 8, 45, 68), (5, 9, 48, 70), (9, 10, 61, 100), (1, 11, 11, 78),
+                        (15, 12, 36, 64), (4, 13, 60, 64), (1, 14, 24, 70), (63, 15, 64, 66)])
     s.config(plan_table(plan_e, junk) + [commit_word(len(plan_e))], carriers=(1, 8, 10, 15))
     s.until(59)
     if s.pending:
@@ -433,11 +438,13 @@ def run_config_plan(s):
         return slots + closing
     s.one_round(order=last_beats)
     s.align(240)
-    s.until(100)
+    s.late = {4: [1], 8: [10], 14: [8], 62: [15]}
+    s.until(150)
+    s.late = {}
 
     # realignment without a commit: the plan in force starts again
-    s.align(120)
-    s.until(100)
+    s.align(240)
+    s.until(150)
 
 
 def run_consecutive(s):
@@ -645,15 +652,23 @@ def run_long_drift(s):
     s.start()
     s.align(2048)
     s.config([params_word(5, 14)] + uw_words(0xC3A5E10F))
-    # Each carrier's second preamble is 65 - P, so both values of every bit of P - 1 occur.
-    plan = [(2, 1, 64, 1500), (3, 2, 64, 1500), (5, 3, 64, 1200), (4, 0, 37, 900), (910, 0, 28, 500)]
+    # Four back-to-back bursts a carrier pass through all three contexts. Each is P + 128 j
+    # long, so its last estimate is taken in its last round, after the next burst was taken.
+    # The second preamble is 65 - P, so both values of every bit of P - 1 occur.
+    def chain(carrier, start, preambles, estimates):
+        for preamble, count in zip(preambles, estimates):
+            plan.append((start, carrier, preamble, preamble + 128 * count))
+            start += preamble + 128 * count
+            s.late.setdefault(start - 1, []).append(carrier)
+
+    plan = [(2, 1, 64, 1500), (3, 2, 64, 1500), (5, 3, 64, 1200)]
+    chain(0, 4, (37, 28, 50, 20), (2, 3, 2, 3))
     for index, carrier in enumerate((4, 5, 6, 7)):
-        plan.append((10 + 10 * index, carrier, (21, 45, 53, 61)[index], 200))
-        plan.append((400 + 10 * index, carrier, 65 - (21, 45, 53, 61)[index], 600))
-    first = (5, 13, 29, 37, 50, 58, 63, 2)
+        first = (21, 45, 53, 61)[index]
+        chain(carrier, 10 + 10 * index, (first, 65 - first, (9, 33, 2, 40)[index], 16), (1, 3, 3, 2))
     for index, carrier in enumerate(range(8, 16)):
-        plan.append((20 + 7 * carrier, carrier, first[index], 300))
-        plan.append((700 + 9 * carrier, carrier, 65 - first[index], 400))
+        first = (5, 13, 29, 37, 50, 58, 63, 2)[index]
+        chain(carrier, 20 + 7 * index, (first, 65 - first, (first * 7) % 63 + 2, 30), (2, 3, 2, 3))
     plan = sort_plan(plan)
     s.config(plan_table(plan) + [commit_word(len(plan))])
     s.flush_config()
