@@ -75,8 +75,8 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final_report.tcl
+	$(ORFS) do-finish do-gds
 
 # OUTLINE
 # Core and die from the synthesized cell area at 53% utilization.

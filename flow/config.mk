@@ -59,4 +59,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
 
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_report.tcl
+
 export SKIP_REPORT_METRICS = 1
