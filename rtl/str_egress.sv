@@ -84,7 +84,7 @@ module str_egress (
     if (read_ack_seen) begin
       write_request <= 1'b0;
       write_waiting <= rst | write_request | write_waiting;
-    end else if (rst | write_request | (!write_waiting & read_request_seen)) begin
+    end else if (rst | write_request | read_request_seen) begin
       write_request <= 1'b1;
       write_waiting <= 1'b0;
     end else begin
@@ -160,17 +160,15 @@ module str_egress (
     .q   (write_gray_seen)
   );
 
-  // A decoder reset raises one request, and the read side stays stopped
-  // until the reset ends, so records written after that handshake are kept.
-  logic read_served;  // the request of this decoder reset was taken
-
+  // A decoder reset holds a request until the write side answers after the
+  // reset, so the read side runs again only after a handshake that follows
+  // the reset, whatever state it started in.
   always_ff @(posedge dec_clk) begin
     read_ack <= write_request_seen;
-    read_served <= dec_rst & (read_served | write_request_seen);
-    if (write_request_seen) begin
-      read_request <= 1'b0;
-    end else if (dec_rst & !read_served) begin
+    if (dec_rst) begin
       read_request <= 1'b1;
+    end else if (write_request_seen) begin
+      read_request <= 1'b0;
     end
   end
 
