@@ -7,3 +7,7 @@ run,stage,synth_cells,registers,placed_cells,utilization_pct,slvt_pct,setup_wns_
 005,placement,43838,9852,47752,56,4.5,-15.7,-15.7,-12.8,,,RTL with the committed FIFO; placed netlist proved equal to the RTL
 006,placement,43838,9852,,56,,-48.4,-48.4,-12.7,,,scan ports given 100 ps in func; early sign-off PARTIAL (lock placement exceptions constrained sdc pass)
 007,placement,43838,9852,46766,55,1.2,57.2,0,-9.0,,,setup repair after detailed placement; equivalence flow and floorplan checks pass
+008,cts,43838,9852,57479,,,38.0,0,15.0,,,hold margin 20 ps: 9999 hold buffers (the limit) on scan hops
+008,cts,43838,9852,50469,56,1.2,38.0,0,5.4,,,hold margin 5 ps: 2989 hold buffers; core_clk skew 17.3 ps
+008,route,43838,9852,51946,,2.3,33.9,0,6.0,0,0,flow estimate after routing; GDS merged
+008,signoff,43838,9852,51946,,2.3,54.6,0,3.4,,,signoff slack electrical crossings pass on the routed DEF (extracted)

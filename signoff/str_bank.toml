@@ -64,7 +64,28 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low"
 
 # POWER
-# Feed points where the hub chip's bumps land on the M9 straps: each rail's
-# bumps stand 50 um apart, and each bump feeds its strap over a 16 um pad.
+# Feed points where the hub chip's bumps land on the M9 straps. Each rail's
+# straps and bumps stand 50 um apart (VDD at x = 38.08 + 50k um, VSS at
+# x = 13.08 + 50k um), in two rows at y = 23 and 73 um, and each bump feeds
+# its strap over a 16 um pad (points at the centre and 8 um either side).
 [power]
 mode = "func"
+sources.VDD = [
+  ["M9", 38.08, 15.0], ["M9", 38.08, 23.0], ["M9", 38.08, 31.0], ["M9", 38.08, 65.0], ["M9", 38.08, 73.0], ["M9", 38.08, 81.0],
+  ["M9", 88.08, 15.0], ["M9", 88.08, 23.0], ["M9", 88.08, 31.0], ["M9", 88.08, 65.0], ["M9", 88.08, 73.0], ["M9", 88.08, 81.0],
+  ["M9", 138.08, 15.0], ["M9", 138.08, 23.0], ["M9", 138.08, 31.0], ["M9", 138.08, 65.0], ["M9", 138.08, 73.0], ["M9", 138.08, 81.0],
+  ["M9", 188.08, 15.0], ["M9", 188.08, 23.0], ["M9", 188.08, 31.0], ["M9", 188.08, 65.0], ["M9", 188.08, 73.0], ["M9", 188.08, 81.0],
+  ["M9", 238.08, 15.0], ["M9", 238.08, 23.0], ["M9", 238.08, 31.0], ["M9", 238.08, 65.0], ["M9", 238.08, 73.0], ["M9", 238.08, 81.0],
+  ["M9", 288.08, 15.0], ["M9", 288.08, 23.0], ["M9", 288.08, 31.0], ["M9", 288.08, 65.0], ["M9", 288.08, 73.0], ["M9", 288.08, 81.0],
+  ["M9", 338.08, 15.0], ["M9", 338.08, 23.0], ["M9", 338.08, 31.0], ["M9", 338.08, 65.0], ["M9", 338.08, 73.0], ["M9", 338.08, 81.0],
+]
+sources.VSS = [
+  ["M9", 13.08, 15.0], ["M9", 13.08, 23.0], ["M9", 13.08, 31.0], ["M9", 13.08, 65.0], ["M9", 13.08, 73.0], ["M9", 13.08, 81.0],
+  ["M9", 63.08, 15.0], ["M9", 63.08, 23.0], ["M9", 63.08, 31.0], ["M9", 63.08, 65.0], ["M9", 63.08, 73.0], ["M9", 63.08, 81.0],
+  ["M9", 113.08, 15.0], ["M9", 113.08, 23.0], ["M9", 113.08, 31.0], ["M9", 113.08, 65.0], ["M9", 113.08, 73.0], ["M9", 113.08, 81.0],
+  ["M9", 163.08, 15.0], ["M9", 163.08, 23.0], ["M9", 163.08, 31.0], ["M9", 163.08, 65.0], ["M9", 163.08, 73.0], ["M9", 163.08, 81.0],
+  ["M9", 213.08, 15.0], ["M9", 213.08, 23.0], ["M9", 213.08, 31.0], ["M9", 213.08, 65.0], ["M9", 213.08, 73.0], ["M9", 213.08, 81.0],
+  ["M9", 263.08, 15.0], ["M9", 263.08, 23.0], ["M9", 263.08, 31.0], ["M9", 263.08, 65.0], ["M9", 263.08, 73.0], ["M9", 263.08, 81.0],
+  ["M9", 313.08, 15.0], ["M9", 313.08, 23.0], ["M9", 313.08, 31.0], ["M9", 313.08, 65.0], ["M9", 313.08, 73.0], ["M9", 313.08, 81.0],
+  ["M9", 363.08, 15.0], ["M9", 363.08, 23.0], ["M9", 363.08, 31.0], ["M9", 363.08, 65.0], ["M9", 363.08, 73.0], ["M9", 363.08, 81.0],
+]
