@@ -75,6 +75,7 @@ module str_egress (
   logic [7:0] write_pointer;
   logic [7:0] write_next;
   logic [7:0] write_gray;
+  logic [7:0] read_gray;
   logic [7:0] read_gray_seen;
   logic [7:0] read_pointer_seen;
 
@@ -149,7 +150,6 @@ module str_egress (
   logic       read_stop;
   logic       read_clear;
   logic [7:0] read_next;
-  logic [7:0] read_gray;
   logic [7:0] write_gray_seen;
 
   str_sync #(
@@ -269,14 +269,16 @@ module str_egress (
 
   // CHECKS
   // The scheduler issues against held, so a write never meets a full FIFO.
-  no_write_when_full: assert property (
-    @(posedge clk) disable iff (write_stop)
-    wr_valid |-> (write_pointer - read_pointer_seen) != 8'd128
-  );
+  always_ff @(posedge clk) begin
+    if (wr_valid && !write_stop) begin
+      no_write_when_full: assert ((write_pointer - read_pointer_seen) != 8'd128);
+    end
+  end
 
-  no_queue_overflow: assert property (
-    @(posedge dec_clk) disable iff (read_stop)
-    pending & !port_free |-> !spare_valid
-  );
+  always_ff @(posedge dec_clk) begin
+    if (pending && !port_free && !read_stop) begin
+      no_queue_overflow: assert (!spare_valid);
+    end
+  end
 
 endmodule
