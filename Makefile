@@ -25,6 +25,7 @@ export LAYOUT_SLOW_LIBS LAYOUT_FAST_LIBS
 
 include tools/flow.mk
 -include tb/bench.mk
+.DEFAULT_GOAL := place
 
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  = constraints/func.sdc

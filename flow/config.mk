@@ -57,6 +57,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 # and timing is repaired after that (post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
+
+# A hold margin of 20 ps buffered nearly every scan hop; 5 ps keeps the
+# flow's hold within a few ps of sign-off's (runs/008).
 export HOLD_SLACK_MARGIN = 5
 
 # FINAL
