@@ -20,24 +20,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.947, "target_ns": 0.947},
-    {"port": "dec_clk", "period_ns": 1.333, "target_ns": 1.333}
+    {
+      "port": "core_clk",
+      "period_ns": 0.947,
+      "target_ns": 0.947
+    },
+    {
+      "port": "dec_clk",
+      "period_ns": 1.333,
+      "target_ns": 1.333
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "dec_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "dec_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "str_bank_tb",
-    "files": ["tb/macros/fakeram_256x64.v", "tb/macros/fakeram7_256x34.v", "tb/macros/fakeregfile_64x64.v", "tb/str_bank_tb.sv"],
+    "files": [
+      "tb/macros/fakeram_256x64.v",
+      "tb/macros/fakeram7_256x34.v",
+      "tb/macros/fakeregfile_64x64.v",
+      "tb/str_bank_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=single_burst",
+      "+test=config_plan",
+      "+test=consecutive",
+      "+test=aligned",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=dec_reset",
+      "+test=long_drift",
+      "+test=boundary"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/str_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x34", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_out_symbols_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A new frequency estimator applied to burst transmission (Bergogne, Sehier, Bousquet), section I"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_out_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A new frequency estimator applied to burst transmission (Bergogne, Sehier, Bousquet), section I"
+    ]
+  }
 }
