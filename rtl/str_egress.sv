@@ -79,10 +79,16 @@ module str_egress (
   logic [7:0] read_gray_seen;
   logic [7:0] read_pointer_seen;
 
-  // An unknown acknowledge takes the else branch, so a reset alone gives
-  // the flags known values in a four-state simulation.
+  // With both resets on, the read side is held by its own request and the
+  // write side has written nothing since its last clear, so the request can
+  // be forced. That gives every flag a known value after a reset of both
+  // sides even from an unknown start, and any clear it causes is of a
+  // pointer that is already zero.
   always_ff @(posedge clk) begin
-    if (read_ack_seen) begin
+    if (rst & read_request_seen) begin
+      write_request <= 1'b1;
+      write_waiting <= 1'b0;
+    end else if (read_ack_seen) begin
       write_request <= 1'b0;
       write_waiting <= rst | write_request | write_waiting;
     end else if (rst | write_request | read_request_seen) begin
