@@ -30,8 +30,8 @@ module str_egress (
 
   // RESET HANDSHAKE
   // A reset on either side runs a four-phase handshake that the write side
-  // sequences, and no reset forces a flag, so every acknowledge that the
-  // write side sees answers its own request:
+  // sequences, and no reset forces the acknowledge, so every acknowledge
+  // that the write side sees answers its own request:
   // - the write side raises its request (after its own reset or a read-side
   //   request) only while it sees the acknowledge low,
   // - the read side acknowledges while it sees the request and never reads
