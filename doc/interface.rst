@@ -310,10 +310,12 @@ Fourth burst of one carrier                     Entry dropped (three contexts).
 Resets
 ------
 
-Both resets are asynchronous at the port, synchronized in their own domain and
-applied synchronously. Each must be held low for at least 4 cycles of its own
-clock, and both clocks must run during a reset and for 16 ``dec_clk`` cycles
-after the later one ends.
+Both resets are asynchronous at the port, synchronized in their own domain by
+two flops and applied synchronously. Each must be held low for at least 4
+cycles of its own clock. At power-up both must be low together for at least 8
+``dec_clk`` cycles, so that the two sides of the output FIFO start from a known
+handshake. Both clocks must run during a reset and for 24 ``dec_clk`` cycles
+after the later one ends, which covers the handshake between the FIFO's sides.
 
 - Core reset alone: every plan, context, accumulator and configuration value is
   cleared, and the bank waits for ``ALIGN``. The output FIFO is emptied on both
@@ -323,10 +325,16 @@ after the later one ends.
 - Decoder reset alone: the output FIFO is emptied on both sides. The core keeps
   running; records that reach the FIFO before the handshake between the two
   sides ends are dropped, and later ones are delivered.
-- In both cases ``out_valid`` is 0 while either side is in reset and stays 0
-  until a record written after the handshake arrives. A record from before the
-  reset is never sent after it. The first transfer can happen at the first
-  ``dec_clk`` edge where ``out_valid`` is 1.
+- ``out_valid`` is 0 in every ``dec_clk`` cycle in which the decoder side's
+  synchronized reset is active, from the second rising edge at which
+  ``dec_rst_n`` is low, so no record leaves while the read side is in reset.
+- After a core reset, ``out_valid`` falls once the handshake request has
+  crossed, at most 4 ``dec_clk`` edges after the core side's synchronized reset
+  is active. Records already in the FIFO may still be read until then.
+- In both cases ``out_valid`` then stays 0 until a record written after the
+  handshake arrives, and a record from before the handshake is never sent after
+  it. The first transfer can happen at the first ``dec_clk`` edge where
+  ``out_valid`` is 1.
 
 Scan
 ----

@@ -167,7 +167,7 @@ class Script:
         for _ in range(count):
             self.emit(0)
 
-    def start(self, core_low=10, dec_low=8, idle=40):
+    def start(self, core_low=16, dec_low=12, idle=40):
         self.rst_n = 0
         self.idle(core_low)
         self.rst_n = 1

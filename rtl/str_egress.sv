@@ -195,6 +195,7 @@ module str_egress (
   // OUTPUT QUEUE
   // The port register and one spare take the read that is in flight, so a
   // read is issued when both would not be full after this edge.
+  logic        port_valid;    // port register holds a record
   logic        spare_valid;
   logic [63:0] spare_data;
   logic        pending;       // read issued last cycle, data at the macro output
@@ -206,8 +207,11 @@ module str_egress (
   logic        port_load;
   logic        spare_load;
 
+  // The synchronized reset masks the port register, so that no record
+  // leaves in a cycle in which the read side is in reset.
+  assign out_valid = port_valid & !dec_rst;
   assign transfer = out_valid & out_ready;
-  assign port_free = !out_valid | transfer;
+  assign port_free = !port_valid | transfer;
   assign arriving_data = read_data[pending_odd];
 
   always_comb begin
@@ -223,12 +227,12 @@ module str_egress (
   always_ff @(posedge dec_clk) begin
     if (read_stop) begin
       pending <= 1'b0;
-      out_valid <= 1'b0;
+      port_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
       pending <= read_issue;
       if (port_free) begin
-        out_valid <= spare_valid | pending;
+        port_valid <= spare_valid | pending;
         spare_valid <= spare_valid & pending;
       end else begin
         spare_valid <= spare_valid | pending;
