@@ -7,15 +7,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 (over the macros too, to reach their
 # M4 pins), sparse M7 straps to join M6 to M8, and a mesh on M8 and M9 under
-# the bumps. Each rail's M9 straps stand 50 um apart.
+# the bumps. Each rail's bumps stand 50 um apart, each over two M9 straps
+# 6 um apart. pdngen allows at most 2 um on M8 and M9, and M9's sheet
+# resistance made single 1.6 um straps the largest part of the drop.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 4.0
+foreach offset {9.0 15.0} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -28,8 +32,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACROS
-# Their supply pins are M4 bars across the whole macro; the core's M5 straps
-# pass over them.
+# Their supply pins are M4 bars across the whole macro. The core's M5 straps
+# (5.4 um pitch) met only one or two bars' worth of a FIFO macro, which then
+# showed the worst drop, so each macro gets M5 straps of its own at 1.08 um.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

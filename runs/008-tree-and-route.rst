@@ -75,4 +75,30 @@ parasitics extracted afresh:
 Setup slack at SS is +54.6 ps and hold slack +3.4 ps, in both modes. Paths
 through the macros are estimates, since their timing views are typical only.
 
-Not run: the power and drop checks, DRC and LVS, and the function group.
+The power and drop checks (``--only power,ir``) on the same DEF, fed at the
+bump points, gave 116.25 mW at the typical corner and failed the drop:
+
+::
+
+    PASS  power        4 of 4 items passed, 456 s
+    FAIL  ir           0 of 2 items passed, 660 s
+            fail drop/VDD: 7.372 % (at most 3), 51.6 mV at u_egress.g_macro[0].u_ram.u_macro (5.26, 15.024)
+            fail drop/VSS: 4.934 % (at most 3), 34.5 mV at u_egress.g_macro[1].u_ram.u_macro (27.62, 15.024)
+
+Run 009 takes up the grid. Not run: DRC and LVS, and the function group.
+
+The layout and constraint checks on the same DEF
+(``--only clocks,sdc,constrained,exceptions,placement,macros,grid,routing,antenna``)
+all pass; ASAP7 has no antenna rules:
+
+::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          23 of 23 items passed
+    figures: die_area_um2=36956 core_area_um2=35923 cell_area_um2=7678.5 wire_length_um=4.0116e+05

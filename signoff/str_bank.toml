@@ -65,27 +65,43 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # POWER
 # Feed points where the hub chip's bumps land on the M9 straps. Each rail's
-# straps and bumps stand 50 um apart (VDD at x = 38.08 + 50k um, VSS at
-# x = 13.08 + 50k um), in two rows at y = 23 and 73 um, and each bump feeds
-# its strap over a 16 um pad (points at the centre and 8 um either side).
+# bumps stand 50 um apart (VDD at x = 38.08 + 50k um, VSS at x = 13.08 + 50k
+# um), in two rows at y = 23 and 73 um. Each bump's 16 um pad covers two
+# straps 3 um either side of its centre, fed at the centre row and 8 um
+# above and below it.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 38.08, 15.0], ["M9", 38.08, 23.0], ["M9", 38.08, 31.0], ["M9", 38.08, 65.0], ["M9", 38.08, 73.0], ["M9", 38.08, 81.0],
-  ["M9", 88.08, 15.0], ["M9", 88.08, 23.0], ["M9", 88.08, 31.0], ["M9", 88.08, 65.0], ["M9", 88.08, 73.0], ["M9", 88.08, 81.0],
-  ["M9", 138.08, 15.0], ["M9", 138.08, 23.0], ["M9", 138.08, 31.0], ["M9", 138.08, 65.0], ["M9", 138.08, 73.0], ["M9", 138.08, 81.0],
-  ["M9", 188.08, 15.0], ["M9", 188.08, 23.0], ["M9", 188.08, 31.0], ["M9", 188.08, 65.0], ["M9", 188.08, 73.0], ["M9", 188.08, 81.0],
-  ["M9", 238.08, 15.0], ["M9", 238.08, 23.0], ["M9", 238.08, 31.0], ["M9", 238.08, 65.0], ["M9", 238.08, 73.0], ["M9", 238.08, 81.0],
-  ["M9", 288.08, 15.0], ["M9", 288.08, 23.0], ["M9", 288.08, 31.0], ["M9", 288.08, 65.0], ["M9", 288.08, 73.0], ["M9", 288.08, 81.0],
-  ["M9", 338.08, 15.0], ["M9", 338.08, 23.0], ["M9", 338.08, 31.0], ["M9", 338.08, 65.0], ["M9", 338.08, 73.0], ["M9", 338.08, 81.0],
+  ["M9", 35.08, 15.0], ["M9", 35.08, 23.0], ["M9", 35.08, 31.0], ["M9", 35.08, 65.0], ["M9", 35.08, 73.0], ["M9", 35.08, 81.0],
+  ["M9", 41.08, 15.0], ["M9", 41.08, 23.0], ["M9", 41.08, 31.0], ["M9", 41.08, 65.0], ["M9", 41.08, 73.0], ["M9", 41.08, 81.0],
+  ["M9", 85.08, 15.0], ["M9", 85.08, 23.0], ["M9", 85.08, 31.0], ["M9", 85.08, 65.0], ["M9", 85.08, 73.0], ["M9", 85.08, 81.0],
+  ["M9", 91.08, 15.0], ["M9", 91.08, 23.0], ["M9", 91.08, 31.0], ["M9", 91.08, 65.0], ["M9", 91.08, 73.0], ["M9", 91.08, 81.0],
+  ["M9", 135.08, 15.0], ["M9", 135.08, 23.0], ["M9", 135.08, 31.0], ["M9", 135.08, 65.0], ["M9", 135.08, 73.0], ["M9", 135.08, 81.0],
+  ["M9", 141.08, 15.0], ["M9", 141.08, 23.0], ["M9", 141.08, 31.0], ["M9", 141.08, 65.0], ["M9", 141.08, 73.0], ["M9", 141.08, 81.0],
+  ["M9", 185.08, 15.0], ["M9", 185.08, 23.0], ["M9", 185.08, 31.0], ["M9", 185.08, 65.0], ["M9", 185.08, 73.0], ["M9", 185.08, 81.0],
+  ["M9", 191.08, 15.0], ["M9", 191.08, 23.0], ["M9", 191.08, 31.0], ["M9", 191.08, 65.0], ["M9", 191.08, 73.0], ["M9", 191.08, 81.0],
+  ["M9", 235.08, 15.0], ["M9", 235.08, 23.0], ["M9", 235.08, 31.0], ["M9", 235.08, 65.0], ["M9", 235.08, 73.0], ["M9", 235.08, 81.0],
+  ["M9", 241.08, 15.0], ["M9", 241.08, 23.0], ["M9", 241.08, 31.0], ["M9", 241.08, 65.0], ["M9", 241.08, 73.0], ["M9", 241.08, 81.0],
+  ["M9", 285.08, 15.0], ["M9", 285.08, 23.0], ["M9", 285.08, 31.0], ["M9", 285.08, 65.0], ["M9", 285.08, 73.0], ["M9", 285.08, 81.0],
+  ["M9", 291.08, 15.0], ["M9", 291.08, 23.0], ["M9", 291.08, 31.0], ["M9", 291.08, 65.0], ["M9", 291.08, 73.0], ["M9", 291.08, 81.0],
+  ["M9", 335.08, 15.0], ["M9", 335.08, 23.0], ["M9", 335.08, 31.0], ["M9", 335.08, 65.0], ["M9", 335.08, 73.0], ["M9", 335.08, 81.0],
+  ["M9", 341.08, 15.0], ["M9", 341.08, 23.0], ["M9", 341.08, 31.0], ["M9", 341.08, 65.0], ["M9", 341.08, 73.0], ["M9", 341.08, 81.0],
 ]
 sources.VSS = [
-  ["M9", 13.08, 15.0], ["M9", 13.08, 23.0], ["M9", 13.08, 31.0], ["M9", 13.08, 65.0], ["M9", 13.08, 73.0], ["M9", 13.08, 81.0],
-  ["M9", 63.08, 15.0], ["M9", 63.08, 23.0], ["M9", 63.08, 31.0], ["M9", 63.08, 65.0], ["M9", 63.08, 73.0], ["M9", 63.08, 81.0],
-  ["M9", 113.08, 15.0], ["M9", 113.08, 23.0], ["M9", 113.08, 31.0], ["M9", 113.08, 65.0], ["M9", 113.08, 73.0], ["M9", 113.08, 81.0],
-  ["M9", 163.08, 15.0], ["M9", 163.08, 23.0], ["M9", 163.08, 31.0], ["M9", 163.08, 65.0], ["M9", 163.08, 73.0], ["M9", 163.08, 81.0],
-  ["M9", 213.08, 15.0], ["M9", 213.08, 23.0], ["M9", 213.08, 31.0], ["M9", 213.08, 65.0], ["M9", 213.08, 73.0], ["M9", 213.08, 81.0],
-  ["M9", 263.08, 15.0], ["M9", 263.08, 23.0], ["M9", 263.08, 31.0], ["M9", 263.08, 65.0], ["M9", 263.08, 73.0], ["M9", 263.08, 81.0],
-  ["M9", 313.08, 15.0], ["M9", 313.08, 23.0], ["M9", 313.08, 31.0], ["M9", 313.08, 65.0], ["M9", 313.08, 73.0], ["M9", 313.08, 81.0],
-  ["M9", 363.08, 15.0], ["M9", 363.08, 23.0], ["M9", 363.08, 31.0], ["M9", 363.08, 65.0], ["M9", 363.08, 73.0], ["M9", 363.08, 81.0],
+  ["M9", 10.08, 15.0], ["M9", 10.08, 23.0], ["M9", 10.08, 31.0], ["M9", 10.08, 65.0], ["M9", 10.08, 73.0], ["M9", 10.08, 81.0],
+  ["M9", 16.08, 15.0], ["M9", 16.08, 23.0], ["M9", 16.08, 31.0], ["M9", 16.08, 65.0], ["M9", 16.08, 73.0], ["M9", 16.08, 81.0],
+  ["M9", 60.08, 15.0], ["M9", 60.08, 23.0], ["M9", 60.08, 31.0], ["M9", 60.08, 65.0], ["M9", 60.08, 73.0], ["M9", 60.08, 81.0],
+  ["M9", 66.08, 15.0], ["M9", 66.08, 23.0], ["M9", 66.08, 31.0], ["M9", 66.08, 65.0], ["M9", 66.08, 73.0], ["M9", 66.08, 81.0],
+  ["M9", 110.08, 15.0], ["M9", 110.08, 23.0], ["M9", 110.08, 31.0], ["M9", 110.08, 65.0], ["M9", 110.08, 73.0], ["M9", 110.08, 81.0],
+  ["M9", 116.08, 15.0], ["M9", 116.08, 23.0], ["M9", 116.08, 31.0], ["M9", 116.08, 65.0], ["M9", 116.08, 73.0], ["M9", 116.08, 81.0],
+  ["M9", 160.08, 15.0], ["M9", 160.08, 23.0], ["M9", 160.08, 31.0], ["M9", 160.08, 65.0], ["M9", 160.08, 73.0], ["M9", 160.08, 81.0],
+  ["M9", 166.08, 15.0], ["M9", 166.08, 23.0], ["M9", 166.08, 31.0], ["M9", 166.08, 65.0], ["M9", 166.08, 73.0], ["M9", 166.08, 81.0],
+  ["M9", 210.08, 15.0], ["M9", 210.08, 23.0], ["M9", 210.08, 31.0], ["M9", 210.08, 65.0], ["M9", 210.08, 73.0], ["M9", 210.08, 81.0],
+  ["M9", 216.08, 15.0], ["M9", 216.08, 23.0], ["M9", 216.08, 31.0], ["M9", 216.08, 65.0], ["M9", 216.08, 73.0], ["M9", 216.08, 81.0],
+  ["M9", 260.08, 15.0], ["M9", 260.08, 23.0], ["M9", 260.08, 31.0], ["M9", 260.08, 65.0], ["M9", 260.08, 73.0], ["M9", 260.08, 81.0],
+  ["M9", 266.08, 15.0], ["M9", 266.08, 23.0], ["M9", 266.08, 31.0], ["M9", 266.08, 65.0], ["M9", 266.08, 73.0], ["M9", 266.08, 81.0],
+  ["M9", 310.08, 15.0], ["M9", 310.08, 23.0], ["M9", 310.08, 31.0], ["M9", 310.08, 65.0], ["M9", 310.08, 73.0], ["M9", 310.08, 81.0],
+  ["M9", 316.08, 15.0], ["M9", 316.08, 23.0], ["M9", 316.08, 31.0], ["M9", 316.08, 65.0], ["M9", 316.08, 73.0], ["M9", 316.08, 81.0],
+  ["M9", 360.08, 15.0], ["M9", 360.08, 23.0], ["M9", 360.08, 31.0], ["M9", 360.08, 65.0], ["M9", 360.08, 73.0], ["M9", 360.08, 81.0],
+  ["M9", 366.08, 15.0], ["M9", 366.08, 23.0], ["M9", 366.08, 31.0], ["M9", 366.08, 65.0], ["M9", 366.08, 73.0], ["M9", 366.08, 81.0],
 ]
