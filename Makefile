@@ -3,8 +3,9 @@ FLOW_BUILD   = build/flow
 FLOW_THREADS = 8
 
 include flow/cells.mk
-FLOW_MACROS = fakeram_256x64 fakeram7_256x34 fakeregfile_64x64
+
 # KIT FILES
+FLOW_MACROS   = fakeram_256x64 fakeram7_256x34 fakeregfile_64x64
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_NLDM      = $(PLATFORM_DIR)/lib/NLDM
@@ -28,16 +29,13 @@ include tools/flow.mk
 .DEFAULT_GOAL := place
 
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC  = constraints/func.sdc
-SHIFT_SDC = constraints/shift.sdc
+FUNC_SDC = constraints/func.sdc
 export FLOW_SDC = $(CURDIR)/$(FUNC_SDC)
 export PLATFORM_DIR
 
 SYNTH_DIR     = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 RESULTS       = $(FLOW_BUILD)/orfs/results/asap7/$(TOP)/base
-LOGS          = $(FLOW_BUILD)/orfs/logs/asap7/$(TOP)/base
-REPORTS       = $(FLOW_BUILD)/orfs/reports/asap7/$(TOP)/base
 FLOORPLAN_INPUTS = flow/config.mk flow/cells.mk flow/macros.tcl flow/pins.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl $(FUNC_SDC)
 
