@@ -57,6 +57,10 @@ VDD still fails by 0.19 points:
 
     fail drop/VDD: 3.1883 % (at most 3), 22.3 mV at u_egress.g_macro[0].u_ram.u_macro (5.26, 15.024)
 
+With the new grid, the routed design still passes sign-off's timing and
+layout checks (``--only slack,electrical,grid,routing``): setup slack
++50.9 ps and hold slack +3.9 ps at SS and FF, grid 7 of 7, routing 6 of 6.
+
 Open: the bump map is an assumption of this block until the hub chip's is
 known. With a VDD bump within 25 um of the west end, or the FIFO macros moved
 east of the first VDD bump, the corner would be fed like the rest of the
