@@ -12,3 +12,4 @@ run,stage,synth_cells,registers,placed_cells,utilization_pct,slvt_pct,setup_wns_
 008,route,43838,9852,51946,,2.3,33.9,0,6.0,0,0,flow estimate after routing; GDS merged
 008,signoff,43838,9852,51946,,2.3,54.6,0,3.4,,,signoff slack electrical crossings pass on the routed DEF (extracted)
 009,signoff,43838,9852,,,,50.9,0,3.9,,,grid with M5 over macros and wider M8 M9: drop VDD 3.19% VSS under 3% (was 7.37% and 4.93%)
+010,placement,44033,9852,47090,55,0.3,56.7,0,-10.5,,,make ci on the current RTL in 5.4 min: sources bench flow checks equivalence early all pass
