@@ -39,8 +39,8 @@ endef
 # The reference is the RTL as word-level cells, without the scan outputs that
 # the RTL ties low; the netlist copy drops them too. Both lie one folder below
 # the checker's real working folder, which it needs.
-# $(call run_eqcheck,TOP,FILES,NETLIST,STAGES,FOLDER)
-define run_eqcheck
+# $(call run_equivalence,TOP,FILES,NETLIST,STAGES,FOLDER)
+define run_equivalence
 rm -rf $(5) && mkdir -p $(5)/in
 $(SYNTH) ref --top $(1) $(foreach lib,$(LAYOUT_SLOW_LIBS),--lib $(lib)) \
   --remove-port scan_out -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
