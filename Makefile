@@ -40,7 +40,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/cells.mk flow/macros.tcl flow/pins.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl $(FUNC_SDC)
 
 .PHONY: synth floorplan place cts route final outline picture \
-        ci ci-sources ci-flow eqcheck early check-floorplan clean-flow
+        ci ci-sources ci-flow equivalence early check-floorplan clean-flow
 
 # STAGES
 # Each stage saves its database under $(RESULTS), and starts from the one
@@ -114,7 +114,7 @@ check-floorplan: $(FLOW_BUILD)/$(TOP)_placed.def
 # CI
 # Sources and bench, the flow through placement with its checks, equivalence
 # of the placed netlist with the RTL, and the early sign-off checks on its DEF.
-ci: ci-sources ci-flow eqcheck early
+ci: ci-sources ci-flow equivalence early
 
 ci-sources:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(FLOW_BUILD)/signoff-sources
@@ -127,8 +127,8 @@ ci-flow: $(FLOW_BUILD)/$(TOP)_placed.def
 	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(FLOW_BUILD)/check_flow.log
 	tail -1 $(FLOW_BUILD)/check_flow.log
 
-eqcheck: $(FLOW_BUILD)/$(TOP)_placed.def
-	$(call run_eqcheck,$(TOP),$(RTL),$(FLOW_BUILD)/$(TOP)_placed_eq.v,$(SYNTH_DIR)/stages,$(FLOW_BUILD)/eqcheck)
+equivalence: $(FLOW_BUILD)/$(TOP)_placed.def
+	$(call run_equivalence,$(TOP),$(RTL),$(FLOW_BUILD)/$(TOP)_placed_eq.v,$(SYNTH_DIR)/stages,$(FLOW_BUILD)/equivalence)
 
 early: $(FLOW_BUILD)/$(TOP)_placed.def
 	signoff run signoff/$(TOP).toml --early $< -j $(FLOW_THREADS)

@@ -43,7 +43,7 @@ Notes
 -----
 
 - The synthesis warned of reads past the end of arrays whose size is not a
-  power of two (SV-276) in the estimator, scheduler and window units. These
+  power of two in the estimator, scheduler and window units. These
   were passed to the RTL owners.
 - The count comes from the synthesis that run 004 repeats; later syntheses
   differ by under 1% (43,813 to 44,062 cells) with the constraints.

@@ -37,7 +37,7 @@ SLVT share                  (not taken)   1.2%
 
 The repair resized 17,673 cells (6,391 up, 7,134 down, 4,148 Vt swaps),
 removed 572 buffers, added 132, and rebuilt 1,098 cones of logic. The placed
-netlist of run 007 was proved equal to the RTL (eqcheck, about 30 s), and the
+netlist of run 007 was proved equal to the RTL (about 30 s), and the
 flow and floorplan checks pass.
 
 The worst paths of run 007 are the position update after a head change in
