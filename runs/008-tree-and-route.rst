@@ -9,13 +9,9 @@ plan is not built yet.
 Hold margin
 -----------
 
-The first tree run repaired hold with ``HOLD_SLACK_MARGIN`` of 20 ps:
-
-::
-
-    [INFO RSZ-0046] Found 8293 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 9999 hold buffers.
-    [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 9999 buffers
+The first tree run repaired hold with ``HOLD_SLACK_MARGIN`` of 20 ps. It
+found 8,293 endpoints inside the margin and stopped at the repair's limit of
+9,999 hold buffers, with some still inside it.
 
 The worst endpoint before repair stood at -32.9 ps against the margin, and
 the total of -3,046 ps over 8,293 endpoints means that most lay a fraction of
@@ -48,8 +44,8 @@ Routing and final stage
 
 - Global routing used 16.6% of the resources with no overflow, 503,782 um of
   wire. Detailed routing ended with 0 violations and 0 antenna violations.
-- The final report stopped at first with PSM-0021, because the platform gives
-  M8 and M9 no resistance. ``flow/final_report.tcl`` sets the extraction
+- The final report stopped at first, because the platform gives M8 and M9 no
+  resistance. ``flow/final_report.tcl`` sets the extraction
   rules' values, and the stage then passes.
 - The final design holds 51,946 cells (taps, fill and macros aside), 2.3% of
   them SLVT.
