@@ -211,6 +211,39 @@ We synthesize with LVT as the base Vt and let repair use SLVT where a path needs
 it, within 28% of cells. The adder cells stay unmapped, because ASAP7's full
 adder is slow at this period.
 
+Size
+----
+
+Each carrier brings a window buffer, its contexts, accumulators, pairing and
+previous-word registers and its share of the selects. Synthesis of the full RTL
+at SS (LVT, adder cells unmapped) gave these counts, with the placed count
+measured at 16 carriers and scaled by the same 7% of repair and scan buffers at
+the others:
+
+===========  ===============  ===============  =======
+Carriers     Synthesized      Placed           Macros
+===========  ===============  ===============  =======
+15           41,715           about 44,600     19
+16           44,048           47,090           20
+17           45,856           about 49,000     21
+===========  ===============  ===============  =======
+
+About 2,000 cells a carrier. Sixteen carriers come nearest the planned 48,000
+placed cells, so ``NUM_CARRIERS`` stays at 16, at 33 Msym/s a carrier. The locked
+cell ceiling (96,000) is twice the planned size and is not a target. Clock-tree
+and hold buffers bring the routed block to about 52,000 cells, most of the
+growth being hold buffers on scan hops.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``52a2575``, after the last change that a failing
+test called for (the output port's valid masked by the decoder side's reset).
+The outline joins the limits from there: a die of 384.48 by 96.12 um
+(36,956 um2), a core of 382.32 by 93.96 um, 53% utilization at the first
+synthesis's cell area. Later RTL changes need a reason from a report, a review
+or a failing test.
+
 Late kit update
 ---------------
 
