@@ -29,7 +29,8 @@ include tools/flow.mk
 .DEFAULT_GOAL := place
 
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC = constraints/func.sdc
+FUNC_SDC  = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
 export FLOW_SDC = $(CURDIR)/$(FUNC_SDC)
 export PLATFORM_DIR
 
@@ -39,7 +40,7 @@ RESULTS       = $(FLOW_BUILD)/orfs/results/asap7/$(TOP)/base
 FLOORPLAN_INPUTS = flow/config.mk flow/cells.mk flow/macros.tcl flow/pins.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan place cts route final outline picture \
+.PHONY: synth floorplan place cts route final outline picture views signoff \
         ci ci-sources ci-flow equivalence early check-floorplan clean-flow
 
 # STAGES
@@ -99,8 +100,9 @@ $(FLOW_BUILD)/$(TOP)_final.def: $(RESULTS)/6_final.odb
 	FLOW_DB=$< FLOW_DEF=$@ FLOW_REPORT=$(FLOW_BUILD)/final_timing.txt FLOW_TREE_BUILT=1 \
 	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/final_views.log)
 
-picture: $(FLOW_BUILD)/$(TOP)_placed.def
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(CURDIR)/$(FLOW_BUILD)/$(TOP)_placed.png \
+# The routed block, as doc/layout.png shows it.
+picture: $(FLOW_BUILD)/$(TOP)_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(CURDIR)/$(FLOW_BUILD)/$(TOP)_final.png \
 	  FLOW_LEFS='$(LAYOUT_LEFS)' \
 	  openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
@@ -112,12 +114,27 @@ check-floorplan: $(FLOW_BUILD)/$(TOP)_placed.def
 	  status=$$?; grep -E '^(chain|FAIL|floorplan|utilization)' $(FLOW_BUILD)/check_floorplan.log; exit $$status
 
 # CI
-# Sources and bench, the flow through placement with its checks, equivalence
-# of the placed netlist with the RTL, and the early sign-off checks on its DEF.
-ci: ci-sources ci-flow equivalence early
+# Sources, bench, coverage and mutants, the flow through placement with its
+# checks, equivalence of the placed netlist with the RTL, the early sign-off
+# checks on its DEF and the floorplan check. Every step runs, and the last
+# line counts them.
+CI_STEPS = ci-sources ci-flow equivalence early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: $$step failed"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 ci-sources:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(FLOW_BUILD)/signoff-sources
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) \
+	  --out $(FLOW_BUILD)/signoff-sources
 
 # Fails on a constraint that matches nothing, an unconstrained endpoint, an
 # illegal macro or an unconnected supply.
@@ -133,8 +150,45 @@ equivalence: $(FLOW_BUILD)/$(TOP)_placed.def
 early: $(FLOW_BUILD)/$(TOP)_placed.def
 	signoff run signoff/$(TOP).toml --early $< -j $(FLOW_THREADS)
 
+# HAND-OFF VIEWS
+# Liberty and SPEF at each corner, each from a session with that corner alone,
+# the abstract and netlist of the routed block, its GDS, and the SDC of each
+# mode as the timer reads it behind the tree.
+VIEWS = build/views
+
+views: $(VIEWS)/$(TOP).lef
+
+$(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/views.tcl flow/mode_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/model.sdc
+	FLOW_DB=$< VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/model.sdc VIEW_CORNER=fast VIEW_LIBS='$(LAYOUT_FAST_LIBS)' \
+	  $(call run_layout_script,flow/views.tcl,$(VIEWS)/fast.log)
+	FLOW_DB=$< VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/model.sdc VIEW_CORNER=slow VIEW_LIBS='$(LAYOUT_SLOW_LIBS)' \
+	  $(call run_layout_script,flow/views.tcl,$(VIEWS)/slow.log)
+	FLOW_DB=$< VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) VIEW_OUT=$(VIEWS)/$(TOP)_func.sdc \
+	  $(call run_layout_script,flow/mode_sdc.tcl,$(VIEWS)/func_sdc.log)
+	FLOW_DB=$< VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC) VIEW_OUT=$(VIEWS)/$(TOP)_shift.sdc \
+	  $(call run_layout_script,flow/mode_sdc.tcl,$(VIEWS)/shift_sdc.log)
+	rm $(VIEWS)/model.sdc
+	ls -l $(VIEWS)
+
+# SIGN-OFF
+# From an empty build folder to GDS, then the whole sign-off run and our own
+# checks. Both run whatever the first gives, and either failing fails.
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory place final views
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 print-%:
 	@echo '$($*)'
+
+include scripts/checks.mk
+include tools/checks.mk
