@@ -10,13 +10,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the bumps. Each rail's bumps stand 50 um apart, each over two M9 straps
 # 6 um apart. pdngen allows at most 2 um on M8 and M9, and M9's sheet
 # resistance made single 1.6 um straps the largest part of the drop.
+# M8 carries each rail sideways from its bumps, up to 30 um to the FIFO
+# macros at the west edge, so its straps stand 6 um apart and cover two
+# thirds of the layer, which carries no signals. Wires this long need 1 um
+# of spacing on M8.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
 foreach offset {9.0 15.0} {
   add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset
 }

@@ -64,10 +64,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low"
 
 # POWER
-# Feed points where the hub chip's bumps land on the M9 straps. Each rail's
-# bumps stand 50 um apart (VDD at x = 38.08 + 50k um, VSS at x = 13.08 + 50k
-# um), in two rows at y = 23 and 73 um. Each bump's 16 um pad covers two
-# straps 3 um either side of its centre, fed at the centre row and 8 um
+# Feed points where the hub chip's bumps land on the M9 straps. The chip
+# places its regular bump array so that the columns, 25 um apart with VSS and
+# VDD in turn, start with VSS at x = 13.08 um, in two rows at y = 23 and 73 um
+# (doc/integration.rst). Each rail's bumps then stand 50 um apart (VDD at
+# x = 38.08 + 50k um, VSS at x = 13.08 + 50k um). Each bump's 16 um pad covers
+# two straps 3 um either side of its centre, fed at the centre row and 8 um
 # above and below it.
 [power]
 mode = "func"
