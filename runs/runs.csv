@@ -13,3 +13,6 @@ run,stage,synth_cells,registers,placed_cells,utilization_pct,slvt_pct,setup_wns_
 008,signoff,43838,9852,51946,,2.3,54.6,0,3.4,,,signoff slack electrical crossings pass on the routed DEF (extracted)
 009,signoff,43838,9852,,,,50.9,0,3.9,,,grid with M5 over macros and wider M8 M9: drop VDD 3.19% VSS under 3% (was 7.37% and 4.93%)
 010,placement,44033,9852,47090,55,0.3,56.7,0,-10.5,,,make ci on the current RTL in 5.4 min: sources bench flow checks equivalence early all pass
+011,route,44033,9852,51399,56,1.1,60.5,0,6.2,0,0,frozen RTL from synthesis to GDS in 3.3 min on the run 009 grid; flow drop VDD 3.00%
+012,route,44033,9852,51077,56,0.8,55.1,0,5.7,0,0,M8 straps every 6 um; 2 um straps 0.5 um apart first gave 35 M8 spacing markers; flow drop VDD 2.42%
+012,signoff,44033,9852,51077,,,,,,,,grid power ir pass on the routed DEF: drop VDD 2.23% VSS 1.08% (was 3.19% and 1.27%) at 115.8 mW
