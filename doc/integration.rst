@@ -46,14 +46,36 @@ load.
 Power
 -----
 
-The block has VDD and VSS only. Its grid ends in M8 and M9 straps, which the
-chip's bumps or its own M9 mesh feed. The static drop limit of 3% per rail is
-shared between the block and the chip. The block's own drop, fed at the bump
-points given in ``signoff/str_bank.toml``, is recorded in the README; the chip
-keeps the rest.
+The block has VDD and VSS only. Its grid ends in M9 straps, two under each
+bump, and M8 straps every 6 um that carry each rail sideways from its bumps.
+The hub chip feeds each copy from its regular bump array, which it places over
+the block as follows (x and y from the block's south-west corner):
+
+==========  ==========================  ============  =====
+Rail        Columns (x, um)             Rows (y, um)  Bumps
+==========  ==========================  ============  =====
+VSS         13.08 + 50k, k = 0 to 7     23 and 73     16
+VDD         38.08 + 50k, k = 0 to 6     23 and 73     14
+==========  ==========================  ============  =====
+
+The columns stand 25 um apart with the rails in turn, and each bump's 16 um pad
+lands on the two M9 straps 3 um either side of its centre. The block's M9
+straps are laid for exactly this placement, so the chip must keep it.
+
+The static drop limit of 3% per rail is shared between the block and the
+chip, since their drops add. We give the block 2.5% and the chip 0.5%:
+
+- The block's own drop, fed at the bumps with ideal supplies, is 2.23% on VDD
+  (15.6 mV at the FIFO macro in the south-west corner) and 1.08% on VSS, at
+  115.8 mW (runs/012-m8-straps.rst). The macros draw their stated power, so
+  this is an estimate, and the rest of the 2.5% covers it.
+- The chip must deliver every bump within 0.5% (3.5 mV) of the supply, with
+  the block drawing 116 mW, about 165 mA per rail over 14 or 16 bumps.
 
 Routing
 -------
 
-Signals use M1 to M7 inside the block. M8 and M9 carry power only. The chip may
-route over the block on M8 and above only where its own grid leaves room.
+Signals use M1 to M7 inside the block. M8 and M9 carry power only. The M8
+straps leave 1 um gaps, so the chip must not route over the block on M8. On M9
+it may route between the strap pairs, which leave about 17 um free at every
+25 um.
