@@ -10,11 +10,24 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the routed block into
-``build/views``: GDS, LEF abstract, Liberty timing models at the slow and fast
-corners, the netlist, SPEF at both corners and the SDC of each mode. Each timing
-view is written in a session with one corner loaded and from an SDC without the
-port driving cells, because a model written with several corners or with the
-driver counted into its arcs misstates hold at the chip.
+``build/views``. Each timing view is written in a session with one corner
+loaded and from an SDC without the port driving cells, because a model written
+with several corners or with the driver counted into its arcs misstates hold
+at the chip.
+
+==================================  ==============================================
+File                                Contents
+==================================  ==============================================
+``str_bank.gds``                    layout, merged with the kit's cells
+``str_bank.lef``                    abstract
+``str_bank.v``                      netlist, without taps and fill
+``str_bank_slow.lib``, ``_fast``    timing models at SS and FF
+``str_bank_slow.spef``, ``_fast``   parasitics (the kit has one set of RC rules)
+``str_bank_func.sdc``, ``_shift``   constraints of each mode behind the tree
+==================================  ==============================================
+
+In the SDC files the port budgets count from a register's clock pin inside the
+block (``-reference_pin``), so they serve only with the flat netlist.
 
 Clocks and resets
 -----------------
