@@ -10,8 +10,8 @@ gds = "build/eco/str_bank_eco.gds"
 
 [frozen]
 start = "build/eco/frozen/str_bank_final.def"
-keep = ["outline", "pins", "pin_order", "ports", "logic"]
-reason = "the kit update changes only cell sizes and buffers, and the macros check holds the macro placement"
+keep = ["outline", "pins", "pin_order", "ports", "logic", "clock_tree"]
+reason = "the kit update changes only cell sizes and data-path buffers, and the macros check holds the macro placement"
 
 # CORNERS
 # Every corner extracts with the kit update's rules: the platform's own,
