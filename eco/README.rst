@@ -81,20 +81,23 @@ as ``make -f Makefile -f eco/eco.mk eco``.
 Results
 -------
 
-Timing below is the router's own after extraction with the scaled rules. The
-sign-off figures are in ``runs/``.
+Sign-off extracts every corner with the scaled rules. The frozen column is
+the frozen block under those rules, before any change.
 
 =================================  ==============  ==============
 Figure                             Frozen block    After the ECO
 =================================  ==============  ==============
 Banned instances                   8,788           0
-Setup slack, scaled RC             +43.6 ps        +41.5 ps
-Hold slack, scaled RC              +6.7 ps         +9.9 ps
-Max slew violations, scaled RC     1 (-5.2 ps)     0
+Setup slack, SS                    +53.6 ps        +48.2 ps
+Hold slack, FF                     +6.2 ps         +9.8 ps
+Cells (taps and fill aside)        51,077          51,994
+VDD drop                           2.23%           2.23%
 Router markers                     0               0
 =================================  ==============  ==============
 
 The ECO changed 10,154 cells: the 8,788 swaps, 937 hold buffers and 442
 resized cells, some of them swapped ones. Replacing the HB cells took delay
 off hold paths, so hold repair added the buffers. No unchanged cell moved,
-and 19,537 nets were routed again.
+and 19,537 nets were routed again. The frozen check keeps outline, pins, pin
+order, ports, logic and the clock tree. The runs are recorded in
+``runs/eco-001-kit-update.rst`` and the following records.
