@@ -48,6 +48,30 @@ Lines from the report:
 The summary and selected items are in ``runs/signoff/``, and the figures in
 ``runs/signoff.csv``.
 
+Targets
+-------
+
+``make ci`` then passed on the same build (run 014):
+
+::
+
+    5 passed, 0 failed
+
+It took 7.0 minutes with placement already built, of which lock, design,
+bench, coverage and mutants took 3.2. A fresh checkout adds synthesis and
+placement, about 2 minutes.
+
+``make signoff`` (run 015) emptied the build folder, rebuilt to GDS and the
+views, and ran the whole sign-off and the own checks in 35.0 minutes. The
+rebuilt layout gave the same flow slack (+55.1 ps and +5.7 ps), 0 router
+markers and the same sign-off figures, so the record check passed too:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS str_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    0 of 5 own checks failed
+
 Open
 ----
 
