@@ -17,5 +17,5 @@ run,stage,synth_cells,registers,placed_cells,utilization_pct,slvt_pct,setup_wns_
 012,route,44033,9852,51077,56,0.8,55.1,0,5.7,0,0,M8 straps every 6 um; 2 um straps 0.5 um apart first gave 35 M8 spacing markers; flow drop VDD 2.42%
 012,signoff,44033,9852,51077,,,,,,,,grid power ir pass on the routed DEF: drop VDD 2.23% VSS 1.08% (was 3.19% and 1.27%) at 115.8 mW
 013,signoff,44013,9852,51077,,0.8,58.7,0,6.2,,0,whole sign-off on run 012: SIGNOFF PASS 28 checks; drop VDD 2.23%; own checks 5 of 5 pass
-014,ci,44033,9852,46533,,,,,,,,make ci on the frozen RTL: 5 passed 0 failed in 7.0 min with placement reused; coverage and mutants 3.2 min of it
+014,ci,44033,9852,,,,,,,,,make ci on the frozen RTL: 5 passed 0 failed in 7.0 min with placement reused; coverage and mutants 3.2 min of it
 015,signoff,44013,9852,51077,,0.8,58.7,0,6.2,,0,make signoff from an empty build folder in 35.0 min: same figures as 013; SIGNOFF PASS 29 with the record check; own checks 5 of 5
