@@ -19,3 +19,5 @@ run,stage,synth_cells,registers,placed_cells,utilization_pct,slvt_pct,setup_wns_
 013,signoff,44013,9852,51077,,0.8,58.7,0,6.2,,0,whole sign-off on run 012: SIGNOFF PASS 28 checks; drop VDD 2.23%; own checks 5 of 5 pass
 014,ci,44033,9852,,,,,,,,,make ci on the frozen RTL: 5 passed 0 failed in 7.0 min with placement reused; coverage and mutants 3.2 min of it
 015,signoff,44013,9852,51077,,0.8,58.7,0,6.2,,0,make signoff from an empty build folder in 35.0 min: same figures as 013; SIGNOFF PASS 29 with the record check; own checks 5 of 5
+016,synthesis,41715,9388,,,,,,,,,carrier count: 15 carriers (19 macros); about 44600 placed at the measured 7% growth
+016,synthesis,45856,10380,,,,,,,,,carrier count: 17 carriers (21 macros); about 49000 placed; 16 carriers (47090 placed) stay nearest 48000
