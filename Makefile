@@ -182,6 +182,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(FLOW_THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean-flow:
@@ -192,3 +193,4 @@ print-%:
 
 include scripts/checks.mk
 include tools/checks.mk
+include eco/eco.mk
