@@ -64,6 +64,7 @@ Banned instances               8,788            0
 Open
 ----
 
-The run was still going when this record was written: bench, DRC,
-mutants and goals had not reported, so the block is not yet signed off. All
-26 checks that had reported passed. The log is in ``build/eco/signoff-whole.log``.
+The run was still going when this record was written. DRC, mutants and
+goals had not reported, so the block is not yet signed off. All 26 checks
+that had reported passed, the bench among them. The log is in
+``build/eco/signoff-whole.log``.
