@@ -75,8 +75,8 @@ Make target                     Result
 ``eco-check-banned-bad``        the banned cell check on its bad inputs
 ==============================  ==============================================
 
-The targets are a make include. Until the Makefile includes it, run them
-as ``make -f Makefile -f eco/eco.mk eco``.
+The targets are a make include of the top-level Makefile, and ``make
+signoff`` ends with ``eco-signoff``.
 
 Results
 -------

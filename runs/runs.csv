@@ -21,3 +21,5 @@ run,stage,synth_cells,registers,placed_cells,utilization_pct,slvt_pct,setup_wns_
 015,signoff,44013,9852,51077,,0.8,58.7,0,6.2,,0,make signoff from an empty build folder in 35.0 min: same figures as 013; SIGNOFF PASS 29 with the record check; own checks 5 of 5
 016,synthesis,41715,9388,,,,,,,,,carrier count: 15 carriers (19 macros); about 44600 placed at the measured 7% growth
 016,synthesis,45856,10380,,,,,,,,,carrier count: 17 carriers (21 macros); about 49000 placed; 16 carriers (47090 placed) stay nearest 48000
+eco-001,route,44013,9852,51994,57,0.77,41.5,0,9.9,0,0,kit update ECO on run 013: 8788 banned cells swapped, 937 hold buffers; router timing under the scaled RC
+eco-001,signoff,44013,9852,51994,,0.77,48.2,0,9.8,,0,logic timing layout under the scaled RC: 20 pass; frozen block under the scaled RC +53.6/+6.2
