@@ -1,7 +1,7 @@
 ECO 002: whole sign-off of the ECO'd block
 ==========================================
 
-The ECO'd block of ``eco-001`` went through the whole sign-off run with
+The ECO'd block of ``eco-001`` was given the whole sign-off run with
 ``signoff/str_bank_eco.toml`` at 4 cores: the same limits, modes and power
 sources as the frozen block, the scaled RC rules at SS, TT and FF, and the
 frozen table. The database was not changed after ``eco-001``.
@@ -64,7 +64,8 @@ Banned instances               8,788            0
 Open
 ----
 
-The run was still going when this record was written. DRC, mutants and
-goals had not reported, so the block is not yet signed off. All 26 checks
-that had reported passed, the bench among them. The log is in
-``build/eco/signoff-whole.log``.
+The run ended without a verdict after ``gatesim``, when the session that had
+started it stopped: DRC, mutants and goals had not reported, so the ECO'd
+block is not yet signed off. All 26 checks that had reported passed, the bench
+among them. A run of the three missing checks alone
+(``--only drc,mutants,goals``) was started next; the README gives its state.
