@@ -68,4 +68,17 @@ The run ended without a verdict after ``gatesim``, when the session that had
 started it stopped: DRC, mutants and goals had not reported, so the ECO'd
 block is not yet signed off. All 26 checks that had reported passed, the bench
 among them. A run of the three missing checks alone
-(``--only drc,mutants,goals``) was started next; the README gives its state.
+(``--only drc,mutants,goals``) followed:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 244 s
+    PASS  drc          3 of 3 items passed, 558 s
+            note: the deck ran on 78 of the die's 390 windows; --seed draws others
+    ERROR goals        0 of 1 items passed, 0 s
+            error bench_out_symbols_per_cycle: this run measured no figure bench_out_symbols_per_cycle
+
+Goals failed there only because that run left the bench out, which measures
+the figure; the bench of the first run passed on the same RTL. Every check has
+now passed in one of the two runs, but no single whole run has given SIGNOFF
+PASS, so the block stays open until one does.

@@ -20,9 +20,10 @@ from an empty build folder repeated it (run 015, 29 checks with the record).
 The project's own checks (`make checks`) pass 5 of 5. The late kit update is
 absorbed as an ECO on that routed database (`eco/`, record `runs/eco-001`):
 its sign-off configuration `signoff/str_bank_eco.toml` has passed 26 checks of
-a whole run under the scaled extraction (the frozen table among them), but the
-run stopped before DRC, mutants and goals reported, so **the ECO'd block is not
-yet signed off** (`runs/eco-002-signoff.rst`).
+a whole run under the scaled extraction (the frozen table among them), and DRC
+and mutants in a second run, but no single whole run has given SIGNOFF PASS
+yet, and goals was judged only in the second run, which measured no bench
+figure. So **the ECO'd block is not yet signed off** (`runs/eco-002-signoff.rst`).
 
 | Target | Limit | Frozen block | After the ECO | Where measured |
 |---|---|---|---|---|
@@ -49,7 +50,7 @@ build of commit `0b95e23`; `runs/runs.csv` lists every run.
 
 Open points and weaknesses:
 
-- The ECO'd block still needs DRC, mutants and goals of its sign-off, and
+- The ECO'd block still needs one whole sign-off run that passes, and
   its hand-off views (`make eco-views`) have not been compared with anything.
   The 1.10 factor on the platform's single wire RC estimate used during repair
   is our choice; the kit update states none.
