@@ -73,3 +73,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_out_symbols_per_cycle"
 min = 0.5
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 384.48 x 96.12 um die (4:1), from 53% utilization at the first synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 36957.0
