@@ -6,6 +6,7 @@ ECO_KIT     = $(ECO_DIR)/kit
 ECO_FROZEN  = $(ECO_DIR)/frozen
 ECO_THREADS = 4
 ECO_DEF     = $(ECO_DIR)/$(TOP)_eco.def
+ECO_NETLIST = $(ECO_DIR)/$(TOP)_eco.v
 ECO_GDS     = $(ECO_DIR)/$(TOP)_eco.gds
 ECO_VIEWS   = $(ECO_DIR)/views
 
@@ -17,7 +18,8 @@ ECO_FILL_CELLS = $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAP
                    $(cell)_ASAP7_75t_$(vt)))
 ECO_CELL_GDS   = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: eco eco-kit eco-views eco-signoff eco-check-banned eco-check-banned-bad
+.PHONY: eco eco-kit eco-views eco-signoff eco-check-banned eco-check-banned-bad eco-check-macros \
+        eco-check-macros-bad eco-check-scan eco-check-xprop eco-check-bad-inputs
 
 eco: $(ECO_GDS)
 
@@ -40,7 +42,8 @@ $(ECO_KIT)/swaps.tcl: eco/kit_update.py
 	tail -1 $(ECO_DIR)/kit_update.log
 
 # ECO ON THE ROUTED DATABASE
-$(ECO_DEF): $(ECO_FROZEN)/$(TOP)_final.def $(ECO_KIT)/swaps.tcl eco/eco.tcl $(FUNC_SDC)
+# One run writes the database, the DEF and the netlist.
+$(ECO_DEF) $(ECO_NETLIST) &: $(ECO_FROZEN)/$(TOP)_final.def $(ECO_KIT)/swaps.tcl eco/eco.tcl $(FUNC_SDC)
 	ECO_START=$(ECO_FROZEN)/$(TOP)_final.odb ECO_SDC=$(FUNC_SDC) ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_DIR) \
 	  ECO_THREADS=$(ECO_THREADS) ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
@@ -98,12 +101,69 @@ eco-check-banned-bad: $(ECO_FROZEN)/$(TOP)_final.def $(ECO_KIT)/swaps.tcl
 	  || { echo "swapped.v: fails, but must pass"; failed=$$((failed + 1)); }; \
 	[ $$failed -eq 0 ]
 
+# MACRO PLACEMENT
+# Every macro of the frozen block keeps its origin, orientation and status.
+eco-check-macros: $(ECO_DEF)
+	python3 scripts/check_macros.py $(ECO_DEF) --reference $(ECO_FROZEN)/$(TOP)_final.def --lef $(LAYOUT_LEFS)
+
+# SCAN SHIFT AND FOUR-STATE RUNS
+# The hold buffers of the ECO sit on scan hops too, so the chains are traced
+# and shifted again in the ECO netlist. Results stay apart from the frozen
+# block's in build/checks. The cell models are made from the recipe, so that
+# this file need not be read after the checks that name them.
+eco-check-scan: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_CELL_MODELS)
+	python3 scripts/check_scan.py --netlist $(ECO_NETLIST) --lef $(CHECK_LEFS) \
+	  --models $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) --out $(ECO_DIR)/scan
+
+eco-check-xprop: $(ECO_NETLIST)
+	@failed=0; \
+	for run in netlist shift; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop-$$run XPROP_DIR=$(ECO_DIR)/xprop \
+	    XPROP_NETLIST=$(ECO_NETLIST) XPROP_SHIFT_NETLIST=$(ECO_NETLIST) || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# MACRO CHECK ON BAD INPUTS
+# Each bad copy differs from the reference in one macro, and the last run
+# names a reference that does not exist. The good copy lists the macros in
+# another order and changes standard cells only.
+ECO_MACRO_CASES = tests/cases/check_macros
+
+eco-check-macros-bad:
+	@mkdir -p $(ECO_DIR)/macros_bad; failed=0; \
+	for run in moved:reference turned:reference placed:reference missing:reference extra:reference good:absent; do \
+	  design=$${run%%:*}; reference=$${run##*:}; \
+	  if python3 scripts/check_macros.py $(ECO_MACRO_CASES)/$$design.def --reference $(ECO_MACRO_CASES)/$$reference.def \
+	       --lef $(LAYOUT_LEFS) > $(ECO_DIR)/macros_bad/$$design-$$reference.log 2>&1; then \
+	    echo "$$design.def against $$reference.def: passed, but must fail"; failed=$$((failed + 1)); \
+	  else \
+	    echo "$$design.def against $$reference.def: fails, $$(grep -E '^  |^FAIL' $(ECO_DIR)/macros_bad/$$design-$$reference.log | head -1 | sed 's/^ *//')"; \
+	  fi; \
+	done; \
+	python3 scripts/check_macros.py $(ECO_MACRO_CASES)/good.def --reference $(ECO_MACRO_CASES)/reference.def \
+	  --lef $(LAYOUT_LEFS) > $(ECO_DIR)/macros_bad/good-reference.log 2>&1 \
+	  && echo "good.def against reference.def: passes" \
+	  || { echo "good.def against reference.def: fails, but must pass"; failed=$$((failed + 1)); }; \
+	[ $$failed -eq 0 ]
+
+eco-check-bad-inputs:
+	@failed=0; \
+	for check in eco-check-banned-bad eco-check-macros-bad; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of 2 bad input checks failed"; \
+	[ $$failed -eq 0 ]
+
 # SIGN-OFF
 # The whole run on the ECO'd block, then the own checks that apply to it.
-# Both run whatever the first gives, and either failing fails.
+# Every one runs whatever the others give, and any failing fails.
 eco-signoff: eco eco-views
 	@status=0; \
 	signoff run signoff/$(TOP)_eco.toml -j $(ECO_THREADS) --out $(ECO_DIR)/signoff || status=1; \
 	python3 scripts/check_banned.py --banned $(ECO_KIT)/banned_cells.txt $(ECO_DEF) || status=1; \
 	python3 scripts/check_vt_share.py $(ECO_DEF) || status=1; \
+	for check in eco-check-macros eco-check-scan eco-check-xprop; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
 	exit $$status
