@@ -32,6 +32,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 FUNC_SDC  = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 export FLOW_SDC = $(CURDIR)/$(FUNC_SDC)
+export FLOW_BANNED_CELLS = $(CURDIR)/$(ECO_KIT)/banned_cells.txt
 export PLATFORM_DIR
 
 SYNTH_DIR     = $(FLOW_BUILD)/synth
@@ -39,6 +40,9 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 RESULTS       = $(FLOW_BUILD)/orfs/results/asap7/$(TOP)/base
 FLOORPLAN_INPUTS = flow/config.mk flow/cells.mk flow/macros.tcl flow/pins.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl $(FUNC_SDC)
+
+# The kit update's banned cells also choose the clock tree's cells.
+include eco/eco.mk
 
 .PHONY: synth floorplan place cts route final outline picture views signoff \
         ci ci-sources ci-flow equivalence early check-floorplan clean-flow
@@ -69,7 +73,8 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl flow/clock_tree.tcl flow/sram_clock.tcl \
+                     $(ECO_KIT)/swaps.tcl
 	$(ORFS) do-cts
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
@@ -192,5 +197,6 @@ print-%:
 	@echo '$($*)'
 
 include scripts/checks.mk
+include scripts/clock.mk
+include scripts/context.mk
 include tools/checks.mk
-include eco/eco.mk

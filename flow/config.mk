@@ -53,8 +53,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 
 # CLOCK TREE
-# Port budgets follow the tree, so the SDC is read again once it is built
-# and timing is repaired after that (post_cts.tcl).
+# A root buffer at the west-edge pin and a trunk to the centre, clustering
+# from the band heights and cells that the kit update allows (the Makefile
+# passes its banned list as FLOW_BANNED_CELLS); clock_tree.tcl derives the
+# tree's arguments. After the tree, the SRAM clock pins get their own early
+# tree (sram_clock.tcl). Port budgets follow the tree, so the SDC is read
+# again once it is built and timing is repaired after that (post_cts.tcl).
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/post_cts.tcl
 

@@ -1,3 +1,6 @@
+# SRAM CLOCK GROUP
+source [file join [file dirname [info script]] sram_clock.tcl]
+
 # REPAIR AFTER THE TREE
 # With the tree built, the SDC sets port delays from the registers' mean
 # clock arrival, so it is read again before repair.

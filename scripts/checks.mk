@@ -15,7 +15,7 @@ LATENCY_CASE ?= tests/cases/single_burst
 VT_DESIGN    ?= $(FLOW_BUILD)/$(TOP)_final.def
 SCAN_NETLIST ?= $(FLOW_BUILD)/$(TOP)_placed.v
 
-OWN_CHECKS = check-latency check-vt check-scan check-xprop check-floorplan
+OWN_CHECKS = check-latency check-vt check-scan check-xprop check-floorplan check-clock-tree
 
 .PHONY: checks check-latency check-vt check-scan check-bad-inputs
 
@@ -86,5 +86,6 @@ check-bad-inputs: $(LATENCY_BIN) $(CHECK_CELL_MODELS)
 	  --models $(CHECK_CELL_MODELS) --out $(CHECK_DIR)/bad/scan-good > $(CHECK_DIR)/bad/scan-good.log 2>&1 \
 	  && echo "scan-good: passes" || { echo "scan-good: fails, but must pass"; failed=$$((failed + 1)); }; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop-bad-inputs || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree-bad-inputs || failed=$$((failed + 1)); \
 	echo "$$failed bad inputs were not caught"; \
 	[ $$failed -eq 0 ]

@@ -1,16 +1,19 @@
 # CLOCK TREE
 # Insertion delay, port register skew, SRAM clock lead and clock slew of a
 # routed DEF, at SS and at FF, each corner in a session of its own. The ECO
-# runs it on its own DEF, RC rules and folder. Bounds are in ps and stay off
-# while empty.
+# runs it on its own DEF, RC rules and folder. Bounds are in ps; an empty
+# one is off.
 CLOCK_DEF   ?= $(FLOW_BUILD)/$(TOP)_final.def
 CLOCK_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 CLOCK_DIR   ?= $(CHECK_DIR)/clock
 
-CLOCK_MAX_PORT_SKEW ?=
-CLOCK_MAX_SLEW      ?=
-CLOCK_SRAM_LEAD_MIN ?=
-CLOCK_SRAM_LEAD_MAX ?=
+# The designed tree's own bounds (doc/plan.rst, clocking): port registers
+# within 30 ps, clock slew at most 90 ps at SS, and every SRAM clocked 10 to
+# 150 ps ahead of its registers.
+CLOCK_MAX_PORT_SKEW ?= 30
+CLOCK_MAX_SLEW      ?= 90
+CLOCK_SRAM_LEAD_MIN ?= 10
+CLOCK_SRAM_LEAD_MAX ?= 150
 
 .PHONY: check-clock-tree check-clock-tree-bad-inputs
 
