@@ -65,13 +65,14 @@ set_input_delay {*}$dec_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$dec_outside -max 100 [get_ports {scan_out[15]}]
 set_output_delay {*}$dec_outside -min 0 [get_ports {scan_out[15]}]
 
-# Synthesis and layout leave scan_en free, so that the shift paths between
-# flops also get hold repair. It is static while the clocks run at speed and
-# feeds both domains, so it is bounded by ten core periods, with no hold
-# check, instead of a clocked budget.
+# The flow times this mode alone, so it leaves scan_en free: the shift
+# paths through the scan inputs then get their setup and hold repair in the
+# same run. scan_en itself gets the shift mode's bound, the 10 ns shift
+# period less the tester's 4 ns, with no hold check here, because the shift
+# mode times it with both at sign-off.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_input_delay 0 [get_ports scan_en]
-  set_max_delay [expr {10 * $core_period}] -ignore_clock_latency -from [get_ports scan_en]
+  set_max_delay 6000 -ignore_clock_latency -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }
 

@@ -13,10 +13,6 @@ create_clock -name dec_clk -period $shift_period [get_ports dec_clk]
 set_clock_uncertainty -setup 40 [get_clocks dec_clk]
 set_clock_uncertainty -hold 8 [get_clocks dec_clk]
 
-# MODE
-# scan_en is 1 while the chains shift: the flops take SI.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -55,6 +51,15 @@ set_input_delay {*}$dec_outside -max 4000 $dec_inputs
 set_input_delay {*}$dec_outside -min 0 $dec_inputs
 set_output_delay {*}$dec_outside -max 4000 $dec_outputs
 set_output_delay {*}$dec_outside -min 0 $dec_outputs
+
+# SCAN ENABLE
+# scan_en reaches every scan flop and clock gate of both clocks, so it has
+# the tester's budget against each. Its change before the capture pulse
+# and after it must settle within the shift period, which this checks.
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$dec_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$dec_outside -min 0 -add_delay [get_ports scan_en]
 
 # RESET INPUTS
 # Both resets are asynchronous at the port and enter only their reset
