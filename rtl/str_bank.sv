@@ -18,7 +18,7 @@ module str_bank #(
 
   localparam int RECORD_TAG_W = 28;                  // first, last, k, tau, burst number
   localparam int SYMBOL_TAG_W = 5 + RECORD_TAG_W;    // carrier and record tag
-  localparam int EST_TAG_W = 8;                      // epoch, context slot, carrier
+  localparam int EST_TAG_W = 7;                      // context slot, carrier
 
   // Scan chains are stitched after placement.
   assign scan_out = '0;
@@ -120,7 +120,6 @@ module str_bank #(
   logic [NUM_CARRIERS-1:0]      mode_preamble;
   logic [NUM_CARRIERS-1:0]      mode_estimate;
   logic [NUM_CARRIERS-1:0][1:0] mode_slot;
-  logic                         epoch;
   logic                         est_valid;
   logic [EST_TAG_W-1:0]         est_tag;
   logic signed [23:0]           est_re;
@@ -141,7 +140,6 @@ module str_bank #(
     .mode_preamble (mode_preamble),
     .mode_estimate (mode_estimate),
     .mode_slot     (mode_slot),
-    .epoch         (epoch),
     .leak_select   (leak_select),
     .est_valid     (est_valid),
     .est_tag       (est_tag),
@@ -208,7 +206,6 @@ module str_bank #(
     .mode_preamble     (mode_preamble),
     .mode_estimate     (mode_estimate),
     .mode_slot         (mode_slot),
-    .epoch             (epoch),
     .tau_valid         (tau_valid),
     .tau_tag           (tau_tag),
     .tau_value         (tau_value),

@@ -70,18 +70,14 @@ module str_config (
     end
   end
 
-  // PLAN STAGING AND WRITE
+  // PLAN STAGING
   logic [27:0] staging;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       staging <= '0;
-      plan_wr_valid <= 1'b0;
-    end else begin
-      if (op_low) begin
-        staging <= cfg_word[27:0];
-      end
-      plan_wr_valid <= op_write;
+    end else if (op_low) begin
+      staging <= cfg_word[27:0];
     end
   end
 
@@ -98,10 +94,29 @@ module str_config (
   logic        committed;
   logic [8:0]  next_count;
   logic        swap;
+  logic        force_select;
+  logic [8:0]  force_count;
+  logic        round_walk;
+  logic        round_restart;
 
   assign round_start = beat_counted & ~round_open;
   assign last_symbol = symbol == length_m1;
   assign swap = (op_align | (round_start & last_symbol)) & committed;
+
+  // WALK AFTER ALIGN
+  // Round 0 may skip N entries of start 0 and take N of start 1, which only
+  // fits before the round ends if the walk starts in the ALIGN's own cycle.
+  // The plan that the ALIGN brings into force is therefore passed on at once.
+  // With L = 1 round 0 is a switch point, and its walk waits for the round.
+  logic align_walk;
+  logic align_swap;
+
+  assign align_walk = op_align & (cfg_word[10:0] != 11'd0);
+  assign align_swap = op_align & committed;
+  assign plan_force_select = force_select ^ align_swap;
+  assign plan_count = align_swap ? next_count : force_count;
+  assign walk_start = align_walk | (round_walk & ~op_align);
+  assign walk_restart = align_walk | round_restart;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -111,15 +126,19 @@ module str_config (
       timeline_new <= 1'b0;
       committed <= 1'b0;
       next_count <= '0;
-      plan_force_select <= 1'b0;
-      plan_count <= '0;
-      walk_start <= 1'b0;
-      walk_restart <= 1'b0;
+      force_select <= 1'b0;
+      force_count <= '0;
+      round_walk <= 1'b0;
+      round_restart <= 1'b0;
       walk_target <= '0;
     end else begin
-      walk_start <= round_start;
-      walk_restart <= last_symbol | timeline_new;
-      walk_target <= last_symbol ? 11'd0 : symbol + 11'd1;
+      round_walk <= round_start & (last_symbol | ~timeline_new);
+      round_restart <= last_symbol;
+      if (op_align) begin
+        walk_target <= 11'd1;
+      end else begin
+        walk_target <= last_symbol ? 11'd0 : symbol + 11'd1;
+      end
       if (op_align) begin
         length_m1 <= cfg_word[10:0];
         symbol <= '0;
@@ -133,8 +152,8 @@ module str_config (
         timeline_new <= 1'b0;
       end
       if (swap) begin
-        plan_force_select <= ~plan_force_select;
-        plan_count <= next_count;
+        force_select <= ~force_select;
+        force_count <= next_count;
       end
       if (op_commit) begin
         committed <= 1'b1;
@@ -145,11 +164,13 @@ module str_config (
     end
   end
 
-  // A write in the beat that swaps goes to the plan that is next after it.
-  always_ff @(posedge clk) begin
-    plan_wr_select <= plan_force_select ^ ~swap;
-    plan_wr_addr <= cfg_word[15:8];
-    plan_wr_data <= {cfg_word[5:0], staging};
-  end
+  // PLAN WRITE
+  // The write reaches the macro in the cycle of its word, so that a write
+  // just before an ALIGN never meets the walk that the ALIGN starts. A write
+  // in the beat that swaps goes to the plan that is next after it.
+  assign plan_wr_valid = op_write;
+  assign plan_wr_select = force_select ^ ~swap;
+  assign plan_wr_addr = cfg_word[15:8];
+  assign plan_wr_data = {cfg_word[5:0], staging};
 
 endmodule

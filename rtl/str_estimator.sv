@@ -14,10 +14,9 @@ module str_estimator #(
   input  logic [NUM_CARRIERS-1:0]     mode_preamble,
   input  logic [NUM_CARRIERS-1:0]     mode_estimate,
   input  logic [NUM_CARRIERS-1:0][1:0] mode_slot,
-  input  logic                        epoch,
   input  logic [7:0]                  leak_select,
   output logic                        est_valid,
-  output logic [7:0]                  est_tag,     // epoch, context slot, carrier
+  output logic [6:0]                  est_tag,     // context slot, carrier
   output logic signed [23:0]          est_re,
   output logic signed [23:0]          est_im
 );
@@ -64,7 +63,6 @@ module str_estimator #(
   logic [7:0]         leak_select_2;
   logic               estimate_2;
   logic [1:0]         slot_2;
-  logic               epoch_2;
   logic               bypass_2;
   logic signed [23:0] term_re_2;
   logic signed [23:0] term_im_2;
@@ -86,7 +84,6 @@ module str_estimator #(
     leak_select_2 <= leak_select;
     estimate_2 <= ev_valid & mode_active[index] & mode_estimate[index] & ev_second;
     slot_2 <= mode_slot[index];
-    epoch_2 <= epoch;
     bypass_2 <= hit_2;
     term_re_2 <= term_re;
     term_im_2 <= term_im;
@@ -162,7 +159,7 @@ module str_estimator #(
   end
 
   always_ff @(posedge clk) begin
-    est_tag <= {epoch_2, slot_2, carrier_2};
+    est_tag <= {slot_2, carrier_2};
   end
 
   assign est_re = result_re;

@@ -26,9 +26,8 @@ module str_scheduler #(
   output logic [NUM_CARRIERS-1:0]       mode_preamble,
   output logic [NUM_CARRIERS-1:0]       mode_estimate,
   output logic [NUM_CARRIERS-1:0][1:0]  mode_slot,
-  output logic                          epoch,
   input  logic                          tau_valid,
-  input  logic [7:0]                    tau_tag,       // epoch, context slot, carrier
+  input  logic [6:0]                    tau_tag,       // context slot, carrier
   input  logic [11:0]                   tau_value,
   input  logic [7:0]                    held,
   input  logic                          record_written,
@@ -53,14 +52,31 @@ module str_scheduler #(
   logic [9:0] round_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | align) begin
       round_q <= '0;
-      epoch <= 1'b0;
-    end else if (align) begin
-      round_q <= '0;
-      epoch <= ~epoch;
     end else if (round_end) begin
       round_q <= round_q + 10'd1;
+    end
+  end
+
+  // ESTIMATES AFTER ALIGN
+  // An estimate still in the estimator or the CORDIC at an ALIGN belongs to
+  // the old timeline, even where ALIGNs follow on consecutive beats, so
+  // estimates are ignored for 15 cycles after every ALIGN, longer than that
+  // pipeline. The first estimate of a new timeline comes two rounds after its
+  // ALIGN at the earliest.
+  logic [3:0] quiet;          // cycles left in which estimates are ignored
+  logic       tau_accept;
+
+  assign tau_accept = tau_valid & (quiet == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiet <= '0;
+    end else if (align) begin
+      quiet <= 4'd15;
+    end else if (quiet != 4'd0) begin
+      quiet <= quiet - 4'd1;
     end
   end
 
@@ -121,8 +137,9 @@ module str_scheduler #(
   assign take_preamble = entry[17:11];
   assign take_length = entry[10:0];
 
+  // An ALIGN with L above 1 starts round 0's walk in its own cycle.
   always_ff @(posedge clk) begin
-    if (rst | align) begin
+    if (rst | (align & ~walk_start)) begin
       walk_on <= 1'b0;
       walk_next <= '0;
       walk_read <= '0;
@@ -279,7 +296,7 @@ module str_scheduler #(
     assign take_here = take_valid & (take_carrier == 5'(c));
     assign take_ok = take_here & (count != 2'd3);
     assign push_slot = tau_tag[6:5];
-    assign push = tau_valid & (tau_tag[4:0] == 5'(c)) & (tau_tag[7] == epoch) & slot_valid[push_slot];
+    assign push = tau_accept & (tau_tag[4:0] == 5'(c)) & slot_valid[push_slot];
     assign push_head = push & (push_slot == head);
     assign grant_here = rd_grant[c];
     assign symbol_here = grant_here & ~slot_q[c];
