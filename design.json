@@ -66,7 +66,9 @@
       "+test=core_reset",
       "+test=dec_reset",
       "+test=long_drift",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=dense_walk",
+      "+test=estimate_queue"
     ]
   },
   "spec": "doc/interface.rst",

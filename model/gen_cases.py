@@ -727,6 +727,75 @@ def run_boundary(s):
     s.until(3 * length + 8)
 
 
+def run_dense_walk(s):
+    s.description = "thirty-two entries walked in the first round after ALIGN, and two ALIGNs behind an estimate"
+    length = 400
+    s.start()
+    s.align(length)
+    s.config([params_word(4, 12)] + uw_words(0x5D2B8E71))
+    rng = random.Random(41)
+    skipped = [(0, c, rng.choice((8, 16, 24)), 64) for c in range(CARRIERS)]
+    taken = [(1, c, rng.choice((8, 16, 24, 32)), rng.randint(64, 80)) for c in range(CARRIERS)]
+    later = [(80, 0, 8, 64), (144, 0, 8, 64), (208, 0, 8, 64)]
+    plan = sort_plan(skipped + taken + later)
+    words = plan_table(plan)
+    s.config(words[:-1] + [commit_word(len(plan))])
+    s.flush_config()
+
+    # The last write is the beat just before the ALIGN that brings its plan into force.
+    s.config(words[-1:], position="last")
+    s.one_round()
+    if s.pending:
+        raise ValueError("dense_walk: last plan write not placed")
+    s.align(length)
+
+    # The ALIGNs come right after the second beat of the estimate round of carrier 0's
+    # fourth burst, while that estimate is still on its way. Its context slot is the
+    # one that the first entry of the new timeline, for carrier 0 again, is given.
+    s.until(4)
+    s.config(plan_table([(1, 0, 8, 64), (1, 3, 12, 70)]) + [commit_word(2)])
+    s.until(208 + 7)
+    s.late = {s.bank_round: [0]}
+    s.one_round()
+    s.late = {}
+    s.align(2048)
+    s.align(2048)
+    s.until(90)
+
+
+def run_estimate_queue(s):
+    s.description = "an estimate meeting a context switch of carrier 0, then a third estimate for a stalled burst"
+    s.start()
+    s.align(2048)
+    s.config([params_word(3, 13)] + uw_words(0xA7193C5E))
+    plan = [(2, 0, 8, 136), (138, 0, 64, 64), (202, 0, 2, 64)]
+    plan += [(400, 5, 32, 400), (830, 1, 24, 64), (834, 2, 40, 70)]
+    plan = sort_plan(plan)
+    s.config(plan_table(plan) + [commit_word(len(plan))])
+    s.flush_config()
+    s.align(2048)
+
+    # Carrier 0 holds three contexts while out_ready is low, and its first burst waits at
+    # its switch to estimate 1. out_ready returns 16 cycles into round 203. That value was
+    # found in simulation, and puts the switch in the cycle in which the third burst's
+    # first estimate arrives. The records are checked exactly whatever the timing.
+    s.until(4)
+    hold_from = s.cycle()
+    s.until(203)
+    s.dec_hold(1, 1, 0, anchor=hold_from)
+    s.dec_hold(1, 1, 1, anchor=s.cycle() + 16)
+
+    # A stall across the whole window of carrier 5's 400-symbol burst, so that its third
+    # estimate finds two held and the burst is abandoned by the overrun.
+    s.until(395)
+    stall_from = s.cycle()
+    stall_dec = int(330 * ROUND_BEATS * 0.947 / 1.333)
+    s.dec_hold(stall_dec, 1, 0, anchor=stall_from)
+    s.dec_hold(1, 1, 1)
+    s.groups.append(("overrun", stall_from, stall_from + int(stall_dec * 1.333 / 0.947), 200))
+    s.until(920)
+
+
 RUNS = [
     ("workload", run_workload, 101),
     ("single_burst", run_single_burst, 102),
@@ -738,6 +807,8 @@ RUNS = [
     ("dec_reset", run_dec_reset, 108),
     ("long_drift", run_long_drift, 109),
     ("boundary", run_boundary, 110),
+    ("dense_walk", run_dense_walk, 111),
+    ("estimate_queue", run_estimate_queue, 112),
 ]
 
 
