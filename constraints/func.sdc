@@ -67,13 +67,15 @@ set_output_delay {*}$dec_outside -min 0 [get_ports {scan_out[15]}]
 
 # The flow times this mode alone, so it leaves scan_en free: the shift
 # paths through the scan inputs then get their setup and hold repair in the
-# same run. scan_en itself gets the shift mode's bound, the 10 ns shift
-# period less the tester's 4 ns, with no hold check here, because the shift
-# mode times it with both at sign-off.
+# same run. scan_en itself is held to the shift mode's timing: hold against
+# core_clk, as the tester's earliest change, and a 6 ns bound in place of
+# setup, the 10 ns shift period less the tester's 4 ns. At the functional
+# periods the two clocks have no common edge, so the dec_clk flops are kept
+# out of its hold check here; in shift mode they are timed at sign-off.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay 0 [get_ports scan_en]
-  set_max_delay 6000 -ignore_clock_latency -from [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
+  set_input_delay {*}$core_outside 0 [get_ports scan_en]
+  set_max_delay 6000 -from [get_ports scan_en]
+  set_false_path -hold -through [get_ports scan_en] -to [get_clocks dec_clk]
 }
 
 # RESET INPUTS

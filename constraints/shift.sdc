@@ -53,13 +53,13 @@ set_output_delay {*}$dec_outside -max 4000 $dec_outputs
 set_output_delay {*}$dec_outside -min 0 $dec_outputs
 
 # SCAN ENABLE
-# scan_en reaches every scan flop and clock gate of both clocks, so it has
-# the tester's budget against each. Its change before the capture pulse
-# and after it must settle within the shift period, which this checks.
+# The tester changes scan_en against the shift clock, which drives both
+# clock ports with one waveform in this mode, so it has the tester's budget
+# against core_clk, and the dec_clk flops' scan enables are timed across.
+# Its change before the capture pulse and after it must settle within the
+# shift period, which this checks.
 set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$dec_outside -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$dec_outside -min 0 -add_delay [get_ports scan_en]
 
 # RESET INPUTS
 # Both resets are asynchronous at the port and enter only their reset

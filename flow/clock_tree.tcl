@@ -112,15 +112,17 @@ for {set x [expr {$core_x0 + $trunk_step}]} {$x < $centre_x} {set x [expr {$x + 
 }
 lappend points [list $centre_x $trunk_y]
 
+# Buffers and nets get names of their own, because a net named like an
+# instance is read back from the parasitics file unannotated.
 set driver_net $clock_net
 set index 0
 foreach point $points {
-  set inst [trunk_buffer core_clk_trunk_$index {*}$point]
+  set inst [trunk_buffer core_clk_trunk_buffer_$index {*}$point]
   connect $inst A $driver_net
   set driver_net [odb::dbNet_create $block core_clk_trunk_$index]
   $driver_net setSigType CLOCK
   connect $inst Y $driver_net
-  set_dont_touch [get_cells core_clk_trunk_$index]
+  set_dont_touch [get_cells core_clk_trunk_buffer_$index]
   incr index
 }
 foreach iterm $sinks {

@@ -19,7 +19,7 @@ set centre_x [expr {($core_x0 + $core_x1) / 2}]
 proc sram_buffer {name master x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   $inst setLocation [expr {round($x * $dbu / 54.0) * 54}] [expr {int($y * $dbu / 270) * 270}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
