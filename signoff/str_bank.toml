@@ -56,6 +56,12 @@ from = ["core_rst_n", "dec_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each into its own reset synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "dec_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive while the chains shift; each still enters only its own reset synchronizer"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
