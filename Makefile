@@ -158,7 +158,8 @@ early: $(FLOW_BUILD)/$(TOP)_placed.def
 # HAND-OFF VIEWS
 # Liberty and SPEF at each corner, each from a session with that corner alone,
 # the abstract and netlist of the routed block, its GDS, and the SDC of each
-# mode as the timer reads it behind the tree.
+# mode as the timer reads it behind the tree. The timing models are of the
+# functional mode as sign-off reads it, with scan_en at 0.
 VIEWS = build/views
 
 views: $(VIEWS)/$(TOP).lef
@@ -167,10 +168,10 @@ $(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/views.tcl flow/mode_sdc.tcl $(F
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/model.sdc
-	FLOW_DB=$< VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/model.sdc VIEW_CORNER=fast VIEW_LIBS='$(LAYOUT_FAST_LIBS)' \
-	  $(call run_layout_script,flow/views.tcl,$(VIEWS)/fast.log)
-	FLOW_DB=$< VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/model.sdc VIEW_CORNER=slow VIEW_LIBS='$(LAYOUT_SLOW_LIBS)' \
-	  $(call run_layout_script,flow/views.tcl,$(VIEWS)/slow.log)
+	SIGNOFF_MODE=func FLOW_DB=$< VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/model.sdc VIEW_CORNER=fast \
+	  VIEW_LIBS='$(LAYOUT_FAST_LIBS)' $(call run_layout_script,flow/views.tcl,$(VIEWS)/fast.log)
+	SIGNOFF_MODE=func FLOW_DB=$< VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/model.sdc VIEW_CORNER=slow \
+	  VIEW_LIBS='$(LAYOUT_SLOW_LIBS)' $(call run_layout_script,flow/views.tcl,$(VIEWS)/slow.log)
 	FLOW_DB=$< VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) VIEW_OUT=$(VIEWS)/$(TOP)_func.sdc \
 	  $(call run_layout_script,flow/mode_sdc.tcl,$(VIEWS)/func_sdc.log)
 	FLOW_DB=$< VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC) VIEW_OUT=$(VIEWS)/$(TOP)_shift.sdc \

@@ -63,19 +63,23 @@ $(ECO_GDS): $(ECO_DEF)
 	! grep -i 'error' $(ECO_DIR)/gds_merge.log
 
 # HAND-OFF VIEWS
-# The flow's view script, with the kit update's RC rules in place of the
-# platform's.
+# The flow's view scripts, with the kit update's RC rules in place of the
+# platform's: the views that the chip takes.
 eco-views: $(ECO_VIEWS)/$(TOP).lef
 
-$(ECO_VIEWS)/$(TOP).lef: $(ECO_DEF) flow/views.tcl
+$(ECO_VIEWS)/$(TOP).lef: $(ECO_DEF) flow/views.tcl flow/mode_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	rm -rf $(ECO_VIEWS) && mkdir -p $(ECO_VIEWS)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(ECO_VIEWS)/model.sdc
-	PLATFORM_DIR=$(ECO_KIT) FLOW_DB=$(ECO_DIR)/$(TOP)_eco.odb VIEW_DIR=$(ECO_VIEWS) VIEW_SDC=$(ECO_VIEWS)/model.sdc \
-	  VIEW_CORNER=fast VIEW_LIBS='$(LAYOUT_FAST_LIBS)' \
+	SIGNOFF_MODE=func PLATFORM_DIR=$(ECO_KIT) FLOW_DB=$(ECO_DIR)/$(TOP)_eco.odb VIEW_DIR=$(ECO_VIEWS) \
+	  VIEW_SDC=$(ECO_VIEWS)/model.sdc VIEW_CORNER=fast VIEW_LIBS='$(LAYOUT_FAST_LIBS)' \
 	  $(call run_layout_script,flow/views.tcl,$(ECO_VIEWS)/fast.log)
-	PLATFORM_DIR=$(ECO_KIT) FLOW_DB=$(ECO_DIR)/$(TOP)_eco.odb VIEW_DIR=$(ECO_VIEWS) VIEW_SDC=$(ECO_VIEWS)/model.sdc \
-	  VIEW_CORNER=slow VIEW_LIBS='$(LAYOUT_SLOW_LIBS)' \
+	SIGNOFF_MODE=func PLATFORM_DIR=$(ECO_KIT) FLOW_DB=$(ECO_DIR)/$(TOP)_eco.odb VIEW_DIR=$(ECO_VIEWS) \
+	  VIEW_SDC=$(ECO_VIEWS)/model.sdc VIEW_CORNER=slow VIEW_LIBS='$(LAYOUT_SLOW_LIBS)' \
 	  $(call run_layout_script,flow/views.tcl,$(ECO_VIEWS)/slow.log)
+	FLOW_DB=$(ECO_DIR)/$(TOP)_eco.odb VIEW_SPEF=$(ECO_VIEWS)/$(TOP)_slow.spef VIEW_MODE=func VIEW_SDC=$(FUNC_SDC) \
+	  VIEW_OUT=$(ECO_VIEWS)/$(TOP)_func.sdc $(call run_layout_script,flow/mode_sdc.tcl,$(ECO_VIEWS)/func_sdc.log)
+	FLOW_DB=$(ECO_DIR)/$(TOP)_eco.odb VIEW_SPEF=$(ECO_VIEWS)/$(TOP)_slow.spef VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC) \
+	  VIEW_OUT=$(ECO_VIEWS)/$(TOP)_shift.sdc $(call run_layout_script,flow/mode_sdc.tcl,$(ECO_VIEWS)/shift_sdc.log)
 	rm $(ECO_VIEWS)/model.sdc
 	cp $(ECO_GDS) $(ECO_VIEWS)/$(TOP).gds
 	ls -l $(ECO_VIEWS)

@@ -48,9 +48,9 @@ set_input_delay -clock dec_clk -min 0 [get_ports {scan_in[15]}]
 set_output_delay -clock dec_clk -max 100 [get_ports {scan_out[15]}]
 set_output_delay -clock dec_clk -min 0 [get_ports {scan_out[15]}]
 
-set_input_delay 0 [get_ports scan_en]
-set_max_delay [expr {10 * $core_period}] -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+# SCAN ENABLE
+# scan_en is 0 in functional mode, as in the block's models.
+set_case_analysis 0 [get_ports scan_en]
 
 # RESET INPUTS
 set resets [get_ports {core_rst_n dec_rst_n}]
