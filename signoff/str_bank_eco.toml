@@ -95,6 +95,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low"
 
+# FAULTS
+# The main hazards of the design review, each a patch that the bench must
+# catch (tests/faults/README.rst).
+[[fault]]
+patch = "tests/faults/read_in_write_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pointer_cleared_at_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/issue_without_credit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/swap_without_commit.patch"
+fails = "bench"
+
 # POWER
 # Feed points where the hub chip's bumps land on the M9 straps. The chip
 # places its regular bump array so that the columns, 25 um apart with VSS and

@@ -3,7 +3,7 @@ ifndef BENCH_MK
 BENCH_MK      := tb/bench.mk
 BENCH_DIR     := build/bench
 BENCH_RUNS    := workload single_burst config_plan consecutive aligned backpressure \
-                 core_reset dec_reset long_drift boundary
+                 core_reset dec_reset long_drift boundary dense_walk estimate_queue
 BENCH_PERIOD  := 0.947
 BENCH_THREADS := 4
 BENCH_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
