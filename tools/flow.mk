@@ -21,13 +21,16 @@ endef
 
 # LAYOUT
 # The stock flow, with the place-and-route tool in place of OpenROAD and the
-# synthesized netlist in place of its own synthesis.
+# synthesized netlist in place of its own synthesis. After detailed routing
+# the router's own stricter check runs and its finish step mends what it
+# finds (route_finish.tcl).
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
          WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
          FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) \
          OPENROAD_EXE=$(PNR) PNR_TOOL=laypnr \
          SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
+         POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_finish.tcl \
          NUM_CORES=$(FLOW_THREADS)
 
 # $(call run_layout_script,SCRIPT,LOG): a script of our own on a saved stage
