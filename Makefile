@@ -77,7 +77,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl flow/clock_tree.t
                      $(ECO_KIT)/swaps.tcl
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb tools/route_finish.tcl
 	$(ORFS) do-route
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final_report.tcl

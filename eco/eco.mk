@@ -43,10 +43,12 @@ $(ECO_KIT)/swaps.tcl: eco/kit_update.py
 
 # ECO ON THE ROUTED DATABASE
 # One run writes the database, the DEF and the netlist.
-$(ECO_DEF) $(ECO_NETLIST) &: $(ECO_FROZEN)/$(TOP)_final.def $(ECO_KIT)/swaps.tcl eco/eco.tcl $(FUNC_SDC)
+$(ECO_DEF) $(ECO_NETLIST) &: $(ECO_FROZEN)/$(TOP)_final.def $(ECO_KIT)/swaps.tcl eco/eco.tcl $(FUNC_SDC) \
+                             tools/route_finish.tcl
 	ECO_START=$(ECO_FROZEN)/$(TOP)_final.odb ECO_SDC=$(FUNC_SDC) ECO_KIT=$(ECO_KIT) ECO_OUT=$(ECO_DIR) \
 	  ECO_THREADS=$(ECO_THREADS) ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_ROUTE_FINISH=tools/route_finish.tcl ROUTE_CHECK_REPORT=$(ECO_DIR)/route_check.rpt \
 	  $(call run_layout_script,eco/eco.tcl,$(ECO_DIR)/eco.log)
 	grep -E -A2 '^ECO |^worst slack|^tns' $(ECO_DIR)/eco.log
 

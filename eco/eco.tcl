@@ -132,6 +132,7 @@ puts "ECO changed [dict size $changed] cells, moved $moved unchanged cells, rero
 global_route -end_incremental
 report_eco_timing legalized
 detailed_route -output_drc $::env(ECO_OUT)/route_drc.rpt -droute_end_iter 64 -verbose 1
+source $::env(ECO_ROUTE_FINISH)
 
 # FILL AND SUPPLIES
 filler_placement $::env(ECO_FILL_CELLS)
