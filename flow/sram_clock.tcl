@@ -5,9 +5,9 @@
 # and one BUFx12f for each pair of pins that face one channel (each pin
 # loads 25 fF). Read and write paths at the SRAMs have over 200 ps of setup
 # slack at SS, while their inputs need 50 ps of hold, so this shorter tree
-# clocks every SRAM ahead of its registers and meets hold there without
-# delay cells. The decoder-side FIFO clocks hang on one BUFx12f on the
-# dec_clk port net, ahead of its local tree.
+# clocks every SRAM ahead of its registers, which meets hold at most SRAM
+# inputs without delay cells. The decoder-side FIFO clocks hang on one
+# BUFx12f on the dec_clk port net, ahead of its local tree.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
