@@ -45,7 +45,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/cells.mk flow/macros.tcl flow/pins.tcl \
 include eco/eco.mk
 
 .PHONY: synth floorplan place cts route final outline picture views signoff \
-        ci ci-sources ci-flow equivalence early check-floorplan clean-flow
+        ci ci-sources ci-flow equivalence early check-floorplan clean-flow clean
 
 # STAGES
 # Each stage saves its database under $(RESULTS), and starts from the one
@@ -180,19 +180,28 @@ $(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/views.tcl flow/mode_sdc.tcl $(F
 	ls -l $(VIEWS)
 
 # SIGN-OFF
-# From an empty build folder to GDS, then the whole sign-off run and our own
-# checks. Both run whatever the first gives, and either failing fails.
+# From an empty build folder to GDS and the ECO, then the whole sign-off run
+# of each configuration under the release bars, which compare its figures
+# with runs/signoff.csv, and our own checks. Each runs whatever the others
+# give, and any failing fails.
+SIGNOFF_FLAGS ?= --release
+
 signoff:
-	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory place final views
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(FLOW_THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory context-check || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# Everything built, the build folder itself (which may be a link) kept.
+clean:
+	rm -rf build/*
 
 print-%:
 	@echo '$($*)'

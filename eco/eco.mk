@@ -166,10 +166,14 @@ eco-check-bad-inputs:
 # Every one runs whatever the others give, and any failing fails.
 eco-signoff: eco eco-views
 	@status=0; \
-	signoff run signoff/$(TOP)_eco.toml -j $(ECO_THREADS) --out $(ECO_DIR)/signoff || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff || status=1; \
 	python3 scripts/check_banned.py --banned $(ECO_KIT)/banned_cells.txt $(ECO_DEF) || status=1; \
 	python3 scripts/check_vt_share.py $(ECO_DEF) || status=1; \
 	for check in eco-check-macros eco-check-scan eco-check-xprop; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree \
+	  CLOCK_DEF=$(ECO_DEF) CLOCK_RULES=$(ECO_KIT)/rcx_patterns.rules CLOCK_DIR=$(ECO_DIR)/clock || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) context-check \
+	  CONTEXT_VIEWS=$(ECO_VIEWS) CONTEXT_DIR=$(ECO_DIR)/context || status=1; \
 	exit $$status
