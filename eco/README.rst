@@ -5,8 +5,10 @@ The kit update that followed the frozen sign-off bans every inverter and
 buffer below x2 drive in the L, R and SL flavours, and the half and full
 adders. It also raises unit wire capacitance by 10% on M1 to M3 and by 6% on
 M4 to M7. We absorb it as an ECO on the frozen routed block (RTL commit
-52a2575). Outline, pins and macro placement stay as they are, and the frozen
-block and its sign-off remain the baseline.
+f03d608). Outline, pins and macro placement stay as they are, and the frozen
+block and its sign-off remain the baseline. The frozen block's clock tree is
+built only from cells that the kit update allows (its flow reads the same
+``banned_cells.txt``), so the ECO never touches the tree.
 
 Derived kit data
 ----------------
@@ -54,7 +56,9 @@ frozen database in ``build/eco/frozen``:
    not move.
 #. Lock every unchanged cell and legalize the changed and new ones.
 #. Destroy the wires of every net on a changed cell, close the incremental
-   global route and run the detailed router.
+   global route and run the detailed router, then the flow's route finish
+   step (``tools/route_finish.tcl``), which checks the block and mends what
+   the router left.
 #. Place the fill again, connect the supplies, extract with the scaled rules
    and write the database, DEF and netlist.
 
@@ -67,10 +71,13 @@ Make target                 Result
 ==========================  ==================================================
 ``eco``                     ``build/eco/str_bank_eco.{odb,def,v,gds}``
 ``eco-views``               ``build/eco/views``: LEF, GDS, netlist, Liberty
-                            and SPEF at the slow and fast corners
+                            and SPEF at the slow and fast corners, and the
+                            SDC of each mode
 ``eco-signoff``             whole sign-off with
-                            ``signoff/str_bank_eco.toml``, then every own
-                            check below
+                            ``signoff/str_bank_eco.toml`` under the release
+                            bars, then every own check below, the clock tree
+                            check with the scaled rules and the context check
+                            of the views
 ``eco-check-banned``        ``FIGURE banned_instances``, at most 0
 ``eco-check-macros``        ``FIGURE macros_changed``, at most 0
 ``eco-check-scan``          scan shift through the 16 chains of the ECO
@@ -120,34 +127,28 @@ Results
 -------
 
 Sign-off extracts every corner with the scaled rules. The frozen column is
-the frozen block under those rules, before any change.
+the frozen block under those rules before any change, as the ECO script's
+own extraction reads it; the other column is the whole sign-off of the ECO'd
+block (run eco-003, on the frozen block of run 021).
 
 =================================  ==============  ==============
 Figure                             Frozen block    After the ECO
 =================================  ==============  ==============
-Banned instances                   8,788           0
-Setup slack, SS                    +53.6 ps        +48.2 ps
-Hold slack, FF                     +6.2 ps         +9.8 ps
-Cells (taps and fill aside)        51,077          51,994
-VDD drop                           2.23%           2.23%
+Banned instances                   9,031           0
+Setup slack, SS                    +51.7 ps        +62.9 ps
+Hold slack, FF                     +5.6 ps         +8.6 ps
+Placed cells (taps and fill aside) 52,043          52,993
+VDD drop                           2.26%           2.26%
 Router markers                     0               0
+Frozen table (sign-off)            reference       6 of 6 unchanged
 Macros changed                     reference       0
-Scan flops shifted, 16 chains      9,852           9,852
-Four-state netlist and shift runs  pass            pass
 =================================  ==============  ==============
 
-The ECO changed 10,154 cells: the 8,788 swaps, 937 hold buffers and 442
-resized cells, some of them swapped ones. Replacing the HB cells took delay
-off hold paths, so hold repair added the buffers. No unchanged cell moved,
-and 19,537 nets were routed again. The runs are recorded in
-``runs/eco-001-kit-update.rst`` and the following records.
-
-The own checks were run by hand on the ECO files of that run, without a
-whole sign-off run. All 20 macros keep their origin, orientation and FIXED
-status. The chains traced in the ECO netlist have the same lengths and
-inversions as in the frozen block (170 to 654 flops), and a pattern shifts
-through every one of them without error. The hold buffers on scan hops did
-not break a chain. The frozen figures of the scan and four-state rows come
-from the frozen block's own checks on its placed and synthesized netlists.
-The scan shift was also run once on a netlist written from the frozen
-routed DEF, with the same result.
+The ECO swapped 9,031 banned instances and added 950 hold buffers, and
+resized cells where repair asked for it. Replacing the HB cells took delay off
+hold paths, which is why hold repair added buffers. No unchanged cell moved,
+and the nets on changed cells were routed again; the route finish step then
+found nothing to mend. The frozen table of the sign-off found outline, pins,
+pin order, ports, logic and the clock tree unchanged, so the ECO touched no
+clock cell. The runs are recorded in ``runs/eco-001-kit-update.rst`` and the
+following records.
