@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 reviews that had no part in writing it. Each finding below came with a failing
 case worked through the plan. The first table holds the findings of the first
-review (R1 to R11), the second those of a later review of the plan (S1 to S5).
+review (R1 to R11), the second those of a later review of the plan (S1 to S5),
+and the third those of a review of the signed-off layout (L1 to L5).
 The last column names the testbench run (``+test=NAME``), assertion or flow run
 that covers the finding; its state is in ``tb/pending`` and ``signoff/pending``.
 
@@ -160,3 +161,72 @@ Second review
      - The fallback is not used. The accumulators are binary and the loop
        closes in one cycle.
      - Synthesis and placed timing of ``str_estimator``
+
+Layout review
+-------------
+
+The frozen block's routed layout and its scripts were read as a chip team
+reads a block before it accepts it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The clock tree is the flow's stock tree. No script sets its cells,
+       clustering or routing rule, the 20 SRAM clock pins are ordinary sinks,
+       and neither the trunk from the west edge nor the early macro clock of
+       the plan is built. The integration notes give no insertion delay.
+     - high
+     - ``flow/clock_tree.tcl`` builds the trunk and sets the tree from the
+       floorplan and the kit update's allowed cells; ``flow/sram_clock.tcl``
+       gives the SRAMs an early tree of their own and puts double spacing on
+       the upper levels. Derived in ``plan.rst`` (Clock tree).
+     - ``make check-clock-tree``; sign-off ``clocks`` and ``slack``
+       (runs/020-designed-tree.rst)
+   * - L2
+     - No own script measures the tree, so insertion delay, port register
+       skew and the SRAM lead are not known to the chip.
+     - medium
+     - ``scripts/check_clock_tree.tcl`` reports them at SS and FF, each
+       corner alone, and fails where the tree is not built or a bound is
+       missed.
+     - ``make check-clock-tree``, ``make check-clock-tree-bad-inputs``
+   * - L3
+     - ``scan_en`` is held by case analysis in both modes at sign-off, so its
+       change before the capture pulse is never timed, and its bound is read
+       only by the flow.
+     - high
+     - ``shift.sdc`` gives ``scan_en`` the tester's 4 ns against the shift
+       clock, with hold. ``func.sdc`` holds the flow to the same timing and
+       states why it differs from sign-off there.
+     - sign-off ``slack`` in ``shift`` (hold from ``scan_en`` was 92 ps short
+       at first; runs/020-designed-tree.rst)
+   * - L4
+     - The ECO's checks do not show that the macros stay in place, and the
+       scan shift and four-state runs are not run on the ECO'd netlist,
+       which gained hold buffers on scan hops.
+     - medium
+     - ``scripts/check_macros.py`` compares all 20 macros with the frozen
+       DEF; ``make eco-signoff`` runs it and the scan and four-state runs on
+       the ECO netlist.
+     - ``make eco-signoff``, ``make eco-check-macros-bad``
+   * - L5
+     - A scheduler counter moves only when two events of one carrier meet in
+       a cycle (mutant survivor 22), and two scheduler branches are never
+       reached.
+     - medium
+     - Directed runs ``dense_walk`` and ``estimate_queue``. ``dense_walk``
+       failed on the frozen RTL (a full plan walk after ``ALIGN`` lost a
+       burst, and two ``ALIGN`` beats in a row let a stale estimate take a new
+       context), so the RTL was changed at the cause after the freeze (commit
+       ``f03d608``). The survivor's term needs a head context 128 rounds
+       behind, which the overrun rule has already abandoned, so it stays a
+       survivor and is listed.
+     - ``dense_walk``, ``estimate_queue``; sign-off ``coverage`` and
+       ``mutants``

@@ -6,14 +6,29 @@ Each copy sits between its channelizer (north) and its burst decoder array
 (south). These notes give what the chip needs from and owes to each copy. The
 ports and their protocol are in ``interface.rst``.
 
+Configurations
+--------------
+
+Two configurations of the block are built and signed off from this
+repository:
+
+- The frozen block, from the RTL through synthesis, layout and sign-off
+  (``make final views``, ``signoff/str_bank.toml``). It is the baseline.
+- The ECO'd block, the frozen routed block after the kit update
+  (``make eco eco-views``, ``signoff/str_bank_eco.toml``). It has no banned
+  cell and meets every target under the kit update's extraction.
+
+The chip takes the ECO'd block's views. The README names the commit and the
+sign-off runs that made the released views.
+
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into
-``build/views``. Each timing view is written in a session with one corner
-loaded and from an SDC without the port driving cells, because a model written
-with several corners or with the driver counted into its arcs misstates hold
-at the chip.
+``make eco-views`` writes the ECO'd block's views into ``build/eco/views``, and
+``make views`` the frozen block's into ``build/views``. Each timing view is
+written in a session with one corner loaded, and from an SDC without the port
+driving cells, because a model written with several corners or with the driver
+counted into its arcs misstates hold at the chip.
 
 ==================================  ==============================================
 File                                Contents
@@ -21,24 +36,69 @@ File                                Contents
 ``str_bank.gds``                    layout, merged with the kit's cells
 ``str_bank.lef``                    abstract
 ``str_bank.v``                      netlist, without taps and fill
-``str_bank_slow.lib``, ``_fast``    timing models at SS and FF
-``str_bank_slow.spef``, ``_fast``   parasitics (the kit has one set of RC rules)
+``str_bank_slow.lib``, ``_fast``    timing models at SS and FF, functional mode
+``str_bank_slow.spef``, ``_fast``   parasitics (the ECO'd block's with the kit
+                                    update's RC rules)
 ``str_bank_func.sdc``, ``_shift``   constraints of each mode behind the tree
 ==================================  ==============================================
 
-In the SDC files the port budgets count from a register's clock pin inside the
-block (``-reference_pin``), so they serve only with the flat netlist.
+The timing models are of the functional mode, with ``scan_en`` at 0. In the
+SDC files the port budgets count from a register's clock pin inside the block
+(``-reference_pin``), so they serve only with the flat netlist, which is also
+how the chip times shift mode.
 
-Clocks and resets
------------------
+Model in context
+~~~~~~~~~~~~~~~~
 
-- ``core_clk`` (947 ps) and ``dec_clk`` (1,333 ps) enter on the west edge. The
-  two are asynchronous, and the chip must not time paths between them.
-- Both clocks must run during a reset of either domain and for 16 ``dec_clk``
-  cycles after it. Each reset must be held low for at least 4 cycles of its own
-  clock.
-- ``scan_en`` is static in functional mode (0). In shift mode both clocks run at
-  10 ns.
+``make context-check`` times a top level with one block (``tests/context``) at
+SS and FF, once from the abstract and timing model and once flat from the
+netlist and its parasitics, with the block's port budgets on ideal clocks at
+the top's ports. The worst slack of each port group must agree within 5 ps.
+For the ECO'd views (``make context-check CONTEXT_VIEWS=build/eco/views``):
+
+.. include:: context_eco.rst
+
+The frozen views agree as closely (2.2 ps at most). The top's clocks are ideal
+at the block's pins, so input hold reads negative by about the block's
+insertion delay. The chip balances its tree against that delay (below).
+
+Clocks
+------
+
+``core_clk`` (947 ps) and ``dec_clk`` (1,333 ps) enter on the west edge and are
+asynchronous, so the chip must not time paths between them. In shift mode both
+run at 10 ns from one tester clock. Figures of the ECO'd block from
+``make check-clock-tree`` under the kit update's extraction (run eco-003;
+arrivals from the clock port, midway between early and late):
+
+=====================================  ===========  ===========  ===========  ===========
+Figure (ps)                            core SS      core FF      dec SS       dec FF
+=====================================  ===========  ===========  ===========  ===========
+Insertion delay, min to max            324 to 359   200 to 228   150 to 153   85 to 89
+Port registers, spread                 21.1         11.0         1.3          3.7
+SRAM clock pins, spread                16.8         19.0         0.2          0.2
+SRAM lead on their registers           84 to 99     31 to 52     61           38
+Worst clock slew                       55.5         35.0         55.9         34.5
+=====================================  ===========  ===========  ===========  ===========
+
+The port budgets count from the mean arrival at the port registers: 329 ps
+at SS and 205 ps at FF for ``in_*`` on ``core_clk``, 149 ps and 87 ps for
+``out_*`` on ``dec_clk`` (frozen block, run 021). The frozen block's figures
+are within 6 ps of these. The chip's tree must deliver each clock to the
+block's pin that much earlier than to its own registers on the same paths.
+
+Resets and scan
+---------------
+
+- Each reset must be held low for at least 4 cycles of its own clock, and at
+  power-up both together for at least 8 ``dec_clk`` cycles. Both clocks must
+  run during a reset and for 24 ``dec_clk`` cycles after the later one ends.
+- Both resets are asynchronous at the pin and reach only their own
+  synchronizer, within one core period (947 ps) of the pin.
+- ``scan_en`` is 0 in functional mode. In shift mode the tester changes it at
+  most 4 ns after the shift clock edge, which the block meets at every scan
+  flop and clock gate of both clocks. 16 chains run from ``scan_in[k]`` to
+  ``scan_out[k]``, 15 on ``core_clk`` and chain 15 on ``dec_clk``.
 
 Port timing
 -----------
@@ -78,9 +138,9 @@ straps are laid for exactly this placement, so the chip must keep it.
 The static drop limit of 3% per rail is shared between the block and the
 chip, since their drops add. We give the block 2.5% and the chip 0.5%:
 
-- The block's own drop, fed at the bumps with ideal supplies, is 2.23% on VDD
-  (15.6 mV at the FIFO macro in the south-west corner) and 1.08% on VSS, at
-  115.8 mW (runs/012-m8-straps.rst). The macros draw their stated power, so
+- The block's own drop, fed at the bumps with ideal supplies, is 2.26% on VDD
+  (15.8 mV at the FIFO macro in the south-west corner) and 1.49% on VSS, at
+  116.2 mW (frozen block, run 021). The macros draw their stated power, so
   this is an estimate, and the rest of the 2.5% covers it.
 - The chip must deliver every bump within 0.5% (3.5 mV) of the supply, with
   the block drawing 116 mW, about 165 mA per rail over 14 or 16 bumps.
@@ -88,7 +148,10 @@ chip, since their drops add. We give the block 2.5% and the chip 0.5%:
 Routing
 -------
 
-Signals use M1 to M7 inside the block. M8 and M9 carry power only. The M8
-straps leave 1 um gaps, so the chip must not route over the block on M8. On M9
-it may route between the strap pairs, which leave about 17 um free at every
-25 um.
+Signals use M1 to M7 inside the block, and the abstract closes M1 to M8 over
+the whole block. The M8 straps leave 1 um gaps, so the chip must not route
+over the block on M8. On M9 the abstract shows only the block's straps, as its
+VDD and VSS pins. The chip may route on M9 between the strap pairs, in the 17
+um between x = 17.08 + 25k and 34.08 + 25k um (k = 0 to 13), beside the west
+edge up to x = 9.08 um and beside the east edge from x = 367.08 um, but not in
+the 4 um slot inside a pair, which lies under a bump's pad.

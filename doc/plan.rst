@@ -169,14 +169,72 @@ core (cells, taps and macros).
   them southwards into group registers under each group of two pairs. North-south
   wires cross the row on M5 and M7.
 
-Clock tree and power grid
--------------------------
+Clock tree
+----------
 
-``core_clk`` enters on the west edge and runs as a buffered trunk to the centre
-of the south band, where a balanced tree serves both bands. The SRAM clock pins
-are taken off the register tree so that each macro's clock leads its interface
-registers by about the macros' 50 ps hold time, set at the fast corner, where
-hold binds. ``dec_clk`` has a small local tree at the west end.
+The tree is built by ``flow/clock_tree.tcl`` before the tree builder runs and
+by ``flow/sram_clock.tcl`` after it. Both find their objects by query (the
+clock ports, the macro row's edges, the SRAM clock pins) and derive their
+sizes from the floorplan.
+
+- ``core_clk`` has a BUFx16f root at its west-edge pin and a trunk of BUFx16f
+  every 64 um along the long axis, 2 um under the macro row, to the centre of
+  the core. The trunk is kept from the tree builder, which builds a balanced
+  tree from its end over both bands, behind the clock gates too. Every
+  register then sees the same trunk, however near the pin it sits.
+- Leaf clusters are at most 20 um across, the height of the north band, so no
+  leaf net spans the 42 um macro row, and hold at most 24 flops, so that one
+  leaf buffer drives them within the slew bound.
+- Clock cells are the base-Vt buffers that the kit update allows (BUFx2 and
+  up, found from its banned list at build time), so the ECO never touches
+  the tree.
+- The trunk and every tree net above the leaves have double spacing
+  (``clock_double_space``). The leaf nets keep the default rule, because
+  their pins crowd M1 and M2.
+- ``dec_clk`` has a local tree at the west end, where all its 170 registers
+  sit next to the FIFO macros and the ``out_*`` pins.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM clock pin loads 25 fF, and the macros' inputs need 50 ps of hold.
+In run 015's routed block, whose stock tree balanced the macros against
+their registers, the window buffers' address pins held only with delay cells
+(our own extraction read their hold at FF as 17 ps short), while the read
+paths out of the macros had 212 ps of setup slack at SS and the write paths
+into them 368 ps. Clocking the SRAMs
+early by L costs the write paths L and gives the read paths and the inputs'
+hold L, so any lead from about 20 ps at FF to 200 ps at SS serves, and we
+build the SRAMs early, as the plan intended:
+
+- The 20 core-side pins hang on a tree of their own: a BUFx24 at the clock
+  pin, a BUFx16f root at the centre, a BUFx16f branch at the middle of each
+  half and one BUFx12f for each pair of pins that face one channel. Four
+  levels against the register tree's eleven to thirteen give the lead.
+  Hold repair then put delay cells before 48 SRAM input pins, against 112
+  on the stock tree (runs 015 and 021).
+- The two FIFO read clocks hang on one BUFx12f between the FIFO macros, on
+  the ``dec_clk`` port net, ahead of its local tree.
+- ``make check-clock-tree`` holds the result to the tree's bounds: port
+  registers within 30 ps, clock slew at most 90 ps at SS, and every SRAM 10
+  to 150 ps ahead of the registers that launch into it and capture from it.
+
+Figures of the designed tree, from ``make check-clock-tree`` on the routed
+block of run 020 (arrivals from the clock port, midway between early and
+late):
+
+=====================================  ===========  ===========  ===========  ===========
+Figure (ps)                            core SS      core FF      dec SS       dec FF
+=====================================  ===========  ===========  ===========  ===========
+Insertion delay, min to max            319 to 353   197 to 224   148 to 151   84 to 88
+Port registers, spread                 21.0         10.9         1.5          3.9
+SRAM clock pins, spread                17.5         19.2         0.2          0.2
+SRAM lead on their registers           84 to 100    32 to 53     61           38
+Worst clock slew                       54.9         34.9         55.7         34.4
+=====================================  ===========  ===========  ===========  ===========
+
+Power grid
+----------
 
 Supplies are VDD and VSS. Rails are on M1 and M2, straps on M5 (vertical) and M6
 (horizontal), also over the macros to reach their M4 pins, sparse vertical straps
@@ -243,6 +301,15 @@ The outline joins the limits from there: a die of 384.48 by 96.12 um
 (36,956 um2), a core of 382.32 by 93.96 um, 53% utilization at the first
 synthesis's cell area. Later RTL changes need a reason from a report, a review
 or a failing test.
+
+One such change followed. The directed run ``dense_walk``, written for the
+layout review's finding L5, failed on the frozen RTL: a plan walk of 32 entries
+after ``ALIGN`` could not finish within round 0, and two ``ALIGN`` beats in a
+row let an estimate of the old timeline take a new context. Commit
+``f03d608`` starts the walk in the ``ALIGN``'s own cycle, writes plan entries
+in their word's cycle, and ignores estimates for 15 cycles after every
+``ALIGN``. The outline and the limits did not change, and every level was
+built and signed off again on that RTL.
 
 Late kit update
 ---------------
