@@ -3,11 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 reviews that had no part in writing it. Each finding below came with a failing
-case worked through the plan. The first table holds the findings of the first
-review (R1 to R11), the second those of a later review of the plan (S1 to S5),
-and the third those of a review of the signed-off layout (L1 to L5).
+case worked through the plan: R1 to R11 from the first review, S1 to S5 from a
+later review of the plan, and L1 to L5 from a review of the signed-off layout.
 The last column names the testbench run (``+test=NAME``), assertion or flow run
-that covers the finding; its state is in ``tb/pending`` and ``signoff/pending``.
+that covers the finding. Its state is in ``tb/pending`` and
+``signoff/pending``.
 
 First review
 ------------

@@ -3,8 +3,8 @@ Integration notes
 
 The hub chip places four copies of ``str_bank``, one per channelizer group.
 Each copy sits between its channelizer (north) and its burst decoder array
-(south). These notes give what the chip needs from and owes to each copy. The
-ports and their protocol are in ``interface.rst``.
+(south), unmirrored and unrotated, because its M9 straps are laid for the
+chip's bump array. The ports and their protocol are in ``interface.rst``.
 
 Configurations
 --------------
@@ -18,8 +18,14 @@ repository:
   (``make eco eco-views``, ``signoff/str_bank_eco.toml``). It has no banned
   cell and meets every target under the kit update's extraction.
 
-The chip takes the ECO'd block's views. The README names the commit and the
-sign-off runs that made the released views.
+The chip takes the ECO'd block's views, as release 1.0 built them (the
+README's release section names the commit and the run). Both were signed off
+at SS (0.63 V, 100 C) and FF with 5% OCV on cells and nets, 10% on the SRAMs,
+whose only timing view is typical, and clock uncertainty of 28 ps
+(``core_clk``) and 40 ps (``dec_clk``) for setup and 8 ps for hold. Timing
+through the SRAMs is therefore an estimate. The kit has no antenna rules, so
+antennas are not checked, and DRC is clean of every marker beyond those that a
+stock block of the kit shows.
 
 Views
 -----
@@ -42,10 +48,11 @@ File                                Contents
 ``str_bank_func.sdc``, ``_shift``   constraints of each mode behind the tree
 ==================================  ==============================================
 
-The timing models are of the functional mode, with ``scan_en`` at 0. In the
-SDC files the port budgets count from a register's clock pin inside the block
-(``-reference_pin``), so they serve only with the flat netlist, which is also
-how the chip times shift mode.
+The timing models are of the functional mode, with ``scan_en`` at 0, and
+leave the port's driver to the chip. In the SDC files the port budgets count
+from a register's clock pin inside the block (``-reference_pin``), so they
+serve only with the flat netlist, which is also how the chip times shift
+mode.
 
 Model in context
 ~~~~~~~~~~~~~~~~
@@ -58,9 +65,11 @@ For the ECO'd views (``make context-check CONTEXT_VIEWS=build/eco/views``):
 
 .. include:: context_eco.rst
 
-The frozen views agree as closely (2.2 ps at most). The top's clocks are ideal
-at the block's pins, so input hold reads negative by about the block's
-insertion delay. The chip balances its tree against that delay (below).
+The frozen views agree as closely (2.2 ps at most, run 022). The top's clocks
+are ideal at the block's pins, so input hold and output setup read short by
+about the block's insertion delay, and the ``scan_*`` ports carry only their
+token functional budget of 100 ps. The table compares model with flat. The
+chip balances its tree against the insertion delay (below).
 
 Clocks
 ------
@@ -81,11 +90,11 @@ SRAM lead on their registers           84 to 99     31 to 52     61           38
 Worst clock slew                       55.5         35.0         55.9         34.5
 =====================================  ===========  ===========  ===========  ===========
 
-The port budgets count from the mean arrival at the port registers: 329 ps
-at SS and 205 ps at FF for ``in_*`` on ``core_clk``, 149 ps and 87 ps for
-``out_*`` on ``dec_clk`` (frozen block, run 021). The frozen block's figures
-are within 6 ps of these. The chip's tree must deliver each clock to the
-block's pin that much earlier than to its own registers on the same paths.
+Sign-off reads the port registers' mean arrival as 342 ps (``core_clk``) and
+148 ps (``dec_clk``) at SS on the ECO'd block (run eco-003). The chip's tree
+must deliver each clock to the block's pin that much earlier than to the
+registers at the other end of the block's port paths. The frozen block's
+figures are within 6 ps of the ECO'd block's.
 
 Resets and scan
 ---------------
@@ -103,7 +112,7 @@ Resets and scan
 Port timing
 -----------
 
-The block's budgets count from the mean clock arrival at its port registers.
+The block's budgets count from the mean clock arrival at its registers.
 
 ============  =================================  ==================================
 Ports         Budget outside the block           Block's side
@@ -113,8 +122,8 @@ Ports         Budget outside the block           Block's side
 ``scan_*``    4 ns in and out, shift mode only   chains end on flops near the pins
 ============  =================================  ==================================
 
-Every port is characterized with a ``BUFx2_ASAP7_75t_L`` driver and a 10 fF
-load.
+Sign-off drives every port with a ``BUFx2_ASAP7_75t_L`` and loads it with
+10 fF. The chip's driver and load must be no weaker and no heavier.
 
 Power
 -----
@@ -138,10 +147,11 @@ straps are laid for exactly this placement, so the chip must keep it.
 The static drop limit of 3% per rail is shared between the block and the
 chip, since their drops add. We give the block 2.5% and the chip 0.5%:
 
-- The block's own drop, fed at the bumps with ideal supplies, is 2.26% on VDD
-  (15.8 mV at the FIFO macro in the south-west corner) and 1.49% on VSS, at
-  116.2 mW (frozen block, run 021). The macros draw their stated power, so
-  this is an estimate, and the rest of the 2.5% covers it.
+- The ECO'd block's own drop, fed at the bumps with ideal supplies, is 2.26%
+  on VDD (15.8 mV of 0.7 V at the FIFO macro in the south-west corner) and
+  1.30% on VSS, at 116.8 mW (run eco-003; the frozen block's is 2.26% and
+  1.49%). The macros draw their stated power, so this is an estimate, and the
+  rest of the 2.5% covers it.
 - The chip must deliver every bump within 0.5% (3.5 mV) of the supply, with
   the block drawing 116 mW, about 165 mA per rail over 14 or 16 bumps.
 

@@ -5,9 +5,7 @@ Implementation plan
 carriers and hands each burst's symbols, interpolated at the estimated symbol
 instants, to the burst decoder array. The hub chip places four copies, one per
 channelizer group. The block is flat, on ASAP7, with 20 SRAM macros at 16
-carriers. What is visible at the ports is specified in ``interface.rst``. This
-note gives the units, memories, clocks, floorplan and budgets, and derives the
-main sizes.
+carriers. What is visible at the ports is specified in ``interface.rst``.
 
 Data path
 ---------
@@ -134,7 +132,8 @@ uncertainty 8 ps, in both modes. OCV is 5% early and late on cells and nets.
   and acknowledged, so no pointer change is seen before the request.
 - Gray pointers, the handshake and the reset inputs cross with
   ``set_max_delay`` of one core period.
-- In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. Scan is full, with
+- In ``shift`` both clocks run at 10 ns, and ``scan_en`` has the tester's 4 ns
+  against ``core_clk``, so its change before and after capture is timed. Scan is full, with
   16 chains: 15 on ``core_clk`` and one on ``dec_clk``. Clock gates are ICG cells
   with the test enable on ``scan_en``.
 
@@ -185,12 +184,13 @@ sizes from the floorplan.
 - Leaf clusters are at most 20 um across, the height of the north band, so no
   leaf net spans the 42 um macro row, and hold at most 24 flops, so that one
   leaf buffer drives them within the slew bound.
-- Clock cells are the base-Vt buffers that the kit update allows (BUFx2 and
-  up, found from its banned list at build time), so the ECO never touches
-  the tree.
-- The trunk and every tree net above the leaves have double spacing
-  (``clock_double_space``). The leaf nets keep the default rule, because
-  their pins crowd M1 and M2.
+- Clock cells are base-Vt buffers of x2 drive and up, which the kit update
+  allows. The script checks them against the kit update's banned list at
+  build time, so the ECO never has to touch the tree.
+- Every tree net that drives only buffers has double spacing
+  (``clock_double_space``): the trunk and the levels above the leaves, in
+  both trees. Nets into registers, clock gates and SRAMs keep the default
+  rule, because their pins crowd M1 and M2.
 - ``dec_clk`` has a local tree at the west end, where all its 170 registers
   sit next to the FIFO macros and the ``out_*`` pins.
 
@@ -212,7 +212,7 @@ build the SRAMs early, as the plan intended:
   half and one BUFx12f for each pair of pins that face one channel. Four
   levels against the register tree's eleven to thirteen give the lead.
   Hold repair then put delay cells before 48 SRAM input pins, against 112
-  on the stock tree (runs 015 and 021).
+  on the stock tree (runs 020 and 017).
 - The two FIFO read clocks hang on one BUFx12f between the FIFO macros, on
   the ``dec_clk`` port net, ahead of its local tree.
 - ``make check-clock-tree`` holds the result to the tree's bounds: port

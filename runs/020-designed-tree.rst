@@ -28,7 +28,7 @@ Trials on run 015's placement (runs 018 and 019)
   trunk's end came out later than the registers, because each SRAM clock pin
   loads 25 fF. The final tree has a feed of its own from the pin, BUFx12f at
   each pair of pins and four levels in all.
-- Sign-off's timing on the trial (run 019) failed twice:
+- Sign-off's timing on two trials (run 019) failed:
 
   ::
 
@@ -59,10 +59,11 @@ cores, and the whole sign-off followed:
   searches that mode's crossings too and found the reset ports unlisted
   there. Both configurations now list them for ``shift`` with their reason.
 - The router had left three M2 line ends next to a CORDIC flop's own metal.
-  Its own stricter check finds them (``drt::check_drc``: 2 violations in the
-  area), so the flow now runs that check over the block after detailed
-  routing and the router's finish step mends what it finds; the ECO does the
-  same after its route. On this block it took 7 s and left none.
+  Its own stricter check finds the same spot (``drt::check_drc`` reports it
+  as 2 violations), so the flow now runs that check over the block after
+  detailed routing, and the router's finish step repairs what it finds. The
+  ECO does the same after its route. On this block it took 7 s and left
+  none.
 - The record failed because the figures moved with the new RTL and tree
   (52,320 timed endpoints against 42,620, now that ``scan_en`` is timed).
   Run 021 writes the new record.
@@ -86,8 +87,9 @@ Hold slack, sign-off (ps)               +6.2 (run 013)    +5.1
 Sign-off clock slew at TT (ps)          27.7              23.4
 ======================================  ================  ================
 
-The trunk adds about 30 ps of insertion delay at SS, the price of every
-register seeing the same trunk. The input registers' spread grew but stays
+The trunk adds about 30 ps of insertion delay at SS, so that every register
+sees the same trunk. The scan inputs got 133 more hold delay cells, because
+the smaller leaf clusters put more scan hops between leaves. The input registers' spread grew but stays
 well inside sign-off's 47 ps (18.7 ps there). The SRAM lead now meets most
 macro input holds without delay cells, as planned. The setup figure moved
 because the worst path changed with the RTL: it now runs from the

@@ -2,8 +2,8 @@ eco-003: the kit update ECO on the rebuilt block, signed off
 ============================================================
 
 The ECO ran again on the frozen routed block of run 021 (RTL ``f03d608``, the
-designed clock tree, the route finish step), with the same script and kit
-data as eco-001. It took under a minute on 4 threads:
+designed clock tree), with the script and kit data of eco-001 and the route
+finish step after its detailed route. It took under a minute on 4 threads:
 
 ::
 
@@ -25,8 +25,10 @@ The whole sign-off of ``signoff/str_bank_eco.toml`` then passed, with
     pass frozen clock_tree | 0 changes
     pass ir drop/VDD | 2.2639 % (at most 3), 15.8 mV at u_egress.g_macro[0].u_ram.u_macro (5.26, 15.024)
 
-The designed tree uses only buffers that the kit update allows, and the
-frozen table confirms that the ECO left it as it was. eco-002 had passed its
+The script took the wires off 19,741 nets. Sign-off's frozen check counts
+16,939 nets whose wiring differs from the frozen block's, 9,410 resized cells
+and 950 added ones. The designed tree uses only buffers that the kit update
+allows, and the frozen table confirms that the ECO left it as it was. eco-002 had passed its
 checks over two runs but never in one whole run; this run closes that.
 
 ============================  ==============  ==============

@@ -25,7 +25,7 @@ eco-001,route,44013,9852,51994,57,0.77,41.5,0,9.9,0,0,kit update ECO on run 013:
 eco-001,signoff,44013,9852,51994,,0.77,48.2,0,9.8,,0,logic timing layout under the scaled RC: 20 pass; frozen block under the scaled RC +53.6/+6.2
 017,cts,44013,9852,51077,,,,,,,,clock tree check on run 015's routed block (stock tree): core_clk 293 to 319 ps at SS; SRAM lead 6 to 42 ps at SS and 1 to 24 at FF; 112 delay cells before SRAM inputs
 018,cts,44013,9852,,,,,,,,,designed tree trial on run 015's placement with the tree built from the trunk's end net only: gated nets left without trees; clock slew 230 ps at a register
-018,route,44013,9852,,,,85.4,0,7.0,0,0,designed tree trial with the kept trunk: SRAM lead 88 to 100 ps at SS; 2872 hold buffers against 2989
+018,route,44013,9852,,,,85.4,0,7.0,0,0,designed tree trial with the kept trunk: SRAM lead 88 to 100 ps at SS; hold repair after the tree inserted 2872 buffers
 019,signoff,44013,9852,,,,96.9,0,-26.4,,,sign-off timing on the trial: 19 tree nets named like their buffers unannotated; scan_en hold in shift mode missed at SE pins
 019,signoff,44013,9852,,,,,,-92.3,,,second trial with scan_en referred to both clocks: from dec_clk it reached core flops 92 ps before their hold
 020,route,43836,9802,52043,56.3,0.62,44.5,0,6.4,0,0,RTL f03d608 with the designed tree from an empty build folder in 3.1 min; flow estimate after routing
