@@ -88,8 +88,9 @@ Sign-off clock slew at TT (ps)          27.7              23.4
 ======================================  ================  ================
 
 The trunk adds about 30 ps of insertion delay at SS, so that every register
-sees the same trunk. The scan inputs got 133 more hold delay cells, because
-the smaller leaf clusters put more scan hops between leaves. The input registers' spread grew but stays
+sees the same trunk. The scan inputs got 133 more hold delay cells. We take it
+that the smaller leaf clusters put more scan hops between leaves, but did
+not measure it. The input registers' spread grew but stays
 well inside sign-off's 47 ps (18.7 ps there). The SRAM lead now meets most
 macro input holds without delay cells, as planned. The setup figure moved
 because the worst path changed with the RTL: it now runs from the
