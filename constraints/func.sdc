@@ -14,7 +14,6 @@ set_clock_uncertainty -setup 40 [get_clocks dec_clk]
 set_clock_uncertainty -hold 8 [get_clocks dec_clk]
 
 # MODE
-# Scan shift is off in functional mode.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # scan_en is 0 in functional mode: the flops take D.
   set_case_analysis 0 [get_ports scan_en]

@@ -216,7 +216,7 @@ build the SRAMs early, as the plan intended:
 - The two FIFO read clocks hang on one BUFx12f between the FIFO macros, on
   the ``dec_clk`` port net, ahead of its local tree.
 - ``make check-clock-tree`` holds the result to the tree's bounds: port
-  registers within 30 ps, clock slew at most 90 ps at SS, and every SRAM 10
+  registers within 30 ps, clock slew at most 90 ps at SS, and every SRAM 20
   to 150 ps ahead of the registers that launch into it and capture from it.
 
 Figures of the designed tree, from ``make check-clock-tree`` on the routed

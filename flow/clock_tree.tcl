@@ -3,7 +3,6 @@
 # has to touch the tree. The banned list is derived from the installed kit.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set db [ord::get_db]
 
 set banned_file [open $::env(FLOW_BANNED_CELLS)]
 set banned [split [string trim [read $banned_file]] "\n"]
@@ -56,8 +55,8 @@ puts [format "bands: south %.1f um, macro row %.1f to %.1f um, north %.1f um" \
         $south_band $row_y0 $row_y1 $north_band]
 
 # SRAM CLOCK PINS
-# Taken off the clock nets here and hung on the built tree afterwards
-# (sram_clock.tcl), so the tree balances registers only.
+# Taken off the clock nets here, so the tree balances registers only.
+# sram_clock.tcl gives them a tree of their own once this one is built.
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -88,7 +87,7 @@ proc trunk_buffer {name x y} {
   set width [$master getWidth]
   set site_x [expr {round($x * $dbu / 54.0) * 54}]
   set row_height 270
-  set site_y [expr {int($y * $dbu / $row_height) * $row_height + 1080 % $row_height}]
+  set site_y [expr {int($y * $dbu / $row_height) * $row_height}]
   $inst setLocation [expr {$site_x - $width / 2}] $site_y
   $inst setPlacementStatus PLACED
   return $inst
@@ -134,8 +133,8 @@ puts "core_clk trunk: $index buffers, tree root net $::core_clock_root at x = [f
 
 # TREE SETTINGS
 # Leaf clusters no wider than the north band, so that no leaf net spans the
-# macro row, and of at most 24 flops, which a BUFx4f drives within the clock
-# slew limit. The non-default rule goes on the levels above the leaves in
+# macro row, and of at most 24 flops, which one leaf buffer drives within
+# the clock slew limit. The non-default rule goes on the levels above the leaves in
 # sram_clock.tcl.
 set cluster_diameter [expr {floor($north_band)}]
 set ::env(CTS_ARGS) [list -buf_list $clock_buffers -root_buf $::trunk_cell \

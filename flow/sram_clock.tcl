@@ -11,6 +11,16 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+
+# The group's cells must be ones that the kit update allows.
+set banned_file [open $::env(FLOW_BANNED_CELLS)]
+set banned [split [string trim [read $banned_file]] "\n"]
+close $banned_file
+foreach cell {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+  if {$cell in $banned} {
+    utl::error FLW 42 "$cell is banned by the kit update"
+  }
+}
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_width [expr {$core_x1 - $core_x0}]

@@ -8,11 +8,11 @@ CLOCK_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 CLOCK_DIR   ?= $(CHECK_DIR)/clock
 
 # The designed tree's own bounds (doc/plan.rst, clocking): port registers
-# within 30 ps, clock slew at most 90 ps at SS, and every SRAM clocked 10 to
+# within 30 ps, clock slew at most 90 ps at SS, and every SRAM clocked 20 to
 # 150 ps ahead of its registers.
 CLOCK_MAX_PORT_SKEW ?= 30
 CLOCK_MAX_SLEW      ?= 90
-CLOCK_SRAM_LEAD_MIN ?= 10
+CLOCK_SRAM_LEAD_MIN ?= 20
 CLOCK_SRAM_LEAD_MAX ?= 150
 
 .PHONY: check-clock-tree check-clock-tree-bad-inputs
