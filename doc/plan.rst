@@ -273,10 +273,10 @@ Size
 ----
 
 Each carrier brings a window buffer, its contexts, accumulators, pairing and
-previous-word registers and its share of the selects. Synthesis of the full RTL
-at SS (LVT, adder cells unmapped) gave these counts, with the placed count
-measured at 16 carriers and scaled by the same 7% of repair and scan buffers at
-the others:
+previous-word registers and its share of the selects. Synthesis of the RTL
+at freeze, at SS (LVT, adder cells unmapped), gave these counts (runs 010 and
+016), with the placed count measured at 16 carriers and scaled by the same 7%
+of repair and scan buffers at the others:
 
 ===========  ===============  ===============  =======
 Carriers     Synthesized      Placed           Macros
@@ -288,9 +288,10 @@ Carriers     Synthesized      Placed           Macros
 
 About 2,000 cells a carrier. Sixteen carriers come nearest the planned 48,000
 placed cells, so ``NUM_CARRIERS`` stays at 16, at 33 Msym/s a carrier. The locked
-cell ceiling (96,000) is twice the planned size and is not a target. Clock-tree
-and hold buffers bring the routed block to about 52,000 cells, most of the
-growth being hold buffers on scan hops.
+cell ceiling (96,000) is twice the planned size and is not a target. On the RTL
+of commit ``f03d608`` synthesis gives 43,836 cells, and clock-tree and hold
+buffers bring the routed block to 52,043 (run 021), most of the growth being
+hold buffers on scan hops.
 
 RTL freeze
 ----------

@@ -57,7 +57,7 @@ frozen database in ``build/eco/frozen``:
 #. Lock every unchanged cell and legalize the changed and new ones.
 #. Destroy the wires of every net on a changed cell, close the incremental
    global route and run the detailed router, then the flow's route finish
-   step (``tools/route_finish.tcl``), which checks the block and mends what
+   step (``tools/route_finish.tcl``), which checks the block and repairs what
    the router left.
 #. Place the fill again, connect the supplies, extract with the scaled rules
    and write the database, DEF and netlist.
