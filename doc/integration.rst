@@ -61,7 +61,9 @@ Model in context
 SS and FF, once from the abstract and timing model and once flat from the
 netlist and its parasitics, with the block's port budgets on ideal clocks at
 the top's ports. The worst slack of each port group must agree within 5 ps.
-For the ECO'd views (``make context-check CONTEXT_VIEWS=build/eco/views``):
+For an output the difference in slack is the difference in clock-to-output.
+For the ECO'd views (``make context-check CONTEXT_VIEWS=build/eco/views``, run
+eco-003; run 022 gave the same table):
 
 .. include:: context_eco.rst
 
