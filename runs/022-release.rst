@@ -37,3 +37,11 @@ Model in context, worst difference        2.2 ps             2.1 ps
 
 Excerpts are in ``runs/signoff/022-summary.txt``, ``022-own-checks.txt`` and
 ``022-eco-clock.txt``.
+
+Run 023 repeated the whole target at commit ``e56ce86``, after the clock tree
+scripts were tidied (comments, a dead offset, a banned-cell guard on the SRAM
+group's cells) and the clock check's SRAM lead bound rose from 10 to 20 ps. It
+took 66.3 minutes and gave the same verdicts, the same figures (record 17 of
+17 in both configurations) and the same own-check results
+(``runs/signoff/023-summary.txt``, ``023-own-checks.txt``). It is the release
+run.

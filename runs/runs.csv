@@ -34,3 +34,4 @@ eco-001,signoff,44013,9852,51994,,0.77,48.2,0,9.8,,0,logic timing layout under t
 eco-003,route,43836,9802,52993,56.9,,51.4,0,8.5,0,0,kit update ECO on run 021: 9031 banned cells swapped and 950 hold buffers; router timing under the scaled RC; route finish step
 eco-003,signoff,43836,9802,52993,56.9,,62.9,0,8.6,,0,whole sign-off of the ECO configuration: SIGNOFF PASS 30 checks with --record; frozen table 6 of 6; faults 4 of 4
 022,signoff,43836,9802,52043,56.3,0.62,75.2,0,5.1,0,0,make signoff at commit 1e10058 from an empty build folder in 70.7 min: SIGNOFF PASS for str_bank (30) and str_bank_eco (31) under --release; record 17 of 17 each; own checks pass for both
+023,signoff,43836,9802,52043,56.3,0.62,75.2,0,5.1,0,0,make signoff at commit e56ce86 from an empty build folder in 66.3 min: SIGNOFF PASS for str_bank (30) and str_bank_eco (31) under --release; same figures as 022; the release run

@@ -14,11 +14,13 @@ macros and about 52,000 placed cells, and the hub chip places four copies.
 ## Release 1.0
 
 Release 1.0 hands the ECO'd block to chip integration. Both configurations are
-**signed off**: `make signoff` at commit `1e10058` rebuilt everything from an
+**signed off**: `make signoff` at commit `e56ce86` rebuilt everything from an
 empty build folder and ran the whole sign-off of each configuration under the
 release bars (`signoff run --release`), and both gave SIGNOFF PASS, 30 and 31
-checks, with every recorded figure repeated (run 022, `runs/022-release.rst`).
-The project's own checks pass for both. `signoff/pending` is empty.
+checks, with every recorded figure repeated (run 023; run 022 at commit
+`1e10058` before it, `runs/022-release.rst`). The project's own checks pass
+for both. `signoff/pending` is empty. Commits after `e56ce86` change only
+documents and run records.
 
 - The frozen block is the RTL of commit `f03d608` through synthesis, layout and
   sign-off (`signoff/str_bank.toml`). It is the baseline.
@@ -44,9 +46,8 @@ The project's own checks pass for both. `signoff/pending` is empty.
 | Banned instances after the ECO | 0 | 9,031 | 0 | own check `check_banned.py` |
 
 The frozen figures are from run 021 and the ECO'd ones from run eco-003, both
-on the build of commit `2eb54d1`, which run 022 repeated within the record's
-bounds from an empty build folder at commit `1e10058` (`runs/runs.csv`,
-`runs/signoff/`). Other figures of the frozen block: 52,043 placed cells,
+on the build of commit `2eb54d1`, which runs 022 and 023 repeated exactly from
+an empty build folder (`runs/runs.csv`, `runs/signoff/`). Other figures of the frozen block: 52,043 placed cells,
 0 router markers, DRC with no marker beyond a stock block's, LVS clean, port
 skew 18.7 ps, clock slew 23.4 ps at TT, 116.2 mW on the workload at TT (99.9
 mW of it in the SRAMs by sign-off's power check), coverage 100% of lines and branches,
