@@ -246,6 +246,120 @@ each SRAM draws its stated power: 2.0 mW a window buffer, 1.0 mW a plan macro an
 1.2 mW a FIFO macro, 36.4 mW in all. The limit is 3% a rail for the block and
 the chip together; the block's share is set in the integration notes.
 
+Spare cells
+-----------
+
+The base layers carry groups of spare cells, so that a fault found after the
+base masks are released can be fixed by changing metal and vias only. A spare
+is no part of the function. Its inputs are tied low until a fix uses it, and
+its output drives nothing.
+
+Mix
+~~~
+
+We size a group for one fix in control logic: a few gates and one or two
+flops. Every spare is a base-Vt (LVT) cell that the kit update allows and that
+the flow's own cell bar allows, so the kit-update ECO never swaps one.
+
+=================  =====  ================================================
+Cell               Count  Use in a fix
+=================  =====  ================================================
+``INVx2``          2      inverter, select of a mux (``INVx1`` is banned)
+``BUFx2``          1      buffer, hold delay
+``NAND2x1``        2      inverting AND
+``NOR2x1``         2      inverting OR, synchronous reset into a D input
+``AND2x2``         1      AND, gating an enable
+``OR2x2``          1      OR, adding a term to an enable
+``AOI21x1``        1      AND-OR-invert
+``OAI21x1``        1      OR-AND-invert
+``AO22x1``         1      2:1 mux with one ``INVx2`` on the select
+``XOR2x1``         1      parity, compare, toggle (with an inverter, XNOR)
+``SDFHx1``         2      flop of either clock, scan flop as in the design
+``TIEHIx1``        1      constant 1 for a fix
+``TIELOx1``        2      hold the group's inputs low; constant 0 for a fix
+=================  =====  ================================================
+
+A group holds 18 cells (14 logic cells, two flops, three tie cells) in three
+abutting rows about 3 um wide. One ``TIELOx1`` holds the 27 gate inputs and the
+other the four inputs of each flop, 35 pins in all at about 0.6 fF each, well
+inside the tie cell's 46 fF. ``FAx1``, ``HAxp5``, ``INVx1`` and the buffers
+below ``x2`` are banned by the kit update, and the flow bars ``xp`` and
+``x1p`` sizes, so each function takes its smallest cell left.
+
+Reach
+~~~~~
+
+A fix joins a group to the logic it mends with a new net out to the group and
+one back. We let the fix add at most 10% of the core period as wire delay at
+SS, 47 ps for each net. ``scripts/spare_reach.py`` takes the weakest spare
+output from the SS Liberty (the ``SDFHx1`` output, 5.25 ps/fF), the largest
+spare input pin (1.47 fF) and the kit update's signal wire (0.0323 kohm/um,
+0.191 fF/um, so the bound holds after the capacitance rise), and solves the
+net's added delay R c L + r L (c L / 2 + Cpin) for 47 ps: the reach is 40 um
+of Manhattan distance. Every register must have its nearest complete group
+within that reach, and in fact two, so that one fix does not use up the only
+group near a register.
+
+Distribution
+~~~~~~~~~~~~
+
+The groups stand on the centre line of each logic band, along the whole
+length of the core, at a pitch p such that a register at the band's edge
+still has two groups within the reach r: p = r - h / 2 for a band h high.
+The bands come from the macro row's edges and halos.
+
+============================  ============  ======  ======  ========
+Band                          Height        Pitch   Groups  Control
+============================  ============  ======  ======  ========
+North (row top to core top)   18.1 um       29.4    13      4
+South (core bottom to row)    29.9 um       23.9    16      8
+Row ends, one each band       46 um column          4
+============================  ============  ======  ======  ========
+
+- The pitch is rounded down so that the groups divide the core's length
+  evenly, and each group lies at the centre of its interval.
+- The macro row leaves two columns at its ends, 18.5 um wide, that neither
+  band's centre line reaches. Each gets two groups, one in each band's half
+  of the column.
+- Control logic gets twice the groups. An interval whose configuration,
+  ingress, scheduler, correlator and egress registers outnumber that band's
+  mean per interval gets a second group, and its two groups stand a quarter
+  pitch either side of its centre. The placed design decides the intervals:
+  in run 021's placement the scheduler and the estimator share the south
+  band's west half, and the correlator and configuration sit in the north
+  band's middle, not quite where the floorplan first put them.
+- No group stands in a channel between macros, in a macro's halo or over the
+  FIFO macros. A group that would fall there moves along its line to the
+  nearest place that holds it whole.
+
+On run 021's placement that gives 45 groups and 810 spare cells, 1.5% of the
+placed cells. The script places them after the first global placement, from
+the macros and the placed registers, and checks the reach on the registers as
+placed. Spares are listed apart from the design's cell count.
+
+Flops in use
+~~~~~~~~~~~~
+
+Until a fix uses it, a spare flop has ``D``, ``SI``, ``SE`` and ``CLK`` on the
+group's second ``TIELOx1``, and ``QN`` open. In a fix:
+
+- ``CLK`` moves to the nearest leaf net of the flop's clock. ``core_clk`` leaf
+  clusters are at most 20 um across in both bands, so a leaf net runs past
+  every group. ``dec_clk`` registers sit only at the west end, and so must a
+  ``dec_clk`` spare flop: the groups of the west row end and the first
+  interval of each band.
+- Resets are synchronous, as in the design. The fix puts a spare ``NOR2x1``
+  or ``AND2x2`` before ``D`` with the domain's synchronized reset, from the
+  nearest net of that reset's buffer tree.
+- ``SE`` and ``SI`` stay tied, so the flop stays out of the chains and
+  capture patterns do not see it. A fix that wants it scanned links it into a
+  nearby chain hop in metal (``SI`` from the previous flop, ``QN`` to the next
+  ``SI``, ``SE`` to ``scan_en``), which adds one inversion to that chain.
+- ``CLK`` tied low keeps the unused flop out of the clock tree, and so out of
+  its balancing. Gates and tie cells are kept from timing repair by
+  ``dont_touch``; the flops are not, because the tree builder stops on a
+  ``dont_touch`` flop, and nothing times them while their clock is tied.
+
 Timing budget
 -------------
 
