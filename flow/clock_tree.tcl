@@ -79,15 +79,21 @@ puts "SRAM clock pins off the tree: [llength $::sram_clock_pins]"
 # from the tree builder (dont_touch), which builds the balanced tree from
 # its end, so every register sees the same trunk, whatever its distance
 # from the pin.
+set first_row [lindex [$block getRows] 0]
+lassign [$first_row getOrigin] ::row_x0 ::row_origin_y
+set ::site_width [[$first_row getSite] getWidth]
+set ::row_height [[$first_row getSite] getHeight]
+
 proc trunk_buffer {name x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::trunk_cell]
   set inst [odb::dbInst_create $block $master $name]
   set width [$master getWidth]
-  set site_x [expr {round($x * $dbu / 54.0) * 54}]
-  set row_height 270
-  set site_y [expr {int($y * $dbu / $row_height) * $row_height}]
+  set sites [expr {round(($x * $dbu - $::row_x0) / $::site_width)}]
+  set site_x [expr {$::row_x0 + $sites * $::site_width}]
+  set rows [expr {int(($y * $dbu - $::row_origin_y) / $::row_height)}]
+  set site_y [expr {$::row_origin_y + $rows * $::row_height}]
   $inst setLocation [expr {$site_x - $width / 2}] $site_y
   $inst setPlacementStatus PLACED
   return $inst
