@@ -44,6 +44,20 @@ FLOORPLAN_INPUTS = flow/config.mk flow/cells.mk flow/macros.tcl flow/pins.tcl \
 # The kit update's banned cells also choose the clock tree's cells.
 include eco/eco.mk
 
+# SPARE CELLS
+# Placed after the first global placement (flow/spares.tcl), within a reach
+# derived from the slow corner's Liberty and the kit update's wire values.
+export SPARE_GROUP    = $(CURDIR)/flow/spare_group.txt
+export SPARE_REACH    = $(CURDIR)/$(FLOW_BUILD)/spares/reach.tcl
+export SPARE_MANIFEST = $(CURDIR)/$(FLOW_BUILD)/spares/groups.txt
+
+$(SPARE_REACH): scripts/spare_reach.py $(SPARE_GROUP) $(ECO_KIT)/swaps.tcl $(FUNC_SDC)
+	mkdir -p $(dir $@)
+	python3 scripts/spare_reach.py --liberty $(call kit_libs,LVT,SS) --group $(SPARE_GROUP) \
+	  --rc $(ECO_KIT)/setRC.tcl --sdc $(FUNC_SDC) --out $@ > $(FLOW_BUILD)/spares/reach.log \
+	  || { cat $(FLOW_BUILD)/spares/reach.log; exit 1; }
+	grep FIGURE $(FLOW_BUILD)/spares/reach.log
+
 .PHONY: synth floorplan place cts route final outline picture views signoff \
         ci ci-sources ci-flow equivalence early check-floorplan clean-flow clean
 
@@ -67,7 +81,9 @@ $(RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spares.tcl \
+                             $(SPARE_GROUP) $(SPARE_REACH) $(ECO_KIT)/swaps.tcl
+	mkdir -p $(dir $(SPARE_MANIFEST))
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
@@ -157,14 +173,16 @@ early: $(FLOW_BUILD)/$(TOP)_placed.def
 
 # HAND-OFF VIEWS
 # Liberty and SPEF at each corner, each from a session with that corner alone,
-# the abstract and netlist of the routed block, its GDS, and the SDC of each
-# mode as the timer reads it behind the tree. The timing models are of the
+# the abstract and netlist of the routed block, its GDS, the SDC of each mode
+# as the timer reads it behind the tree, and the list of spare cells. The
+# timing models are of the
 # functional mode as sign-off reads it, with scan_en at 0.
 VIEWS = build/views
 
 views: $(VIEWS)/$(TOP).lef
 
-$(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/views.tcl flow/mode_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/views.tcl flow/mode_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+                     scripts/write_spares.tcl
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(TOP).gds
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/model.sdc
@@ -177,6 +195,8 @@ $(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/views.tcl flow/mode_sdc.tcl $(F
 	FLOW_DB=$< VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef VIEW_MODE=shift VIEW_SDC=$(SHIFT_SDC) VIEW_OUT=$(VIEWS)/$(TOP)_shift.sdc \
 	  $(call run_layout_script,flow/mode_sdc.tcl,$(VIEWS)/shift_sdc.log)
 	rm $(VIEWS)/model.sdc
+	SPARE_DB=$< SPARE_LIST=$(VIEWS)/$(TOP)_spares.csv \
+	  $(call run_layout_script,scripts/write_spares.tcl,$(VIEWS)/spares.log)
 	ls -l $(VIEWS)
 
 # SIGN-OFF

@@ -119,6 +119,22 @@ def cell_figures(text, cell, load_ff):
     return worst, max_pin_cap
 
 
+def group_drivers(path):
+    """The group's cells that can drive a fix's net: all but the tie cells."""
+    cells = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 3:
+            raise ReachError("%s:%d: expected row, cell and role" % (path, number))
+        if not words[1].startswith("TIE") and words[1] not in cells:
+            cells.append(words[1])
+    if not cells:
+        raise ReachError("%s lists no spare gates" % path)
+    return cells
+
+
 def wire_rc(path):
     text = open(path).read()
     match = re.search(r"set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", text)
@@ -138,20 +154,21 @@ def core_period(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--liberty", nargs="+", required=True, help="slow-corner Liberty of the base Vt")
-    parser.add_argument("--cells", nargs="+", required=True, help="spare gates that drive a fix's nets")
+    parser.add_argument("--group", required=True, help="the spare group's cells (flow/spare_group.txt)")
     parser.add_argument("--rc", required=True, help="the kit update's setRC.tcl")
     parser.add_argument("--sdc", required=True, help="functional SDC, for core_period")
     parser.add_argument("--out", required=True, help="Tcl file to write")
     args = parser.parse_args()
     try:
         texts = [read_text(path) for path in args.liberty]
+        cells = group_drivers(args.group)
         r, c = wire_rc(args.rc)
         period = core_period(args.sdc)
         leg_budget = BUDGET_SHARE * period / 2
         # First guess of the wire's load, for the slope's load interval.
         load_ff = c * 40.0
         worst_cell, worst_slope, pin_cap = None, 0.0, 0.0
-        for cell in args.cells:
+        for cell in cells:
             figures = None
             for text in texts:
                 figures = cell_figures(text, cell, load_ff)
