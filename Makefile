@@ -128,11 +128,13 @@ picture: $(FLOW_BUILD)/$(TOP)_final.def
 	  openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
 # FLOORPLAN AND SCAN CHECK
-# The placed design against the floorplan and scan targets.
+# The placed design against the floorplan and scan targets, and its spare
+# groups against the flow's manifest.
 check-floorplan: $(FLOW_BUILD)/$(TOP)_placed.def
 	CHECK_DEF=$< CHECK_LEFS='$(LAYOUT_LEFS)' CHECK_NETLIST=$(SYNTH_NETLIST) CHECK_CONFIG=flow/config.mk \
 	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E '^(chain|FAIL|floorplan|utilization)' $(FLOW_BUILD)/check_floorplan.log; exit $$status
+	  status=$$?; grep -E '^(chain|FAIL|floorplan|utilization)' $(FLOW_BUILD)/check_floorplan.log; \
+	  $(MAKE) --no-print-directory check-spares SPARE_DEF=$< || status=1; exit $$status
 
 # CI
 # Sources, bench, coverage and mutants, the flow through placement with its

@@ -19,7 +19,7 @@ ECO_FILL_CELLS = $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAP
 ECO_CELL_GDS   = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: eco eco-kit eco-views eco-signoff eco-check-banned eco-check-banned-bad eco-check-macros \
-        eco-check-macros-bad eco-check-scan eco-check-xprop eco-check-bad-inputs
+        eco-check-macros-bad eco-check-spares eco-check-scan eco-check-xprop eco-check-bad-inputs
 
 eco: $(ECO_GDS)
 
@@ -114,6 +114,11 @@ eco-check-banned-bad: $(ECO_FROZEN)/$(TOP)_final.def $(ECO_KIT)/swaps.tcl
 eco-check-macros: $(ECO_DEF)
 	python3 scripts/check_macros.py $(ECO_DEF) --reference $(ECO_FROZEN)/$(TOP)_final.def --lef $(LAYOUT_LEFS)
 
+# SPARE CELLS
+# Every spare of the frozen block keeps its cell, origin and orientation.
+eco-check-spares: $(ECO_DEF)
+	$(call check_spares,$(ECO_DEF),--frozen $(ECO_FROZEN)/$(TOP)_final.def)
+
 # SCAN SHIFT AND FOUR-STATE RUNS
 # The hold buffers of the ECO sit on scan hops too, so the chains are traced
 # and shifted again in the ECO netlist. Results stay apart from the frozen
@@ -171,7 +176,7 @@ eco-signoff: eco eco-views
 	signoff run signoff/$(TOP)_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff || status=1; \
 	python3 scripts/check_banned.py --banned $(ECO_KIT)/banned_cells.txt $(ECO_DEF) || status=1; \
 	python3 scripts/check_vt_share.py $(ECO_DEF) || status=1; \
-	for check in eco-check-macros eco-check-scan eco-check-xprop; do \
+	for check in eco-check-macros eco-check-spares eco-check-scan eco-check-xprop; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree \

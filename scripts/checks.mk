@@ -14,10 +14,11 @@ CHECK_LEFS        ?= $(LAYOUT_LEFS)
 LATENCY_CASE ?= tests/cases/single_burst
 VT_DESIGN    ?= $(FLOW_BUILD)/$(TOP)_final.def
 SCAN_NETLIST ?= $(FLOW_BUILD)/$(TOP)_placed.v
+SPARE_DEF    ?= $(FLOW_BUILD)/$(TOP)_final.def
 
-OWN_CHECKS = check-latency check-vt check-scan check-xprop check-floorplan check-clock-tree
+OWN_CHECKS = check-latency check-vt check-scan check-xprop check-floorplan check-clock-tree check-spares
 
-.PHONY: checks check-latency check-vt check-scan check-bad-inputs
+.PHONY: checks check-latency check-vt check-scan check-spares check-spares-bad-inputs check-bad-inputs
 
 checks:
 	@failed=0; \
@@ -56,6 +57,38 @@ check-scan: $(CHECK_CELL_MODELS)
 	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --lef $(CHECK_LEFS) \
 	  --models $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) --out $(CHECK_DIR)/scan
 
+# SPARE CELLS
+# The groups of the flow's manifest (SPARE_MANIFEST) against the DEF, with
+# the flow's reach (SPARE_REACH) and the kit update's banned list.
+SPARE_BAD_DEF ?= $(FLOW_BUILD)/$(TOP)_placed.def
+SPARE_BAD_DIR  = $(CHECK_DIR)/spares_bad
+
+# $(call check_spares,DEF,OPTIONS)
+check_spares = python3 scripts/check_spares.py $(1) --lef $(CHECK_LEFS) --manifest $(SPARE_MANIFEST) \
+  --reach $(SPARE_REACH) --banned $(ECO_KIT)/banned_cells.txt $(2)
+
+check-spares: $(ECO_KIT)/swaps.tcl
+	$(call check_spares,$(SPARE_DEF))
+
+# Each bad copy must fail on its own item, and the DEF that they are made
+# from must pass against itself as the frozen one.
+check-spares-bad-inputs: $(ECO_KIT)/swaps.tcl
+	@mkdir -p $(SPARE_BAD_DIR); failed=0; \
+	python3 tests/cases/check_spares/mutate.py $(SPARE_BAD_DEF) --out $(SPARE_BAD_DIR) || exit 1; \
+	for run in removed_group:count floating_input:inputs banned_cell:cells moved:frozen; do \
+	  design=$${run%%:*}; item=$${run##*:}; log=$(SPARE_BAD_DIR)/$$design.log; \
+	  if $(call check_spares,$(SPARE_BAD_DIR)/$$design.def,--frozen $(SPARE_BAD_DEF)) > $$log 2>&1; then \
+	    echo "$$design: passed, but must fail"; failed=$$((failed + 1)); \
+	  elif grep -q "^FAIL: $$item: " $$log; then \
+	    echo "$$design: fails, $$(grep "^FAIL: $$item: " $$log | head -1)"; \
+	  else \
+	    echo "$$design: fails, but not on $$item: $$(grep '^FAIL' $$log | head -1)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	$(call check_spares,$(SPARE_BAD_DEF),--frozen $(SPARE_BAD_DEF)) > $(SPARE_BAD_DIR)/good.log 2>&1 \
+	  && echo "good: passes" || { echo "good: fails, but must pass"; failed=$$((failed + 1)); }; \
+	[ $$failed -eq 0 ]
+
 # BAD INPUTS
 # Every check must fail on each of these, and the scan check must pass on
 # the small netlist that the bad ones are made from.
@@ -87,5 +120,6 @@ check-bad-inputs: $(LATENCY_BIN) $(CHECK_CELL_MODELS)
 	  && echo "scan-good: passes" || { echo "scan-good: fails, but must pass"; failed=$$((failed + 1)); }; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop-bad-inputs || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree-bad-inputs || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares-bad-inputs || failed=$$((failed + 1)); \
 	echo "$$failed bad inputs were not caught"; \
 	[ $$failed -eq 0 ]
