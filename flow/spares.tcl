@@ -5,6 +5,9 @@
 # that holds more control registers than its band's mean, and two groups in
 # each of the macro row's end columns. Groups are FIXED, so later stages and
 # the kit-update ECO leave them where they are.
+# The flow sources this inside a procedure, so what the procedures below
+# share is global.
+global dbu rows obstacles first_row site_width row_height row_x_origin group_width group_row_count
 source $::env(SPARE_REACH)
 set block [ord::get_db_block]
 set db [ord::get_db]
