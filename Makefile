@@ -177,8 +177,8 @@ early: $(FLOW_BUILD)/$(TOP)_placed.def
 # Liberty and SPEF at each corner, each from a session with that corner alone,
 # the abstract and netlist of the routed block, its GDS, the SDC of each mode
 # as the timer reads it behind the tree, and the list of spare cells. The
-# timing models are of the
-# functional mode as sign-off reads it, with scan_en at 0.
+# timing models are of the functional mode as sign-off reads it, with scan_en
+# at 0.
 VIEWS = build/views
 
 views: $(VIEWS)/$(TOP).lef
