@@ -121,11 +121,18 @@ $(FLOW_BUILD)/$(TOP)_final.def: $(RESULTS)/6_final.odb
 	FLOW_DB=$< FLOW_DEF=$@ FLOW_REPORT=$(FLOW_BUILD)/final_timing.txt FLOW_TREE_BUILT=1 \
 	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/final_views.log)
 
-# The routed block, as doc/layout.png shows it.
+# PICTURES
+# From the routed DEF: the floorplan with the trunk, pins and spare groups
+# marked (doc/floorplan.png), and the routed block (doc/layout_routed.png).
 picture: $(FLOW_BUILD)/$(TOP)_final.def
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(CURDIR)/$(FLOW_BUILD)/$(TOP)_final.png \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(CURDIR)/$(FLOW_BUILD)/$(TOP)_floorplan.png \
 	  FLOW_LEFS='$(LAYOUT_LEFS)' \
-	  openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+	  openroad -exit -no_init flow/floorplan_picture.tcl > $(FLOW_BUILD)/floorplan_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/floorplan_picture.log; exit 1; }
+	grep -E '^(spare groups|floorplan picture)' $(FLOW_BUILD)/floorplan_picture.log
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(CURDIR)/$(FLOW_BUILD)/$(TOP)_routed.png \
+	  FLOW_LEFS='$(LAYOUT_LEFS)' \
+	  openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1
 
 # FLOORPLAN AND SCAN CHECK
 # The placed design against the floorplan and scan targets, and its spare

@@ -9,7 +9,9 @@ filter, marks the unique word, and sends the symbols to the burst decoder array
 through a two-clock FIFO. It is built flat on ASAP7 at 1.056 GHz, with 20 SRAM
 macros and about 52,000 placed cells, and the hub chip places four copies.
 
-![Routed layout of run 021: window buffers in mirrored pairs across the middle, plan memories in the centre, FIFO halves at the south-west](doc/layout.png)
+![Floorplan of run 023 (commit e56ce86): macro row between the two logic bands, FIFO pair at the south-west, pins, core_clk trunk and spare groups marked](doc/floorplan.png)
+
+`make picture` draws this floorplan and the routed block (`doc/layout_routed.png`) from the routed DEF.
 
 ## Release 1.0
 
