@@ -51,6 +51,8 @@ export PLACE_DENSITY = 0.62
 export SCAN_ASYNC_INPUTS = core_rst_n dec_rst_n
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/spares.tcl
+# The flow clears the floorplan's variables before placement.
+export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/place_repair.tcl
 
 # CLOCK TREE

@@ -93,8 +93,7 @@ proc row_orient {y} {
 # MACRO ROW AND BANDS
 # The macro row is the largest set of macros that share one y origin; its
 # edges and halos bound the bands, which run the whole length of the core.
-set macro_halo_x $::env(MACRO_ROWS_HALO_X)
-set macro_halo_y $::env(MACRO_ROWS_HALO_Y)
+lassign $::env(SPARE_MACRO_HALO) macro_halo_x macro_halo_y
 set macros_at [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
