@@ -1,10 +1,10 @@
 # SPARE CELLS
 # Groups of spare cells for metal-only fixes, placed after the first global
-# placement: along the centre line of each logic band at a pitch that keeps
-# two groups within reach of every register, a second group in each interval
-# that holds more control registers than its band's mean, and two groups in
-# each of the macro row's end columns. Groups are FIXED, so later stages and
-# the kit-update ECO leave them where they are.
+# placement: along the centre line of each logic band from end to end at a
+# pitch that keeps two groups within reach of every register, one more in
+# each interval that holds more control registers than its band's mean, and
+# two groups in each of the macro row's end columns. Groups are FIXED, so
+# later stages and the kit-update ECO leave them where they are.
 # The flow sources this inside a procedure, so what the procedures below
 # share is global.
 global dbu rows obstacles first_row site_width row_height row_x_origin group_width group_row_count
@@ -172,21 +172,25 @@ foreach inst [$block getInsts] {
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   set unit [lindex [split [$inst getName] .] 0]
-  lappend registers [list $x $y [expr {$unit in $control_units}]]
+  lappend registers [list $x $y [expr {$unit in $control_units}] [$inst getName]]
 }
 
 # SLOTS
-# In a band h high, a pitch of r - h/2 keeps two groups within the reach r
-# of a register at the band's far edge. The core's length is divided into
-# equal intervals no longer than that.
-set length [expr {$core_x1 - $core_x0}]
+# In a band h high, groups at most r - h/2 apart keep two within the reach r
+# of a register at the band's far edge. The first and last groups stand at
+# the core's ends, so the corners have two as well. An interval between two
+# groups that holds more control registers than its band's mean gets a third
+# group at its middle.
+set group_width_um [um $group_width]
+set first_x [expr {$core_x0 + $group_width_um / 2}]
+set last_x [expr {$core_x1 - $group_width_um / 2}]
 set slots {}
 dict for {band extent} $bands {
   lassign $extent y0 y1
   set height [expr {$y1 - $y0}]
   set pitch [expr {$spare_reach_um - $height / 2}]
-  set count [expr {int(ceil($length / $pitch))}]
-  set interval [expr {$length / $count}]
+  set count [expr {int(ceil(($last_x - $first_x) / $pitch))}]
+  set step [expr {($last_x - $first_x) / $count}]
   set centre_y [expr {($y0 + $y1) / 2}]
   set control [lrepeat $count 0]
   set control_total 0
@@ -195,24 +199,22 @@ dict for {band extent} $bands {
     if {!$is_control || ($y > $row_centre) != ($band eq "north")} {
       continue
     }
-    set index [expr {min($count - 1, int(($x - $core_x0) / $interval))}]
+    set index [expr {max(0, min($count - 1, int(($x - $first_x) / $step)))}]
     lset control $index [expr {[lindex $control $index] + 1}]
     incr control_total
   }
   set mean [expr {double($control_total) / $count}]
   set control_intervals 0
-  for {set index 0} {$index < $count} {incr index} {
-    set x [expr {$core_x0 + ($index + 0.5) * $interval}]
-    if {[lindex $control $index] > $mean} {
+  for {set index 0} {$index <= $count} {incr index} {
+    set x [expr {$first_x + $index * $step}]
+    lappend slots [list $band base $x $centre_y $y0 $y1 $step]
+    if {$index < $count && [lindex $control $index] > $mean} {
       incr control_intervals
-      lappend slots [list $band control [expr {$x - $interval / 4}] $centre_y $y0 $y1 $interval]
-      lappend slots [list $band control [expr {$x + $interval / 4}] $centre_y $y0 $y1 $interval]
-    } else {
-      lappend slots [list $band base $x $centre_y $y0 $y1 $interval]
+      lappend slots [list $band control [expr {$x + $step / 2}] $centre_y $y0 $y1 $step]
     }
   }
-  utl::info FLW 53 [format "spare groups, %s band: %.1f um high, %d intervals of %.1f um, %d with control logic (mean %.0f registers)" \
-    $band $height $count $interval $control_intervals $mean]
+  utl::info FLW 53 [format "spare groups, %s band: %.1f um high, %d groups %.1f um apart, %d intervals with control logic (mean %.0f registers)" \
+    $band $height [expr {$count + 1}] $step $control_intervals $mean]
 }
 
 # Row ends: each column between the bands gets a group in each band's half.
@@ -337,12 +339,12 @@ foreach slot [lsort -index 2 -real $slots] {
 global_connect
 
 # REACH
-# The two nearest groups of every register, as placed now; detailed
-# placement moves registers by a few sites only.
+# The two nearest groups of every register, as globally placed.
 set nearest_max 0.0
 set second_max 0.0
+set farthest ""
 foreach register $registers {
-  lassign $register x y
+  lassign $register x y is_control name
   set distances {}
   foreach group $groups {
     lassign $group group_x group_y
@@ -350,14 +352,19 @@ foreach register $registers {
   }
   lassign [lsort -real $distances] nearest second
   set nearest_max [expr {max($nearest_max, $nearest)}]
-  set second_max [expr {max($second_max, $second)}]
+  if {$second > $second_max} {
+    set second_max $second
+    set farthest [format "%s at (%.1f, %.1f)" $name $x $y]
+  }
 }
 set handle [open $::env(SPARE_MANIFEST) w]
 puts $handle "# group band kind x_um y_um (group centre), written by flow/spares.tcl"
 puts $handle [join $manifest "\n"]
 close $handle
-utl::info FLW 55 [format "spare cells: %d groups, %d cells; nearest group at most %.1f um from a register, second nearest %.1f um, reach %.1f um" \
-  [llength $groups] $spare_count $nearest_max $second_max $spare_reach_um]
+utl::info FLW 55 [format "spare cells: %d groups, %d cells; nearest group at most %.1f um from a register, second nearest %.1f um (%s), reach %.1f um" \
+  [llength $groups] $spare_count $nearest_max $second_max $farthest $spare_reach_um]
+# Registers have not been legalized yet, and some still stand over macros,
+# so the spare check judges the reach on the placed design.
 if {$second_max > $spare_reach_um} {
-  utl::error FLW 56 "a register has fewer than two spare groups within the reach"
+  utl::warn FLW 56 "before legalization a register has fewer than two spare groups within the reach"
 }
