@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 reviews that had no part in writing it. Each finding below came with a failing
 case worked through the plan: R1 to R11 from the first review, S1 to S5 from a
-later review of the plan, and L1 to L5 from a review of the signed-off layout.
+later review of the plan, L1 to L8 from reviews of the signed-off layout, and
+P1 to P8 from a review of the spare cell plan before its script was written.
 The last column names the testbench run (``+test=NAME``), assertion or flow run
 that covers the finding. Its state is in ``tb/pending`` and
 ``signoff/pending``.
@@ -230,3 +231,108 @@ reads a block before it accepts it.
        survivor and is listed.
      - ``dense_walk``, ``estimate_queue``; sign-off ``coverage`` and
        ``mutants``
+   * - L6
+     - The block has no spare cells, so a fault found after the base masks
+       are released needs new base layers.
+     - medium
+     - Spare groups in both bands (``flow/spares.tcl``), sized and placed as
+       ``plan.rst`` (Spare cells) derives, and listed in the views.
+     - ``make check-spares`` (also in the ECO's checks and CI's floorplan
+       check), ``make check-spares-bad-inputs``
+   * - L7
+     - The README's picture shows the signal routing over the whole block, so
+       the macro row, the bands, the pins and the clock trunk cannot be seen.
+     - low
+     - The README shows a floorplan picture of the routed block without
+       signal routing, with the trunk and the spare groups marked; the routed
+       picture stays in ``doc/``.
+     - ``make picture``
+   * - L8
+     - ``flow/clock_tree.tcl`` types the site width (54) and the row height
+       (270) in database units for the trunk buffers.
+     - low
+     - Both are read from the placement rows.
+     - the flow's clock tree stage; sign-off ``placement``
+
+Spare cell review
+-----------------
+
+The requirements, the plan and its spare cell section were reviewed before
+the placement script was written. Each failing case was shown on a copy of
+release 1.0's build with spares added, or worked through the plan's rules on
+its placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - One unused spare flop (clock, data and scan pins tied) fails four own
+       checks: the floorplan check crashes tracing its clock, the flow check
+       reports an unclocked register, and the scan and clock tree checks
+       count a flop off the chains and without a clock.
+     - high
+     - Each check leaves out a flop only while it is an unused spare (named
+       as one, clock on its group's tie cell) and says how many. A used
+       spare flop must be clocked and joined to a chain, as ``plan.rst``
+       (Flops in use) requires of a fix.
+     - ``make check-bad-inputs``, ``make check-clock-tree-bad-inputs``
+       (a tied clock on a flop that is no spare, and a spare on a real clock
+       off the chains, must each fail)
+   * - P2
+     - The reach took the weakest spare as the driver of the net out to the
+       group, but that net is driven by the design cell the fix taps. A
+       ``NAND2xp33`` driving 40 um adds 124 ps against the 47 ps budget.
+     - medium
+     - The plan states the tap rule: tap registers or gates no weaker than
+       the spares and rebuild weak gates from spares, or use a group within
+       16 um, or a path with that slack.
+     - ``plan.rst`` (Reach); ``scripts/spare_reach.py``
+   * - P3
+     - With groups at the interval centres, a corner zone at the south band's
+       east end (x 372.8 to 383.4 um, y 1.2 to 11.5 um) had one group within
+       40 um; its second was 50.5 um away.
+     - medium
+     - The first and last groups of each band stand at the core's ends.
+     - ``make check-spares`` (two groups within the reach of every register)
+   * - P4
+     - "The nearest leaf net" is gated for half the groups, and a spare flop
+       on a gated leaf is clocked only while that bank is enabled.
+     - medium
+     - A fix takes the nearest leaf without a clock gate, or the gated leaf
+       whose enable governs the mended logic. The views give each group's
+       nearest leaf of each kind.
+     - ``str_bank_spare_groups.csv`` in ``make views`` and ``make eco-views``
+   * - P5
+     - The plan named groups for ``dec_clk`` spares of which one has no
+       ``dec_clk`` register within reach, and the reset tree lies 44 to 58 um
+       from the east-end groups.
+     - low
+     - The group table names the groups with a ``dec_clk`` leaf in reach.
+       The reset leg is timed on its own (reset paths have at least 236 ps
+       of setup slack).
+     - ``str_bank_spare_groups.csv``; ``plan.rst`` (Flops in use)
+   * - P6
+     - Figures of the spare section did not follow from its own rule and
+       data: the group count, 14 logic cells for 13, the tie loading and the
+       estimator's place.
+     - low
+     - Corrected from the trial placement (run 024).
+     - ``plan.rst`` (Spare cells)
+   * - P7
+     - The move rule named channels, halos and the FIFO macros but not the
+       tap cells, and 5 of 46 nominal spots overlap one.
+     - low
+     - Fixed cells are obstacles in the rule, as in the script.
+     - ``make check-spares``; sign-off ``placement``
+   * - P8
+     - The requirements say every cell serves the function; spares do not.
+     - low
+     - Recorded here and in ``plan.rst`` as the one exception, asked for so
+       that a late fix needs no new base layers.
+     - ``plan.rst`` (Spare cells)

@@ -251,8 +251,9 @@ Spare cells
 
 The base layers carry groups of spare cells, so that a fault found after the
 base masks are released can be fixed by changing metal and vias only. A spare
-is no part of the function. Its inputs are tied low until a fix uses it, and
-its output drives nothing.
+is no part of the function, the one exception to the rule that every cell
+serves it. Its inputs are tied low until a fix uses it, and its output drives
+nothing.
 
 Mix
 ~~~
@@ -279,10 +280,10 @@ Cell               Count  Use in a fix
 ``TIELOx1``        2      hold the group's inputs low; constant 0 for a fix
 =================  =====  ================================================
 
-A group holds 18 cells (14 logic cells, two flops, three tie cells) in three
-abutting rows about 3 um wide. One ``TIELOx1`` holds the 27 gate inputs and the
-other the four inputs of each flop, 35 pins in all at about 0.6 fF each, well
-inside the tie cell's 46 fF. ``FAx1``, ``HAxp5``, ``INVx1`` and the buffers
+A group holds 18 cells (13 logic cells, two flops, three tie cells) in three
+abutting rows, 3.1 by 0.8 um. One ``TIELOx1`` holds the 27 gate inputs
+(23.3 fF) and the other the four inputs of each flop (5.2 fF); the tie cell's
+Liberty sets no load limit. ``FAx1``, ``HAxp5``, ``INVx1`` and the buffers
 below ``x2`` are banned by the kit update, and the flow bars ``xp`` and
 ``x1p`` sizes, so each function takes its smallest cell left.
 
@@ -300,65 +301,90 @@ of Manhattan distance. Every register must have its nearest complete group
 within that reach, and in fact two, so that one fix does not use up the only
 group near a register.
 
+The reach holds for nets driven by a register or a spare. The design also
+holds weaker gates (``NAND2xp33`` at 15.2 ps/fF, ``XOR2xp5`` at 9.7 ps/fF),
+which a metal-only fix can neither resize nor buffer where they stand: driving
+40 um, a ``NAND2xp33`` adds 124 ps. A fix therefore taps the logic at a
+register output, or at a gate no weaker than the spares, and rebuilds the few
+weak gates in between from spares. Where it must tap a weak gate, it uses a
+group within 16 um (the reach of ``NAND2xp33``) or only a path with that much
+setup slack. At SS after the ECO, 441 of 12,663 control endpoints have less
+than 170 ps.
+
 Distribution
 ~~~~~~~~~~~~
 
-The groups stand on the centre line of each logic band, along the whole
-length of the core, at a pitch p such that a register at the band's edge
-still has two groups within the reach r: p = r - h / 2 for a band h high.
-The bands come from the macro row's edges and halos.
+The groups stand on the centre line of each logic band, from one end of the
+core to the other, at most p apart, where p = r - h / 2 for a band h high.
+A register at the band's far edge then still has two groups within the
+reach r, and so does a register in a corner, because the first and last
+groups stand at the core's ends. The bands come from the macro row's edges
+and halos.
 
-============================  ============  ======  ======  ========
-Band                          Height        Pitch   Groups  Control
-============================  ============  ======  ======  ========
-North (row top to core top)   18.1 um       29.4    13      4
-South (core bottom to row)    29.9 um       23.9    16      8
-Row ends, one each band       46 um column          4
-============================  ============  ======  ======  ========
+============================  ============  ========  ======  ========
+Band                          Height        Spacing   Groups  Control
+============================  ============  ========  ======  ========
+North (row top to core top)   18.1 um       29.2 um   14      5
+South (core bottom to row)    29.9 um       23.7 um   17      8
+Row-end columns                46 um high              4
+============================  ============  ========  ======  ========
 
-- The pitch is rounded down so that the groups divide the core's length
-  evenly, and each group lies at the centre of its interval.
 - The macro row leaves two columns at its ends, 18.5 um wide, that neither
   band's centre line reaches. Each gets two groups, one in each band's half
-  of the column.
-- Control logic gets twice the groups. An interval whose configuration,
-  ingress, scheduler, correlator and egress registers outnumber that band's
-  mean per interval gets a second group, and its two groups stand a quarter
-  pitch either side of its centre. The placed design decides the intervals:
-  in run 021's placement the scheduler and the estimator share the south
-  band's west half, and the correlator and configuration sit in the north
-  band's middle, not quite where the floorplan first put them.
-- No group stands in a channel between macros, in a macro's halo or over the
-  FIFO macros. A group that would fall there moves along its line to the
-  nearest place that holds it whole.
+  of the column, at a quarter of the column's height from its ends.
+- Control logic gets more groups. An interval between two groups whose
+  configuration, ingress, scheduler, correlator and egress registers
+  outnumber its band's mean per interval gets a third group in its middle.
+  The placed design decides the intervals. In the trial placement (run 024)
+  the scheduler fills the south band's west half and the estimator its east
+  end, and the correlator and configuration sit in the north band's middle,
+  not quite where the floorplan first put them. An interval near the mean can
+  change with the placement.
+- No group stands in a channel between macros, in a macro's halo, over the
+  FIFO macros or on a tap or end cap. A group that would fall there moves
+  along its line to the nearest place that holds it whole, and if there is
+  none, a row at a time away from the line, within its band and interval.
+  At the south-west corner the first two groups both move into the gap
+  between the FIFO macros.
 
-On run 021's placement that gives 45 groups and 810 spare cells, 1.5% of the
-placed cells. The script places them after the first global placement, from
-the macros and the placed registers, and checks the reach on the registers as
-placed. Spares are listed apart from the design's cell count.
+In the trial placement (run 024) that gives 48 groups and 864 spare cells,
+about 1.6% of the placed cells. The script places them after the first global
+placement, from the macros and the placed registers, and reports the reach as
+globally placed; the spare check judges it on the placed and the routed
+design. Spares are counted apart from the design's cells.
 
 Flops in use
 ~~~~~~~~~~~~
 
 Until a fix uses it, a spare flop has ``D``, ``SI``, ``SE`` and ``CLK`` on the
-group's second ``TIELOx1``, and ``QN`` open. In a fix:
+group's second ``TIELOx1``, and ``QN`` open. ``CLK`` tied low keeps it out of
+the clock tree, and so out of its balancing. Gates and tie cells are kept from
+timing repair by ``dont_touch``. The flops are not, because the tree builder
+stops on a ``dont_touch`` flop, and nothing times them while their clock is
+tied. The own checks of scan, clocks and constraints leave out a flop only
+while it is unused in this sense: named as a spare, with its clock on its
+group's tie cell. In a fix:
 
-- ``CLK`` moves to the nearest leaf net of the flop's clock. ``core_clk`` leaf
-  clusters are at most 20 um across in both bands, so a leaf net runs past
-  every group. ``dec_clk`` registers sit only at the west end, and so must a
-  ``dec_clk`` spare flop: the groups of the west row end and the first
-  interval of each band.
+- ``CLK`` moves to the nearest leaf of the flop's clock with no clock gate
+  above it, or to the gated leaf whose enable governs the mended logic. About
+  two thirds of the ``core_clk`` registers sit behind clock gates, so the
+  nearest leaf is often a gated one. The views' spare group table gives each
+  group's nearest leaf of each kind.
+- ``dec_clk`` registers sit only at the west end, so a ``dec_clk`` spare
+  flop must come from a group whose ``dec_clk`` leaf is within the reach; the
+  group table names them.
 - Resets are synchronous, as in the design. The fix puts a spare ``NOR2x1``
   or ``AND2x2`` before ``D`` with the domain's synchronized reset, from the
-  nearest net of that reset's buffer tree.
-- ``SE`` and ``SI`` stay tied, so the flop stays out of the chains and
-  capture patterns do not see it. A fix that wants it scanned links it into a
-  nearby chain hop in metal (``SI`` from the previous flop, ``QN`` to the next
-  ``SI``, ``SE`` to ``scan_en``), which adds one inversion to that chain.
-- ``CLK`` tied low keeps the unused flop out of the clock tree, and so out of
-  its balancing. Gates and tie cells are kept from timing repair by
-  ``dont_touch``; the flops are not, because the tree builder stops on a
-  ``dont_touch`` flop, and nothing times them while their clock is tied.
+  nearest net of that reset's buffer tree. That net can be farther than the
+  reach from the east-end groups (44 to 58 um in run 021's layout); reset
+  paths have at least 236 ps of setup slack at SS, so the reset leg is timed
+  on its own and not held to the reach.
+- The flop joins a scan chain in the same fix: ``SI`` from the previous flop
+  of a nearby chain hop, ``QN`` to the next ``SI`` and ``SE`` to ``scan_en``,
+  which adds one inversion to that chain. Both new hops are timed in shift
+  mode at FF, with the group's ``BUFx2`` as hold delay where needed, and the
+  test patterns are made again. A used spare flop off the chains fails the
+  project's scan checks.
 
 Timing budget
 -------------
