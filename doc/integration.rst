@@ -167,3 +167,86 @@ VDD and VSS pins. The chip may route on M9 between the strap pairs, in the 17
 um between x = 17.08 + 25k and 34.08 + 25k um (k = 0 to 13), beside the west
 edge up to x = 9.08 um and beside the east edge from x = 367.08 um, but not in
 the 4 um slot inside a pair, which lies under a bump's pad.
+
+Spare group table
+-----------------
+
+``make views`` and ``make eco-views`` write two files on the spares from the
+routed database, beside the other views. ``str_bank_spares.csv`` has one row
+for each spare instance:
+
+===============  ===================================================
+Column           Contents
+===============  ===================================================
+``instance``     instance name, ``spare_<n|s><group>_<role>``
+``cell``         cell
+``x_um``         origin x (um)
+``y_um``         origin y (um)
+``orientation``  orientation in its row
+``band``         ``north`` or ``south``
+``group``        group, ``spare_<n|s><group>``
+===============  ===================================================
+
+``str_bank_spare_groups.csv`` has one row for each group, with the clock and
+reset nets nearest to it. Each distance is Manhattan, in um, from the group's
+centre (the centre of the box around its cells) to the centre of the nearest
+pin of the net, and every pin of the net counts.
+
+==============================================  ==============================================
+Columns                                         Contents
+==============================================  ==============================================
+``group``, ``band``                             as in the spare list
+``x_um``, ``y_um``                              centre of the group
+``core_clk_net``, ``core_clk_um``               nearest ``core_clk`` leaf without a clock gate
+``core_clk_gated_net``, ``core_clk_gated_um``   nearest ``core_clk`` leaf behind a clock gate
+``core_clk_gate``                               the clock gate of that leaf
+``dec_clk_net``, ``dec_clk_um``                 nearest ``dec_clk`` leaf without a clock gate
+``core_rst_net``, ``core_rst_um``               nearest net of the ``core_clk`` reset tree
+``dec_rst_net``, ``dec_rst_um``                 nearest net of the ``dec_clk`` reset tree
+==============================================  ==============================================
+
+- A leaf is a net that drives register clock pins. A leaf without a clock
+  gate reaches its clock port through buffers and inverters only, and a gated
+  leaf has a clock gate on that path. The two ``dec_clk`` gates in the egress
+  are not in the table.
+- A domain's reset tree is the output net of the last stage of its reset
+  synchronizer (``u_core_reset``, ``u_dec_reset``) and every net reached from
+  it through buffers and inverters. The tree contains inverters, so a net can
+  carry the reset inverted, and the fix reads the polarity from the net's
+  drivers. The scan output that each last stage also drives is left out.
+- Names are as the database holds them, with brackets escaped.
+
+The step stops with an error on a database without spares, or without any
+net of one of these kinds.
+
+A fix uses the table as follows:
+
+- A spare flop of ``core_clk`` takes ``CLK`` from its group's
+  ``core_clk_net``. Where a clock gate's enable governs the mended logic, the
+  flop takes a leaf of that gate instead. The table gives the nearest gated
+  leaf and its gate, and the leaves of any other gate are found from the
+  gate's output net.
+- The ``dec_clk`` tree is local to the west end, so a ``dec_clk`` spare flop
+  is taken only from a group whose ``dec_clk_um`` is within the 40 um reach.
+- The reset leg runs from the nearest net of the domain's reset tree to the
+  spare gate in front of ``D``. It is not held to the reach, because reset
+  paths have a large setup slack, and is timed on its own after the fix.
+
+As an example, the trial build (run 024, 48 groups) gave these largest
+distances in each band:
+
+==========================  =====  =====
+Largest distance (um)       North  South
+==========================  =====  =====
+``core_clk`` leaf           33.9   8.2
+``core_clk`` gated leaf     95.2   47.4
+``dec_clk`` leaf            417.8  377.9
+``core_clk`` reset tree     47.5   64.9
+``dec_clk`` reset tree      422.4  385.0
+==========================  =====  =====
+
+In the trial build four groups had a ``dec_clk`` leaf within 40 um:
+``spare_n01`` (31.4 um), ``spare_s00`` (10.3 um), ``spare_s01`` (8.5 um) and
+``spare_s02`` (15.0 um). The paths from its last reset stages had at least
+134.6 ps (``core_clk``) and 493.3 ps (``dec_clk``) of setup slack at SS with
+the router's parasitics.
