@@ -314,8 +314,9 @@ its placement.
        from the east-end groups.
      - low
      - The group table names the groups with a ``dec_clk`` leaf in reach.
-       The reset leg is timed on its own (reset paths have at least 236 ps
-       of setup slack).
+       The reset leg is timed on its own (reset paths had at least 236 ps
+       of setup slack in release 1.0's ECO sign-off, and 134.6 ps in the
+       trial build).
      - ``str_bank_spare_groups.csv``; ``plan.rst`` (Flops in use)
    * - P6
      - Figures of the spare section did not follow from its own rule and

@@ -46,6 +46,9 @@ File                                Contents
 ``str_bank_slow.spef``, ``_fast``   parasitics (the ECO'd block's with the kit
                                     update's RC rules)
 ``str_bank_func.sdc``, ``_shift``   constraints of each mode behind the tree
+``str_bank_spares.csv``             spare cells (Spare cells below)
+``str_bank_spare_groups.csv``       spare groups with their nearest clock and
+                                    reset nets
 ==================================  ==============================================
 
 The timing models are of the functional mode, with ``scan_en`` at 0, and
@@ -168,8 +171,61 @@ um between x = 17.08 + 25k and 34.08 + 25k um (k = 0 to 13), beside the west
 edge up to x = 9.08 um and beside the east edge from x = 367.08 um, but not in
 the 4 um slot inside a pair, which lies under a bump's pad.
 
+Spare cells
+-----------
+
+The block carries groups of spare cells in its base layers, so that a fault
+found late can be fixed by a change of metal and vias alone. Every group holds
+the same 18 cells, all LVT and all allowed after the kit update, in three
+abutting rows. The spares are part of the views (GDS, LEF, netlist) but no
+part of the function, and the block's cell counts leave them out.
+
+=================  =====  =================================================
+Cell               Count  Pins until used
+=================  =====  =================================================
+``INVx2``          2      input tied low, output open
+``BUFx2``          1      input tied low, output open
+``NAND2x1``        2      inputs tied low, output open
+``NOR2x1``         2      inputs tied low, output open
+``AND2x2``         1      inputs tied low, output open
+``OR2x2``          1      inputs tied low, output open
+``AOI21x1``        1      inputs tied low, output open
+``OAI21x1``        1      inputs tied low, output open
+``AO22x1``         1      inputs tied low, output open
+``XOR2x1``         1      inputs tied low, output open
+``SDFHx1``         2      ``D``, ``SI``, ``SE``, ``CLK`` tied low, ``QN`` open
+``TIELOx1``        2      hold the group's inputs (one the gates, one the flops)
+``TIEHIx1``        1      output open
+=================  =====  =================================================
+
+The groups stand along the centre line of both logic bands from one end of the
+core to the other, 29.2 um apart in the north band and 23.7 um in the south
+band, with one more in each interval over control logic and two in each of the
+macro row's end columns. Every register has two complete groups within 40 um
+(Manhattan), the reach at which a new net driven by a spare or a register adds
+at most 47 ps at SS after the kit update (``plan.rst``, Spare cells). Instances
+are named ``spare_<band><group>_<role>``, for example ``spare_s07_nand2_1``,
+and are FIXED.
+
+A metal-only fix:
+
+- disconnects the spare's inputs from the group's tie net and connects them
+  to the logic that it mends, and its output to the loads it drives;
+- may change the routing layers M1 to M7 and the vias V1 to V7, which hold
+  every signal net; M8 and M9 carry only the supply mesh and stay as they are,
+  as do all base layers (diffusion, gate and the cell-level contacts);
+- taps the logic at a register output or a gate no weaker than the spares,
+  and rebuilds weaker gates from spares, so that the reach holds;
+- clocks a spare flop from the nearest leaf of its clock without a clock gate
+  (or the gated leaf whose enable governs the mended logic), resets it
+  through a spare gate on ``D`` from the domain's synchronized reset, and
+  joins it to a nearby scan chain, with both new hops timed in shift mode;
+- is signed off again as the ECO'd block is, and the spare check then
+  confirms that every unused spare is still where it was and still tied.
+
+
 Spare group table
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make views`` and ``make eco-views`` write two files on the spares from the
 routed database, beside the other views. ``str_bank_spares.csv`` has one row

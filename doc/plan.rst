@@ -376,9 +376,10 @@ group's tie cell. In a fix:
 - Resets are synchronous, as in the design. The fix puts a spare ``NOR2x1``
   or ``AND2x2`` before ``D`` with the domain's synchronized reset, from the
   nearest net of that reset's buffer tree. That net can be farther than the
-  reach from the east-end groups (44 to 58 um in run 021's layout); reset
-  paths have at least 236 ps of setup slack at SS, so the reset leg is timed
-  on its own and not held to the reach.
+  reach from the east-end groups (up to 65 um in the trial build, run 024).
+  The paths from the last reset stage had at least 134.6 ps of setup slack at
+  SS there, about three times a net's 47 ps, so the reset leg is timed on its
+  own and not held to the reach.
 - The flop joins a scan chain in the same fix: ``SI`` from the previous flop
   of a nearby chain hop, ``QN`` to the next ``SI`` and ``SE`` to ``scan_en``,
   which adds one inversion to that chain. Both new hops are timed in shift
