@@ -416,8 +416,33 @@ foreach clock $clocks {
 }
 
 # UNCLOCKED SINKS
+# An unused spare flop has its clock on the output of a spare TIELOx1 until
+# a fix connects it. Any other register pin without a clock is a fault.
+proc unused_spare_clock {pin} {
+  if {![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set tie [get_cells -of_objects $driver]
+    if {[string match spare_* [get_full_name $tie]] && [string match TIELOx1* [get_property $tie ref_name]] &&
+        [get_property $driver lib_pin_name] eq "L"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set unclocked {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
+  if {[unused_spare_clock $pin]} {
+    incr spare_flops
+    continue
+  }
   if {![dict exists $clocked [get_full_name $pin]]} {
     lappend unclocked [get_full_name $pin]
   }
@@ -430,6 +455,7 @@ foreach pin_name [dict keys $macro_clock_pins] {
 if {[llength $unclocked] > 0} {
   fail "[llength [lsort -unique $unclocked]] register or macro clock pins have no propagated clock, such as [lindex $unclocked 0]"
 }
+puts "$spare_flops unused spare flops left out"
 
 # PARASITICS ON THE TREE
 # A driver of a clock net without extracted wire would time that net as

@@ -223,9 +223,32 @@ proc clock_port {inst} {
       break
     }
     set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set net [[$driver findITerm $pin] getNet]
+    set input [$driver findITerm $pin]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
   }
   return ""
+}
+
+# An unused spare flop has its clock on the output of a spare TIELOx1.
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match spare_* [$driver getName]] &&
+        [string match TIELOx1* [[$driver getMaster] getName]] && [[$iterm getMTerm] getName] eq "L"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Flop inputs and ports that a net reaches through buffers and inverters.
@@ -280,9 +303,16 @@ proc source_of {net} {
   return {}
 }
 
+# Unused spare flops stay off the chains. A spare on a real clock is
+# counted as a scan flop and must be on a chain.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[unused_spare $inst]} {
+      incr spare_flops
+      continue
+    }
     incr scan_flops
     set domain($inst) [clock_port $inst]
   }
@@ -321,6 +351,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
       break
     }
     set last [lindex $next 0 1]
+    if {![info exists domain($last)]} {
+      fail "chain $chain passes through the unused spare [$last getName]"
+      break
+    }
     if {[info exists visited($last)]} {
       fail "chain $chain loops at [$last getName]"
       break
@@ -345,8 +379,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
   puts [format "chain %2d: %5d flops on %s" $chain $length $want]
 }
 if {$on_chain != $scan_flops} {
-  fail "[expr {$scan_flops - $on_chain}] of $scan_flops scan flops are on no chain"
+  set off_chain [lsort [lmap inst [array names domain] {
+    expr {[info exists visited($inst)] ? [continue] : [$inst getName]}
+  }]]
+  fail "[expr {$scan_flops - $on_chain}] of $scan_flops scan flops are on no chain, such as [lindex $off_chain 0]"
 }
+puts "chain: $spare_flops unused spare flops left out"
 
 # SIGNAL LAYERS
 # A routed DEF has no signal wire above M7.

@@ -22,6 +22,20 @@ def is_scan_flop(directions, master):
     return "SI" in pins and "SE" in pins
 
 
+# UNUSED SPARES
+def unused_spares(design, directions):
+    """Spare flops whose clock pin is on the output of a spare TIELOx1."""
+    tied = set()
+    for instance in design.instances:
+        if instance.name.startswith("spare_") and instance.master.startswith("TIELOx1"):
+            net = instance.pins.get("L")
+            if net is not None:
+                tied.add(net)
+    return set(instance.name for instance in design.instances
+               if instance.name.startswith("spare_") and is_scan_flop(directions, instance.master)
+               and instance.pins.get("CLK") in tied)
+
+
 # CONNECTIVITY
 def connectivity(design, directions):
     loads = {}
@@ -165,9 +179,18 @@ def main():
                 raise ChainError("chain %d holds no flop" % index)
             table.append((len(flops), inversions % 2))
             print("chain %2d: %5d flops, %s" % (index, len(flops), "inverting" if inversions % 2 else "not inverting"))
-        scan_flops = [i for i in design.instances if is_scan_flop(directions, i.master)]
-        if len(visited) != len(scan_flops):
-            raise ChainError("%d of %d scan flops are on no chain" % (len(scan_flops) - len(visited), len(scan_flops)))
+        # An unused spare flop has no clock and no chain. A spare whose clock a
+        # fix has connected counts as an ordinary scan flop.
+        unused = unused_spares(design, directions)
+        for name in sorted(unused):
+            if name in visited:
+                raise ChainError("chain %d holds the unused spare flop %s" % (visited[name], name))
+        scan_flops = [i for i in design.instances if is_scan_flop(directions, i.master) and i.name not in unused]
+        print("%d unused spare flops left out" % len(unused))
+        off_chain = [i.name for i in scan_flops if i.name not in visited]
+        if off_chain:
+            raise ChainError("%d of %d scan flops are on no chain, such as %s"
+                             % (len(off_chain), len(scan_flops), off_chain[0]))
 
         chains_file = os.path.join(arguments.out, "chains.hex")
         with open(chains_file, "w") as handle:

@@ -18,7 +18,8 @@ SPARE_DEF    ?= $(FLOW_BUILD)/$(TOP)_final.def
 
 OWN_CHECKS = check-latency check-vt check-scan check-xprop check-floorplan check-clock-tree check-spares
 
-.PHONY: checks check-latency check-vt check-scan check-spares check-spares-bad-inputs check-bad-inputs
+.PHONY: checks check-latency check-vt check-scan check-spares check-spares-bad-inputs check-flow-bad-inputs \
+        check-bad-inputs
 
 checks:
 	@failed=0; \
@@ -101,6 +102,58 @@ else \
 fi;
 endef
 
+# $(call must_fail_on,LABEL,PATTERN,COMMAND): as must_fail, on a FAIL line
+# that matches PATTERN
+define must_fail_on
+if $(3) > $(CHECK_DIR)/bad/$(1).log 2>&1; then \
+  echo "$(1): passed, but must fail"; failed=$$((failed + 1)); \
+elif grep '^FAIL' $(CHECK_DIR)/bad/$(1).log | grep -qE '$(2)'; then \
+  echo "$(1): fails, $$(grep '^FAIL' $(CHECK_DIR)/bad/$(1).log | grep -E '$(2)' | head -1)"; \
+else \
+  echo "$(1): fails, but not on '$(2)': $$(grep -E 'FAIL|ERROR|Error' $(CHECK_DIR)/bad/$(1).log | head -1)"; \
+  failed=$$((failed + 1)); \
+fi;
+endef
+
+# UNUSED SPARE FLOPS
+# The scan, floorplan, flow and clock tree checks leave out a spare flop only
+# while its clock is on a spare TIELOx1. The script copies a built DEF or
+# database with one such flop changed: renamed held_flop (held_flop), its
+# clock on core_clk (clocked_spare), on a tie cell outside the spare groups
+# (foreign_tie) or open (floating_clock).
+SPARE_CLOCK_EDIT = tests/cases/check_floorplan/spare_clocks.tcl
+
+# $(call spare_clock_copy,EDIT,DESIGN,COPY)
+define spare_clock_copy
+( CASE_EDIT=$(1) CASE_DESIGN=$(2) CASE_OUT=$(3) CASE_LEFS='$(LAYOUT_LEFS)' \
+  $(call run_layout_script,$(SPARE_CLOCK_EDIT),$(3).log) ) || failed=$$((failed + 1));
+endef
+
+FLOORPLAN_BAD_DEF ?= $(FLOW_BUILD)/$(TOP)_placed.def
+FLOW_BAD_DB       ?= $(RESULTS)/3_place.odb
+
+# $(call check_floorplan,DEF)
+check_floorplan = CHECK_DEF=$(1) CHECK_LEFS='$(LAYOUT_LEFS)' CHECK_NETLIST=$(SYNTH_NETLIST) \
+  CHECK_CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+
+# $(call check_flow,DB)
+check_flow = FLOW_DB=$(1) $(PNR) -exit -no_init flow/check_flow.tcl
+
+# The flow's own checks on two copies of the placed database, and on the
+# database itself, which must pass.
+check-flow-bad-inputs:
+	@mkdir -p $(CHECK_DIR)/bad; failed=0; \
+	$(call spare_clock_copy,held_flop,$(FLOW_BAD_DB),$(CHECK_DIR)/bad/flow-held_flop.odb) \
+	$(call spare_clock_copy,foreign_tie,$(FLOW_BAD_DB),$(CHECK_DIR)/bad/flow-foreign_tie.odb) \
+	$(call must_fail_on,flow-held_flop,unclocked register pins: held_flop/CLK$$,\
+	  $(call check_flow,$(CHECK_DIR)/bad/flow-held_flop.odb)) \
+	$(call must_fail_on,flow-foreign_tie,unclocked register pins: spare_[ns][0-9]+_flop_[01]/CLK$$,\
+	  $(call check_flow,$(CHECK_DIR)/bad/flow-foreign_tie.odb)) \
+	$(call check_flow,$(FLOW_BAD_DB)) > $(CHECK_DIR)/bad/flow-good.log 2>&1 \
+	  && echo "flow-good: passes, $$(tail -1 $(CHECK_DIR)/bad/flow-good.log)" \
+	  || { echo "flow-good: fails, but must pass"; failed=$$((failed + 1)); }; \
+	[ $$failed -eq 0 ]
+
 check-bad-inputs: $(LATENCY_BIN) $(CHECK_CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)/bad; failed=0; \
 	$(call must_fail,latency-waiting,python3 scripts/check_latency.py --binary $(LATENCY_BIN) \
@@ -115,9 +168,25 @@ check-bad-inputs: $(LATENCY_BIN) $(CHECK_CELL_MODELS)
 	  $(call must_fail,scan-$$netlist,python3 scripts/check_scan.py --netlist tests/cases/check_scan/$$netlist.v \
 	    --lef $(CHECK_LEFS) --models $(CHECK_CELL_MODELS) --out $(CHECK_DIR)/bad/scan-$$netlist) \
 	done; \
+	$(call must_fail_on,scan-tied_clock,on no chain.* held_flop$$,python3 scripts/check_scan.py \
+	  --netlist tests/cases/check_scan/tied_clock.v --lef $(CHECK_LEFS) --models $(CHECK_CELL_MODELS) \
+	  --out $(CHECK_DIR)/bad/scan-tied_clock) \
+	$(call must_fail_on,scan-used_spare,on no chain.* spare_n00_flop_1$$,python3 scripts/check_scan.py \
+	  --netlist tests/cases/check_scan/used_spare.v --lef $(CHECK_LEFS) --models $(CHECK_CELL_MODELS) \
+	  --out $(CHECK_DIR)/bad/scan-used_spare) \
 	python3 scripts/check_scan.py --netlist tests/cases/check_scan/good.v --lef $(CHECK_LEFS) \
 	  --models $(CHECK_CELL_MODELS) --out $(CHECK_DIR)/bad/scan-good > $(CHECK_DIR)/bad/scan-good.log 2>&1 \
 	  && echo "scan-good: passes" || { echo "scan-good: fails, but must pass"; failed=$$((failed + 1)); }; \
+	$(call spare_clock_copy,held_flop,$(FLOORPLAN_BAD_DEF),$(CHECK_DIR)/bad/floorplan-held_flop.def) \
+	$(call spare_clock_copy,clocked_spare,$(FLOORPLAN_BAD_DEF),$(CHECK_DIR)/bad/floorplan-clocked_spare.def) \
+	$(call must_fail_on,floorplan-held_flop,on no chain.* held_flop$$,\
+	  $(call check_floorplan,$(CHECK_DIR)/bad/floorplan-held_flop.def)) \
+	$(call must_fail_on,floorplan-clocked_spare,on no chain.* spare_[ns][0-9]+_flop_[01]$$,\
+	  $(call check_floorplan,$(CHECK_DIR)/bad/floorplan-clocked_spare.def)) \
+	$(call check_floorplan,$(FLOORPLAN_BAD_DEF)) > $(CHECK_DIR)/bad/floorplan-good.log 2>&1 \
+	  && echo "floorplan-good: passes, $$(grep '^chain:' $(CHECK_DIR)/bad/floorplan-good.log)" \
+	  || { echo "floorplan-good: fails, but must pass"; failed=$$((failed + 1)); }; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flow-bad-inputs || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop-bad-inputs || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree-bad-inputs || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares-bad-inputs || failed=$$((failed + 1)); \

@@ -30,7 +30,8 @@ check-clock-tree:
 	@mkdir -p $(CLOCK_DIR); status=0; \
 	( $(call clock_tree_run,SS,$(LAYOUT_SLOW_LIBS),$(CLOCK_DEF),$(FUNC_SDC),$(CLOCK_DIR)) ) > /dev/null || status=1; \
 	( $(call clock_tree_run,FF,$(LAYOUT_FAST_LIBS),$(CLOCK_DEF),$(FUNC_SDC),$(CLOCK_DIR)) ) > /dev/null || status=1; \
-	grep -hE '^(FIGURE|FAIL|Error|clock tree check)' $(CLOCK_DIR)/clock_tree_SS.log $(CLOCK_DIR)/clock_tree_FF.log; \
+	grep -hE '^(FIGURE|FAIL|Error|clock tree check|[0-9]+ unused spare)' $(CLOCK_DIR)/clock_tree_SS.log \
+	  $(CLOCK_DIR)/clock_tree_FF.log; \
 	exit $$status
 
 # BAD INPUTS
@@ -52,11 +53,20 @@ CLOCK_CASES  = tests/cases/check_clock_tree
 CLOCK_BOUNDS = CLOCK_MAX_PORT_SKEW CLOCK_MAX_SLEW CLOCK_SRAM_LEAD_MIN CLOCK_SRAM_LEAD_MAX
 CLOCK_TIGHT  = CLOCK_MAX_PORT_SKEW=1 CLOCK_MAX_SLEW=5 CLOCK_SRAM_LEAD_MIN=200 CLOCK_SRAM_LEAD_MAX=-200
 
+# Two copies of the routed DEF: an unused spare flop renamed, and one with
+# its clock pin open.
+CLOCK_SPARE_BAD = $(CLOCK_DIR)/bad/spare_clocks
+
 check-clock-tree-bad-inputs:
-	@mkdir -p $(foreach case,placed untreed missing bounds,$(CLOCK_DIR)/bad/$(case)); failed=0; \
+	@mkdir -p $(foreach case,placed untreed missing bounds held_flop floating_clock spare_clocks,$(CLOCK_DIR)/bad/$(case)); \
+	failed=0; \
 	$(call clock_tree_must_fail,placed,built,SS,$(LAYOUT_SLOW_LIBS),$(FLOW_BUILD)/$(TOP)_placed.def,$(FUNC_SDC)) \
 	$(call clock_tree_must_fail,untreed,built no.register.sinks no.propagated.clock,SS,$(LAYOUT_SLOW_LIBS),$(CLOCK_CASES)/untreed.def,$(CLOCK_CASES)/untreed.sdc) \
 	$(call clock_tree_must_fail,missing,missing,SS,$(LAYOUT_SLOW_LIBS),$(CLOCK_CASES)/missing.def,$(FUNC_SDC)) \
 	$(call clock_tree_must_fail,bounds,$(CLOCK_BOUNDS),FF,$(LAYOUT_FAST_LIBS),$(CLOCK_DEF),$(FUNC_SDC),$(CLOCK_TIGHT)) \
+	$(call spare_clock_copy,held_flop,$(CLOCK_DEF),$(CLOCK_SPARE_BAD)/held_flop.def) \
+	$(call spare_clock_copy,floating_clock,$(CLOCK_DEF),$(CLOCK_SPARE_BAD)/floating_clock.def) \
+	$(call clock_tree_must_fail,held_flop,no.propagated.clock such.as.held_flop/CLK,SS,$(LAYOUT_SLOW_LIBS),$(CLOCK_SPARE_BAD)/held_flop.def,$(FUNC_SDC)) \
+	$(call clock_tree_must_fail,floating_clock,no.propagated.clock such.as.spare_,SS,$(LAYOUT_SLOW_LIBS),$(CLOCK_SPARE_BAD)/floating_clock.def,$(FUNC_SDC)) \
 	echo "$$failed bad clock tree inputs were not caught"; \
 	[ $$failed -eq 0 ]

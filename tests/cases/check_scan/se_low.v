@@ -32,6 +32,7 @@ module str_bank (core_clk, core_rst_n, dec_clk, dec_rst_n, in_valid, out_ready, 
  wire chain13_link;
  wire chain14_link;
  wire chain15_link;
+ wire spare_n00_low_flops;
 
  TIELOx1_ASAP7_75t_L tie_valid (.L(out_valid));
  ICGx1_ASAP7_75t_L gate (.CLK(core_clk), .ENA(in_valid), .SE(scan_en), .GCLK(gated_clk));
@@ -68,4 +69,7 @@ module str_bank (core_clk, core_rst_n, dec_clk, dec_rst_n, in_valid, out_ready, 
  SDFHx1_ASAP7_75t_SL chain14_second (.CLK(core_clk), .D(in_data[30]), .SE(scan_en), .SI(chain14_link), .QN(scan_out[14]));
  SDFHx1_ASAP7_75t_L chain15_first (.CLK(dec_clk), .D(in_data[15]), .SE(scan_en), .SI(scan_in[15]), .QN(chain15_link));
  SDFHx1_ASAP7_75t_SL chain15_second (.CLK(dec_clk), .D(in_data[31]), .SE(scan_en), .SI(chain15_link), .QN(scan_out[15]));
+ TIELOx1_ASAP7_75t_L spare_n00_tie_flops (.L(spare_n00_low_flops));
+ SDFHx1_ASAP7_75t_L spare_n00_flop_0 (.CLK(spare_n00_low_flops), .D(spare_n00_low_flops), .SE(spare_n00_low_flops), .SI(spare_n00_low_flops));
+ SDFHx1_ASAP7_75t_L spare_n00_flop_1 (.CLK(spare_n00_low_flops), .D(spare_n00_low_flops), .SE(spare_n00_low_flops), .SI(spare_n00_low_flops));
 endmodule
