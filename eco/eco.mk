@@ -176,6 +176,7 @@ eco-signoff: eco eco-views
 	signoff run signoff/$(TOP)_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff || status=1; \
 	python3 scripts/check_banned.py --banned $(ECO_KIT)/banned_cells.txt $(ECO_DEF) || status=1; \
 	python3 scripts/check_vt_share.py $(ECO_DEF) || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-frame FRAME_DEF=$(ECO_DEF) || status=1; \
 	for check in eco-check-macros eco-check-spares eco-check-scan eco-check-xprop; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \

@@ -16,9 +16,10 @@ VT_DESIGN    ?= $(FLOW_BUILD)/$(TOP)_final.def
 SCAN_NETLIST ?= $(FLOW_BUILD)/$(TOP)_placed.v
 SPARE_DEF    ?= $(FLOW_BUILD)/$(TOP)_final.def
 
-OWN_CHECKS = check-latency check-vt check-scan check-xprop check-floorplan check-clock-tree check-spares
+OWN_CHECKS = check-latency check-vt check-scan check-xprop check-floorplan check-clock-tree check-spares \
+             check-frame
 
-.PHONY: checks check-latency check-vt check-scan check-spares check-spares-bad-inputs check-flow-bad-inputs \
+.PHONY: checks check-latency check-vt check-scan check-frame check-spares check-spares-bad-inputs check-flow-bad-inputs \
         check-bad-inputs
 
 checks:
@@ -88,6 +89,18 @@ check-spares-bad-inputs: $(ECO_KIT)/swaps.tcl
 	done; \
 	$(call check_spares,$(SPARE_BAD_DEF),--frozen $(SPARE_BAD_DEF)) > $(SPARE_BAD_DIR)/good.log 2>&1 \
 	  && echo "good: passes" || { echo "good: fails, but must pass"; failed=$$((failed + 1)); }; \
+	[ $$failed -eq 0 ]
+
+# RELEASE FRAME
+# Outline, pins and macros as release 1.0 delivered them, from the frame that
+# scripts/check_frame.py extracted from its routed DEF.
+FRAME_DEF       ?= $(FLOW_BUILD)/$(TOP)_final.def
+FRAME_REFERENCE  = tests/fixtures/release-1.0/str_bank_frame.def
+
+check-frame:
+	@failed=0; \
+	python3 scripts/check_frame.py $(FRAME_DEF) --reference $(FRAME_REFERENCE) || failed=1; \
+	python3 scripts/check_macros.py $(FRAME_DEF) --reference $(FRAME_REFERENCE) --lef $(CHECK_LEFS) || failed=1; \
 	[ $$failed -eq 0 ]
 
 # BAD INPUTS
@@ -186,6 +199,12 @@ check-bad-inputs: $(LATENCY_BIN) $(CHECK_CELL_MODELS)
 	$(call check_floorplan,$(FLOORPLAN_BAD_DEF)) > $(CHECK_DIR)/bad/floorplan-good.log 2>&1 \
 	  && echo "floorplan-good: passes, $$(grep '^chain:' $(CHECK_DIR)/bad/floorplan-good.log)" \
 	  || { echo "floorplan-good: fails, but must pass"; failed=$$((failed + 1)); }; \
+	for design in pin_moved outline; do \
+	  $(call must_fail,frame-$$design,python3 scripts/check_frame.py tests/cases/check_frame/$$design.def \
+	    --reference $(FRAME_REFERENCE)) \
+	done; \
+	python3 scripts/check_frame.py $(FRAME_REFERENCE) --reference $(FRAME_REFERENCE) > $(CHECK_DIR)/bad/frame-good.log 2>&1 \
+	  && echo "frame-good: passes" || { echo "frame-good: fails, but must pass"; failed=$$((failed + 1)); }; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flow-bad-inputs || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop-bad-inputs || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree-bad-inputs || failed=$$((failed + 1)); \
