@@ -432,7 +432,8 @@ placed cells, so ``NUM_CARRIERS`` stays at 16, at 33 Msym/s a carrier. The locke
 cell ceiling (96,000) is twice the planned size and is not a target. On the RTL
 of commit ``f03d608`` synthesis gives 43,836 cells, and clock-tree and hold
 buffers bring the routed block to 52,043 (run 021), most of the growth being
-hold buffers on scan hops.
+hold buffers on scan hops. The spare cells (Spare cells above) come on top and
+are counted apart.
 
 RTL freeze
 ----------
