@@ -35,3 +35,6 @@ eco-003,route,43836,9802,52993,56.9,,51.4,0,8.5,0,0,kit update ECO on run 021: 9
 eco-003,signoff,43836,9802,52993,56.9,,62.9,0,8.6,,0,whole sign-off of the ECO configuration: SIGNOFF PASS 30 checks with --record; frozen table 6 of 6; faults 4 of 4
 022,signoff,43836,9802,52043,56.3,0.62,75.2,0,5.1,0,0,make signoff at commit 1e10058 from an empty build folder in 70.7 min: SIGNOFF PASS for str_bank (30) and str_bank_eco (31) under --release; record 17 of 17 each; own checks pass for both
 023,signoff,43836,9802,52043,56.3,0.62,75.2,0,5.1,0,0,make signoff at commit e56ce86 from an empty build folder in 66.3 min: SIGNOFF PASS for str_bank (30) and str_bank_eco (31) under --release; same figures as 022; the release run
+024,route,43836,9802,51750,56.6,0.92,84.8,0,7.0,0,0,trial build with 48 spare groups (864 cells) placed end to end along both bands; flow timing after routing; spares apart from the placed count
+024,signoff,43836,9802,51750,56.6,0.92,98.6,0,6.4,0,0,whole sign-off of the frozen configuration without --release: 29 passed; record failed on setup slack +98.6 against the recorded +75.2; own checks 8 of 8
+eco-024,signoff,43836,9802,52388,57.1,,58.4,0,9.8,,0,kit update ECO on run 024: 8892 banned cells swapped; SIGNOFF PASS 31 checks without --release, record 17 of 17; spares unchanged by the ECO
