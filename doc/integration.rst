@@ -180,28 +180,30 @@ the same 18 cells, all LVT and all allowed after the kit update, in three
 abutting rows. The spares are part of the views (GDS, LEF, netlist) but no
 part of the function, and the block's cell counts leave them out.
 
-=================  =====  =================================================
-Cell               Count  Pins until used
-=================  =====  =================================================
-``INVx2``          2      input tied low, output open
-``BUFx2``          1      input tied low, output open
-``NAND2x1``        2      inputs tied low, output open
-``NOR2x1``         2      inputs tied low, output open
-``AND2x2``         1      inputs tied low, output open
-``OR2x2``          1      inputs tied low, output open
-``AOI21x1``        1      inputs tied low, output open
-``OAI21x1``        1      inputs tied low, output open
-``AO22x1``         1      inputs tied low, output open
-``XOR2x1``         1      inputs tied low, output open
-``SDFHx1``         2      ``D``, ``SI``, ``SE``, ``CLK`` tied low, ``QN`` open
-``TIELOx1``        2      hold the group's inputs (one the gates, one the flops)
-``TIEHIx1``        1      output open
-=================  =====  =================================================
+=================  =========  =========  =================================================
+Cell               A group    The block  Pins until used
+=================  =========  =========  =================================================
+``INVx2``          2          96         input tied low, output open
+``BUFx2``          1          48         input tied low, output open
+``NAND2x1``        2          96         inputs tied low, output open
+``NOR2x1``         2          96         inputs tied low, output open
+``AND2x2``         1          48         inputs tied low, output open
+``OR2x2``          1          48         inputs tied low, output open
+``AOI21x1``        1          48         inputs tied low, output open
+``OAI21x1``        1          48         inputs tied low, output open
+``AO22x1``         1          48         inputs tied low, output open
+``XOR2x1``         1          48         inputs tied low, output open
+``SDFHx1``         2          96         ``D``, ``SI``, ``SE``, ``CLK`` tied low, ``QN`` open
+``TIELOx1``        2          96         hold the group's inputs (one the gates, one the flops)
+``TIEHIx1``        1          48         output open
+All                18         864
+=================  =========  =========  =================================================
 
-The groups stand along the centre line of both logic bands from one end of the
-core to the other, 29.2 um apart in the north band and 23.7 um in the south
-band, with one more in each interval over control logic and two in each of the
-macro row's end columns. Every register has two complete groups within 40 um
+The 48 groups stand along the centre line of both logic bands from one end of
+the core to the other: 14 in the north band 29.2 um apart and 17 in the south
+band 23.7 um apart, one more in each of 5 and 8 intervals over control logic,
+and two in each of the macro row's end columns (19 north, 25 south and 4 at
+the row ends in all, run 025). Every register has two complete groups within 40 um
 (Manhattan), the reach at which a new net driven by a spare or a register adds
 at most 47 ps at SS after the kit update (``plan.rst``, Spare cells). Instances
 are named ``spare_<band><group>_<role>``, for example ``spare_s07_nand2_1``,
