@@ -1,31 +1,31 @@
 name,figure,value
 str_bank,bench_latency_port_cycles,30
 str_bank,bench_out_symbols_per_cycle,0.5
-str_bank,cell_area_um2,7697.72
+str_bank,cell_area_um2,7797.94
 str_bank,core_area_um2,35922.8
 str_bank,die_area_um2,36956.2
 str_bank,excepted_endpoints,84
 str_bank,exceptions,11
-str_bank,hold_slack_ns,0.005051
+str_bank,hold_slack_ns,0.006399
 str_bank,max_delays_ns,0.947
 str_bank,period_ns,0.947
-str_bank,power_mw,116.2
-str_bank,setup_slack_ns,0.075164
+str_bank,power_mw,116.43
+str_bank,setup_slack_ns,0.098555
 str_bank,synth_cells,43836
 str_bank,timed_endpoints,52320
-str_bank,wire_length_um,391873
+str_bank,wire_length_um,390779
 str_bank_eco,bench_latency_port_cycles,30
 str_bank_eco,bench_out_symbols_per_cycle,0.5
-str_bank_eco,cell_area_um2,7909.97
+str_bank_eco,cell_area_um2,7984.66
 str_bank_eco,core_area_um2,35922.8
 str_bank_eco,die_area_um2,36956.2
 str_bank_eco,excepted_endpoints,84
 str_bank_eco,exceptions,11
-str_bank_eco,hold_slack_ns,0.008564
+str_bank_eco,hold_slack_ns,0.00982
 str_bank_eco,max_delays_ns,0.947
 str_bank_eco,period_ns,0.947
-str_bank_eco,power_mw,116.751
-str_bank_eco,setup_slack_ns,0.062885
+str_bank_eco,power_mw,116.959
+str_bank_eco,setup_slack_ns,0.058412
 str_bank_eco,synth_cells,43836
 str_bank_eco,timed_endpoints,52320
-str_bank_eco,wire_length_um,393964
+str_bank_eco,wire_length_um,392635
