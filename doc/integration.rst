@@ -18,7 +18,7 @@ repository:
   (``make eco eco-views``, ``signoff/str_bank_eco.toml``). It has no banned
   cell and meets every target under the kit update's extraction.
 
-The chip takes the ECO'd block's views, as release 1.0 built them (the
+The chip takes the ECO'd block's views, as release 1.1 built them (the
 README's release section names the commit and the run). Both were signed off
 at SS (0.63 V, 100 C) and FF with 5% OCV on cells and nets, 10% on the SRAMs,
 whose only timing view is typical, and clock uncertainty of 28 ps
@@ -66,11 +66,11 @@ netlist and its parasitics, with the block's port budgets on ideal clocks at
 the top's ports. The worst slack of each port group must agree within 5 ps.
 For an output the difference in slack is the difference in clock-to-output.
 For the ECO'd views (``make context-check CONTEXT_VIEWS=build/eco/views``, run
-eco-003; run 022 gave the same table):
+026):
 
 .. include:: context_eco.rst
 
-The frozen views agree as closely (2.2 ps at most, run 022). The top's clocks
+The frozen views agree as closely (2.0 ps at most, run 026). The top's clocks
 are ideal at the block's pins, so input hold and output setup read short by
 about the block's insertion delay, and the ``scan_*`` ports carry only their
 token functional budget of 100 ps. The table compares model with flat. The
@@ -82,21 +82,21 @@ Clocks
 ``core_clk`` (947 ps) and ``dec_clk`` (1,333 ps) enter on the west edge and are
 asynchronous, so the chip must not time paths between them. In shift mode both
 run at 10 ns from one tester clock. Figures of the ECO'd block from
-``make check-clock-tree`` under the kit update's extraction (run eco-003;
+``make check-clock-tree`` under the kit update's extraction (run 026;
 arrivals from the clock port, midway between early and late):
 
 =====================================  ===========  ===========  ===========  ===========
 Figure (ps)                            core SS      core FF      dec SS       dec FF
 =====================================  ===========  ===========  ===========  ===========
-Insertion delay, min to max            324 to 359   200 to 228   150 to 153   85 to 89
-Port registers, spread                 21.1         11.0         1.3          3.7
-SRAM clock pins, spread                16.8         19.0         0.2          0.2
-SRAM lead on their registers           84 to 99     31 to 52     61           38
-Worst clock slew                       55.5         35.0         55.9         34.5
+Insertion delay, min to max            334 to 359   206 to 228   128 to 132   72 to 77
+Port registers, spread                 10.9         15.3         3.6          5.5
+SRAM clock pins, spread                19.0         20.9         0.2          0.2
+SRAM lead on their registers           84 to 103    31 to 53     43           27
+Worst clock slew                       55.0         34.8         55.8         34.4
 =====================================  ===========  ===========  ===========  ===========
 
-Sign-off reads the port registers' mean arrival as 342 ps (``core_clk``) and
-148 ps (``dec_clk``) at SS on the ECO'd block (run eco-003). The chip's tree
+Sign-off reads the port registers' mean arrival as 344 ps (``core_clk``) and
+129 ps (``dec_clk``) at SS on the ECO'd block (run 026). The chip's tree
 must deliver each clock to the block's pin that much earlier than to the
 registers at the other end of the block's port paths. The frozen block's
 figures are within 6 ps of the ECO'd block's.
@@ -154,8 +154,8 @@ chip, since their drops add. We give the block 2.5% and the chip 0.5%:
 
 - The ECO'd block's own drop, fed at the bumps with ideal supplies, is 2.26%
   on VDD (15.8 mV of 0.7 V at the FIFO macro in the south-west corner) and
-  1.30% on VSS, at 116.8 mW (run eco-003; the frozen block's is 2.26% and
-  1.49%). The macros draw their stated power, so this is an estimate, and the
+  1.20% on VSS, at 117.0 mW (run 026; the frozen block's is 2.26% and
+  1.19%). The macros draw their stated power, so this is an estimate, and the
   rest of the 2.5% covers it.
 - The chip must deliver every bump within 0.5% (3.5 mV) of the supply, with
   the block drawing 116 mW, about 165 mA per rail over 14 or 16 bumps.
@@ -290,8 +290,8 @@ A fix uses the table as follows:
   spare gate in front of ``D``. It is not held to the reach, because reset
   paths have a large setup slack, and is timed on its own after the fix.
 
-As an example, the trial build (run 024, 48 groups) gave these largest
-distances in each band:
+The ECO'd block of release 1.1 (run 026, which repeated the trial build of
+run 024) gave these largest distances in each band:
 
 ==========================  =====  =====
 Largest distance (um)       North  South
@@ -303,8 +303,8 @@ Largest distance (um)       North  South
 ``dec_clk`` reset tree      422.4  385.0
 ==========================  =====  =====
 
-In the trial build four groups had a ``dec_clk`` leaf within 40 um:
-``spare_n01`` (31.4 um), ``spare_s00`` (10.3 um), ``spare_s01`` (8.5 um) and
-``spare_s02`` (15.0 um). The paths from its last reset stages had at least
-134.6 ps (``core_clk``) and 493.3 ps (``dec_clk``) of setup slack at SS with
-the router's parasitics.
+Four groups have a ``dec_clk`` leaf within 40 um: ``spare_n01`` (31.4 um),
+``spare_s00`` (10.3 um), ``spare_s01`` (8.5 um) and ``spare_s02`` (15.0 um).
+In the trial build the paths from the last reset stages had at least 134.6 ps
+(``core_clk``) and 493.3 ps (``dec_clk``) of setup slack at SS with the
+router's parasitics.
