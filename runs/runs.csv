@@ -40,3 +40,4 @@ eco-003,signoff,43836,9802,52993,56.9,,62.9,0,8.6,,0,whole sign-off of the ECO c
 eco-024,signoff,43836,9802,52388,57.1,,58.4,0,9.8,,0,kit update ECO on run 024: 8892 banned cells swapped; SIGNOFF PASS 31 checks without --release, record 17 of 17; spares unchanged by the ECO
 025,signoff,43836,9802,51750,56.6,0.92,98.6,0,6.4,0,0,make signoff with --release --record at commit e1206be: flow and own checks of both configurations passed in 18 min; sign-off refused to record in a release run; whole runs with --record on the same build: SIGNOFF PASS (29 checks)
 eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 025: whole run with --record: SIGNOFF PASS (30 checks); spares as frozen; outline pins and macros as release 1.0
+026,signoff,43836,9802,51750,56.6,0.92,98.6,0,6.4,0,0,make signoff at commit 5229dd1 from an empty build folder in 75 min: SIGNOFF PASS for str_bank (30) and str_bank_eco (31) under --release; record 17 of 17 each against run 025; own checks pass for both; release 1.1
