@@ -9,20 +9,113 @@ filter, marks the unique word, and sends the symbols to the burst decoder array
 through a two-clock FIFO. It is built flat on ASAP7 at 1.056 GHz, with 20 SRAM
 macros and about 52,000 placed cells, and the hub chip places four copies.
 
-![Floorplan of run 023 (commit e56ce86): macro row between the two logic bands, FIFO pair at the south-west, pins, core_clk trunk and spare groups marked](doc/floorplan.png)
+![Floorplan of run 025 (commit e1206be): macro row between the two logic bands, FIFO pair at the south-west, pins, core_clk trunk and the 48 spare groups marked](doc/floorplan.png)
 
 `make picture` draws this floorplan and the routed block (`doc/layout_routed.png`) from the routed DEF.
 
+## Release 1.1
+
+Release 1.1 adds spare cells to the base layers, so that a fault found late
+can be fixed by a change of metal and vias alone. The function, the RTL
+(commit `f03d608`), the constraints, the macro and pin placement, the power
+grid and the clock tree scripts are those of release 1.0; the trunk buffers
+now take the site width and row height from the rows, which places them as
+before (`doc/design_review.rst`, L8). Both configurations
+are **signed off**: `make signoff` at commit `5229dd1` rebuilt everything
+from an empty build folder and ran the whole sign-off of each configuration
+under the release bars (`signoff run --release`), and both gave SIGNOFF PASS,
+with every figure that run 025 had recorded repeated and the project's own
+checks passing for both (run 026, `runs/026-release-run.rst`).
+`signoff/pending` is empty. Release 1.1 is tag `v1.1`.
+
+- 48 spare groups of 18 cells, 864 spare cells in all (1.6% of the placed
+  cells), stand along both logic bands from end to end, more densely over
+  control logic, and every register has two complete groups within 40 um
+  (`doc/plan.rst`, Spare cells). Spares are no part of the function and are
+  counted apart: the placed cell counts below leave them out.
+- The views carry the spares and list them (`str_bank_spares.csv`), with each
+  group's nearest clock and reset nets (`str_bank_spare_groups.csv`);
+  `doc/integration.rst` says how a metal-only fix uses them.
+- The outline, the pins and all 20 macros are as in release 1.0
+  (`make check-frame`), and the kit-update ECO leaves every spare as it was
+  (`make eco-check-spares`).
+
+| Target | Limit | Frozen block | ECO'd block | Where measured |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 947 ps, 28 ps uncertainty | +98.6 ps | +58.4 ps | sign-off slack |
+| Decoder clock, setup at SS | 1,333 ps, 40 ps uncertainty | met | met | sign-off slack |
+| Hold at FF (and every corner) | 8 ps uncertainty | +6.4 ps | +9.8 ps | sign-off slack |
+| Input delay from the channelizer | 360 ps | met | met | sign-off sdc, slack, context check |
+| Output delay to the decoder array | 600 ps | met | met | sign-off sdc, slack, context check |
+| Scan ports and `scan_en` in shift mode | 4 ns tester budget | met | met | sign-off slack, shift mode |
+| SLVT share | at most 28% of cells | 0.92% | 0.91% | own check `check-vt` |
+| Static IR drop, each rail | 3% | 2.26% VDD, 1.19% VSS | 2.26% VDD, 1.20% VSS | sign-off ir |
+| Latency, last window sample to first FIFO write | at most 32 core cycles | 25 (30 port to port) | unchanged logic | own check `check-latency`; bench |
+| Output rate, fully booked plan | at least 0.5 symbols a cycle | 0.500 | 0.500 | bench `workload`, sign-off goals |
+| Utilization at the outline | 53% | 52.7% at synthesis, 56.6% routed | 57.1% routed | own check `check-floorplan`, sign-off placement |
+| Outline fixed at RTL freeze | die at most 36,957 um2 | 36,956 um2 | 36,956 um2 | sign-off goals, own check `check-frame` |
+| Signal layers | M1 to M7 | met | met | sign-off routing |
+| Banned instances after the ECO | 0 | 8,892 | 0 | own check `check_banned.py` |
+| Spare cells, two groups within 40 um of every register | 1% to 2% of placed cells | 864 (1.6%), second group at most 38.0 um | unchanged by the ECO | own check `check-spares` |
+
+Figures are from run 025, which run 026 repeated; `runs/025-release-1.1.rst`
+gives which moved from release 1.0 and why. Other figures of the frozen block:
+51,750 placed cells and 864 spare cells, 0 router markers, DRC with no marker
+beyond a stock block's, LVS clean, port skew 13.8 ps, clock slew 27.8 ps at
+TT, 116.4 mW on the workload at TT (99.9 mW of it in the SRAMs by sign-off's
+power check), coverage 100% of lines and branches, mutants 28 of 30 and 20 of
+20 in control logic, and the four release faults caught by the bench. Timing
+through the SRAMs, their power and the drop rest on the kit's typical-only
+macro views and the stated SRAM power, so they are estimates.
+
+## Open points
+
+Nothing is open in `signoff/pending`. These weaknesses are known and listed:
+
+- Two mutants survive within the bars. A bit of the CORDIC's last x update
+  is read by no output. The scheduler's `push_slot == 2` term on carrier 0
+  needs a head context 128 rounds behind, which the overrun rule has already
+  abandoned, so no run reaches it. A third, a `count != 0` term of the
+  scheduler's free flag, was proved equivalent in run 021 but left undecided
+  in a shorter run.
+- The directed run `estimate_queue` makes two estimates of one carrier meet
+  by an `out_ready` release chosen in simulation; a later timing change in the
+  RTL could lose that meeting without failing the run.
+- Hold at FF is +6.4 ps on the frozen block, on a scan hop repaired with a
+  5 ps margin. A chip that times the block flat may see a few ps less.
+- In release 1.0's build hold repair put delay cells before 48 SRAM input
+  pins (112 on the stock tree); the early SRAM clock does not remove them all.
+- The bump array over the block is our assumption, written in
+  `doc/integration.rst`. The block's share of the drop is 2.5%.
+- Timing-dependent outcomes (records lost at a reset, the cut of an abandoned
+  burst) are checked by rule, not bit for bit. The skew between two
+  synchronizers at a core reset is covered only by the structure of the FIFO
+  handshake.
+- The RTL changed after the freeze (commit `f03d608`), because the new
+  directed run `dense_walk` failed on it (`doc/plan.rst`, RTL freeze).
+- The spares' 40 um reach holds for a fix that taps a register or a gate no
+  weaker than the spares. A fix that must drive from a weak gate (an `xp33`
+  cell) reaches 16 um for the same delay, or needs the slack.
+- Only four groups, at the west end, have a `dec_clk` leaf within the reach,
+  and the reset tree lies up to 65 um from the east-end groups; a fix there
+  times its reset leg on its own (`doc/plan.rst`, Flops in use).
+- The reach is held on registers. The south-east corner of the core, where
+  no register stands, has its second group 40.6 um away.
+- The sign-off command refuses `--record` in a release run, so the figures
+  that the release run compares were recorded by whole runs of their own on
+  run 025's build, which run 026 repeated.
+
 ## Release 1.0
 
-Release 1.0 hands the ECO'd block to chip integration. Both configurations are
-**signed off**: `make signoff` at commit `e56ce86` rebuilt everything from an
-empty build folder and ran the whole sign-off of each configuration under the
+Release 1.0 handed the ECO'd block to chip integration. It is tag `v1.0`
+(commit `f5093d8`), and `git checkout v1.0 && make signoff` rebuilds it and
+signs it off as it was. Both configurations are **signed off**: `make
+signoff` at commit `e56ce86` rebuilt everything from an empty build folder and ran the whole sign-off of each configuration under the
 release bars (`signoff run --release`), and both gave SIGNOFF PASS, 30 and 31
 checks, with every recorded figure repeated (run 023; run 022 at commit
 `1e10058` before it, `runs/022-release.rst`). The project's own checks pass
-for both. `signoff/pending` is empty. Commits after `e56ce86` change only
-documents and run records.
+for both. `signoff/pending` is empty. Commits after `e56ce86` up to the tag
+changed only documents and run records.
 
 - The frozen block is the RTL of commit `f03d608` through synthesis, layout and
   sign-off (`signoff/str_bank.toml`). It is the baseline.
@@ -64,30 +157,6 @@ below it, and an SRAM tree of its own that clocks every SRAM 84 to 100 ps
 ahead of its registers at SS. `make check-clock-tree` measures it; the chip's
 figures are in `doc/integration.rst`.
 
-Open points and weaknesses:
-
-- Two mutants survive within the bars. A bit of the CORDIC's last x update
-  is read by no output. The scheduler's `push_slot == 2` term on carrier 0
-  needs a head context 128 rounds behind, which the overrun rule has already
-  abandoned, so no run reaches it. A third, a `count != 0` term of the
-  scheduler's free flag, was proved equivalent in run 021 but left undecided
-  in a shorter run.
-- The directed run `estimate_queue` makes two estimates of one carrier meet
-  by an `out_ready` release chosen in simulation; a later timing change in the
-  RTL could lose that meeting without failing the run.
-- Hold at FF is +5.1 ps on the frozen block, on a scan hop repaired with a
-  5 ps margin. A chip that times the block flat may see a few ps less.
-- Hold repair still put delay cells before 48 SRAM input pins (112 on the
-  stock tree); the early SRAM clock does not remove them all.
-- The bump array over the block is our assumption, written in
-  `doc/integration.rst`. The block's share of the drop is 2.5%.
-- Timing-dependent outcomes (records lost at a reset, the cut of an abandoned
-  burst) are checked by rule, not bit for bit. The skew between two
-  synchronizers at a core reset is covered only by the structure of the FIFO
-  handshake.
-- The RTL changed after the freeze (commit `f03d608`), because the new
-  directed run `dense_walk` failed on it (`doc/plan.rst`, RTL freeze).
-
 ## Using it
 
 ```
@@ -113,11 +182,11 @@ ASAP7 platform, OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3.
 ## Documents
 
 - `doc/plan.rst`: the specification of the implementation, with floorplan,
-  clock tree, budgets and the RTL freeze.
+  clock tree, spare cells, budgets and the RTL freeze.
 - `doc/interface.rst`: ports, formats, arithmetic and every case where requests
   meet, enough to verify from.
-- `doc/integration.rst`: what the hub chip needs from each copy, and the check
-  of the timing model in context.
+- `doc/integration.rst`: what the hub chip needs from each copy, the check
+  of the timing model in context, and how a metal-only fix uses the spares.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `tests/README.rst`: the own checks and their failing inputs;
   `tests/faults/README.rst`: the release faults.
