@@ -1,5 +1,5 @@
 026: release 1.1, make signoff from an empty build folder
-========================================================
+=========================================================
 
 ``make signoff`` at commit ``5229dd1`` emptied the build folder, built the
 frozen block with its spare cells from the RTL to GDS and its views, ran the
