@@ -462,3 +462,65 @@ Vts and the half and full adders, and wire capacitance rises 10% on M1 to M3 and
 6% on M4 to M7. We design for it now: placement density stays low enough for the
 upsizes, the adders are never mapped, and the build derives the banned list and
 the scaled extraction from the installed kit.
+
+Threshold fix (release 1.2)
+---------------------------
+
+Release 1.1 marks every symbol from k = 16 as a unique-word hit when the
+threshold is 0, which it is after every core reset until a ``PARAMS`` word
+arrives. From release 1.2 a threshold of 0 turns the search off
+(``interface.rst``, Unique-word correlator). The change to the RTL is one term
+in ``str_uw_correlator``:
+
+.. code-block:: systemverilog
+
+   assign hit = !in_first && (count_read == 4'd15) && (agreement >= threshold)
+                && (threshold != 5'd0);
+
+Release 1.1's base layers are released, so the chip takes the change as a
+metal-only fix of the ECO'd block. The frozen RTL and scripts stay as they
+are. ``eco/fix1.patch`` carries the change to RTL, model, bench and cases, and
+the build applies it to a copy, which is the design that the fix is signed
+off against and whose synthesized netlist is the reference for equivalence.
+
+Logic
+~~~~~
+
+The term goes in front of the register that takes ``hit``
+(``u_correlator.out_hit``), so that the fixed netlist matches the changed RTL
+register for register. A later register of the record's hit bit would see the
+threshold a cycle later, and the two would differ whenever ``PARAMS``
+arrives between them. We tap the later register only if the hit register has
+too little slack for the added wire, which the script decides from the
+routed block's timing.
+
+The threshold's five register outputs are ORed and the result is ANDed with
+the old ``hit`` before the register's ``D``. Synthesis may store a register
+inverted (the scan flops have only ``QN``), so the script finds each
+register's polarity from its reset value (0) and picks the gates for it:
+
+=======================  ==============================================  ==============================
+Threshold nets carry     Gates                                           Cells of one group
+=======================  ==============================================  ==============================
+``threshold``            ``c = NAND2(NOR2(t0, t1), NOR2(t2, t3))``,       ``NOR2x1`` x2, ``NAND2x1``,
+                         ``D = AND2(hit, OR2(c, t4))``                    ``OR2x2``, ``AND2x2``
+``~threshold``           ``m = NOR2(NAND2(n0, n1), NAND2(n2, n3))``,      ``NAND2x1`` x2, ``NOR2x1``,
+                         ``D = AND2(hit, AOI21(m, n4, 0))``               ``AOI21x1``, ``AND2x2``
+=======================  ==============================================  ==============================
+
+Only the ``AND2x2`` sits on the old ``hit`` path. The threshold changes only
+with ``PARAMS``, and its paths through the new gates are timed as any other.
+In capture the new gates are plain logic between scan flops, so the chains
+and their order stay as they are.
+
+Group and wire
+~~~~~~~~~~~~~~
+
+The script reads the views' spare group table, leaves out groups with a used
+cell, and takes the group with the least added wire (Manhattan distance from
+the group to the ``hit`` driver, the register's ``D`` and the five threshold
+registers) whose estimate fits the hit path's setup slack at SS with the
+47 ps a net of the reach. It moves the spares' inputs off the group's tie
+net onto the design's nets, hangs the register's ``D`` on the ``AND2x2``, and
+routes only the nets whose pins changed, incrementally and within M1 to M7.
+No cell is added, removed, moved or resized, and the fill stays.
