@@ -582,6 +582,9 @@ def main():
 
         members, complete = check_count(design, roles, manifest, report)
         spares = {name for names in members.values() for name in names.values()}
+
+        # The share is taken of the placed standard cells with the spares, and
+        # the count is printed because it grows from placement to the ECO.
         found = sum(1 for name in design.components if name.startswith("spare_"))
         placed = sum(1 for name, (master, status, *_) in design.components.items()
                      if not name.startswith("spare_") and status != "UNPLACED"
@@ -589,7 +592,9 @@ def main():
         print("FIGURE spare_groups %d" % len(complete))
         print("FIGURE spare_cells %d" % found)
         print("FIGURE placed_cells %d" % placed)
-        print("FIGURE spare_share_pct %.2f" % (100.0 * found / (found + placed) if found + placed else 0.0))
+        print("FIGURE spare_share_pct %.2f (%d of %s placed standard cells with the spares, "
+              "without macros, fill, tap and decap cells)" % (
+                  100.0 * found / (found + placed) if found + placed else 0.0, found, format(found + placed, ",")))
 
         check_inputs(design, cells, roles, members, report)
         check_outputs(design, cells, members, report)
