@@ -6,6 +6,26 @@ read_db $::env(SPARE_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A spare is free while every input is on one of its group's tie nets and
+# its output drives nothing but that tie net; a fix that rewires it makes it
+# used.
+proc spare_state {inst group} {
+  set ties [list ${group}_low_gates ${group}_low_flops]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni $ties)} {
+      return used
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getName] ni $ties} {
+      return used
+    }
+  }
+  return free
+}
+
 set rows {}
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -23,7 +43,7 @@ foreach inst [$block getInsts] {
   set band [expr {$letter eq "n" ? "north" : "south"}]
   lappend rows [list $name [[$inst getMaster] getName] \
     [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] \
-    [$inst getOrient] $band $group]
+    [$inst getOrient] $band $group [spare_state $inst $group]]
 
   set box [$inst getBBox]
   set extent [list $band [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -39,7 +59,7 @@ if {[llength $rows] == 0} {
 }
 
 set handle [open $::env(SPARE_LIST) w]
-puts $handle "instance,cell,x_um,y_um,orientation,band,group"
+puts $handle "instance,cell,x_um,y_um,orientation,band,group,state"
 foreach row [lsort -index 0 $rows] {
   puts $handle [join $row ,]
 }
