@@ -35,7 +35,7 @@ def read_lines(path):
                 yield number, text
 
 
-# GROUP, MANIFEST, REACH, BANNED LIST, SETTINGS
+# GROUP, MANIFEST, REACH, BANNED LIST, USED LIST, SETTINGS
 def read_group(path):
     roles = {}
     for number, text in read_lines(path):
@@ -93,6 +93,21 @@ def read_banned(path):
     if not names:
         raise SpareError("%s lists no cell" % path)
     return names
+
+
+def read_used(path):
+    """Instance and cell of every spare that a fix uses."""
+    used = {}
+    for number, text in read_lines(path):
+        words = text.split()
+        if len(words) != 2:
+            raise SpareError("%s:%d: cannot read '%s'" % (path, number, text))
+        if words[0] in used:
+            raise SpareError("%s:%d: %s listed twice" % (path, number, words[0]))
+        used[words[0]] = words[1]
+    if not used:
+        raise SpareError("%s lists no used spare" % path)
+    return used
 
 
 def read_settings(path):
@@ -317,23 +332,33 @@ def check_count(design, roles, manifest, report):
 
 
 # 2 TIED INPUTS
+def driver_pins(design, cells, net):
+    return [(instance, pin) for instance, pin in design.nets[net]
+            if instance == "PIN" or (instance in design.components
+                                     and cells[design.components[instance][0]]["pins"].get(pin) == "OUTPUT")]
+
+
 def drivers(design, cells, net):
-    found = []
-    for instance, pin in design.nets[net]:
-        if instance == "PIN":
-            found.append("port %s" % pin)
-        elif instance in design.components and cells[design.components[instance][0]]["pins"].get(pin) == "OUTPUT":
-            found.append("%s/%s" % (instance, pin))
-    return found
+    return ["port %s" % pin if instance == "PIN" else "%s/%s" % (instance, pin)
+            for instance, pin in driver_pins(design, cells, net)]
+
+
+def design_drivers(design, cells, net):
+    """Drivers of the net other than tie cells."""
+    return ["port %s" % pin if instance == "PIN" else "%s/%s" % (instance, pin)
+            for instance, pin in driver_pins(design, cells, net)
+            if instance == "PIN" or not design.components[instance][0].startswith("TIE")]
 
 
 def pins_of(cells, master, direction):
     return sorted(pin for pin, kind in cells[master]["pins"].items() if kind == direction)
 
 
-def check_inputs(design, cells, roles, members, report):
+def check_inputs(design, cells, roles, members, used, report):
     for group, names in sorted(members.items()):
         for role, name in sorted(names.items()):
+            if name in used:
+                continue
             master = design.components[name][0]
             tie = "tie_flops" if REGISTER.match(roles[role]) else "tie_gates"
             expected = ["%s_%s/%s" % (group, tie, pin) for pin in pins_of(cells, roles[tie], "OUTPUT")]
@@ -349,16 +374,20 @@ def check_inputs(design, cells, roles, members, report):
 
 
 # 3 OPEN OUTPUTS
-def check_outputs(design, cells, members, report):
+def check_outputs(design, cells, members, used, report):
     spares = {name: group for group, names in members.items() for name in names.values()}
     for net, pairs in sorted(design.nets.items()):
-        touched = [(instance, pin) for instance, pin in pairs if instance in spares]
+        touched = [(instance, pin) for instance, pin in pairs if instance in spares and instance not in used]
         if not touched:
             continue
-        others = ["port %s" % pin if instance == "PIN" else instance for instance, pin in pairs
-                  if instance == "PIN" or instance not in spares]
-        if others:
-            report.fail("outputs", "net %s joins %s/%s to %s" % (net, touched[0][0], touched[0][1], " ".join(others[:3])))
+        others = [(instance, pin) for instance, pin in pairs if instance == "PIN" or instance not in spares]
+        shared = [instance for instance, _ in pairs if instance in used and SPARE.match(instance).group(3) in TIES]
+        if others and not shared:
+            report.fail("outputs", "net %s joins %s/%s to %s" % (net, touched[0][0], touched[0][1], " ".join(
+                "port %s" % pin if instance == "PIN" else instance for instance, pin in others[:3])))
+        for instance, pin in others if shared else []:
+            if instance == "PIN" or cells[design.components[instance][0]]["pins"].get(pin) != "INPUT":
+                report.fail("outputs", "tie net %s of %s reaches %s/%s, which is no input" % (net, shared[0], instance, pin))
         for instance, pin in touched:
             if cells[design.components[instance][0]]["pins"].get(pin) != "OUTPUT":
                 continue
@@ -373,6 +402,60 @@ def check_outputs(design, cells, members, report):
                 own = other in design.components and spares.get(other) == spares[instance]
                 if not own or cells[design.components[other][0]]["pins"].get(other_pin) != "INPUT":
                     report.fail("outputs", "tie net %s reaches %s/%s outside its group's inputs" % (net, other, other_pin))
+
+
+# 3A USED SPARES
+def check_used(design, cells, roles, members, used, report):
+    """The fix's list against the spares: each listed spare really used, and no other one wired."""
+    spares = {name: (group, role) for group, names in members.items() for role, name in names.items()}
+    for name, cell in sorted(used.items()):
+        if name not in spares:
+            where = "a design cell" if name in design.components else "not in the design"
+            report.fail("used", "%s is listed as used, but is no spare of the groups (%s)" % (name, where))
+            continue
+        master = design.components[name][0]
+        if cell != master:
+            report.fail("used", "%s is listed as %s, but is %s" % (name, cell, master))
+        inputs = pins_of(cells, master, "INPUT")
+        wired = []
+        for pin in inputs:
+            net = design.net_of.get((name, pin))
+            if net is None:
+                report.fail("used", "%s/%s floats" % (name, pin))
+            elif design_drivers(design, cells, net):
+                wired.append(pin)
+            elif driver_pins(design, cells, net):
+                print("INFO: used: %s/%s stays on the tie net %s" % (name, pin, net))
+            else:
+                report.fail("used", "%s/%s is on %s, which nothing drives" % (name, pin, net))
+        if inputs and not wired:
+            report.fail("used", "%s is listed as used, but no input has left its tie net" % name)
+        for pin in pins_of(cells, master, "OUTPUT"):
+            net = design.net_of.get((name, pin))
+            if net is None or len(design.nets[net]) < 2:
+                report.fail("used", "%s/%s drives nothing" % (name, pin))
+
+    for name, (group, role) in sorted(spares.items()):
+        if name in used:
+            continue
+        master = design.components[name][0]
+        wiring = []
+        for pin in pins_of(cells, master, "INPUT"):
+            net = design.net_of.get((name, pin))
+            if net is not None and design_drivers(design, cells, net):
+                wiring.append("%s on %s, driven by %s" % (pin, net, " ".join(design_drivers(design, cells, net))))
+        for pin in pins_of(cells, master, "OUTPUT"):
+            net = design.net_of.get((name, pin))
+            if net is None:
+                continue
+            loads = [(instance, other) for instance, other in design.nets[net] if (instance, other) != (name, pin)]
+            if role in TIES:
+                loads = [(instance, other) for instance, other in loads if spares.get(instance, (None,))[0] != group]
+            if loads:
+                wiring.append("%s drives %s" % (pin, " ".join(
+                    "port %s" % other if instance == "PIN" else "%s/%s" % (instance, other) for instance, other in loads[:3])))
+        if wiring:
+            report.fail("unlisted", "%s is wired into the design, but not listed as used (%s)" % (name, "; ".join(wiring)))
 
 
 # 4 SCAN CHAINS
@@ -405,14 +488,14 @@ def chain_nets(design, cells, spares):
     return found
 
 
-def check_scan(design, cells, roles, members, report):
+def check_scan(design, cells, roles, members, used, report):
     spares = {name for names in members.values() for name in names.values()}
-    chains = chain_nets(design, cells, spares)
+    chains = chain_nets(design, cells, spares - set(used))
     if not chains:
         report.fail("scan", "no scan chain found in the design")
     for names in members.values():
         for role, name in sorted(names.items()):
-            if not REGISTER.match(roles[role]):
+            if not REGISTER.match(roles[role]) or name in used:
                 continue
             for pin in SCAN_PINS:
                 net = design.net_of.get((name, pin))
@@ -492,7 +575,9 @@ def check_bands(design, cells, manifest, members, halo, core, report):
 
 
 # 7 REACH
-def check_reach(design, cells, spares, complete, group_boxes, reach, report):
+def check_reach(design, cells, spares, complete, group_boxes, reach, report, spent=None):
+    """Two complete groups within the reach of every register. With the groups that a fix
+    spent, the registers that it leaves with fewer than two are reported, not failed."""
     units = design.units
     centres = [(group, centre(group_boxes[group])) for group in complete if group in group_boxes]
     if len(centres) < 2:
@@ -500,6 +585,8 @@ def check_reach(design, cells, spares, complete, group_boxes, reach, report):
         return
     registers = 0
     worst = {1: (0.0, None, None), 2: (0.0, None, None)}
+    short = []
+    after = 0.0
     for name, (master, status, origin, _) in design.components.items():
         if name in spares or not REGISTER.match(master):
             continue
@@ -513,15 +600,32 @@ def check_reach(design, cells, spares, complete, group_boxes, reach, report):
             distance = distances[rank - 1][0] / units
             if distance > worst[rank][0]:
                 worst[rank] = (distance, name, distances[rank - 1][1])
+        if spent:
+            left = [(distance / units, group) for distance, group in distances if group not in spent][:2]
+            if len(left) < 2 or left[1][0] > reach:
+                short.append((left, name))
+            after = max(after, left[1][0] if len(left) > 1 else float("inf"))
     if registers == 0:
         raise SpareError("no register found in the design")
-    print("%d registers, %d complete groups" % (registers, len(centres)))
+    print("%d registers, %d groups complete before the fix" % (registers, len(centres)) if spent
+          else "%d registers, %d complete groups" % (registers, len(centres)))
     for rank, label in ((1, "nearest"), (2, "second")):
         distance, name, group = worst[rank]
         print("FIGURE spare_%s_max_um %.2f" % (label, distance))
         if distance > reach:
             report.fail("reach", "register %s has its %s group %s at %.2f um, beyond %.1f um" % (
                 name, "nearest" if rank == 1 else "second-nearest", group, distance, reach))
+
+    if spent:
+        print("FIGURE spare_second_max_after_fix_um %.2f" % after)
+        print("FIGURE spare_short_registers %d (registers with fewer than two complete groups within %.1f um "
+              "once %s is spent)" % (len(short), reach, " ".join(sorted(spent))))
+        short.sort(key=lambda entry: -entry[0][1][0] if len(entry[0]) > 1 else -float("inf"))
+        for left, name in short[:SHOWN // 2]:
+            print("INFO: reach: %s has %s" % (name, ", ".join("%s at %.2f um" % (group, distance)
+                                                             for distance, group in left) or "no complete group"))
+        if len(short) > SHOWN // 2:
+            print("INFO: reach: %d more" % (len(short) - SHOWN // 2))
 
 
 # 8 FROZEN PLACEMENT
@@ -561,6 +665,7 @@ def main():
     parser.add_argument("--banned", required=True, help="the kit update's banned cells")
     parser.add_argument("--config", default="flow/config.mk", help="flow settings with the halo and core area")
     parser.add_argument("--frozen", help="DEF whose spares must be kept as they are")
+    parser.add_argument("--used", help="spares that a metal-only fix uses, one '<instance> <cell>' a line")
     arguments = parser.parse_args()
 
     report = Report()
@@ -569,6 +674,9 @@ def main():
         manifest = read_manifest(arguments.manifest)
         reach = read_reach(arguments.reach)
         banned = read_banned(arguments.banned)
+        used = read_used(arguments.used) if arguments.used else {}
+        if used and not arguments.frozen:
+            raise SpareError("a used list needs the DEF before the fix as --frozen")
         halo, core = read_settings(arguments.config)
         cells = read_lefs(arguments.lef)
         for cell in roles.values():
@@ -582,6 +690,7 @@ def main():
 
         members, complete = check_count(design, roles, manifest, report)
         spares = {name for names in members.values() for name in names.values()}
+        spent = {SPARE.match(name).group(1) for name in used if name in spares}
 
         # The share is taken of the placed standard cells with the spares, and
         # the count is printed because it grows from placement to the ECO.
@@ -589,19 +698,25 @@ def main():
         placed = sum(1 for name, (master, status, *_) in design.components.items()
                      if not name.startswith("spare_") and status != "UNPLACED"
                      and not cells[master]["block"] and not PHYSICAL.match(master))
-        print("FIGURE spare_groups %d" % len(complete))
+        print("FIGURE spare_groups %d" % len([group for group in complete if group not in spent]))
         print("FIGURE spare_cells %d" % found)
         print("FIGURE placed_cells %d" % placed)
         print("FIGURE spare_share_pct %.2f (%d of %s placed standard cells with the spares, "
               "without macros, fill, tap and decap cells)" % (
                   100.0 * found / (found + placed) if found + placed else 0.0, found, format(found + placed, ",")))
+        if used:
+            print("FIGURE spare_used_cells %d" % len(used))
+            print("FIGURE spare_spent_groups %d (%s)" % (len(spent), " ".join(sorted(spent)) or "none"))
 
-        check_inputs(design, cells, roles, members, report)
-        check_outputs(design, cells, members, report)
-        check_scan(design, cells, roles, members, report)
+        check_inputs(design, cells, roles, members, used, report)
+        check_outputs(design, cells, members, used, report)
+        if used:
+            check_used(design, cells, roles, members, used, report)
+        check_scan(design, cells, roles, members, used, report)
         check_cells(design, members, banned, report)
         group_boxes = check_bands(design, cells, manifest, members, halo, core, report)
-        check_reach(design, cells, spares, complete, group_boxes, reach, report)
+        check_reach(design, cells, spares - set(used), complete, group_boxes, reach, report,
+                    spent if used else None)
         if frozen is not None:
             check_frozen(design, frozen, report)
     except (SpareError, OSError) as error:
@@ -614,7 +729,11 @@ def main():
     if report.faults:
         print("spare cell check: FAIL in %s" % ", ".join(report.faults))
         return 1
-    print("spare cell check: PASS, %d groups, reach %.1f um" % (len(complete), reach))
+    if used:
+        print("spare cell check: PASS, %d used spares, %d of %d groups complete, reach %.1f um" % (
+            len(used), len(complete) - len(spent), len(complete), reach))
+    else:
+        print("spare cell check: PASS, %d groups, reach %.1f um" % (len(complete), reach))
     return 0
 
 
