@@ -19,8 +19,8 @@ SPARE_DEF    ?= $(FLOW_BUILD)/$(TOP)_final.def
 OWN_CHECKS = check-latency check-vt check-scan check-xprop check-floorplan check-clock-tree check-spares \
              check-frame
 
-.PHONY: checks check-latency check-vt check-scan check-frame check-spares check-spares-bad-inputs check-flow-bad-inputs \
-        check-bad-inputs
+.PHONY: checks check-latency check-vt check-scan check-frame check-spares check-spares-bad-inputs \
+        check-spares-fix-bad-inputs check-flow-bad-inputs check-bad-inputs
 
 checks:
 	@failed=0; \
@@ -62,8 +62,10 @@ check-scan: $(CHECK_CELL_MODELS)
 # SPARE CELLS
 # The groups of the flow's manifest (SPARE_MANIFEST) against the DEF, with
 # the flow's reach (SPARE_REACH) and the kit update's banned list.
-SPARE_BAD_DEF ?= $(FLOW_BUILD)/$(TOP)_placed.def
-SPARE_BAD_DIR  = $(CHECK_DIR)/spares_bad
+SPARE_BAD_DEF     ?= $(FLOW_BUILD)/$(TOP)_placed.def
+SPARE_BAD_DIR      = $(CHECK_DIR)/spares_bad
+SPARE_FIX_BAD_DEF ?= $(ECO_DEF)
+SPARE_FIX_BAD_DIR  = $(CHECK_DIR)/spares_fix_bad
 
 # $(call check_spares,DEF,OPTIONS)
 check_spares = python3 scripts/check_spares.py $(1) --lef $(CHECK_LEFS) --manifest $(SPARE_MANIFEST) \
@@ -89,6 +91,30 @@ check-spares-bad-inputs: $(ECO_KIT)/swaps.tcl
 	done; \
 	$(call check_spares,$(SPARE_BAD_DEF),--frozen $(SPARE_BAD_DEF)) > $(SPARE_BAD_DIR)/good.log 2>&1 \
 	  && echo "good: passes" || { echo "good: fails, but must pass"; failed=$$((failed + 1)); }; \
+	[ $$failed -eq 0 ]
+
+# A metal-only fix made from the ECO'd DEF, with its list of used spares, must
+# pass against that DEF as the frozen one. Each bad copy or list (design:list)
+# must fail on its own item.
+check-spares-fix-bad-inputs: $(ECO_KIT)/swaps.tcl
+	@mkdir -p $(SPARE_FIX_BAD_DIR); failed=0; \
+	python3 tests/cases/check_spares/rewire.py $(SPARE_FIX_BAD_DEF) --out $(SPARE_FIX_BAD_DIR) || exit 1; \
+	for run in moved:used:frozen unlisted:used:unlisted still_tied:used:used fixed:not_spare:used fixed:wrong_cell:used; do \
+	  design=$${run%%:*}; list=$${run#*:}; list=$${list%%:*}; item=$${run##*:}; \
+	  label=$$design-$$list; log=$(SPARE_FIX_BAD_DIR)/$$label.log; \
+	  if $(call check_spares,$(SPARE_FIX_BAD_DIR)/$$design.def,--frozen $(SPARE_FIX_BAD_DEF) \
+	       --used $(SPARE_FIX_BAD_DIR)/$$list.txt) > $$log 2>&1; then \
+	    echo "$$label: passed, but must fail"; failed=$$((failed + 1)); \
+	  elif grep -q "^FAIL: $$item: " $$log; then \
+	    echo "$$label: fails, $$(grep "^FAIL: $$item: " $$log | head -1)"; \
+	  else \
+	    echo "$$label: fails, but not on $$item: $$(grep '^FAIL' $$log | head -1)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	$(call check_spares,$(SPARE_FIX_BAD_DIR)/fixed.def,--frozen $(SPARE_FIX_BAD_DEF) \
+	  --used $(SPARE_FIX_BAD_DIR)/used.txt) > $(SPARE_FIX_BAD_DIR)/good.log 2>&1 \
+	  && echo "fixed-used: passes, $$(grep spare_short_registers $(SPARE_FIX_BAD_DIR)/good.log)" \
+	  || { echo "fixed-used: fails, but must pass"; failed=$$((failed + 1)); }; \
 	[ $$failed -eq 0 ]
 
 # RELEASE FRAME
@@ -209,5 +235,6 @@ check-bad-inputs: $(LATENCY_BIN) $(CHECK_CELL_MODELS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop-bad-inputs || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree-bad-inputs || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares-bad-inputs || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares-fix-bad-inputs || failed=$$((failed + 1)); \
 	echo "$$failed bad inputs were not caught"; \
 	[ $$failed -eq 0 ]
