@@ -69,3 +69,30 @@ check-xprop-bad-inputs: $(CHECK_CELL_MODELS)
 	  echo "xprop-se_low: fails, $$(grep -m1 ERROR $(XPROP_DIR)/bad-shift/shift.log)"; \
 	fi; \
 	[ $$failed -eq 0 ]
+
+# BENCH ON A NETLIST
+# $(call run_netlist_bench,DIR,NETLIST,BENCH,CASES,TESTS)
+# The testbench on a gate-level netlist with the cell and macro models above,
+# one run a test, each from an all-X start. Poppy exits 1 on $error, and the
+# last line must still be BENCH PASS. Every test runs, and any failing fails.
+define run_netlist_bench
+@mkdir -p $(1)
+@for file in $(2) $(3) $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS); do \
+  [ -f $$file ] || { echo "netlist bench: FAIL, missing $$file"; exit 1; }; \
+done
+@printf '%s\n' $(2) $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) $(3) > $(1)/files.f
+@failed=0; \
+for test in $(5); do \
+  start=$$(date +%s); \
+  $(POPPY) sim -f $(1)/files.f -nospecify --top str_bank_tb --seed 1 --threads $(CHECK_THREADS) \
+    --build-threads $(CHECK_THREADS) --cache $(1)/cache --timescale 1ns/1ps \
+    +test=$$test +cases=$(4) +period_ns=$(BENCH_PERIOD) > $(1)/$$test.log 2>&1; \
+  status=$$?; \
+  if [ $$status -eq 0 ] && [ "$$(tail -1 $(1)/$$test.log)" = "BENCH PASS" ]; then verdict=PASS; \
+  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+  printf '%-15s %s %4d s  %s\n' $$test $$verdict $$(( $$(date +%s) - start )) \
+    "$$(grep -E 'records accepted|^FIGURE' $(1)/$$test.log | tr '\n' ' ')"; \
+done; \
+echo "$$failed of $(words $(5)) runs failed on $(2), logs in $(1)"; \
+[ $$failed -eq 0 ]
+endef
