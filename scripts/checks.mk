@@ -121,7 +121,7 @@ check-spares-fix-bad-inputs: $(ECO_KIT)/swaps.tcl
 # Outline, pins and macros as release 1.0 delivered them, from the frame that
 # scripts/check_frame.py extracted from its routed DEF.
 FRAME_DEF       ?= $(FLOW_BUILD)/$(TOP)_final.def
-FRAME_REFERENCE  = tests/fixtures/release-1.0/str_bank_frame.def
+FRAME_REFERENCE  = tests/cases/check_frame/release-1.0/str_bank_frame.def
 
 check-frame:
 	@failed=0; \
