@@ -1,0 +1,78 @@
+# RELEASE 1.2 SOURCES
+# The frozen sources stay as release 1.1 left them. eco/fix1.patch changes a
+# copy of them in build/fix1/src, whose design.json is the design of the
+# fix's sign-off (signoff/str_bank_fix1.toml).
+FIX1_SRC     = build/fix1/src
+FIX1_STAGE   = build/fix1/function-source
+FIX1_PATCH   = eco/fix1.patch
+FIX1_RUNS    = $(BENCH_RUNS) uw_threshold
+FIX1_INPUTS  = rtl model tb design.json $(addprefix tests/cases/,$(FIX1_RUNS)) $(FIX1_PATCH) eco/fix1_copy.py \
+               eco/fix1_source.mk
+FIX1_CHANGED = config_plan core_reset
+FIX1_THREADS = 4
+
+.PHONY: fix1-source fix1-cases ci-fix1 fix1-netlist-case fix1-netlist-bench fix1-inputs
+
+# $(call fix1_copy,FOLDER): the sources in FOLDER, with the patch applied
+define fix1_copy
+rm -rf $(1)
+mkdir -p $(1)/tests/cases
+cp -r rtl model tb design.json $(1)/
+cp -r $(addprefix tests/cases/,$(FIX1_RUNS)) $(1)/tests/cases/
+rm -rf $(1)/model/__pycache__
+patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) < $(FIX1_PATCH)
+endef
+
+# INPUTS
+# The checksums of every input, rewritten only when one of them changes, so
+# that the copy is remade on a change of content.
+$(FIX1_STAGE)/inputs.sha256: fix1-inputs
+	@mkdir -p $(@D)
+	@for path in $(FIX1_INPUTS); do [ -e $$path ] || { echo "fix1-source: missing $$path"; exit 1; }; done
+	@find $(FIX1_INPUTS) -type f ! -name '*.pyc' | LC_ALL=C sort > $@.files
+	@xargs sha256sum < $@.files > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+fix1-inputs:
+
+# PATCHED COPY
+# The generator of the copy writes every case again. Each must equal the
+# committed one, but for the hits that the new rule takes away in the cases
+# of FIX1_CHANGED, and uw_threshold must equal its committed case exactly.
+$(FIX1_SRC)/design.json: $(FIX1_STAGE)/inputs.sha256
+	$(call fix1_copy,$(FIX1_STAGE)/src)
+	python3 $(FIX1_STAGE)/src/model/str_model.py --check
+	python3 $(FIX1_STAGE)/src/model/gen_cases.py --out $(FIX1_STAGE)/src/tests/cases $(FIX1_RUNS) \
+	  > $(FIX1_STAGE)/cases.log 2>&1 || { tail -5 $(FIX1_STAGE)/cases.log; exit 1; }
+	python3 eco/fix1_copy.py --copy $(FIX1_STAGE)/src --frozen-cases tests/cases --changed $(FIX1_CHANGED) \
+	  --at $(FIX1_SRC)
+	rm -rf $(FIX1_SRC)
+	mv $(FIX1_STAGE)/src $(FIX1_SRC)
+
+fix1-source: $(FIX1_SRC)/design.json
+
+# The committed case of the new rule, written by the patched generator.
+fix1-cases:
+	$(call fix1_copy,build/fix1/function-cases)
+	python3 build/fix1/function-cases/model/gen_cases.py --out tests/cases uw_threshold
+
+# CI
+ci-fix1: fix1-source
+	signoff run signoff/$(TOP)_fix1.toml --only lock,design,bench -j $(FIX1_THREADS) --out build/fix1/signoff-bench
+
+# GATE-LEVEL RUNS
+# The copy's bench on a netlist, with its own cases unless FIX1_CASES names
+# others: uw_threshold alone, or every run.
+NETLIST    ?= build/fix1/$(TOP)_fix1.v
+FIX1_CASES ?= $(FIX1_SRC)/tests/cases
+FIX1_GATES  = build/fix1/function-netlist/$(basename $(notdir $(NETLIST)))
+
+# The cell models are made from their recipe, so that this file may be read
+# before the checks that name them.
+fix1-netlist-case: fix1-source
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_CELL_MODELS)
+	$(call run_netlist_bench,$(FIX1_GATES),$(NETLIST),$(FIX1_SRC)/tb/str_bank_tb.sv,$(FIX1_CASES),uw_threshold)
+
+fix1-netlist-bench: fix1-source
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_CELL_MODELS)
+	$(call run_netlist_bench,$(FIX1_GATES),$(NETLIST),$(FIX1_SRC)/tb/str_bank_tb.sv,$(FIX1_CASES),$(FIX1_RUNS))
