@@ -130,6 +130,7 @@ foreach pin [get_fanout -from [sta_pin $hit_reg QN] -endpoints_only] {
   }
 }
 puts "FIX registers that take the hit bit next, setup at SS: [expr {$later eq {} ? {none} : $later}]"
+puts "FIX the hit bit's next endpoints: [lmap pin [get_fanout -from [sta_pin $hit_reg QN] -endpoints_only] {get_full_name $pin}]"
 
 # A later register would see the threshold a cycle later than the changed
 # RTL does, and equivalence compares register by register, so the fix stays
@@ -293,9 +294,12 @@ foreach {role pins output} $gates {
 }
 $tie setDoNotTouch 1
 
+set length_before [dict create]
 foreach net [dict values $changed] {
   set wire [$net getWire]
+  dict set length_before [$net getName] 0
   if {$wire ne "NULL"} {
+    dict set length_before [$net getName] [$wire getLength]
     odb::dbWire_destroy $wire
   }
 }
@@ -344,9 +348,26 @@ set hold_after [worst_slack $hit_d min fast]
 puts "FIX hit register D after: setup $setup_after ps at SS, hold $hold_after ps at FF (before $setup_before, $hold_before)"
 report_checks -through $hit_d -path_delay max -corner slow -fields {cap slew} -digits 1
 report_checks -through $hit_d -path_delay min -corner fast -digits 1
-foreach {label net} [list hit $hit_net hit_d [dict get $design_nets hit_d]] {
-  puts "FIX wire of [$net getName]: [um [[$net getWire] getLength]] um"
+set added 0
+foreach name [lsort [dict keys $changed]] {
+  set wire [[dict get $changed $name] getWire]
+  set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+  set layers {}
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ni $layers} {
+        lappend layers [$layer getName]
+      }
+    }
+  }
+  incr added [expr {$length - [dict get $length_before $name]}]
+  puts [format "FIX wire %-22s %6s um before, %6s um after, on %s" $name [um [dict get $length_before $name]] \
+    [um $length] [join [lsort $layers] {, }]]
 }
+puts "FIX wire added: [um $added] um"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
