@@ -239,4 +239,5 @@ print-%:
 include scripts/checks.mk
 include scripts/clock.mk
 include scripts/context.mk
+include scripts/mask.mk
 include tools/checks.mk
