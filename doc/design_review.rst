@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 reviews that had no part in writing it. Each finding below came with a failing
 case worked through the plan: R1 to R11 from the first review, S1 to S5 from a
-later review of the plan, L1 to L8 from reviews of the signed-off layout, and
+later review of the plan, L1 to L11 from reviews of the signed-off layout, and
 P1 to P8 from a review of the spare cell plan before its script was written.
 The last column names the testbench run (``+test=NAME``), assertion or flow run
 that covers the finding. Its state is in ``tb/pending`` and
@@ -253,6 +253,34 @@ reads a block before it accepts it.
      - low
      - Both are read from the placement rows.
      - the flow's clock tree stage; sign-off ``placement``
+   * - L9
+     - The README calls the releases tags ``v1.0`` and ``v1.1`` and says
+       ``git checkout v1.0 && make signoff`` rebuilds release 1.0, but the
+       repository as delivered carries no tags, so a new clone cannot do
+       that.
+     - medium
+     - Each release is named by its commit and run in the README's table of
+       releases, and is rebuilt with ``git checkout COMMIT && make
+       signoff``.
+     - README (Releases)
+   * - L10
+     - The spare share is printed as 1.81%, 1.64% and 1.62% by three runs of
+       the spare check (placed, routed frozen, ECO'd), and the README says
+       1.6% of the placed cells.
+     - low
+     - The check prints the counts that the share divides (spares, and
+       placed standard cells with the spares, without macros, fill, taps
+       and decaps). The README quotes one figure with its DEF and run.
+     - ``make check-spares``, ``make eco-check-spares``,
+       ``make fix1-check-spares``
+   * - L11
+     - ``tests/fixtures/release-1.0/str_bank_frame.def`` is the project's own
+       output, extracted by ``scripts/check_frame.py``, so it belongs in
+       ``tests/cases/``.
+     - low
+     - Moved to ``tests/cases/check_frame/``, with its generator named in
+       its first lines.
+     - ``make check-frame``
 
 Spare cell review
 -----------------
