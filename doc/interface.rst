@@ -108,7 +108,8 @@ reset the unique word, threshold and x are 0 and both plans are empty
 
 - x = 0 turns the leak off. x from 1 to 8 sets the tap 1 - 2^-x. Values 9 to 15
   act as 8.
-- The threshold is 0 to 16. Values 17 to 31 never give a hit.
+- The threshold is 0 to 16 (see Unique-word correlator). Values 17 to 31
+  never give a hit.
 - The unique word and the threshold are read when a symbol is correlated, which
   follows the input by a varying time. Change them only while no burst is active.
 
@@ -245,9 +246,16 @@ Unique-word correlator
 
 For k >= 1 the differential decision is dd_k = (q_k - q_(k-1)) mod 4. The unique
 word holds 16 differential symbols, uw[j] = UW bits ``[2j+1:2j]``. Symbol k of a
-burst is a hit when k >= 16 and the number of j in 0 to 15 with
-dd_(k-15+j) = uw[j] is at least the threshold. The history belongs to the
-burst and starts empty at k = 0.
+burst is a hit when k >= 16, the threshold is not 0, and the number of j in
+0 to 15 with dd_(k-15+j) = uw[j] is at least the threshold. The history
+belongs to the burst and starts empty at k = 0.
+
+A threshold of 0 therefore turns the search off. A core reset sets the
+threshold to 0, so a bank marks no hit until a ``PARAMS`` word gives it 1 to
+16, even where ``ALIGN`` and the first bursts come before that word.
+Releases 1.0 and 1.1 lack the condition on 0 and mark every symbol from
+k = 16 as a hit at a threshold of 0, after a core reset too. Release 1.2 is
+the first with the rule above.
 
 Output record
 -------------
