@@ -43,6 +43,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/cells.mk flow/macros.tcl flow/pins.tcl \
 
 # The kit update's banned cells also choose the clock tree's cells.
 include eco/eco.mk
+include eco/fix1_source.mk
 include eco/fix1.mk
 
 # SPARE CELLS

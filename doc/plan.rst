@@ -488,16 +488,18 @@ Logic
 
 The term goes in front of the register that takes ``hit``
 (``u_correlator.out_hit``), so that the fixed netlist matches the changed RTL
-register for register. A later register of the record's hit bit would see the
-threshold a cycle later, and the two would differ whenever ``PARAMS``
-arrives between them. We tap the later register only if the hit register has
-too little slack for the added wire, which the script decides from the
-routed block's timing.
+register for register. No other register carries the bit on the core clock:
+from this register it goes through an inverter straight into both FIFO
+macros, and the next registers are on ``dec_clk``, where the threshold would
+need a synchronizer. If the hit path lacks the slack for the group's wire,
+no metal-only variant of the fix exists.
 
 The threshold's five register outputs are ORed and the result is ANDed with
-the old ``hit`` before the register's ``D``. Synthesis may store a register
-inverted (the scan flops have only ``QN``), so the script finds each
-register's polarity from its reset value (0) and picks the gates for it:
+the old ``hit`` before the register's ``D``. Synthesis keeps every register's
+polarity, and the scan flops have only ``QN``, so each threshold net carries
+the complement of its bit. The script still reads this from the netlist: with
+the core reset asserted, every threshold ``D`` input is at the reset value 0.
+It picks the gates for what it finds:
 
 =======================  ==============================================  ==============================
 Threshold nets carry     Gates                                           Cells of one group
@@ -508,10 +510,15 @@ Threshold nets carry     Gates                                           Cells o
                          ``D = AND2(hit, AOI21(m, n4, 0))``               ``AOI21x1``, ``AND2x2``
 =======================  ==============================================  ==============================
 
-Only the ``AND2x2`` sits on the old ``hit`` path. The threshold changes only
-with ``PARAMS``, and its paths through the new gates are timed as any other.
-In capture the new gates are plain logic between scan flops, so the chains
-and their order stay as they are.
+The hit register has no reset, so its own polarity is not read this way. The
+script takes the old ``D`` net to carry ``hit``, and equivalence with the
+changed RTL's netlist proves it (the same check fails release 1.1's block on
+exactly this register). The ``AND2x2`` and its two nets are added to the hit
+path. The threshold nets also feed the old comparison and are scan hops, so
+they gain load on those paths too. The threshold changes only with
+``PARAMS``, and every path through the new gates is timed as any other. In
+capture the new gates are plain logic between scan flops, so the chains and
+their order stay as they are.
 
 Group and wire
 ~~~~~~~~~~~~~~
@@ -519,8 +526,10 @@ Group and wire
 The script reads the views' spare group table, leaves out groups with a used
 cell, and takes the group with the least added wire (Manhattan distance from
 the group to the ``hit`` driver, the register's ``D`` and the five threshold
-registers) whose estimate fits the hit path's setup slack at SS with the
-47 ps a net of the reach. It moves the spares' inputs off the group's tie
-net onto the design's nets, hangs the register's ``D`` on the ``AND2x2``, and
-routes only the nets whose pins changed, incrementally and within M1 to M7.
-No cell is added, removed, moved or resized, and the fill stays.
+registers) that lies within the reach of both ends of the hit path. It moves
+the spares' inputs off the group's tie net onto the design's nets, hangs the
+register's ``D`` on the ``AND2x2``, and routes only the nets whose pins
+changed, incrementally and within M1 to M7. No cell is added, removed, moved
+or resized, and the fill stays. The script stops before detailed routing if
+the hit path's setup slack at SS is negative at global route, and after it
+if the routed fix misses setup or hold there.

@@ -16,10 +16,7 @@ FIX_SYNTH   = $(FIX_DIR)/synth/$(TOP).v
 FIX_MIN_LAYER = M2
 FIX_MAX_LAYER = M7
 
-# Each of the fix's nets may add 47 ps at SS, the budget behind the spares' reach.
-FIX_NET_BUDGET_PS = 47
-
-.PHONY: fix1 fix1-synth fix1-views fix1-signoff
+.PHONY: fix1 fix1-synth fix1-views fix1-signoff fix1-stage-bad-input
 
 fix1: $(FIX_GDS)
 
@@ -29,7 +26,7 @@ $(FIX_DEF) $(FIX_NETLIST) &: $(ECO_DEF) $(ECO_VIEWS)/$(TOP).lef $(SPARE_REACH) e
 	mkdir -p $(FIX_DIR)
 	FIX_START=$(ECO_DIR)/$(TOP)_eco.odb FIX_SDC=$(FUNC_SDC) FIX_KIT=$(ECO_KIT) FIX_OUT=$(FIX_DIR) \
 	  FIX_GROUPS=$(ECO_VIEWS)/$(TOP)_spare_groups.csv FIX_REACH=$(SPARE_REACH) \
-	  FIX_NET_BUDGET_PS=$(FIX_NET_BUDGET_PS) FIX_THREADS=$(FIX_THREADS) \
+	  FIX_THREADS=$(FIX_THREADS) \
 	  FIX_MIN_LAYER=$(FIX_MIN_LAYER) FIX_MAX_LAYER=$(FIX_MAX_LAYER) \
 	  FIX_ROUTE_FINISH=tools/route_finish.tcl ROUTE_CHECK_REPORT=$(FIX_DIR)/route_check.rpt \
 	  $(call run_layout_script,eco/fix1.tcl,$(FIX_DIR)/fix1.log)
@@ -40,6 +37,8 @@ $(FIX_DEF) $(FIX_NETLIST) &: $(ECO_DEF) $(ECO_VIEWS)/$(TOP).lef $(SPARE_REACH) e
 FIX_RTL = $(addprefix $(FIX_SRC)/,$(RTL))
 
 fix1-synth: $(FIX_SYNTH)
+
+$(FIX_RTL): $(FIX_SRC)/design.json
 
 $(FIX_SYNTH): $(FIX_RTL) $(FUNC_SDC) flow/cells.mk tools/synth.tcl tools/flow.mk
 	$(call run_synthesis,$(TOP),$(FIX_RTL),$(FUNC_SDC),$(FIX_DIR)/synth)
@@ -152,3 +151,21 @@ fix1-signoff: fix1 fix1-views fix1-synth
 	signoff run signoff/$(TOP)_fix1.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(FIX_DIR)/signoff || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fix1-checks || status=1; \
 	exit $$status
+
+# BAD INPUT
+# With a reach of 5 um no complete group serves the hit path, and the stage
+# must stop before it changes anything.
+fix1-stage-bad-input: $(ECO_DEF) $(ECO_VIEWS)/$(TOP).lef
+	@mkdir -p $(FIX_DIR)/stage_bad
+	@if FIX_START=$(ECO_DIR)/$(TOP)_eco.odb FIX_SDC=$(FUNC_SDC) FIX_KIT=$(ECO_KIT) FIX_OUT=$(FIX_DIR)/stage_bad \
+	     FIX_GROUPS=$(ECO_VIEWS)/$(TOP)_spare_groups.csv FIX_REACH=tests/cases/fix1_stage/reach_5um.tcl \
+	     FIX_THREADS=$(FIX_THREADS) FIX_MIN_LAYER=$(FIX_MIN_LAYER) FIX_MAX_LAYER=$(FIX_MAX_LAYER) \
+	     FIX_ROUTE_FINISH=tools/route_finish.tcl ROUTE_CHECK_REPORT=$(FIX_DIR)/stage_bad/route_check.rpt \
+	     $(PNR) -exit -no_init eco/fix1.tcl > $(FIX_DIR)/stage_bad/fix1.log 2>&1; then \
+	  echo "reach_5um: passed, but must fail"; exit 1; \
+	elif grep -q 'no complete spare group within' $(FIX_DIR)/stage_bad/fix1.log \
+	     && [ ! -f $(FIX_DIR)/stage_bad/$(TOP)_fix1.odb ]; then \
+	  echo "reach_5um: fails, $$(grep -m1 'no complete spare group' $(FIX_DIR)/stage_bad/fix1.log)"; \
+	else \
+	  echo "reach_5um: fails, but not on the group: $$(grep -m1 -i error $(FIX_DIR)/stage_bad/fix1.log)"; exit 1; \
+	fi

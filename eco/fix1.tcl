@@ -21,7 +21,6 @@ set_extraction_rules_file $kit/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 
 source $::env(FIX_REACH)
-set net_budget $::env(FIX_NET_BUDGET_PS)
 
 proc um {value} {
   return [format %.1f [expr {$value / double($::dbu)}]]
@@ -132,12 +131,9 @@ foreach pin [get_fanout -from [sta_pin $hit_reg QN] -endpoints_only] {
 puts "FIX registers that take the hit bit next, setup at SS: [expr {$later eq {} ? {none} : $later}]"
 puts "FIX the hit bit's next endpoints: [lmap pin [get_fanout -from [sta_pin $hit_reg QN] -endpoints_only] {get_full_name $pin}]"
 
-# A later register would see the threshold a cycle later than the changed
-# RTL does, and equivalence compares register by register, so the fix stays
-# at the hit register while the hit path has room for two nets of the reach.
-if {$setup_before < 2 * $net_budget} {
-  error "the hit register has $setup_before ps, less than two nets' budget: tap a later register"
-}
+# The hit bit goes from this register straight into the FIFO macros, so the
+# term can only stand in front of it. Whether the group's wire fits is read
+# from the timing at global route, ahead of detailed routing.
 
 # GATES
 # QN = t: c = NAND2(NOR2(t0, t1), NOR2(t2, t3)), nonzero = OR2(c, t4).
@@ -309,7 +305,11 @@ puts "FIX nets whose pins changed: [dict size $changed] ([join [lsort [dict keys
 set_routing_layers -signal $::env(FIX_MIN_LAYER)-$::env(FIX_MAX_LAYER)
 global_route -end_incremental
 estimate_parasitics -global_routing
-puts "FIX hit register D at global route: setup [worst_slack $hit_d max slow] ps at SS, hold [worst_slack $hit_d min fast] ps at FF"
+set setup_routed [worst_slack $hit_d max slow]
+puts "FIX hit register D at global route: setup $setup_routed ps at SS, hold [worst_slack $hit_d min fast] ps at FF"
+if {$setup_routed < 0} {
+  error "group $group leaves the hit path $setup_routed ps at SS: no metal-only fix fits"
+}
 
 detailed_route -output_drc $::env(FIX_OUT)/route_drc.rpt -bottom_routing_layer $::env(FIX_MIN_LAYER) \
   -top_routing_layer $::env(FIX_MAX_LAYER) -droute_end_iter 64 -verbose 1
@@ -346,6 +346,9 @@ extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
 set setup_after [worst_slack $hit_d max slow]
 set hold_after [worst_slack $hit_d min fast]
 puts "FIX hit register D after: setup $setup_after ps at SS, hold $hold_after ps at FF (before $setup_before, $hold_before)"
+if {$setup_after < 0 || $hold_after < 0} {
+  error "the routed fix misses timing at the hit register"
+}
 report_checks -through $hit_d -path_delay max -corner slow -fields {cap slew} -digits 1
 report_checks -through $hit_d -path_delay min -corner fast -digits 1
 set added 0
