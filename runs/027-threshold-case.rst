@@ -86,9 +86,9 @@ stuck at 0                  10 and 273 failures   37           177
 ==========================  ====================  ===========  ========
 
 Stuck at 1 is the release fault ``threshold_zero_searches.patch``. The faults
-group, run as ``--only faults`` from a copy of the configuration whose four
-builds read ``make -f Makefile -f eco/fix1_source.mk fix1-source``, caught all
-five in 228 s:
+group (``--only faults -j 4 --out build/fix1/signoff-faults``) caught all
+five in 304 s, with the Makefile including ``eco/fix1_source.mk`` and each of
+the four ``rtl/`` faults built by ``make fix1-source`` in its copy:
 
 ==================================  =============================================
 Fault                               Runs of the copy that failed
@@ -119,9 +119,8 @@ Fixed netlist                      passes               12 of 12, copy's cases
 Not run or not checked
 ----------------------
 
-- The Makefile did not include ``eco/fix1_source.mk`` at the time, so the
-  faults group ran from a copy of the configuration. The committed
-  configuration's builds (``make fix1-source``) were not run as written.
+- The include of ``eco/fix1_source.mk`` in the Makefile was in the working
+  tree, not yet committed, when the faults group ran.
 - The gate-level runs have no delays, and gatesim, equivalence and the
   layout groups of the fix's configuration were not run here.
 - A threshold written while a burst is active has no defined outcome in the
