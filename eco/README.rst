@@ -152,3 +152,53 @@ found nothing to mend. The frozen table of the sign-off found outline, pins,
 pin order, ports, logic and the clock tree unchanged, so the ECO touched no
 clock cell. The runs are recorded in ``runs/eco-001-kit-update.rst`` and the
 following records.
+
+Threshold fix (release 1.2)
+---------------------------
+
+Release 1.2 makes a unique-word threshold of 0 turn the search off
+(``doc/interface.rst``). Release 1.1's base layers are released, so the
+change reaches the ECO'd block as a metal-only fix that rewires spare gates
+(``doc/plan.rst``, Threshold fix). The frozen sources stay as they are:
+
+* ``fix1.patch`` changes a copy of the RTL, model, bench and design file.
+  ``fix1_source.mk`` builds the copy in ``build/fix1/src`` whenever an
+  input's content changes, regenerates every case there with the patched
+  model, and fails unless each equals the committed one but for the hits
+  that the new rule takes away (``fix1_copy.py``).
+* ``fix1.tcl`` runs on release 1.1's ECO'd routed database at 4 threads. It
+  finds the hit register, its driver and the five threshold registers by
+  their RTL names, reads the threshold registers' polarity from their reset
+  value, takes the nearest complete spare group from the views' group table,
+  moves five spare gates' inputs off the group's tie net onto the design's
+  nets, and routes only the nets whose pins changed, incrementally, on M2 to
+  M7. It stops if the hit path's setup slack at SS is negative at global
+  route or after routing, and if any cell changed. It prints what it found
+  and writes ``used_spares.txt`` with the database, DEF and netlist.
+
+==========================  ==================================================
+Make target                 Result
+==========================  ==================================================
+``fix1-source``             the changed copy in ``build/fix1/src``
+``fix1-synth``              the copy's synthesized netlist, the reference for
+                            equivalence
+``fix1``                    ``build/fix1/str_bank_fix1.{odb,def,v,gds}``
+``fix1-views``              the fixed block's views in ``build/fix1/views``,
+                            the spare list marking the used spares
+``fix1-checks``             the own checks of the fixed block (below)
+``fix1-signoff``            whole sign-off with ``signoff/str_bank_fix1.toml``,
+                            then ``fix1-checks``
+``fix1-stage-bad-input``    the stage must stop when no group is within reach
+==========================  ==================================================
+
+The sign-off configuration keeps the ECO'd block's limits, corners, modes,
+macros, crossings, scan, faults and power. Its frozen table compares the
+fixed DEF with release 1.1's ECO'd DEF and keeps the base layers, outline,
+pins, pin order, ports and clock tree, and its goals hold cells added,
+removed, resized and moved at 0 and rerouted nets at the 12 whose pins the
+fix changes. ``fix1-checks`` runs banned cells, SLVT share, the frame and
+macros against release 1.0, the spare check with the fix's used spares, scan
+shift, the four-state runs (the copy's RTL, the fixed netlist and shift),
+latency on the copy's RTL, the clock tree with the kit update's rules, the
+timing model in context, the mask list against release 1.1's ECO'd GDS, and
+the directed threshold case on the fixed netlist.
