@@ -102,16 +102,20 @@ Code   Name            Action
 =====  ==============  ============================================================
 
 A configuration word takes effect for the beats that follow it. Configuration
-words are also taken before the first ``ALIGN`` after a reset. After a core
-reset the unique word, threshold and x are 0 and both plans are empty
-(count 0, not committed).
+words are also taken before the first ``ALIGN`` after a reset, where no beat
+is counted, so a plan, the unique word and ``PARAMS`` can be written before
+it. After a core reset the unique word, threshold and x are 0 and both plans
+are empty (count 0, not committed).
 
 - x = 0 turns the leak off. x from 1 to 8 sets the tap 1 - 2^-x. Values 9 to 15
   act as 8.
+- x is read at every beat, also in a running burst. The ``PARAMS`` beat itself
+  still leaks with the old x, and the beats after it with the new one.
 - The threshold is 0 to 16 (see Unique-word correlator). Values 17 to 31
   never give a hit.
-- The unique word and the threshold are read when a symbol is correlated, which
-  follows the input by a varying time. Change them only while no burst is active.
+- The unique word and the threshold are read when a symbol is correlated, so
+  a change can reach an active burst part way through (see Unique-word
+  correlator).
 
 ``ALIGN``
 ~~~~~~~~~
@@ -252,10 +256,40 @@ belongs to the burst and starts empty at k = 0.
 
 A threshold of 0 therefore turns the search off. A core reset sets the
 threshold to 0, so a bank marks no hit until a ``PARAMS`` word gives it 1 to
-16, even where ``ALIGN`` and the first bursts come before that word.
+16. That word can come before ``ALIGN``. Where it comes after the first
+bursts have started, their symbols correlated before it have no hit and the
+later ones follow the new threshold, as described below.
 Releases 1.0 and 1.1 lack the condition on 0 and mark every symbol from
 k = 16 as a hit at a threshold of 0, after a core reset too. Release 1.2 is
 the first with the rule above.
+
+Changes during a burst
+~~~~~~~~~~~~~~~~~~~~~~
+
+The unique word and the threshold that decide a hit are those in force when
+the symbol is correlated. Symbol k is correlated after the beat that
+completes the newest word it uses and after the beat that gives its estimate
+j(k), and before its record is written into the output FIFO. The time in
+between depends on the other bursts and on ``out_ready``, which can hold
+issued records in the FIFO and further symbols behind the output credit.
+The symbols of one burst are correlated in order of k. When ``PARAMS``,
+``UW_LOW`` or ``UW_HIGH`` changes either value while a burst is active:
+
+- every record of the burst takes its hit from one of the settings in force
+  while the burst was active;
+- a symbol whose newest word or estimate comes from a beat at or after the
+  changing word uses the new setting or a later one;
+- a record never uses an earlier setting than a record before it in the same
+  burst, so the burst switches to a new setting once, at some k, and the
+  records before that k keep the old one.
+
+``UW_LOW`` and ``UW_HIGH`` are two words, so a symbol correlated between them
+uses a unique word with one half old and one half new.
+
+A burst is active from the round before its start symbol, in which its entry
+is taken, until its last record has been transferred at the output port or
+the burst is abandoned. A change made while no burst is active reaches every
+record of the bursts after it and none of the bursts before it.
 
 Output record
 -------------
@@ -305,6 +339,11 @@ Plan write or commit inside the prefetch lead   Counts for the superframe after 
 (at or after the switch point)                  Frame plan).
 Configuration beat for a carrier with an        The beat's two samples are zero in that
 active burst                                    carrier's word and estimate.
+``PARAMS``, ``UW_LOW`` or ``UW_HIGH`` while a   Each record's hit uses the values in force
+burst is active                                 when its symbol is correlated, so the burst
+                                                switches once, at some k (see Changes
+                                                during a burst). x changes from the next
+                                                beat on.
 Several carriers ready in one cycle             Round robin over carriers; order between bursts
                                                 is free.
 FIFO full                                       No issue until credit returns; nothing is lost.
