@@ -5,7 +5,8 @@ import os
 import sys
 
 HIT_BIT = 56
-CASE_FILES = ("stim.hex", "dec.hex", "bursts.hex", "expect.hex", "params.hex")
+CASE_FILES = ("stim.hex", "dec.hex", "bursts.hex", "expect.hex", "params.hex", "rule.hex")
+OPTIONAL_FILES = ("rule.hex",)
 
 
 def read_lines(path):
@@ -16,7 +17,8 @@ def read_lines(path):
 # CASES
 # Every case regenerated in the copy must equal the committed one, except the
 # listed cases, whose expected records may differ only by hits that the new
-# rule takes away.
+# rule takes away. A case with records checked by rule has a rule.hex, which
+# must then be in both.
 def compare_cases(frozen, copy, changed):
     failures = []
     names = sorted(name for name in os.listdir(copy) if os.path.isfile(os.path.join(copy, name, "params.hex")))
@@ -24,9 +26,12 @@ def compare_cases(frozen, copy, changed):
         failures.append("no case in %s" % copy)
     for name in names:
         lost = 0
+        before_case = len(failures)
         for file in CASE_FILES:
             ours = os.path.join(frozen, name, file)
             theirs = os.path.join(copy, name, file)
+            if file in OPTIONAL_FILES and not os.path.exists(ours) and not os.path.exists(theirs):
+                continue
             if not os.path.isfile(ours) or not os.path.isfile(theirs):
                 failures.append("%s/%s: missing in %s" % (name, file, frozen if not os.path.isfile(ours) else copy))
                 continue
@@ -52,8 +57,10 @@ def compare_cases(frozen, copy, changed):
             if lost == 0:
                 failures.append("%s: listed as changed, but no hit was taken away" % name)
             print("%s: %d hits taken away by the new rule" % (name, lost))
-        else:
+        elif len(failures) == before_case:
             print("%s: equal to the committed case" % name)
+        else:
+            print("%s: differs from the committed case" % name)
     for name in changed:
         if name not in names:
             failures.append("%s: listed as changed, but not regenerated" % name)

@@ -5,7 +5,8 @@
 FIX1_SRC     = build/fix1/src
 FIX1_STAGE   = build/fix1/function-source
 FIX1_PATCH   = eco/fix1.patch
-FIX1_RUNS    = $(BENCH_RUNS) uw_threshold
+FIX1_NEW     = uw_threshold params_mid_burst
+FIX1_RUNS    = $(BENCH_RUNS) $(FIX1_NEW)
 FIX1_INPUTS  = rtl model tb design.json $(addprefix tests/cases/,$(FIX1_RUNS)) $(FIX1_PATCH) eco/fix1_copy.py \
                eco/fix1_source.mk
 FIX1_CHANGED = config_plan core_reset
@@ -13,12 +14,14 @@ FIX1_THREADS = 4
 
 .PHONY: fix1-source fix1-cases ci-fix1 fix1-netlist-case fix1-netlist-bench fix1-inputs
 
-# $(call fix1_copy,FOLDER): the sources in FOLDER, with the patch applied
+# $(call fix1_copy,FOLDER): the sources in FOLDER, with the patch applied.
+# A case that is not yet committed is left out, so that fix1-cases can write
+# it. fix1-source fails on it as a missing input.
 define fix1_copy
 rm -rf $(1)
 mkdir -p $(1)/tests/cases
 cp -r rtl model tb design.json $(1)/
-cp -r $(addprefix tests/cases/,$(FIX1_RUNS)) $(1)/tests/cases/
+cp -r $(wildcard $(addprefix tests/cases/,$(FIX1_RUNS))) $(1)/tests/cases/
 rm -rf $(1)/model/__pycache__
 patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) < $(FIX1_PATCH)
 endef
@@ -38,7 +41,7 @@ fix1-inputs:
 # PATCHED COPY
 # The generator of the copy writes every case again. Each must equal the
 # committed one, but for the hits that the new rule takes away in the cases
-# of FIX1_CHANGED, and uw_threshold must equal its committed case exactly.
+# of FIX1_CHANGED, and the cases of FIX1_NEW must equal theirs exactly.
 $(FIX1_SRC)/design.json: $(FIX1_STAGE)/inputs.sha256
 	$(call fix1_copy,$(FIX1_STAGE)/src)
 	python3 $(FIX1_STAGE)/src/model/str_model.py --check
@@ -51,10 +54,10 @@ $(FIX1_SRC)/design.json: $(FIX1_STAGE)/inputs.sha256
 
 fix1-source: $(FIX1_SRC)/design.json
 
-# The committed case of the new rule, written by the patched generator.
+# The committed cases of release 1.2, written by the patched generator.
 fix1-cases:
 	$(call fix1_copy,build/fix1/function-cases)
-	python3 build/fix1/function-cases/model/gen_cases.py --out tests/cases uw_threshold
+	python3 build/fix1/function-cases/model/gen_cases.py --out tests/cases $(FIX1_NEW)
 
 # CI
 ci-fix1: fix1-source
@@ -62,7 +65,7 @@ ci-fix1: fix1-source
 
 # GATE-LEVEL RUNS
 # The copy's bench on a netlist, with its own cases unless FIX1_CASES names
-# others: uw_threshold alone, or every run.
+# others: the cases of release 1.2 alone, or every run.
 NETLIST    ?= build/fix1/$(TOP)_fix1.v
 FIX1_CASES ?= $(FIX1_SRC)/tests/cases
 FIX1_GATES  = build/fix1/function-netlist/$(basename $(notdir $(NETLIST)))
@@ -71,7 +74,7 @@ FIX1_GATES  = build/fix1/function-netlist/$(basename $(notdir $(NETLIST)))
 # before the checks that name them.
 fix1-netlist-case: fix1-source
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_CELL_MODELS)
-	$(call run_netlist_bench,$(FIX1_GATES),$(NETLIST),$(FIX1_SRC)/tb/str_bank_tb.sv,$(FIX1_CASES),uw_threshold)
+	$(call run_netlist_bench,$(FIX1_GATES),$(NETLIST),$(FIX1_SRC)/tb/str_bank_tb.sv,$(FIX1_CASES),$(FIX1_NEW))
 
 fix1-netlist-bench: fix1-source
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_CELL_MODELS)
