@@ -12,7 +12,7 @@ FIX1_INPUTS  = rtl model tb design.json $(addprefix tests/cases/,$(FIX1_RUNS)) $
 FIX1_CHANGED = config_plan core_reset
 FIX1_THREADS = 4
 
-.PHONY: fix1-source fix1-cases ci-fix1 fix1-netlist-case fix1-netlist-bench fix1-inputs
+.PHONY: fix1-source fix1-cases ci-fix1 fix1-netlist-case fix1-netlist-bench fix1-inputs fix1-rule-bad-inputs
 
 # $(call fix1_copy,FOLDER): the sources in FOLDER, with the patch applied.
 # A case that is not yet committed is left out, so that fix1-cases can write
@@ -79,3 +79,33 @@ fix1-netlist-case: fix1-source
 fix1-netlist-bench: fix1-source
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_CELL_MODELS)
 	$(call run_netlist_bench,$(FIX1_GATES),$(NETLIST),$(FIX1_SRC)/tb/str_bank_tb.sv,$(FIX1_CASES),$(FIX1_RUNS))
+
+# BAD INPUTS OF THE HIT RULE
+# The copy's bench must pass params_mid_burst and fail two copies of it whose
+# rule.hex is wrong (eco/fix1_bad_rule.py), each on a hit checked by rule.
+# A bench that took any hit of such a record would pass all three.
+FIX1_RULE_DIR = build/fix1/function-bad-rule
+
+fix1-rule-bad-inputs: fix1-source
+	@mkdir -p $(FIX1_RULE_DIR)
+	verilator --binary --timing --assert -Wno-fatal -j $(FIX1_THREADS) --top-module str_bank_tb \
+	  -Mdir $(FIX1_RULE_DIR)/obj -o ../Vstr_bank_tb \
+	  $$(python3 -c "import json; print(' '.join(json.load(open('$(FIX1_SRC)/design.json'))['files']))") \
+	  $(BENCH_MODELS) $(FIX1_SRC)/tb/str_bank_tb.sv > $(FIX1_RULE_DIR)/build.log 2>&1 \
+	  || { tail -30 $(FIX1_RULE_DIR)/build.log; exit 1; }
+	python3 eco/fix1_bad_rule.py --case $(FIX1_SRC)/tests/cases/params_mid_burst --out $(FIX1_RULE_DIR)/cases
+	@cp -r $(FIX1_SRC)/tests/cases/params_mid_burst $(FIX1_RULE_DIR)/cases/
+	@failed=0; \
+	for test in params_mid_burst params_mid_burst_first params_mid_burst_reversed; do \
+	  $(FIX1_RULE_DIR)/Vstr_bank_tb +test=$$test +cases=$(FIX1_RULE_DIR)/cases +period_ns=$(BENCH_PERIOD) \
+	    > $(FIX1_RULE_DIR)/$$test.log 2>&1; \
+	  last=$$(grep -v '^- ' $(FIX1_RULE_DIR)/$$test.log | tail -1); \
+	  failures=$$(grep -c '^CHECK FAILED.*hit by rule' $(FIX1_RULE_DIR)/$$test.log); \
+	  if [ $$test = params_mid_burst ]; then \
+	    if [ "$$last" = "BENCH PASS" ]; then verdict="PASS, passes as it must"; else verdict=FAIL; fi; \
+	  elif [ "$$last" = "BENCH FAIL" ] && [ $$failures -gt 0 ]; then verdict="PASS, fails on hits by rule"; \
+	  else verdict=FAIL; fi; \
+	  printf '%-27s %s (%s)\n' $$test "$$verdict" "$$(grep 'check failures' $(FIX1_RULE_DIR)/$$test.log | tail -1)"; \
+	  case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	[ $$failed -eq 0 ]
