@@ -9,7 +9,7 @@ chip's bump array. The ports and their protocol are in ``interface.rst``.
 Configurations
 --------------
 
-Two configurations of the block are built and signed off from this
+Three configurations of the block are built and signed off from this
 repository:
 
 - The frozen block, from the RTL through synthesis, layout and sign-off
@@ -18,8 +18,13 @@ repository:
   (``make eco eco-views``, ``signoff/str_bank_eco.toml``). It has no banned
   cell and meets every target under the kit update's extraction.
 
-The chip takes the ECO'd block's views, as release 1.1 built them (the
-README's release section names the commit and the run). Both were signed off
+- The fixed block, the ECO'd block after release 1.2's metal-only fix of
+  the unique-word threshold (``make fix1 fix1-views``,
+  ``signoff/str_bank_fix1.toml``, Release 1.2 below).
+
+The chip takes the fixed block's views from release 1.2 on, and took the
+ECO'd block's views in release 1.1 (the README's table of releases names
+each release's commit and run). Both were signed off
 at SS (0.63 V, 100 C) and FF with 5% OCV on cells and nets, 10% on the SRAMs,
 whose only timing view is typical, and clock uncertainty of 28 ps
 (``core_clk``) and 40 ps (``dec_clk``) for setup and 8 ps for hold. Timing
@@ -308,3 +313,32 @@ Four groups have a ``dec_clk`` leaf within 40 um: ``spare_n01`` (31.4 um),
 In the trial build the paths from the last reset stages had at least 134.6 ps
 (``core_clk``) and 493.3 ps (``dec_clk``) of setup slack at SS with the
 router's parasitics.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of the unique-word search: a threshold of 0
+turns it off (``interface.rst``, Unique-word correlator). The threshold is 0
+after every core reset, so from release 1.2 the decoder array sees no
+unique-word hit from a bank until the hub's controller writes a ``PARAMS``
+word with a threshold of 1 to 16. Releases 1.0 and 1.1 marked every symbol
+from k = 16 as a hit until then. The controller should write ``PARAMS``
+after every core reset.
+
+The change comes as a metal-only fix of release 1.1's ECO'd block. Five spare
+gates of group ``spare_n14`` now compute the term in front of the hit
+register (``plan.rst``, Threshold fix). For the chip:
+
+- Masks. The base layers are release 1.1's. The mask list
+  (``make fix1-check-masks``, ``build/fix1/mask_list.txt``) compares the
+  GDS of both releases layer by layer and finds shapes changed on M2, M3,
+  M4, V1, V2 and V3 only, so these six masks are made again.
+- Views. ``make fix1-views`` writes them into ``build/fix1/views`` under the
+  same names. The abstract and both timing models are equal to release 1.1's
+  to the byte. The GDS, the netlist and the parasitics carry the fix, and the
+  spare list has a ``state`` column that marks the five used spares.
+- Port timing. The timing model in context gives every port group the same
+  worst slack as release 1.1's, at SS and FF, to 0.01 ps, and the model and
+  the flat netlist still agree within 2.0 ps.
+- Spares. 859 spares are still free, in 47 complete groups, and every
+  register keeps two complete groups within the 40 um reach.

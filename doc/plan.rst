@@ -533,3 +533,34 @@ changed, incrementally and within M1 to M7. No cell is added, removed, moved
 or resized, and the fill stays. The script stops before detailed routing if
 the hit path's setup slack at SS is negative at global route, and after it
 if the routed fix misses setup or hold there.
+
+Result
+~~~~~~
+
+On release 1.1's ECO'd block the script found the threshold registers
+holding their bits, so the threshold nets carry ``~threshold``, and used the
+second row of gates: ``NAND2x1`` x2, ``NOR2x1``, ``AOI21x1`` (its ``B`` left
+on the tie net as the constant 0) and ``AND2x2``, all of group ``spare_n14``
+in the north band. The group stands 7.1 um from the farther end of the hit
+path, against a reach of 40 um, and the next complete groups were
+``spare_n13`` (14.0 um) and ``spare_n15`` (23.3 um). The hit register's
+driver, an ``AO21x1`` in SLVT, is no weaker than the spares that the reach
+assumes.
+
+The fix changed the pins of 12 nets: the five threshold nets, the old
+``hit`` net, the five new nets and the group's tie net. The router rewired
+those 12 and no other, on M2 to M4 with vias V1 to V3, and added 42.3 um of
+wire, 11.3 um of it on the hit path (5.2 um from the driver to the
+``AND2x2``, 6.1 um on to ``D``). Sign-off timing of the hit register's ``D``
+with the kit update's extraction (run 028):
+
+===================  ============  =============
+Check                Release 1.1   Release 1.2
+===================  ============  =============
+Setup at SS          +108.4 ps     +78.9 ps
+Hold at FF           +38.0 ps      +41.7 ps
+===================  ============  =============
+
+The ``AND2x2`` costs most of the 29.5 ps. The block's worst setup (+58.4 ps)
+and hold (+9.8 ps) are elsewhere and did not move. 47 of the 48 groups stay
+complete, and every register still has two of them within the reach.
