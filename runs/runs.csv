@@ -21,7 +21,7 @@ run,stage,synth_cells,registers,placed_cells,utilization_pct,slvt_pct,setup_wns_
 015,signoff,44013,9852,51077,,0.8,58.7,0,6.2,,0,make signoff from an empty build folder in 35.0 min: same figures as 013; SIGNOFF PASS 29 with the record check; own checks 5 of 5
 016,synthesis,41715,9388,,,,,,,,,carrier count: 15 carriers (19 macros); about 44600 placed at the measured 7% growth
 016,synthesis,45856,10380,,,,,,,,,carrier count: 17 carriers (21 macros); about 49000 placed; 16 carriers (47090 placed) stay nearest 48000
-eco-001,route,44013,9852,51994,57,0.77,41.5,0,9.9,0,0,kit update ECO on run 013: 8788 banned cells swapped, 937 hold buffers; router timing under the scaled RC
+eco-001,route,44013,9852,51994,57,0.77,41.5,0,9.9,0,0,kit update ECO on run 013: 8788 banned cells swapped; 937 hold buffers; router timing under the scaled RC
 eco-001,signoff,44013,9852,51994,,0.77,48.2,0,9.8,,0,logic timing layout under the scaled RC: 20 pass; frozen block under the scaled RC +53.6/+6.2
 017,cts,44013,9852,51077,,,,,,,,clock tree check on run 015's routed block (stock tree): core_clk 293 to 319 ps at SS; SRAM lead 6 to 42 ps at SS and 1 to 24 at FF; 112 delay cells before SRAM inputs
 018,cts,44013,9852,,,,,,,,,designed tree trial on run 015's placement with the tree built from the trunk's end net only: gated nets left without trees; clock slew 230 ps at a register
@@ -37,7 +37,7 @@ eco-003,signoff,43836,9802,52993,56.9,,62.9,0,8.6,,0,whole sign-off of the ECO c
 023,signoff,43836,9802,52043,56.3,0.62,75.2,0,5.1,0,0,make signoff at commit e56ce86 from an empty build folder in 66.3 min: SIGNOFF PASS for str_bank (30) and str_bank_eco (31) under --release; same figures as 022; the release run
 024,route,43836,9802,51750,56.6,0.92,84.8,0,7.0,0,0,trial build with 48 spare groups (864 cells) placed end to end along both bands; flow timing after routing; spares apart from the placed count
 024,signoff,43836,9802,51750,56.6,0.92,98.6,0,6.4,0,0,whole sign-off of the frozen configuration without --release: 29 passed; record failed on setup slack +98.6 against the recorded +75.2; own checks 8 of 8
-eco-024,signoff,43836,9802,52388,57.1,,58.4,0,9.8,,0,kit update ECO on run 024: 8892 banned cells swapped; SIGNOFF PASS 31 checks without --release, record 17 of 17; spares unchanged by the ECO
+eco-024,signoff,43836,9802,52388,57.1,,58.4,0,9.8,,0,kit update ECO on run 024: 8892 banned cells swapped; SIGNOFF PASS 31 checks without --release; record 17 of 17; spares unchanged by the ECO
 025,signoff,43836,9802,51750,56.6,0.92,98.6,0,6.4,0,0,make signoff with --release --record at commit e1206be: flow and own checks of both configurations passed in 18 min; sign-off refused to record in a release run; whole runs with --record on the same build: SIGNOFF PASS (29 checks)
 eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 025: whole run with --record: SIGNOFF PASS (30 checks); spares as frozen; outline pins and macros as release 1.0
 026,signoff,43836,9802,51750,56.6,0.92,98.6,0,6.4,0,0,make signoff at commit 5229dd1 from an empty build folder in 75 min: SIGNOFF PASS for str_bank (30) and str_bank_eco (31) under --release; record 17 of 17 each against run 025; own checks pass for both; release 1.1
