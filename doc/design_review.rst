@@ -365,3 +365,83 @@ its placement.
      - Recorded here and in ``plan.rst`` as the one exception, asked for so
        that a late fix needs no new base layers.
      - ``plan.rst`` (Spare cells)
+
+Threshold fix review
+--------------------
+
+The requirements, the plan's threshold fix section and the one-term change
+were given to a reviewer with no part in them before the fix stage was
+committed, while the stage was being written. Each failing case was shown on
+the changed copy or on release 1.1's ECO'd build, or worked through the
+netlist where no case could be built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - ``PARAMS`` while a burst is active. The RTL reads the live threshold
+       when each symbol is correlated, the model fixed a burst's threshold
+       at the end of its preamble, and the specification gave no outcome
+       while the new rule invites the case (bursts running before the first
+       ``PARAMS``, or 0 written to stop the search). A case with the first
+       ``PARAMS`` after two preambles failed the copy's bench with a hit at
+       k = 23 and k = 31 where the model expected none.
+     - high
+     - The specification gives the outcome: a hit uses the unique word and
+       threshold in force when its symbol is correlated, so a burst that
+       meets a change switches once in k order, and an active burst is
+       defined at the ports. The copy's model lists, for each record that a
+       change may reach, the settings it may use and the hit under each, and
+       the copy's bench checks those hits by that rule and every other field
+       exactly. The RTL and the layout fix are unchanged.
+     - ``+test=core_reset,uw_threshold,params_mid_burst`` (1,252 records
+       checked by rule); ``make fix1-rule-bad-inputs``; run 027
+   * - F2
+     - The model dropped configuration words before the first ``ALIGN``
+       after a reset, against the specification and the RTL, so no case
+       held ``PARAMS`` before ``ALIGN``, the natural order after a reset. A
+       case with it failed the copy's bench.
+     - medium
+     - The copy's model takes them. The frozen model keeps the old
+       behaviour, so release 1.1's generator still refuses such a case.
+     - ``params_mid_burst`` (``PARAMS``, unique word and plan between a core
+       reset and its ``ALIGN``)
+   * - F3
+     - The plan's fallback, tapping a later register of the hit bit, has no
+       register to tap: the bit goes through an inverter into both FIFO
+       macros, and the next registers are on ``dec_clk``.
+     - medium
+     - The fallback is gone. The plan says that no metal-only variant
+       exists if the hit path lacks the slack, and the stage prints the
+       bit's next endpoints.
+     - ``doc/plan.rst`` (Threshold fix); run 028
+   * - F4
+     - The stage's slack bar (two nets' 47 ps) left out the ``AND2x2``'s own
+       delay, and the hit path had only 2.7 ps above it, so a small change
+       would stop a fix that needs about 30 ps.
+     - low
+     - The stage reads the fit from the hit path's slack at global route
+       and after routing, and stops only on a negative slack.
+     - ``make fix1``; ``make fix1-stage-bad-input``; sign-off ``slack``
+   * - F5
+     - Three statements of the plan did not match the netlist: synthesis
+       keeps register polarity, the hit register has no reset to read its
+       polarity from, and the threshold nets also feed the old comparison
+       and are scan hops.
+     - low
+     - Reworded. The hit register's polarity rests on equivalence, which
+       fails release 1.1's block on exactly that register against the
+       changed copy's netlist.
+     - sign-off ``equiv``; ``doc/plan.rst`` (Threshold fix)
+   * - F6
+     - The integration notes did not say that the decoder array sees no
+       hit after a core reset until ``PARAMS`` is written.
+     - low
+     - Added, with the masks, views and port timing of release 1.2.
+     - ``doc/integration.rst`` (Release 1.2)

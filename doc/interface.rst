@@ -87,19 +87,19 @@ Configuration words
 
 ``[31:28]`` is the opcode. Fields not listed are ignored.
 
-=====  ==============  ============================================================
-Code   Name            Action
-=====  ==============  ============================================================
-0x0    ``NOP``         none (still takes its carrier's slot)
-0x1    ``PLAN_LOW``    ``[27:0]`` go to bits ``[27:0]`` of the plan staging register
-0x2    ``PLAN_WRITE``  writes ``{[5:0], staging[27:0]}`` to address ``[15:8]`` of the next plan
-0x3    ``PLAN_COMMIT`` commits the next plan with entry count ``[8:0]`` (0 to 256)
-0x4    ``ALIGN``       starts a new timeline with L = ``[10:0]`` + 1 (takes no slot)
-0x5    ``UW_LOW``      unique word bits ``[15:0]`` = ``[15:0]``
-0x6    ``UW_HIGH``     unique word bits ``[31:16]`` = ``[15:0]``
-0x7    ``PARAMS``      leak shift x = ``[3:0]``, UW threshold = ``[8:4]``
-0x8 to 0xF             as ``NOP``
-=====  ==============  ============================================================
+==========  ===============  ========================================================================
+Code        Name             Action
+==========  ===============  ========================================================================
+0x0         ``NOP``          none (still takes its carrier's slot)
+0x1         ``PLAN_LOW``     ``[27:0]`` go to bits ``[27:0]`` of the plan staging register
+0x2         ``PLAN_WRITE``   writes ``{[5:0], staging[27:0]}`` to address ``[15:8]`` of the next plan
+0x3         ``PLAN_COMMIT``  commits the next plan with entry count ``[8:0]`` (0 to 256)
+0x4         ``ALIGN``        starts a new timeline with L = ``[10:0]`` + 1 (takes no slot)
+0x5         ``UW_LOW``       unique word bits ``[15:0]`` = ``[15:0]``
+0x6         ``UW_HIGH``      unique word bits ``[31:16]`` = ``[15:0]``
+0x7         ``PARAMS``       leak shift x = ``[3:0]``, UW threshold = ``[8:4]``
+0x8 to 0xF                   as ``NOP``
+==========  ===============  ========================================================================
 
 A configuration word takes effect for the beats that follow it. Configuration
 words are also taken before the first ``ALIGN`` after a reset, where no beat

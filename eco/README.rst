@@ -131,18 +131,18 @@ the frozen block under those rules before any change, as the ECO script's
 own extraction reads it; the other column is the whole sign-off of the ECO'd
 block (run eco-003, on the frozen block of run 021).
 
-=================================  ==============  ==============
-Figure                             Frozen block    After the ECO
-=================================  ==============  ==============
-Banned instances                   9,031           0
-Setup slack, SS                    +51.7 ps        +62.9 ps
-Hold slack, FF                     +5.6 ps         +8.6 ps
-Placed cells (taps and fill aside) 52,043          52,993
-VDD drop                           2.26%           2.26%
-Router markers                     0               0
-Frozen table (sign-off)            reference       6 of 6 unchanged
-Macros changed                     reference       0
-=================================  ==============  ==============
+===================================  ==============  ==============
+Figure                               Frozen block    After the ECO
+===================================  ==============  ==============
+Banned instances                     9,031           0
+Setup slack, SS                      +51.7 ps        +62.9 ps
+Hold slack, FF                       +5.6 ps         +8.6 ps
+Placed cells (taps and fill aside)   52,043          52,993
+VDD drop                             2.26%           2.26%
+Router markers                       0               0
+Frozen table (sign-off)              reference       6 of 6 unchanged
+Macros changed                       reference       0
+===================================  ==============  ==============
 
 The ECO swapped 9,031 banned instances and added 950 hold buffers, and
 resized cells where repair asked for it. Replacing the HB cells took delay off
