@@ -384,7 +384,7 @@ group's tie cell. In a fix:
   of a nearby chain hop, ``QN`` to the next ``SI`` and ``SE`` to ``scan_en``,
   which adds one inversion to that chain. Both new hops are timed in shift
   mode at FF, with the group's ``BUFx2`` as hold delay where needed, and the
-  test patterns are made again. A used spare flop off the chains fails the
+  chip's test patterns are made again. A used spare flop off the chains fails the
   project's scan checks.
 
 Timing budget
