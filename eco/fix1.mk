@@ -16,7 +16,7 @@ FIX_SYNTH   = $(FIX_DIR)/synth/$(TOP).v
 FIX_MIN_LAYER = M2
 FIX_MAX_LAYER = M7
 
-.PHONY: fix1 fix1-synth fix1-views fix1-signoff fix1-stage-bad-input
+.PHONY: fix1 fix1-synth fix1-views fix1-signoff fix1-stage-bad-input fix1-picture
 
 fix1: $(FIX_GDS)
 
@@ -169,3 +169,12 @@ fix1-stage-bad-input: $(ECO_DEF) $(ECO_VIEWS)/$(TOP).lef
 	else \
 	  echo "reach_5um: fails, but not on the group: $$(grep -m1 -i error $(FIX_DIR)/stage_bad/fix1.log)"; exit 1; \
 	fi
+
+# PICTURE
+# The used spares and the fix's nets over the routed block (doc/fix1_detail.png).
+fix1-picture: $(FIX_DEF)
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FIX_DEF) FIX_USED=$(FIX_DIR)/used_spares.txt \
+	  FLOW_IMAGE=$(CURDIR)/$(FIX_DIR)/$(TOP)_fix1_detail.png FLOW_LEFS='$(LAYOUT_LEFS)' \
+	  openroad -exit -no_init flow/fix_picture.tcl > $(FIX_DIR)/fix_picture.log 2>&1 \
+	  || { tail -20 $(FIX_DIR)/fix_picture.log; exit 1; }
+	grep '^fix picture' $(FIX_DIR)/fix_picture.log
