@@ -13,6 +13,68 @@ macros and about 52,000 placed cells, and the hub chip places four copies.
 
 `make picture` draws this floorplan and the routed block (`doc/layout_routed.png`) from the routed DEF.
 
+## Release 1.2
+
+Release 1.2 changes one rule of the unique-word search: a threshold of 0 now
+turns the search off, so a bank marks no hit after a core reset until a
+`PARAMS` word sets a threshold (`doc/interface.rst`, Unique-word
+correlator). Releases 1.0 and 1.1 marked every symbol from k = 16 as a hit
+at a threshold of 0. Release 1.1's base layers are released, so the change
+reaches the ECO'd block as a metal-only fix: five spare gates of one group
+(`spare_n14`) are rewired in front of the hit register and 12 nets are routed
+again, with no cell added, removed, moved or resized (`doc/plan.rst`,
+Threshold fix; `eco/README.rst`). The frozen RTL and scripts are release
+1.1's; `eco/fix1.patch` changes a copy of the RTL, model and bench, which is
+the design of the fix's sign-off (`signoff/str_bank_fix1.toml`).
+
+Release 1.2 is **not yet signed off**. The fix's whole sign-off (run 028)
+passed every check but `record`, which failed only because
+`runs/signoff.csv` has no row of `str_bank_fix1` yet. The record run of the
+fix and the release run, `make signoff` from an empty build folder for all
+three configurations, are open.
+
+![The threshold fix (run 028): the five used spares of group spare_n14 (top, highlighted) and the 12 nets whose pins changed (green) over the routed block, 13.6 by 11.7 um](doc/fix1_detail.png)
+
+- Masks to make again: M2, M3, M4, V1, V2 and V3. No layer below the first
+  metal changed (`make fix1-check-masks`, the mask list of the two GDS files).
+- The fixed block's abstract and timing models are equal to release 1.1's,
+  and its ports time as release 1.1's in context. The spare list marks the
+  five used spares; 47 of the 48 groups stay complete, and every register
+  still has two of them within 40 um.
+- The directed run `uw_threshold` fails on release 1.1's RTL and ECO'd
+  netlist, with 872 hits at a threshold of 0 and no other difference, and
+  passes on the changed copy and on the fixed netlist (`runs/027-threshold-case.rst`).
+
+| Target | Limit | Fixed block | Where measured |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 947 ps, 28 ps uncertainty | +58.4 ps (hit register +78.9 ps) | sign-off slack |
+| Decoder clock, setup at SS | 1,333 ps, 40 ps uncertainty | met | sign-off slack |
+| Hold at FF (and every corner) | 8 ps uncertainty | +9.8 ps | sign-off slack |
+| Input and output delays, scan ports | as release 1.1 | met, as release 1.1 in context | sign-off sdc, slack; own check `fix1-check-context` |
+| Base layers, outline, pins, pin order, ports, clock tree | unchanged from release 1.1 | unchanged | sign-off frozen |
+| Cells added, removed, resized, moved | 0 | 0 | sign-off goals |
+| Nets rerouted | at most the 12 whose pins changed | 12 | sign-off goals |
+| Layers below the first metal | unchanged | unchanged; 6 masks changed | own check `fix1-check-masks` |
+| SLVT share | at most 28% of cells | 0.91% | own check `fix1-check-vt` |
+| Static IR drop, each rail | 3% | met | sign-off ir |
+| Latency, last window sample to first FIFO write | at most 32 core cycles | 25 | own check `fix1-check-latency` |
+| Output rate, fully booked plan | at least 0.5 symbols a cycle | 0.500 | bench `workload`, sign-off goals |
+| Signal layers | M1 to M7 | met | sign-off routing |
+| Banned instances | 0 | 0 | own check `fix1-check-banned` |
+| Threshold 0 turns the search off | no hit at threshold 0 | met | bench, gate-level simulation, `fix1-check-case` |
+
+## Releases
+
+Each release is named by the commit at which `make signoff` signed it off,
+and `git checkout COMMIT && make signoff` rebuilds it from an empty build
+folder. Later commits of a release changed only documents and run records.
+
+| Release | Signed off at | Run | Configurations | Last commit of the release |
+|---|---|---|---|---|
+| 1.0 | `e56ce86` | 023 | `str_bank`, `str_bank_eco` | `f5093d8` |
+| 1.1 | `5229dd1` | 026 | `str_bank`, `str_bank_eco` (with spare cells) | `89d9971` |
+| 1.2 | open | open | `str_bank`, `str_bank_eco`, `str_bank_fix1` | open |
+
 ## Release 1.1
 
 Release 1.1 adds spare cells to the base layers, so that a fault found late
@@ -26,10 +88,12 @@ from an empty build folder and ran the whole sign-off of each configuration
 under the release bars (`signoff run --release`), and both gave SIGNOFF PASS,
 with every figure that run 025 had recorded repeated and the project's own
 checks passing for both (run 026, `runs/026-release-run.rst`).
-`signoff/pending` is empty. Release 1.1 is tag `v1.1`.
+`signoff/pending` is empty.
 
-- 48 spare groups of 18 cells, 864 spare cells in all (1.6% of the placed
-  cells), stand along both logic bands from end to end, more densely over
+- 48 spare groups of 18 cells, 864 spare cells in all (1.62% of the 53,252
+  placed standard cells of the ECO'd block with the spares, without macros,
+  fill, taps and decaps; share from the ECO'd block's spare check in run 026,
+  count from run 028), stand along both logic bands from end to end, more densely over
   control logic, and every register has two complete groups within 40 um
   (`doc/plan.rst`, Spare cells). Spares are no part of the function and are
   counted apart: the placed cell counts below leave them out.
@@ -56,7 +120,7 @@ checks passing for both (run 026, `runs/026-release-run.rst`).
 | Outline fixed at RTL freeze | die at most 36,957 um2 | 36,956 um2 | 36,956 um2 | sign-off goals, own check `check-frame` |
 | Signal layers | M1 to M7 | met | met | sign-off routing |
 | Banned instances after the ECO | 0 | 8,892 | 0 | own check `check_banned.py` |
-| Spare cells, two groups within 40 um of every register | 1% to 2% of placed cells | 864 (1.6%), second group at most 38.0 um | unchanged by the ECO | own check `check-spares` |
+| Spare cells, two groups within 40 um of every register | 1% to 2% of placed cells | 864 (1.62% of the ECO'd block's cells, run 026), second group at most 38.0 um | unchanged by the ECO | own check `check-spares` |
 
 Figures are from run 025, which run 026 repeated; `runs/025-release-1.1.rst`
 gives which moved from release 1.0 and why. Other figures of the frozen block:
@@ -71,6 +135,24 @@ macro views and the stated SRAM power, so they are estimates.
 ## Open points
 
 Nothing is open in `signoff/pending`. These weaknesses are known and listed:
+
+- The threshold fix's goal on rerouted nets has no margin: the router
+  rewired exactly the 12 nets whose pins changed. A rerun that also moved a
+  neighbour would fail the goal, and the stage itself only prints such
+  nets.
+- The hit register has no reset, so the fix stage cannot read its polarity
+  from the netlist as it does the threshold registers'; equivalence with the
+  changed copy proves it.
+- Where a `PARAMS` or unique-word change meets a burst, the copy's bench
+  accepts either setting's hit, switching once in k order. The window of
+  settings that a record may use rests on the case's own lag (12 rounds, 60
+  for bursts held by the output), and bursts are checked each on its own,
+  not against each other.
+- The copy's model still takes a configuration word in a dropped third beat,
+  which the RTL drops; it warns, so no case holds one.
+- The block ships no scan test patterns; the chip makes them, and must make
+  them again on the fixed netlist, whose five used spares add faults that
+  release 1.1's patterns do not test.
 
 - Two mutants survive within the bars. A bit of the CORDIC's last x update
   is read by no output. The scheduler's `push_slot == 2` term on carrier 0
@@ -107,14 +189,14 @@ Nothing is open in `signoff/pending`. These weaknesses are known and listed:
 
 ## Release 1.0
 
-Release 1.0 handed the ECO'd block to chip integration. It is tag `v1.0`
-(commit `f5093d8`), and `git checkout v1.0 && make signoff` rebuilds it and
-signs it off as it was. Both configurations are **signed off**: `make
+Release 1.0 handed the ECO'd block to chip integration. `git checkout
+e56ce86 && make signoff` rebuilds it and signs it off as it was (Releases
+above). Both configurations are **signed off**: `make
 signoff` at commit `e56ce86` rebuilt everything from an empty build folder and ran the whole sign-off of each configuration under the
 release bars (`signoff run --release`), and both gave SIGNOFF PASS, 30 and 31
 checks, with every recorded figure repeated (run 023; run 022 at commit
 `1e10058` before it, `runs/022-release.rst`). The project's own checks pass
-for both. `signoff/pending` is empty. Commits after `e56ce86` up to the tag
+for both. `signoff/pending` is empty. Commits after `e56ce86` up to `f5093d8`
 changed only documents and run records.
 
 - The frozen block is the RTL of commit `f03d608` through synthesis, layout and
@@ -160,13 +242,15 @@ figures are in `doc/integration.rst`.
 ## Using it
 
 ```
-make ci          # what CI runs: sign-off of sources and bench, the flow through placement, equivalence, early checks
+make ci          # what CI runs: sign-off of sources and bench, the flow through placement, equivalence, early checks, the fix's bench
 make             # the flow through placement
 make final       # on to the routed block and its GDS
 make views       # the frozen block's views: GDS, LEF, Liberty, netlist, SPEF, SDC
 make eco         # the kit update ECO on the frozen routed block
-make eco-views   # the ECO'd block's views, which the chip takes
-make signoff     # everything from an empty build folder: both configurations' sign-off and every own check
+make eco-views   # the ECO'd block's views
+make fix1        # release 1.2's metal-only threshold fix on the ECO'd routed block
+make fix1-views  # the fixed block's views, which the chip takes
+make signoff     # everything from an empty build folder: the three configurations' sign-off and every own check
 make bench       # the testbench runs on the RTL
 make checks      # the project's own checks on the frozen block
 ```
@@ -190,6 +274,7 @@ ASAP7 platform, OpenROAD, KLayout, Verilator, Icarus Verilog and Python 3.
 - `doc/design_review.rst`: the review findings and the runs that cover them.
 - `tests/README.rst`: the own checks and their failing inputs;
   `tests/faults/README.rst`: the release faults.
-- `eco/README.rst`: the kit update and how the ECO absorbs it.
+- `eco/README.rst`: the kit update and how the ECO absorbs it, and the
+  threshold fix of release 1.2.
 - `runs/`: the runs table, a record of each run that decided something, and
   excerpts of the sign-off reports in `runs/signoff/`.
