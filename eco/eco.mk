@@ -69,7 +69,7 @@ $(ECO_GDS): $(ECO_DEF)
 # platform's: the views that the chip takes.
 eco-views: $(ECO_VIEWS)/$(TOP).lef
 
-$(ECO_VIEWS)/$(TOP).lef: $(ECO_DEF) flow/views.tcl flow/mode_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) scripts/write_spares.tcl
+$(ECO_VIEWS)/$(TOP).lef: $(ECO_DEF) $(ECO_GDS) flow/views.tcl flow/mode_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) scripts/write_spares.tcl
 	rm -rf $(ECO_VIEWS) && mkdir -p $(ECO_VIEWS)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(ECO_VIEWS)/model.sdc
 	SIGNOFF_MODE=func PLATFORM_DIR=$(ECO_KIT) FLOW_DB=$(ECO_DIR)/$(TOP)_eco.odb VIEW_DIR=$(ECO_VIEWS) \
