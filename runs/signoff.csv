@@ -29,3 +29,18 @@ str_bank_eco,setup_slack_ns,0.058412
 str_bank_eco,synth_cells,43836
 str_bank_eco,timed_endpoints,52320
 str_bank_eco,wire_length_um,392635
+str_bank_fix1,bench_latency_port_cycles,30
+str_bank_fix1,bench_out_symbols_per_cycle,0.5
+str_bank_fix1,cell_area_um2,7984.66
+str_bank_fix1,core_area_um2,35922.8
+str_bank_fix1,die_area_um2,36956.2
+str_bank_fix1,excepted_endpoints,84
+str_bank_fix1,exceptions,11
+str_bank_fix1,hold_slack_ns,0.00982
+str_bank_fix1,max_delays_ns,0.947
+str_bank_fix1,period_ns,0.947
+str_bank_fix1,power_mw,116.959
+str_bank_fix1,setup_slack_ns,0.058412
+str_bank_fix1,synth_cells,43745
+str_bank_fix1,timed_endpoints,52320
+str_bank_fix1,wire_length_um,392677
