@@ -44,3 +44,4 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 027,bench,,,,,,,,,,,directed run uw_threshold: 872 hits at threshold 0 fail on the release 1.1 RTL and ECO'd netlist; the release 1.2 copy passes lock design bench coverage mutants and 5 of 5 faults; the fixed netlist passes 13 of 13 runs
 028,eco,43745,9802,53252,57.1,0.91,58.4,0,9.8,,0,threshold fix on release 1.1's ECO'd block: spare group spare_n14 rewired in 24 s; 12 nets rerouted; whole sign-off of str_bank_fix1 passed 30 checks and failed only record (no row yet); 11 of 11 own checks pass
 029,signoff,43745,9802,53252,57.1,0.91,58.4,0,9.8,,0,threshold fix at commit 8f09e1e from an empty build folder: whole run of str_bank_fix1 with --record: SIGNOFF PASS (30 checks); 15 figures written to runs/signoff.csv; goals cells 0 and nets_rerouted 12 of 12; frozen 0 changes
+030,signoff,43745,9802,53252,57.1,0.91,58.4,0,9.8,,0,make signoff at commit 2c45af8 from an empty build folder in 79 min: SIGNOFF PASS for str_bank (30) and str_bank_eco (31) and str_bank_fix1 (31) under --release; record 17 of 17 each against runs 025 and 029; own checks pass for all three; masks M2 M3 M4 V1 V2 V3; release 1.2

@@ -27,17 +27,23 @@ Threshold fix; `eco/README.rst`). The frozen RTL and scripts are release
 1.1's; `eco/fix1.patch` changes a copy of the RTL, model and bench, which is
 the design of the fix's sign-off (`signoff/str_bank_fix1.toml`).
 
-Release 1.2 is **not yet signed off**. The fix's whole sign-off (run 028)
-passed every check but `record`, which failed only because
-`runs/signoff.csv` has no row of `str_bank_fix1` yet. The record run of the
-fix and the release run, `make signoff` from an empty build folder for all
-three configurations, are open.
+All three configurations are **signed off** for release 1.2: `make
+signoff` at commit `2c45af8` rebuilt everything from an empty build folder,
+the frozen block, the ECO and the threshold fix, and ran the whole sign-off
+of `str_bank`, `str_bank_eco` and `str_bank_fix1` under the release bars
+(`signoff run --release`). Each gave SIGNOFF PASS (30, 31 and 31 checks),
+with every recorded figure repeated: the fix's against run 029, which
+recorded them with `--record` in a run of its own. The project's own checks
+passed for all three, the fix's 11 among them (run 030,
+`runs/030-release-1.2.rst`). `signoff/pending` is empty. Figures in this
+section are from run 030 unless a run is named.
 
 ![The threshold fix (run 028): the five used spares of group spare_n14 (top, highlighted) and the 12 nets whose pins changed (green) over the routed block, 13.6 by 11.7 um](doc/fix1_detail.png)
 
 - Masks to make again: M2, M3, M4, V1, V2 and V3. No layer below the first
   metal changed (`make fix1-check-masks`, the mask list of the two GDS files).
-- The fixed block's abstract and timing models are equal to release 1.1's,
+- The fixed block's abstract, timing models and mode SDCs are byte for byte
+  release 1.1's (compared by hand on run 030's build),
   and its ports time as release 1.1's in context. The spare list marks the
   five used spares; 47 of the 48 groups stay complete, and every register
   still has two of them within 40 um.
@@ -47,7 +53,7 @@ three configurations, are open.
 
 | Target | Limit | Fixed block | Where measured |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 947 ps, 28 ps uncertainty | +58.4 ps (hit register +78.9 ps) | sign-off slack |
+| Core clock, setup at SS with 5% OCV | 947 ps, 28 ps uncertainty | +58.4 ps (hit register +78.9 ps, run 028) | sign-off slack |
 | Decoder clock, setup at SS | 1,333 ps, 40 ps uncertainty | met | sign-off slack |
 | Hold at FF (and every corner) | 8 ps uncertainty | +9.8 ps | sign-off slack |
 | Input and output delays, scan ports | as release 1.1 | met, as release 1.1 in context | sign-off sdc, slack; own check `fix1-check-context` |
@@ -56,7 +62,7 @@ three configurations, are open.
 | Nets rerouted | at most the 12 whose pins changed | 12 | sign-off goals |
 | Layers below the first metal | unchanged | unchanged; 6 masks changed | own check `fix1-check-masks` |
 | SLVT share | at most 28% of cells | 0.91% | own check `fix1-check-vt` |
-| Static IR drop, each rail | 3% | met | sign-off ir |
+| Static IR drop, each rail | 3% | 2.26% | sign-off ir |
 | Latency, last window sample to first FIFO write | at most 32 core cycles | 25 | own check `fix1-check-latency` |
 | Output rate, fully booked plan | at least 0.5 symbols a cycle | 0.500 | bench `workload`, sign-off goals |
 | Signal layers | M1 to M7 | met | sign-off routing |
@@ -73,7 +79,7 @@ folder. Later commits of a release changed only documents and run records.
 |---|---|---|---|---|
 | 1.0 | `e56ce86` | 023 | `str_bank`, `str_bank_eco` | `f5093d8` |
 | 1.1 | `5229dd1` | 026 | `str_bank`, `str_bank_eco` (with spare cells) | `89d9971` |
-| 1.2 | open | open | `str_bank`, `str_bank_eco`, `str_bank_fix1` | open |
+| 1.2 | `2c45af8` | 030 | `str_bank`, `str_bank_eco`, `str_bank_fix1` (threshold fix) | this commit |
 
 ## Release 1.1
 
@@ -92,8 +98,7 @@ checks passing for both (run 026, `runs/026-release-run.rst`).
 
 - 48 spare groups of 18 cells, 864 spare cells in all (1.62% of the 53,252
   placed standard cells of the ECO'd block with the spares, without macros,
-  fill, taps and decaps; share from the ECO'd block's spare check in run 026,
-  count from run 028), stand along both logic bands from end to end, more densely over
+  fill, taps and decaps, by the ECO'd block's spare check in run 030), stand along both logic bands from end to end, more densely over
   control logic, and every register has two complete groups within 40 um
   (`doc/plan.rst`, Spare cells). Spares are no part of the function and are
   counted apart: the placed cell counts below leave them out.
@@ -120,7 +125,7 @@ checks passing for both (run 026, `runs/026-release-run.rst`).
 | Outline fixed at RTL freeze | die at most 36,957 um2 | 36,956 um2 | 36,956 um2 | sign-off goals, own check `check-frame` |
 | Signal layers | M1 to M7 | met | met | sign-off routing |
 | Banned instances after the ECO | 0 | 8,892 | 0 | own check `check_banned.py` |
-| Spare cells, two groups within 40 um of every register | 1% to 2% of placed cells | 864 (1.62% of the ECO'd block's cells, run 026), second group at most 38.0 um | unchanged by the ECO | own check `check-spares` |
+| Spare cells, two groups within 40 um of every register | 1% to 2% of placed cells | 864 (1.62% of the ECO'd block's cells, run 030), second group at most 38.0 um | unchanged by the ECO | own check `check-spares` |
 
 Figures are from run 025, which run 026 repeated; `runs/025-release-1.1.rst`
 gives which moved from release 1.0 and why. Other figures of the frozen block:
