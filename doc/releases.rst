@@ -1,0 +1,487 @@
+Releases
+========
+
+Three releases of ``str_bank`` have been signed off for the hub chip, all at
+1.056 GHz. Release 1.0 delivered the frozen block and the ECO'd block that
+absorbs the late kit update. Release 1.1 added spare cells to the base layers,
+and release 1.2 used five of them for a metal-only fix of the unique-word
+threshold.
+
+A release is named by the commit at which ``make signoff`` signed it off, so
+``git checkout COMMIT && make signoff`` rebuilds it from an empty build
+folder. Later commits of a release changed only documents and run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 45 25
+
+   * - Release
+     - Signed off at
+     - Run
+     - Configurations
+     - Last commit of the release
+   * - 1.0
+     - ``e56ce86``
+     - 023
+     - ``str_bank``, ``str_bank_eco``
+     - ``f5093d8``
+   * - 1.1
+     - ``5229dd1``
+     - 026
+     - ``str_bank``, ``str_bank_eco`` (with spare cells)
+     - ``89d9971``
+   * - 1.2
+     - ``2c45af8``
+     - 030
+     - ``str_bank``, ``str_bank_eco``, ``str_bank_fix1`` (threshold fix)
+     - ``ea2d013``
+
+Every release was signed off the same way. ``make signoff`` rebuilt every
+configuration from an empty build folder and ran its whole sign-off under
+the release bars (``signoff run --release``), which repeat every recorded
+figure. Only SIGNOFF PASS for every configuration, with the project's own
+checks passing, makes a release, and ``signoff/pending`` was empty each time.
+
+Timing through the SRAMs, their power and the IR drop rest on the kit's
+typical-only macro views and on the specification's SRAM power, so those
+figures are estimates in every release.
+
+Release 1.0
+-----------
+
+Release 1.0 handed the ECO'd block to chip integration. It has two
+configurations:
+
+- The frozen block is the RTL of commit ``f03d608`` taken through synthesis,
+  layout and sign-off (``signoff/str_bank.toml``). It is the baseline.
+- The ECO'd block is the frozen routed block after the late kit update
+  (``signoff/str_bank_eco.toml``, ``eco/``). The chip takes its views
+  (``make eco-views``, ``integration.rst``).
+
+``make signoff`` at commit ``e56ce86`` gave SIGNOFF PASS for both, with 30
+and 31 checks and every recorded figure repeated (run 023). Run 022 had done
+the same at commit ``1e10058`` before it (``runs/022-release.rst``). The
+project's own checks passed for both. Commits after ``e56ce86`` up to
+``f5093d8`` changed only documents and run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 20 16 22
+
+   * - Target
+     - Limit
+     - Frozen block
+     - ECO'd block
+     - Where measured
+   * - Core clock, setup at SS with 5% OCV
+     - 947 ps, 28 ps uncertainty
+     - +75.2 ps
+     - +62.9 ps
+     - sign-off slack
+   * - Decoder clock, setup at SS
+     - 1,333 ps, 40 ps uncertainty
+     - met
+     - met
+     - sign-off slack
+   * - Hold at FF (and every corner)
+     - 8 ps uncertainty
+     - +5.1 ps
+     - +8.6 ps
+     - sign-off slack
+   * - Input delay from the channelizer
+     - 360 ps
+     - met
+     - met
+     - sign-off sdc, slack, context check
+   * - Output delay to the decoder array
+     - 600 ps
+     - met
+     - met
+     - sign-off sdc, slack, context check
+   * - Scan ports and ``scan_en`` in shift mode
+     - 4 ns tester budget
+     - met (``scan_en`` +4.86 ns setup, +28 ps hold)
+     - met
+     - sign-off slack, shift mode
+   * - SLVT share
+     - at most 28% of cells
+     - 0.62%
+     - 0.61%
+     - own check ``check-vt``
+   * - Static IR drop, each rail
+     - 3%
+     - 2.26% VDD, 1.49% VSS
+     - 2.26% VDD, 1.30% VSS
+     - sign-off ir
+   * - Latency, last window sample to first FIFO write
+     - at most 32 core cycles
+     - 25 (30 port to port)
+     - unchanged logic
+     - own check ``check-latency``, bench
+   * - Output rate, fully booked plan
+     - at least 0.5 symbols a cycle
+     - 0.500
+     - 0.500
+     - bench ``workload``, sign-off goals
+   * - Utilization at the outline
+     - 53%
+     - 52.7% at synthesis, 56.3% routed
+     - 56.9% routed
+     - own check ``check-floorplan``, sign-off placement
+   * - Outline fixed at RTL freeze
+     - die at most 36,957 um2
+     - 36,956 um2
+     - 36,956 um2
+     - sign-off goals
+   * - Signal layers
+     - M1 to M7
+     - met
+     - met
+     - sign-off routing
+   * - Banned instances after the ECO
+     - 0
+     - 9,031
+     - 0
+     - own check ``check_banned.py``
+
+The frozen block's figures come from run 021 and the ECO'd block's from run
+eco-003. Both runs used the build of commit ``2eb54d1``, and runs 022 and 023
+repeated them exactly from an empty build folder (``runs/runs.csv``,
+``runs/signoff/``).
+
+Other figures of the frozen block from the same runs:
+
+- 52,043 placed cells and 0 router markers
+- DRC with no marker beyond a stock block's, and LVS clean
+- port skew 18.7 ps and clock slew 23.4 ps at TT
+- 116.2 mW on the workload at TT, 99.9 mW of it in the SRAMs by sign-off's
+  power check
+- coverage of 100% of lines and branches, mutants 28 of 30 killed (20 of 20
+  in control logic), and the four release faults caught by the bench
+
+The clock tree is designed (``flow/clock_tree.tcl``, ``flow/sram_clock.tcl``,
+``plan.rst``, Clock tree). A kept trunk runs from the west pin to the centre
+with a balanced tree below it, and the SRAMs have a tree of their own that
+clocks every SRAM 84 to 100 ps ahead of its registers at SS. ``make
+check-clock-tree`` measures it, and the chip's figures are in
+``integration.rst``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells to the base layers, so that a fault found late
+can be fixed by a change of metal and vias alone. The function, the RTL
+(commit ``f03d608``), the constraints, the macro and pin placement, the power
+grid and the clock tree scripts are release 1.0's. The trunk buffers now take
+the site width and row height from the rows, which places them as before
+(``design_review.rst``, L8).
+
+- 48 spare groups of 18 cells, 864 spare cells in all, stand along both logic
+  bands from end to end, more densely over control logic. Every register has
+  two complete groups within 40 um (``plan.rst``, Spare cells).
+- The 864 spares are 1.62% of the 53,252 placed standard cells of the ECO'd
+  block with the spares, without macros, fill, taps and decaps, by the ECO'd
+  block's spare check in run 030.
+- Spares are no part of the function and are counted apart. The placed cell
+  counts of this section leave them out.
+- The views carry the spares and list them (``str_bank_spares.csv``), with
+  each group's nearest clock and reset nets (``str_bank_spare_groups.csv``).
+  ``integration.rst`` describes how a metal-only fix uses them.
+- The outline, the pins and all 20 macros are as in release 1.0 (``make
+  check-frame``), and the kit update ECO leaves every spare as it was
+  (``make eco-check-spares``).
+
+``make signoff`` at commit ``5229dd1`` gave SIGNOFF PASS for both
+configurations, with every figure that run 025 had recorded repeated and the
+project's own checks passing for both (run 026,
+``runs/026-release-run.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 20 16 22
+
+   * - Target
+     - Limit
+     - Frozen block
+     - ECO'd block
+     - Where measured
+   * - Core clock, setup at SS with 5% OCV
+     - 947 ps, 28 ps uncertainty
+     - +98.6 ps
+     - +58.4 ps
+     - sign-off slack
+   * - Decoder clock, setup at SS
+     - 1,333 ps, 40 ps uncertainty
+     - met
+     - met
+     - sign-off slack
+   * - Hold at FF (and every corner)
+     - 8 ps uncertainty
+     - +6.4 ps
+     - +9.8 ps
+     - sign-off slack
+   * - Input delay from the channelizer
+     - 360 ps
+     - met
+     - met
+     - sign-off sdc, slack, context check
+   * - Output delay to the decoder array
+     - 600 ps
+     - met
+     - met
+     - sign-off sdc, slack, context check
+   * - Scan ports and ``scan_en`` in shift mode
+     - 4 ns tester budget
+     - met
+     - met
+     - sign-off slack, shift mode
+   * - SLVT share
+     - at most 28% of cells
+     - 0.92%
+     - 0.91%
+     - own check ``check-vt``
+   * - Static IR drop, each rail
+     - 3%
+     - 2.26% VDD, 1.19% VSS
+     - 2.26% VDD, 1.20% VSS
+     - sign-off ir
+   * - Latency, last window sample to first FIFO write
+     - at most 32 core cycles
+     - 25 (30 port to port)
+     - unchanged logic
+     - own check ``check-latency``, bench
+   * - Output rate, fully booked plan
+     - at least 0.5 symbols a cycle
+     - 0.500
+     - 0.500
+     - bench ``workload``, sign-off goals
+   * - Utilization at the outline
+     - 53%
+     - 52.7% at synthesis, 56.6% routed
+     - 57.1% routed
+     - own check ``check-floorplan``, sign-off placement
+   * - Outline fixed at RTL freeze
+     - die at most 36,957 um2
+     - 36,956 um2
+     - 36,956 um2
+     - sign-off goals, own check ``check-frame``
+   * - Signal layers
+     - M1 to M7
+     - met
+     - met
+     - sign-off routing
+   * - Banned instances after the ECO
+     - 0
+     - 8,892
+     - 0
+     - own check ``check_banned.py``
+   * - Spare cells, two groups within 40 um of every register
+     - 1% to 2% of placed cells
+     - 864 (1.62% of the ECO'd block's cells, run 030), second group at
+       most 38.0 um
+     - unchanged by the ECO
+     - own check ``check-spares``
+
+The figures come from run 025, which run 026 repeated, except where another
+run is named. ``runs/025-release-1.1.rst`` gives which of them moved from
+release 1.0 and why.
+
+Other figures of the frozen block from run 025:
+
+- 51,750 placed cells and 864 spare cells, 0 router markers
+- DRC with no marker beyond a stock block's, and LVS clean
+- port skew 13.8 ps and clock slew 27.8 ps at TT
+- 116.4 mW on the workload at TT, 99.9 mW of it in the SRAMs by sign-off's
+  power check
+- coverage of 100% of lines and branches, mutants 28 of 30 killed (20 of 20
+  in control logic), and the four release faults caught by the bench
+
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of the unique-word search. A threshold of 0 now
+turns the search off, so a bank marks no hit after a core reset until a
+``PARAMS`` word sets a threshold (``interface.rst``, Unique-word
+correlator). Releases 1.0 and 1.1 marked every symbol from k = 16 as a hit
+at a threshold of 0.
+
+Release 1.1's base layers were already released, so the change reaches the
+ECO'd block as a metal-only fix. Five spare gates of group ``spare_n14`` are
+rewired in front of the hit register and 12 nets are routed again. No cell is
+added, removed, moved or resized (``plan.rst``, Threshold fix, and
+``eco/README.rst``). The frozen RTL and scripts stay release 1.1's.
+``eco/fix1.patch`` changes a copy of the RTL, model and bench, and that copy
+is the design of the fix's sign-off (``signoff/str_bank_fix1.toml``).
+
+``make signoff`` at commit ``2c45af8`` rebuilt the frozen block, the ECO and
+the threshold fix from an empty build folder and ran the whole sign-off of
+``str_bank``, ``str_bank_eco`` and ``str_bank_fix1``. Each gave SIGNOFF PASS
+(30, 31 and 31 checks) with every recorded figure repeated. The fix's figures
+were compared with run 029, which recorded them with ``--record`` in a run of
+its own. The project's own checks passed for all three, the fix's 11 among
+them (run 030, ``runs/030-release-1.2.rst``). Figures in this section are
+from run 030 unless another run is named.
+
+.. figure:: fix1_detail.png
+   :width: 60%
+
+   The threshold fix (run 028). The five used spares of group
+   ``spare_n14`` (top, highlighted) and the 12 nets whose pins changed
+   (green) are drawn over the routed block in a window of 13.6 by 11.7 um.
+
+- Six masks are made again: M2, M3, M4, V1, V2 and V3. No layer below the
+  first metal changed (``make fix1-check-masks``, which compares the mask
+  lists of the two GDS files).
+- The fixed block's abstract, timing models and mode SDCs are byte for byte
+  release 1.1's (compared by hand on run 030's build), and its ports time as
+  release 1.1's in context.
+- The spare list marks the five used spares. 47 of the 48 groups stay
+  complete, and every register still has two of them within 40 um.
+- The directed run ``uw_threshold`` fails on release 1.1's RTL and ECO'd
+  netlist, with 872 hits at a threshold of 0 and no other difference. It
+  passes on the changed copy and on the fixed netlist
+  (``runs/027-threshold-case.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 26 26
+
+   * - Target
+     - Limit
+     - Fixed block
+     - Where measured
+   * - Core clock, setup at SS with 5% OCV
+     - 947 ps, 28 ps uncertainty
+     - +58.4 ps (hit register +78.9 ps, run 028)
+     - sign-off slack
+   * - Decoder clock, setup at SS
+     - 1,333 ps, 40 ps uncertainty
+     - met
+     - sign-off slack
+   * - Hold at FF (and every corner)
+     - 8 ps uncertainty
+     - +9.8 ps
+     - sign-off slack
+   * - Input and output delays, scan ports
+     - as release 1.1
+     - met, as release 1.1 in context
+     - sign-off sdc, slack, own check ``fix1-check-context``
+   * - Base layers, outline, pins, pin order, ports, clock tree
+     - unchanged from release 1.1
+     - unchanged
+     - sign-off frozen
+   * - Cells added, removed, resized, moved
+     - 0
+     - 0
+     - sign-off goals
+   * - Nets rerouted
+     - at most the 12 whose pins changed
+     - 12
+     - sign-off goals
+   * - Layers below the first metal
+     - unchanged
+     - unchanged, 6 masks changed
+     - own check ``fix1-check-masks``
+   * - SLVT share
+     - at most 28% of cells
+     - 0.91%
+     - own check ``fix1-check-vt``
+   * - Static IR drop, each rail
+     - 3%
+     - 2.26%
+     - sign-off ir
+   * - Latency, last window sample to first FIFO write
+     - at most 32 core cycles
+     - 25
+     - own check ``fix1-check-latency``
+   * - Output rate, fully booked plan
+     - at least 0.5 symbols a cycle
+     - 0.500
+     - bench ``workload``, sign-off goals
+   * - Signal layers
+     - M1 to M7
+     - met
+     - sign-off routing
+   * - Banned instances
+     - 0
+     - 0
+     - own check ``fix1-check-banned``
+   * - Threshold 0 turns the search off
+     - no hit at threshold 0
+     - met
+     - bench, gate-level simulation, ``fix1-check-case``
+
+Known weaknesses
+----------------
+
+These weaknesses of the released blocks are known. None of them stands in
+``signoff/pending``.
+
+Threshold fix
+~~~~~~~~~~~~~
+
+- The fix's goal on rerouted nets has no margin. The router rewired exactly
+  the 12 nets whose pins changed, so a rerun that also moved a neighbour
+  would fail the goal, and the fix stage itself only prints such nets.
+- The hit register has no reset, so the fix stage cannot read its polarity
+  from the netlist as it does for the threshold registers. Equivalence with
+  the changed copy proves it.
+- Where a ``PARAMS`` or unique-word change meets a burst, the copy's bench
+  accepts either setting's hit, switching once in k order. The window of
+  settings that a record may use rests on the case's own lag (12 rounds, or
+  60 for bursts held by the output), and bursts are checked each on its own,
+  not against each other.
+- The copy's model still takes a configuration word in a dropped third beat,
+  which the RTL drops. The model warns, so no case holds one.
+- The block ships no scan test patterns. The chip makes them, and must make
+  them again on the fixed netlist, because its five used spares add faults
+  that release 1.1's patterns do not test.
+
+Verification
+~~~~~~~~~~~~
+
+- Two mutants survive within the bars. A bit of the CORDIC's last x update is
+  read by no output. The scheduler's ``push_slot == 2`` term on carrier 0
+  needs a head context 128 rounds behind, which the overrun rule has already
+  abandoned, so no run reaches it. A third mutant, a ``count != 0`` term of
+  the scheduler's free flag, was proved equivalent in run 021 but left
+  undecided in a shorter run.
+- The directed run ``estimate_queue`` makes two estimates of one carrier meet
+  by an ``out_ready`` release chosen in simulation. A later timing change in
+  the RTL could lose that meeting without failing the run.
+- Timing-dependent outcomes (records lost at a reset, the cut of an abandoned
+  burst) are checked by rule, not bit for bit. The skew between two
+  synchronizers at a core reset is covered only by the structure of the FIFO
+  handshake.
+- The RTL changed after the freeze (commit ``f03d608``), because the new
+  directed run ``dense_walk`` failed on it (``plan.rst``, RTL freeze).
+
+Layout
+~~~~~~
+
+- Hold at FF is +6.4 ps on the frozen block, on a scan hop repaired with a
+  5 ps margin. A chip that times the block flat may see a few ps less.
+- In release 1.0's build, hold repair put delay cells before 48 SRAM input
+  pins (112 on the stock tree). The early SRAM clock does not remove them all.
+- The bump array over the block is our assumption, written in
+  ``integration.rst``. The block's share of the drop is 2.5%.
+
+Spare cells
+~~~~~~~~~~~
+
+- The spares' 40 um reach holds for a fix that taps a register or a gate no
+  weaker than the spares. A fix that must drive from a weak gate (an
+  ``xp33`` cell) reaches 16 um for the same delay, or needs the slack.
+- Only four groups, at the west end, have a ``dec_clk`` leaf within the
+  reach, and the reset tree lies up to 65 um from the east-end groups. A fix
+  there must time its reset leg on its own (``plan.rst``, Flops in use).
+- The reach is held on registers. The south-east corner of the core, where
+  no register stands, has its second group 40.6 um away.
+
+Sign-off
+~~~~~~~~
+
+- The sign-off command refuses ``--record`` in a release run. The figures
+  that a release run compares are therefore recorded by whole runs of their
+  own, on run 025's build for release 1.1 (repeated by run 026) and in run
+  029 for the fix.
