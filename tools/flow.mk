@@ -25,7 +25,7 @@ endef
 # the router's own stricter check runs and its finish step mends what it
 # finds (route_finish.tcl).
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
          WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
          FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) \
          OPENROAD_EXE=$(PNR) PNR_TOOL=laypnr \
