@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 reviews that had no part in writing it. Each finding below came with a failing
 case worked through the plan: R1 to R11 from the first review, S1 to S5 from a
-later review of the plan, L1 to L11 from reviews of the signed-off layout, and
+later review of the plan, L1 to L12 from reviews of the signed-off layout, and
 P1 to P8 from a review of the spare cell plan before its script was written.
 The last column names the testbench run (``+test=NAME``), assertion or flow run
 that covers the finding. Its state is in ``tb/pending`` and
@@ -281,6 +281,28 @@ reads a block before it accepts it.
      - Moved to ``tests/cases/check_frame/``, with its generator named in
        its first lines.
      - ``make check-frame``
+   * - L12
+     - The README of release 1.2 is 18.5 KB, with three targets tables and
+       two pictures, so a reader must search it for what the chip takes.
+     - medium
+     - The README is cut to the design, one small layout picture, one
+       targets table with the 1.056 GHz block of release 1.2
+       (``str_bank_fix1``) and the 1.2 GHz grade (``str_bank_1200``) side by
+       side, the releases by commit and run, the build, the tools and the
+       open points. The history of releases 1.0 to 1.2 moves to
+       ``releases.rst``.
+     - README as cut with this row, checked by reading
+   * - L13
+     - Run 030 says that the fixed block's abstract, its slow and fast
+       timing models and its func and shift SDCs equal release 1.1's ECO'd
+       block's byte for byte, but they were compared by hand with ``cmp``.
+       No check repeats it, so a later metal fix that changed a view the
+       chip reads would pass its own checks.
+     - low
+     - ``fix1-check-views``, one of the fix's own checks, compares the five
+       views byte for byte, prints a line for each and fails when one
+       differs or is missing.
+     - ``make fix1-check-views``, ``make fix1-check-views-bad-input``
 
 Spare cell review
 -----------------

@@ -201,4 +201,10 @@ macros against release 1.0, the spare check with the fix's used spares, scan
 shift, the four-state runs (the copy's RTL, the fixed netlist and shift),
 latency on the copy's RTL, the clock tree with the kit update's rules, the
 timing model in context, the mask list against release 1.1's ECO'd GDS, and
-the directed threshold case on the fixed netlist.
+the directed threshold case on the fixed netlist. It also compares the fixed
+block's abstract, its slow and fast timing models and its two mode SDCs with
+release 1.1's ECO'd block's, byte for byte (``fix1-check-views``), and fails
+when one of them differs or is missing, because a fix in metal alone must not
+change what the chip reads. ``fix1-check-views-bad-input`` must see that
+comparison fail on a copy of the views with one byte changed and one view
+removed.

@@ -16,7 +16,7 @@ FIX_SYNTH   = $(FIX_DIR)/synth/$(TOP).v
 FIX_MIN_LAYER = M2
 FIX_MAX_LAYER = M7
 
-.PHONY: fix1 fix1-synth fix1-views fix1-signoff fix1-stage-bad-input fix1-picture
+.PHONY: fix1 fix1-synth fix1-views fix1-signoff fix1-stage-bad-input fix1-check-views-bad-input fix1-picture
 
 fix1: $(FIX_GDS)
 
@@ -84,9 +84,11 @@ $(FIX_VIEWS)/$(TOP).lef: $(FIX_DEF) $(FIX_GDS) flow/views.tcl flow/mode_sdc.tcl 
 # The release 1.1 checks on the fixed netlist and DEF, the changed copy's
 # RTL where a check reads RTL, the spare check with the fix's used spares,
 # the mask list against release 1.1's ECO'd GDS, and the directed threshold
-# case on the fixed netlist. Results stay in build/fix1.
+# case on the fixed netlist, and the hand-off views against release 1.1's
+# ECO'd block. Results stay in build/fix1.
 FIX_CHECKS = fix1-check-banned fix1-check-vt fix1-check-frame fix1-check-spares fix1-check-scan fix1-check-xprop \
-             fix1-check-latency fix1-check-clock-tree fix1-check-context fix1-check-masks fix1-check-case
+             fix1-check-latency fix1-check-clock-tree fix1-check-context fix1-check-masks fix1-check-case \
+             fix1-check-views
 
 .PHONY: fix1-checks $(FIX_CHECKS)
 
@@ -143,6 +145,35 @@ fix1-check-masks:
 fix1-check-case:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fix1-netlist-case NETLIST=$(FIX_NETLIST)
 
+# UNCHANGED VIEWS
+# A fix in metal and vias alone must leave the abstract, the timing models
+# and the mode SDCs that the chip reads exactly as release 1.1's ECO'd block
+# has them. A view missing on either side fails.
+VIEWS_BEFORE  ?= $(ECO_VIEWS)
+VIEWS_AFTER   ?= $(FIX_VIEWS)
+HANDOFF_VIEWS  = $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc
+
+# $(call compare_views,BEFORE,AFTER)
+define compare_views
+failed=0; \
+for view in $(HANDOFF_VIEWS); do \
+  if [ ! -f $(1)/$$view ]; then \
+    echo "$$view: missing in $(1)"; failed=$$((failed + 1)); \
+  elif [ ! -f $(2)/$$view ]; then \
+    echo "$$view: missing in $(2)"; failed=$$((failed + 1)); \
+  elif difference="$$(cmp $(1)/$$view $(2)/$$view 2>&1)"; then \
+    echo "$$view: equal"; \
+  else \
+    echo "$$view: differs, $${difference##*: }"; failed=$$((failed + 1)); \
+  fi; \
+done; \
+echo "$$failed of $(words $(HANDOFF_VIEWS)) views of $(2) differ from $(1) or are missing"; \
+[ $$failed -eq 0 ]
+endef
+
+fix1-check-views: $(FIX_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP).lef
+	@$(call compare_views,$(VIEWS_BEFORE),$(VIEWS_AFTER))
+
 # SIGN-OFF
 # The whole run on the fixed block, then its own checks. Each runs whatever
 # the other gives, and either failing fails.
@@ -168,6 +199,27 @@ fix1-stage-bad-input: $(ECO_DEF) $(ECO_VIEWS)/$(TOP).lef
 	  echo "reach_5um: fails, $$(grep -m1 'no complete spare group' $(FIX_DIR)/stage_bad/fix1.log)"; \
 	else \
 	  echo "reach_5um: fails, but not on the group: $$(grep -m1 -i error $(FIX_DIR)/stage_bad/fix1.log)"; exit 1; \
+	fi
+
+# A copy of the fix's views with one byte of the slow model changed (the
+# core_clk capacitance, 4.9224 to 4.9225 fF) and the shift SDC removed. The
+# comparison must fail and name both views.
+VIEWS_BAD = $(FIX_DIR)/views_bad
+
+fix1-check-views-bad-input: $(FIX_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP).lef
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@cp $(addprefix $(FIX_VIEWS)/,$(HANDOFF_VIEWS)) $(VIEWS_BAD)
+	@sed -i '0,/capacitance : 4.9224;/s//capacitance : 4.9225;/' $(VIEWS_BAD)/$(TOP)_slow.lib
+	@[ "$$(cmp -l $(FIX_VIEWS)/$(TOP)_slow.lib $(VIEWS_BAD)/$(TOP)_slow.lib | wc -l)" -eq 1 ] \
+	  || { echo "bad copy: the edit must change exactly one byte of $(TOP)_slow.lib"; exit 1; }
+	@rm $(VIEWS_BAD)/$(TOP)_shift.sdc
+	@log=$(VIEWS_BAD)/compare.log; \
+	if ( $(call compare_views,$(VIEWS_BEFORE),$(VIEWS_BAD)) ) > $$log 2>&1; then \
+	  cat $$log; echo "views_bad: passed, but must fail"; exit 1; \
+	elif grep -q '^$(TOP)_slow.lib: differs' $$log && grep -q '^$(TOP)_shift.sdc: missing' $$log; then \
+	  cat $$log; echo "views_bad: fails on $(TOP)_slow.lib and $(TOP)_shift.sdc, as it must"; \
+	else \
+	  cat $$log; echo "views_bad: fails, but not on $(TOP)_slow.lib and $(TOP)_shift.sdc"; exit 1; \
 	fi
 
 # PICTURE
