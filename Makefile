@@ -1,5 +1,6 @@
 TOP          = str_bank
 FLOW_BUILD   = build/flow
+FLOW_CONFIG  = flow/config.mk
 FLOW_THREADS = 8
 
 include flow/cells.mk
@@ -38,13 +39,14 @@ export PLATFORM_DIR
 SYNTH_DIR     = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 RESULTS       = $(FLOW_BUILD)/orfs/results/asap7/$(TOP)/base
-FLOORPLAN_INPUTS = flow/config.mk flow/cells.mk flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = $(FLOW_CONFIG) flow/config.mk flow/cells.mk flow/macros.tcl flow/pins.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl $(FUNC_SDC)
 
 # The kit update's banned cells also choose the clock tree's cells.
 include eco/eco.mk
 include eco/fix1_source.mk
 include eco/fix1.mk
+include flow/grade_1200.mk
 
 # SPARE CELLS
 # Placed after the first global placement (flow/spares.tcl), within a reach
@@ -53,10 +55,12 @@ export SPARE_GROUP    = $(CURDIR)/flow/spare_group.txt
 export SPARE_REACH    = $(CURDIR)/$(FLOW_BUILD)/spares/reach.tcl
 export SPARE_MANIFEST = $(CURDIR)/$(FLOW_BUILD)/spares/groups.txt
 
-$(SPARE_REACH): scripts/spare_reach.py $(SPARE_GROUP) $(ECO_KIT)/swaps.tcl $(FUNC_SDC)
+SPARE_REACH_SDC = $(FUNC_SDC)
+
+$(SPARE_REACH): scripts/spare_reach.py $(SPARE_GROUP) $(ECO_KIT)/swaps.tcl $(SPARE_REACH_SDC)
 	mkdir -p $(dir $@)
 	python3 scripts/spare_reach.py --liberty $(call kit_libs,LVT,SS) --group $(SPARE_GROUP) \
-	  --rc $(ECO_KIT)/setRC.tcl --sdc $(FUNC_SDC) --out $@ > $(FLOW_BUILD)/spares/reach.log \
+	  --rc $(ECO_KIT)/setRC.tcl --sdc $(SPARE_REACH_SDC) --out $@ > $(FLOW_BUILD)/spares/reach.log \
 	  || { cat $(FLOW_BUILD)/spares/reach.log; exit 1; }
 	grep FIGURE $(FLOW_BUILD)/spares/reach.log
 

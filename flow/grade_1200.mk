@@ -1,0 +1,68 @@
+# 1.2 GHZ GRADE
+# A new implementation of release 1.2's function with core_clk at 833 ps, on
+# the kit as updated, in the 1.056 GHz grade's slot. It runs the frozen
+# block's rules in a make of its own, which takes the grade's sources,
+# constraints, settings and build folder from its command line, so the
+# released configurations build exactly as before.
+GRADE_DIR       = build/grade_1200
+GRADE_BUILD     = $(GRADE_DIR)/flow
+GRADE_DESIGN    = $(GRADE_DIR)/design.json
+GRADE_FUNC_SDC  = constraints/func_1200.sdc
+GRADE_SHIFT_SDC = constraints/shift_1200.sdc
+GRADE_RTL      := $(FIX_RTL)
+GRADE_RESULTS   = $(GRADE_BUILD)/orfs/results/asap7/$(TOP)/base
+GRADE_DEF       = $(GRADE_BUILD)/$(TOP)_final.def
+GRADE_VIEWS     = $(GRADE_DIR)/views
+GRADE_PERIOD_NS = 0.833
+GRADE_PLATFORM  = $(GRADE_DIR)/platform
+
+# The banned list is read when a recipe runs, after eco-kit has derived it.
+# The spare groups are laid as in release 1.1, by the reach that the 1.056
+# GHz grade's period gives (doc/plan.rst, 1.2 GHz grade).
+GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+  FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/config_1200.mk PLATFORM_DIR=$(CURDIR)/$(GRADE_PLATFORM) \
+  FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) RTL='$(GRADE_RTL)' CHECK_RTL='$(GRADE_RTL)' \
+  VIEWS=$(GRADE_VIEWS) CHECK_DIR=$(GRADE_DIR)/checks SPARE_REACH_SDC=$(FUNC_SDC) \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE) $(shell cat $(ECO_KIT)/banned_cells.txt)'
+
+.PHONY: grade-source grade-platform grade-synth grade-place grade-final grade-views grade-early grade-signoff ci-grade
+
+# SOURCES
+# Release 1.2's patched copy (eco/fix1_source.mk), with the grade's clock
+# and flow in its design.json.
+grade-source: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(FIX_SRC)/design.json flow/grade_1200.mk
+	@mkdir -p $(@D)
+	python3 -c "import json, sys; \
+	  design = json.load(open(sys.argv[1])); \
+	  design['clocks'][0].update(period_ns=$(GRADE_PERIOD_NS), target_ns=$(GRADE_PERIOD_NS)); \
+	  design['flow'] = {'config': 'flow/config_1200.mk', 'sdc': ['$(GRADE_FUNC_SDC)']}; \
+	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $< $@
+	@echo "$@: core_clk $(GRADE_PERIOD_NS) ns, release 1.2 sources in $(FIX_SRC)"
+
+# KIT AS UPDATED
+# A copy of the platform, each file a link to the installed kit's but for
+# its wire values and extraction rules, which are the kit update's. Every
+# step of the flow then estimates and extracts with the scaled capacitance.
+grade-platform: $(GRADE_PLATFORM)/setRC.tcl
+
+$(GRADE_PLATFORM)/setRC.tcl: $(ECO_KIT)/swaps.tcl
+	rm -rf $(GRADE_PLATFORM)
+	mkdir -p $(GRADE_DIR)
+	cp -rs $(FLOW_HOME)/platforms/asap7 $(GRADE_PLATFORM)
+	rm $(GRADE_PLATFORM)/setRC.tcl $(GRADE_PLATFORM)/rcx_patterns.rules
+	cp $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules $(GRADE_PLATFORM)/
+
+# LAYOUT
+grade-synth: grade-source grade-platform
+	$(GRADE_MAKE) synth
+
+grade-place: grade-source grade-platform
+	$(GRADE_MAKE) place
+
+grade-final: grade-place
+	$(GRADE_MAKE) final
+
+grade-views: grade-final
+	$(GRADE_MAKE) views
