@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 reviews that had no part in writing it. Each finding below came with a failing
 case worked through the plan: R1 to R11 from the first review, S1 to S5 from a
-later review of the plan, L1 to L12 from reviews of the signed-off layout, and
+later review of the plan, L1 to L13 from reviews of the signed-off layout, and
 P1 to P8 from a review of the spare cell plan before its script was written.
 The last column names the testbench run (``+test=NAME``), assertion or flow run
 that covers the finding. Its state is in ``tb/pending`` and
