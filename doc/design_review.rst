@@ -291,7 +291,7 @@ reads a block before it accepts it.
        side, the releases by commit and run, the build, the tools and the
        open points. The history of releases 1.0 to 1.2 moves to
        ``releases.rst``.
-     - README as cut with this row, checked by reading
+     - README, cut to 6.2 KB, checked by reading
    * - L13
      - Run 030 says that the fixed block's abstract, its slow and fast
        timing models and its func and shift SDCs equal release 1.1's ECO'd
