@@ -564,3 +564,139 @@ Hold at FF           +38.0 ps      +41.7 ps
 The ``AND2x2`` costs most of the 29.5 ps. The block's worst setup (+58.4 ps)
 and hold (+9.8 ps) are elsewhere and did not move. 47 of the 48 groups stay
 complete, and every register still has two of them within the reach.
+
+1.2 GHz grade (release 2.0)
+---------------------------
+
+A second variant of the hub chip runs its channelizer at 2.4 GS/s, so its
+banks take ``core_clk`` at 1.2 GHz (833 ps), 37.5 Msym/s a carrier at 16
+carriers. The grade is release 1.2's function, threshold rule included,
+with the same ports, formats, configuration and testbench, in the slot that
+the chip keeps for the bank: the die, the pin sides, the pin order and the
+pin positions of release 1.0. It is a new implementation from synthesis,
+on the kit as updated. The 1.056 GHz grade and its releases stay as they
+are. Every other limit is the 1.056 GHz grade's (``dec_clk`` 1,333 ps, 360
+ps input and 600 ps output delay, SLVT share, drop, latency, output rate,
+signal layers), and the limits stand in ``signoff/str_bank_1200.limits.toml``.
+
+Build
+~~~~~
+
+The grade runs the frozen block's make rules in a make of its own
+(``flow/grade_1200.mk``), which names the grade's files on its command line,
+so the released configurations read nothing new.
+
+=====================  ==========================================================
+Input                  Grade
+=====================  ==========================================================
+Sources                release 1.2's patched copy, with ``core_clk`` at 0.833 ns
+                       in its ``design.json`` (``make grade-source``)
+Constraints            ``constraints/func_1200.sdc`` and ``shift_1200.sdc``: the
+                       1.056 GHz grade's, with the core period at 833 ps, which
+                       also bounds the resets and the crossings
+Flow settings          ``flow/config_1200.mk``, on top of ``flow/config.mk``
+Platform               a copy of the kit's, file by file a link to it, but for
+                       the kit update's ``setRC.tcl`` and extraction rules
+Build folder           ``build/grade_1200``
+=====================  ==========================================================
+
+The kit update is in force from synthesis on. Synthesis bars the banned
+cells, and so does every layout step that repairs timing. The floorplan and
+detailed placement steps of the flow repair without setting the flow's cell
+bar, so ``flow/dont_use.tcl`` sets it there first. In the 1.056 GHz grade
+these two steps put weak ``xp`` cells and ``INVx1`` into the block, and the
+kit update's ECO later swapped the banned ones. Every estimate in the flow,
+its extraction and sign-off's use the scaled capacitance. Floorplan, macro
+and pin placement, power grid, scan, spare cells, clock tree and SRAM clock
+tree are the same scripts, which derive their sizes from the floorplan and
+the cells that the kit allows when the grade is built.
+
+Baseline
+~~~~~~~~
+
+Release 1.2's fixed routed block, timed by sign-off with the grade's
+constraints and the kit update's extraction (run 031), misses setup by 55.6
+ps at SS. Hold at FF is +9.8 ps. The failing endpoints by path class, from
+``scripts/path_classes.tcl`` on sign-off's SS parasitics:
+
+====================  ==========  ========  ===========
+Path class            Worst (ps)  Failing   TNS (ps)
+====================  ==========  ========  ===========
+CORDIC stages         -55.7       66        -1,285.1
+Farrow                -45.1       12        -175.6
+Scheduler             -43.7       80        -1,100.9
+Correlator            -35.2       1         -35.2
+Egress                -32.1       2         -58.6
+Estimator (loop)      -7.8        11        -36.7
+Window read, SRAM     above +20     0         0
+====================  ==========  ========  ===========
+
+Every failing class is logic depth between registers of one unit. No path
+through a macro, and no port path, is within 20 ps of failing.
+
+Period budget
+~~~~~~~~~~~~~
+
+At 833 ps, after 28 ps of uncertainty, about 65 ps of scan-flop
+clock-to-output, 20 ps of setup and the 5% derate, about 680 ps are left for
+logic and wire at SS, against about 790 ps at 947 ps. The port budgets do
+not shrink with the period: the input register gets 833 - 360 - 28 = 445 ps
+for its pin-side wire and setup, and the output side stays on ``dec_clk``.
+
+====================  ================================  ===================================================
+Path class            At the 1.056 GHz block's build    Lever at 833 ps
+====================  ================================  ===================================================
+CORDIC stages         two 26-bit add steps, -55.7 ps    synthesis for 833 ps, then SLVT on what still fails
+Scheduler             position and head update, -43.7   synthesis, SLVT
+Farrow                13 x 10 multiply and add, -45.1   synthesis, SLVT
+Accumulator loop      one cycle by design, -7.8         synthesis, SLVT; the loop has no stage to give
+Window read           three-cycle read, met             none; macros stay where release 1.0 placed them
+SRAM inputs           write and address, met            SRAM clock lead as built for 947 ps
+Ports                 fixed budgets, met                register at the pins, as now
+====================  ================================  ===================================================
+
+The levers, in the order we use them:
+
+- Synthesis at 833 ps with the banned cells barred. The 1.056 GHz block's
+  adders and multiplier were mapped for 947 ps, and each failing class is
+  logic depth of that mapping.
+- SLVT within the cap. Repair may swap any cell to SLVT, as in the 1.056
+  GHz grade. The cap is 28% of cells, and we plan for at most 10% (about
+  5,000 cells), so that hold at FF and leakage stay near the 1.056 GHz
+  block's.
+- Placement. Floorplan, macro row, bands and density stay, because no class
+  that touches a macro or a port is near failing. Macros and spare groups
+  would move only where a path report called for it.
+- SRAM clock lead. The SRAM tree gives the macros 84 to 100 ps of lead at
+  SS. At 947 ps the write paths into the macros had 368 ps of slack and the
+  read paths 212 ps on the stock tree, so at 833 ps the lead still leaves
+  about 150 ps on the writes and gives the reads about 200 ps.
+- Useful skew on a leaf net, only where a class misses by a few ps after the
+  tree.
+- An RTL stage, only where a report shows that the levers above cannot close
+  a class. The latency is 25 of 32 cycles, so a stage in the CORDIC or the
+  Farrow (one cycle each) fits the budget. A stage in the accumulator loop
+  cannot help, because the loop closes in one cycle by design.
+
+Hold, drop and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+- Hold at FF. SLVT cells are faster at FF too, so each one on a short path
+  needs hold repair. Hold is repaired with the 1.056 GHz grade's 5 ps margin
+  after the tree, and most hold buffers sit on scan hops, whose length does
+  not depend on the period.
+- Drop. The stated SRAM power scales with the clock (2.28, 1.14 and 1.37
+  mW, 41.5 mW in all against 36.4), and the logic's switching power
+  scales with it. The 1.056 GHz block's 2.26% on VDD, at the FIFO macro in
+  the south-west corner, would become about 2.6% if everything scaled by
+  1200/1056. That is within the specification's 3% but above the 2.5% that
+  the integration notes give the block, so the grade's share is set from
+  its measured drop in ``integration.rst``. The grid stays, because the bump
+  array over the slot is the chip's and is the same for both grades.
+- Spare reach. Release 1.1 lays the groups for a reach of 40 um, at which a
+  fix's net adds at most 47 ps at SS (10% of 947 ps for a fix's two nets).
+  The grade lays them by the same rule and reach, so that a metal-only fix
+  works the same way on both grades. At 833 ps the same two nets take 11.4%
+  of the period. A reach derived at 10% of 833 ps would be 35.9 um, which
+  release 1.1's spacing does not give every register. The group count
+  follows the placed control logic, as in release 1.1.
