@@ -45,3 +45,8 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 028,eco,43745,9802,53252,57.1,0.91,58.4,0,9.8,,0,threshold fix on release 1.1's ECO'd block: spare group spare_n14 rewired in 24 s; 12 nets rerouted; whole sign-off of str_bank_fix1 passed 30 checks and failed only record (no row yet); 11 of 11 own checks pass
 029,signoff,43745,9802,53252,57.1,0.91,58.4,0,9.8,,0,threshold fix at commit 8f09e1e from an empty build folder: whole run of str_bank_fix1 with --record: SIGNOFF PASS (30 checks); 15 figures written to runs/signoff.csv; goals cells 0 and nets_rerouted 12 of 12; frozen 0 changes
 030,signoff,43745,9802,53252,57.1,0.91,58.4,0,9.8,,0,make signoff at commit 2c45af8 from an empty build folder in 79 min: SIGNOFF PASS for str_bank (30) and str_bank_eco (31) and str_bank_fix1 (31) under --release; record 17 of 17 each against runs 025 and 029; own checks pass for all three; masks M2 M3 M4 V1 V2 V3; release 1.2
+031,signoff,43745,9802,53252,57.1,0.91,-55.6,-2537.0,9.8,,,release 1.2's fixed block timed with the 1.2 GHz grade's constraints and the kit update's extraction: 161 endpoints miss; CORDIC scheduler and Farrow by logic depth; no macro or port path within 20 ps
+032,placement,43414,9802,,,,,,,,,1.2 GHz grade first try: spare script found no room at the south band's west end with the reach of 833 ps; spares laid by the 1.056 GHz grade's reach
+032,placement,43414,9802,,,,43.1,0,-17.2,,,second try: floorplan and detailed placement repairs put 13637 xp cells and 1572 INVx1 into the block; cell bar set in both steps
+032,route,43414,9802,52820,,1.02,14.8,0,6.5,,0,third try: no banned or xp cell at any stage; flow estimate after routing; synthesis 57 s placement 45 s tree to GDS 87 s
+032,signoff,43414,9802,52820,,1.02,34.0,0,6.2,,,sign-off slack clocks electrical pass on the grade's routed DEF; 51 spare groups; second group at most 37.8 um
