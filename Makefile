@@ -152,10 +152,11 @@ check-floorplan: $(FLOW_BUILD)/$(TOP)_placed.def
 # CI
 # Sources, bench, coverage and mutants, the flow through placement with its
 # checks, equivalence of the placed netlist with the RTL, the early sign-off
-# checks on its DEF, the floorplan check, and the bench of release 1.2's
-# changed copy. Every step runs, and the last
-# line counts them.
-CI_STEPS = ci-sources ci-flow equivalence early check-floorplan ci-fix1
+# checks on its DEF, the floorplan check, the bench of release 1.2's
+# changed copy, and the 1.2 GHz grade's sources and bench, its flow through
+# placement, its early checks and its floorplan check. Every step runs, and
+# the last line counts them.
+CI_STEPS = ci-sources ci-flow equivalence early check-floorplan ci-fix1 ci-grade grade-early grade-check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -216,8 +217,8 @@ $(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/views.tcl flow/mode_sdc.tcl $(F
 	ls -l $(VIEWS)
 
 # SIGN-OFF
-# From an empty build folder to GDS, the ECO and the threshold fix, then the
-# whole sign-off run of each configuration under the release bars, which
+# From an empty build folder to GDS, the ECO, the threshold fix and the 1.2
+# GHz grade, then the whole sign-off run of each configuration under the release bars, which
 # compare its figures with runs/signoff.csv, and our own checks. Each runs whatever the others
 # give, and any failing fails.
 SIGNOFF_FLAGS ?= --release
@@ -231,6 +232,7 @@ signoff:
 	$(MAKE) --no-print-directory context-check || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory fix1-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
 clean-flow:

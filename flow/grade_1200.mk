@@ -22,10 +22,12 @@ GRADE_PLATFORM  = $(GRADE_DIR)/platform
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
   FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/config_1200.mk PLATFORM_DIR=$(CURDIR)/$(GRADE_PLATFORM) \
   FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) RTL='$(GRADE_RTL)' CHECK_RTL='$(GRADE_RTL)' \
-  VIEWS=$(GRADE_VIEWS) CHECK_DIR=$(GRADE_DIR)/checks SPARE_REACH_SDC=$(FUNC_SDC) \
+  VIEWS=$(GRADE_VIEWS) CHECK_DIR=$(GRADE_DIR)/checks XPROP_DIR=$(GRADE_DIR)/checks/xprop \
+  CLOCK_DIR=$(GRADE_DIR)/checks/clock SPARE_REACH_SDC=$(FUNC_SDC) \
   SYNTH_DONT_USE='$(SYNTH_DONT_USE) $(shell cat $(ECO_KIT)/banned_cells.txt)'
 
-.PHONY: grade-source grade-platform grade-synth grade-place grade-final grade-views grade-early grade-signoff ci-grade
+.PHONY: grade-source grade-platform grade-synth grade-place grade-final grade-views grade-early grade-signoff ci-grade \
+        grade-checks grade-check-banned grade-check-context grade-check-floorplan grade-picture
 
 # SOURCES
 # Release 1.2's patched copy (eco/fix1_source.mk), with the grade's clock
@@ -66,3 +68,48 @@ grade-final: grade-place
 
 grade-views: grade-final
 	$(GRADE_MAKE) views
+
+# OWN CHECKS
+# The frozen block's own checks on the grade's build, with its RTL, SDC and
+# the kit update's extraction, then the banned cells and the timing model
+# in a top level at 833 ps. Each runs whatever the others give.
+grade-checks:
+	@failed=0; \
+	$(GRADE_MAKE) checks || failed=$$((failed + 1)); \
+	for check in grade-check-banned grade-check-context; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of 3 groups of the grade's own checks failed"; \
+	[ $$failed -eq 0 ]
+
+grade-check-banned:
+	python3 scripts/check_banned.py --banned $(ECO_KIT)/banned_cells.txt $(GRADE_DEF)
+
+grade-check-context:
+	$(GRADE_MAKE) context-check CONTEXT_VIEWS=$(GRADE_VIEWS) CONTEXT_DIR=$(GRADE_DIR)/context \
+	  CONTEXT_SDC=tests/context/top_1200.sdc
+
+# SIGN-OFF
+# The whole run on the grade's routed block, then its own checks.
+grade-signoff: grade-views
+	@status=0; \
+	signoff run signoff/$(TOP)_1200.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(GRADE_DIR)/signoff || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) grade-checks || status=1; \
+	exit $$status
+
+# CI
+# The grade's sources and bench, its constraints on its placed DEF, and its
+# placed design against the floorplan and scan targets.
+ci-grade: grade-source
+	signoff run signoff/$(TOP)_1200.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(GRADE_DIR)/signoff-bench
+
+grade-check-floorplan: grade-place
+	$(GRADE_MAKE) check-floorplan
+
+grade-early: grade-place
+	signoff run signoff/$(TOP)_1200.toml --early $(GRADE_BUILD)/$(TOP)_placed.def -j $(FLOW_THREADS) \
+	  --out $(GRADE_DIR)/signoff-early
+
+# PICTURE
+grade-picture: grade-final
+	$(GRADE_MAKE) picture

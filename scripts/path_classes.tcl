@@ -17,6 +17,10 @@ foreach path [concat $::env(CLASS_LIBS) [list $::env(CLASS_DB) $::env(CLASS_SDC)
   }
 }
 set corner $::env(CLASS_CORNER)
+set near 20
+if {[info exists ::env(CLASS_NEAR_PS)]} {
+  set near $::env(CLASS_NEAR_PS)
+}
 set out $::env(CLASS_OUT)
 file mkdir [file dirname $out]
 
@@ -90,7 +94,7 @@ proc path_class {start end} {
 set report [open $out w]
 foreach kind {max min} {
   set paths [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 \
-               -slack_max 20 -sort_by_slack]
+               -slack_max $near -sort_by_slack]
   set worst [dict create]
   set total [dict create]
   set count [dict create]
@@ -107,7 +111,7 @@ foreach kind {max min} {
       dict set total $class [expr {[value_of $total $class 0.0] + $slack}]
     }
   }
-  puts $report "$kind paths at $corner, endpoints within 20 ps of failing"
+  puts $report "$kind paths at $corner, endpoints within $near ps of failing"
   puts $report [format "%-34s %9s %11s %8s %8s" class worst_ps failing_tns failing near]
   foreach class [lsort [dict keys $worst]] {
     puts $report [format "%-34s %9.1f %11.1f %8d %8d" $class [expr {[dict get $worst $class]}] \
