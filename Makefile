@@ -39,7 +39,7 @@ export PLATFORM_DIR
 SYNTH_DIR     = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 RESULTS       = $(FLOW_BUILD)/orfs/results/asap7/$(TOP)/base
-FLOORPLAN_INPUTS = $(FLOW_CONFIG) flow/config.mk flow/cells.mk flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_HOOKS) flow/config.mk flow/cells.mk flow/macros.tcl flow/pins.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl $(FUNC_SDC)
 
 # The kit update's banned cells also choose the clock tree's cells.

@@ -8,5 +8,14 @@ export SDC_FILE = $(FLOW_ROOT)/constraints/func_1200.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 override export DONT_USE_CELLS = $(FLOW_DONT_USE) $(shell cat $(FLOW_BANNED_CELLS))
-export FOOTPRINT_TCL        = $(FLOW_ROOT)/flow/dont_use.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/dont_use.tcl
+
+# FLOORPLAN
+# Every signal pin where release 1.0's frame has it, the same slot as the
+# 1.056 GHz grade. The footprint script also sets the cell bar, which the
+# floorplan step's repair needs (flow/dont_use.tcl).
+export FRAME_PINS    = $(FLOW_ROOT)/tests/cases/check_frame/release-1.0/str_bank_frame.def
+export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/frame_pins.tcl
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/frame_pins_placed.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_ROOT)/flow/dont_use.tcl

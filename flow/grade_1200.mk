@@ -20,7 +20,8 @@ GRADE_PLATFORM  = $(GRADE_DIR)/platform
 # The spare groups are laid as in release 1.1, by the reach that the 1.056
 # GHz grade's period gives (doc/plan.rst, 1.2 GHz grade).
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
-  FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/config_1200.mk PLATFORM_DIR=$(CURDIR)/$(GRADE_PLATFORM) \
+  FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/config_1200.mk FLOW_HOOKS='flow/frame_pins.tcl flow/frame_pins_placed.tcl flow/dont_use.tcl' \
+  PLATFORM_DIR=$(CURDIR)/$(GRADE_PLATFORM) \
   FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) RTL='$(GRADE_RTL)' CHECK_RTL='$(GRADE_RTL)' \
   VIEWS=$(GRADE_VIEWS) CHECK_DIR=$(GRADE_DIR)/checks XPROP_DIR=$(GRADE_DIR)/checks/xprop \
   CLOCK_DIR=$(GRADE_DIR)/checks/clock SPARE_REACH_SDC=$(FUNC_SDC) \
