@@ -143,8 +143,10 @@ picture: $(FLOW_BUILD)/$(TOP)_final.def
 # FLOORPLAN AND SCAN CHECK
 # The placed design against the floorplan and scan targets, and its spare
 # groups against the flow's manifest.
+CHECK_CONFIG = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+
 check-floorplan: $(FLOW_BUILD)/$(TOP)_placed.def
-	CHECK_DEF=$< CHECK_LEFS='$(LAYOUT_LEFS)' CHECK_NETLIST=$(SYNTH_NETLIST) CHECK_CONFIG=flow/config.mk \
+	CHECK_DEF=$< CHECK_LEFS='$(LAYOUT_LEFS)' CHECK_NETLIST=$(SYNTH_NETLIST) CHECK_CONFIG='$(CHECK_CONFIG)' \
 	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(chain|FAIL|floorplan|utilization)' $(FLOW_BUILD)/check_floorplan.log; \
 	  $(MAKE) --no-print-directory check-spares SPARE_DEF=$< || status=1; exit $$status
@@ -153,10 +155,10 @@ check-floorplan: $(FLOW_BUILD)/$(TOP)_placed.def
 # Sources, bench, coverage and mutants, the flow through placement with its
 # checks, equivalence of the placed netlist with the RTL, the early sign-off
 # checks on its DEF, the floorplan check, the bench of release 1.2's
-# changed copy, and the 1.2 GHz grade's sources and bench, its flow through
-# placement, its early checks and its floorplan check. Every step runs, and
-# the last line counts them.
-CI_STEPS = ci-sources ci-flow equivalence early check-floorplan ci-fix1 ci-grade grade-early grade-check-floorplan
+# changed copy, and the same steps for the 1.2 GHz grade but for coverage
+# and mutants. Every step runs, and the last line counts them.
+CI_STEPS = ci-sources ci-flow equivalence early check-floorplan ci-fix1 \
+           ci-grade grade-ci-flow grade-equivalence grade-early grade-check-floorplan
 
 ci:
 	@passed=0; failed=0; \

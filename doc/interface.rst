@@ -15,7 +15,7 @@ Ports
 =================  ====  =====  ==========  ============================================
 Port               Dir   Width  Clock       Function
 =================  ====  =====  ==========  ============================================
-``core_clk``       in    1                  core clock, 1.056 GHz
+``core_clk``       in    1                  core clock, 1.056 GHz (1.2 GHz in the 1.2 GHz grade)
 ``core_rst_n``     in    1      async       core reset, active low
 ``in_valid``       in    1      core_clk    input beat valid (no ready: the stream never stalls)
 ``in_data``        in    38     core_clk    input beat
@@ -317,7 +317,12 @@ Throughput and latency
 
 - The bank takes two samples a cycle without stalling and, with ``out_ready``
   high, sends every record of a fully booked plan, on average one symbol every
-  two core cycles.
+  two core cycles. The decoder side must accept records at that rate on
+  average: 528 M records/s at 1.056 GHz and 600 M records/s in the 1.2 GHz
+  grade, which is 70.4% and 80% of the ``dec_clk`` cycles at 750 MHz. A
+  decoder that accepts less fills the FIFO and holds back issue, and a burst
+  that falls 128 rounds behind its carrier's newest word is abandoned (Window
+  overrun below).
 - The first record of a burst is written into the output FIFO at most 32 core
   cycles after the last beat of its preamble is at the input port, when no other
   burst is waiting.

@@ -595,6 +595,8 @@ Constraints            ``constraints/func_1200.sdc`` and ``shift_1200.sdc``: the
                        1.056 GHz grade's, with the core period at 833 ps, which
                        also bounds the resets and the crossings
 Flow settings          ``flow/config_1200.mk``, on top of ``flow/config.mk``
+Pins                   release 1.0's frame (``flow/frame_pins.tcl``), read from
+                       ``tests/cases/check_frame/release-1.0``
 Platform               a copy of the kit's, file by file a link to it, but for
                        the kit update's ``setRC.tcl`` and extraction rules
 Build folder           ``build/grade_1200``
@@ -606,10 +608,15 @@ detailed placement steps of the flow repair without setting the flow's cell
 bar, so ``flow/dont_use.tcl`` sets it there first. In the 1.056 GHz grade
 these two steps put weak ``xp`` cells and ``INVx1`` into the block, and the
 kit update's ECO later swapped the banned ones. Every estimate in the flow,
-its extraction and sign-off's use the scaled capacitance. Floorplan, macro
-and pin placement, power grid, scan, spare cells, clock tree and SRAM clock
-tree are the same scripts, which derive their sizes from the floorplan and
-the cells that the kit allows when the grade is built.
+its extraction and sign-off's use the scaled capacitance.
+
+The 1.056 GHz grade's pins were placed by the flow's pin placer from where
+their cells landed, so a new placement would move them. The grade places
+every signal pin where release 1.0's frame has it instead, before the
+floorplan step repairs timing, and keeps the frame's status for it. Floorplan,
+macro placement, power grid, scan, spare cells, clock tree and SRAM clock tree
+are the same scripts, which derive their sizes from the floorplan and the
+cells that the kit allows when the grade is built.
 
 Baseline
 ~~~~~~~~

@@ -18,17 +18,18 @@ GRADE_PLATFORM  = $(GRADE_DIR)/platform
 
 # The banned list is read when a recipe runs, after eco-kit has derived it.
 # The spare groups are laid as in release 1.1, by the reach that the 1.056
-# GHz grade's period gives (doc/plan.rst, 1.2 GHz grade).
+# GHz grade's period gives. The SRAM clock may lead by at most 120 ps, since
+# the plan macros' write paths had 42 ps of setup slack at a 93 ps lead.
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
   FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/config_1200.mk FLOW_HOOKS='flow/frame_pins.tcl flow/frame_pins_placed.tcl flow/dont_use.tcl' \
   PLATFORM_DIR=$(CURDIR)/$(GRADE_PLATFORM) \
   FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) RTL='$(GRADE_RTL)' CHECK_RTL='$(GRADE_RTL)' \
   VIEWS=$(GRADE_VIEWS) CHECK_DIR=$(GRADE_DIR)/checks XPROP_DIR=$(GRADE_DIR)/checks/xprop \
-  CLOCK_DIR=$(GRADE_DIR)/checks/clock SPARE_REACH_SDC=$(FUNC_SDC) \
+  CLOCK_DIR=$(GRADE_DIR)/checks/clock CLOCK_SRAM_LEAD_MAX=120 SPARE_REACH_SDC=$(FUNC_SDC) \
   SYNTH_DONT_USE='$(SYNTH_DONT_USE) $(shell cat $(ECO_KIT)/banned_cells.txt)'
 
 .PHONY: grade-source grade-platform grade-synth grade-place grade-final grade-views grade-early grade-signoff ci-grade \
-        grade-checks grade-check-banned grade-check-context grade-check-floorplan grade-picture
+        grade-checks grade-check-banned grade-check-context grade-check-floorplan grade-ci-flow grade-equivalence grade-picture
 
 # SOURCES
 # Release 1.2's patched copy (eco/fix1_source.mk), with the grade's clock
@@ -74,7 +75,7 @@ grade-views: grade-final
 # The frozen block's own checks on the grade's build, with its RTL, SDC and
 # the kit update's extraction, then the banned cells and the timing model
 # in a top level at 833 ps. Each runs whatever the others give.
-grade-checks:
+grade-checks: grade-platform
 	@failed=0; \
 	$(GRADE_MAKE) checks || failed=$$((failed + 1)); \
 	for check in grade-check-banned grade-check-context; do \
@@ -86,7 +87,7 @@ grade-checks:
 grade-check-banned:
 	python3 scripts/check_banned.py --banned $(ECO_KIT)/banned_cells.txt $(GRADE_DEF)
 
-grade-check-context:
+grade-check-context: grade-platform
 	$(GRADE_MAKE) context-check CONTEXT_VIEWS=$(GRADE_VIEWS) CONTEXT_DIR=$(GRADE_DIR)/context \
 	  CONTEXT_SDC=tests/context/top_1200.sdc
 
@@ -99,13 +100,21 @@ grade-signoff: grade-views
 	exit $$status
 
 # CI
-# The grade's sources and bench, its constraints on its placed DEF, and its
-# placed design against the floorplan and scan targets.
+# The grade's sources and bench, its flow through placement with the flow
+# check and equivalence of its placed netlist with the RTL, its constraints
+# on its placed DEF, and its placed design against the floorplan and scan
+# targets.
 ci-grade: grade-source
 	signoff run signoff/$(TOP)_1200.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(GRADE_DIR)/signoff-bench
 
 grade-check-floorplan: grade-place
 	$(GRADE_MAKE) check-floorplan
+
+grade-ci-flow: grade-place
+	$(GRADE_MAKE) ci-flow
+
+grade-equivalence: grade-place
+	$(GRADE_MAKE) equivalence
 
 grade-early: grade-place
 	signoff run signoff/$(TOP)_1200.toml --early $(GRADE_BUILD)/$(TOP)_placed.def -j $(FLOW_THREADS) \

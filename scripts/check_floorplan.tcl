@@ -5,16 +5,20 @@ proc fail {text} {
 
 # SETTINGS
 set settings {}
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+# A grade's settings file comes after the file that it includes, and its
+# values replace those before them.
+foreach file $::env(CHECK_CONFIG) {
+  set config [open $file]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 foreach name {DIE_AREA CORE_AREA MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
   if {![dict exists $settings $name]} {
-    fail "flow/config.mk sets no $name"
+    fail "the flow settings ($::env(CHECK_CONFIG)) set no $name"
   }
 }
 if {[dict get $settings MAX_ROUTING_LAYER] ne "M7"} {

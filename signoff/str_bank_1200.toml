@@ -14,6 +14,15 @@ synth = "$synth"
 def = "$def"
 gds = "$gds"
 
+# DROP SHARE
+# The specification's 3% a rail is shared between the block and the chip,
+# whose drops add. The block keeps 2.5% and the chip 0.5%, as in the 1.056
+# GHz grade, and the chip holds its share at the grade's higher current
+# (doc/integration.rst).
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.5
+
 # CORNERS
 # Every corner extracts with the kit update's rules: the platform's own,
 # with unit capacitance 10% higher on M1 to M3 and 6% higher on M4 to M7
