@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 reviews that had no part in writing it. Each finding below came with a failing
 case worked through the plan: R1 to R11 from the first review, S1 to S5 from a
-later review of the plan, L1 to L13 from reviews of the signed-off layout, and
-P1 to P8 from a review of the spare cell plan before its script was written.
+later review of the plan, L1 to L13 from reviews of the signed-off layout,
+P1 to P8 from a review of the spare cell plan before its script was written,
+F1 to F6 from the review of the threshold fix, and G1 to G10 from the review
+of the 1.2 GHz grade.
 The last column names the testbench run (``+test=NAME``), assertion or flow run
 that covers the finding. Its state is in ``tb/pending`` and
 ``signoff/pending``.
@@ -467,3 +469,120 @@ netlist where no case could be built.
      - low
      - Added, with the masks, views and port timing of release 1.2.
      - ``doc/integration.rst`` (Release 1.2)
+
+1.2 GHz grade review
+--------------------
+
+The requirements, the plan with its 1.2 GHz grade section and the grade's
+make, settings, constraint and sign-off files were given to a reviewer with
+no part in them. The grade's first build (run 032) had already been timed,
+so the reviewer also read its reports, and the whole sign-off run of the
+build with release 1.0's pins (run 033) was in progress. The release runs
+came after the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The drops of block and chip add. Scaling release 1.2's 2.26% (15.8
+       mV) and the chip's 0.5% by 1200/1056 gives 2.57% and 0.57%, 3.14% in
+       all, over the specification's 3%, while the grade's sign-off holds
+       only the 3%.
+     - high
+     - Measured, the grade's block drops 2.46% on VDD (17.2 mV at the
+       south-west FIFO macro) and 1.19% on VSS at 132.4 mW, within the
+       block's 2.5% share, so the grid stays. A sign-off goal now holds the
+       grade's drop to 2.5%, and the integration notes ask the chip for 0.5%
+       at the grade's current.
+     - sign-off ``ir`` and ``goals`` (goal ``ir_drop_pct`` at most 2.5);
+       run 033; ``doc/integration.rst``
+   * - G2
+     - The grade's sub-make names the scaled platform copy as
+       ``PLATFORM_DIR``. With ``eco/kit_update.py`` touched, ``make
+       grade-checks`` would derive the shared kit from the copy's already
+       scaled files, scaling M2 to M7 twice for every configuration.
+     - medium
+     - The kit update's rule takes its platform from ``KIT_PLATFORM_DIR``,
+       and the grade's make sets it to the installed platform, so every make
+       below it derives the kit from the kit's own files. The grade's check
+       targets also build the platform copy first.
+     - ``make -n grade-checks`` after touching ``eco/kit_update.py``: all
+       five derivations read ``/opt/orfs/flow/platforms/asap7``
+   * - G3
+     - The plan said that a metal-only fix works the same way on both
+       grades. A fix at the 40 um reach adds up to 94.7 ps, and at 833 ps
+       302 control endpoints (301 in the scheduler) have less setup slack
+       than that and 15 less than 47.4 ps, one net's worth (run 033).
+     - medium
+     - No claim of parity. The plan and the integration notes give the
+       counts, and a fix on such a register must take a nearer group or
+       check its slack first. Repairing the control paths to 95 ps of margin
+       was not done.
+     - ``doc/plan.rst`` (Hold, drop and spares); README open points
+   * - G4
+     - The spare rule gave 51 groups on the first build, not release 1.1's
+       48, because the placed control logic gave more intervals a third
+       group.
+     - medium
+     - On the build with release 1.0's pins the rule lays 48 groups (864
+       cells), as in release 1.1. The count still follows the placed control
+       logic, so another placement may lay a different count, and no check
+       holds it to 48.
+     - ``make grade-checks`` (``check-spares`` prints the count); run 033;
+       README open points
+   * - G5
+     - At 1.2 GHz the bank sends 600 M records/s against 750 M/s of
+       ``dec_clk``, so the decoder must accept 80% of its cycles (70.4% at
+       1.056 GHz). A decoder at 75% keeps up with the 1.056 GHz grade, but
+       behind the 1.2 GHz grade the FIFO fills in 3.4 us and bursts are
+       abandoned after about 58 us of fully booked traffic. Nothing stated
+       it.
+     - medium
+     - The interface states the decoder's acceptance for both grades, and
+       the integration notes repeat it. No bench run holds ``out_ready`` at
+       4 of 5 cycles, since the testbench and its cases are locked for this
+       job.
+     - ``doc/interface.rst`` (Throughput and latency); listed as open
+   * - G6
+     - The plan's SRAM margins (about 150 ps on writes, 200 ps on reads)
+       came from run 015's stock tree. Measured, the plan macros' write
+       enable had +41.8 ps and their read +72.5 ps, and the clock tree check
+       still allowed a lead of 150 ps, which would take the writes below
+       zero.
+     - low
+     - The plan gives the measured figures, and the grade's clock tree
+       check allows at most 120 ps of lead.
+     - ``make grade-checks`` (``check-clock-tree``, 77 to 93 ps at SS);
+       sign-off ``slack``
+   * - G7
+     - The period budget took 65 ps of clock-to-output and 20 ps of setup;
+       the SS library gives 78 to 93 ps and 24 to 33 ps, which leaves about
+       660 ps, not 680. The input budget does shrink, from 559 to 445 ps.
+     - low
+     - Text corrected.
+     - ``doc/plan.rst`` (Period budget)
+   * - G8
+     - CI checked the grade's placed netlist neither with the flow check
+       nor for equivalence with the RTL.
+     - low
+     - ``make ci`` runs ``grade-ci-flow`` and ``grade-equivalence``.
+     - ``make ci``
+   * - G9
+     - Touching ``flow/dont_use.tcl`` rebuilt nothing, and the floorplan
+       check read only ``flow/config.mk``, never the grade's settings.
+     - low
+     - The grade's hook scripts are floorplan inputs, and the floorplan
+       check reads the grade's settings file after ``flow/config.mk``.
+     - ``make grade-check-floorplan``
+   * - G10
+     - The interface gave ``core_clk`` as 1.056 GHz only, and a comment in
+       the grade's make file referred the reader to the plan.
+     - low
+     - The clock's row names both grades, and the comment states its reason.
+     - ``doc/interface.rst``

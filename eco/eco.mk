@@ -35,9 +35,11 @@ $(ECO_FROZEN)/$(TOP)_final.def: $(RESULTS)/6_final.odb $(FLOW_BUILD)/$(TOP)_fina
 
 # BANNED CELLS AND SCALED EXTRACTION
 # Derived from the installed kit's Liberty, RC rules and layer values.
+KIT_PLATFORM_DIR = $(PLATFORM_DIR)
+
 $(ECO_KIT)/swaps.tcl: eco/kit_update.py
 	mkdir -p $(ECO_KIT)
-	python3 eco/kit_update.py --platform $(PLATFORM_DIR) --out $(ECO_KIT) > $(ECO_DIR)/kit_update.log 2>&1 \
+	python3 eco/kit_update.py --platform $(KIT_PLATFORM_DIR) --out $(ECO_KIT) > $(ECO_DIR)/kit_update.log 2>&1 \
 	  || { tail -5 $(ECO_DIR)/kit_update.log; exit 1; }
 	tail -1 $(ECO_DIR)/kit_update.log
 

@@ -17,10 +17,12 @@ GRADE_PERIOD_NS = 0.833
 GRADE_PLATFORM  = $(GRADE_DIR)/platform
 
 # The banned list is read when a recipe runs, after eco-kit has derived it.
+# The kit update is always derived from the installed platform, never from
+# the grade's scaled copy (KIT_PLATFORM_DIR).
 # The spare groups are laid as in release 1.1, by the reach that the 1.056
 # GHz grade's period gives. The SRAM clock may lead by at most 120 ps, since
 # the plan macros' write paths had 42 ps of setup slack at a 93 ps lead.
-GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) KIT_PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/config_1200.mk FLOW_HOOKS='flow/frame_pins.tcl flow/frame_pins_placed.tcl flow/dont_use.tcl' \
   PLATFORM_DIR=$(CURDIR)/$(GRADE_PLATFORM) \
   FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) RTL='$(GRADE_RTL)' CHECK_RTL='$(GRADE_RTL)' \
