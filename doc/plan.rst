@@ -644,11 +644,12 @@ through a macro, and no port path, is within 20 ps of failing.
 Period budget
 ~~~~~~~~~~~~~
 
-At 833 ps, after 28 ps of uncertainty, about 65 ps of scan-flop
-clock-to-output, 20 ps of setup and the 5% derate, about 680 ps are left for
-logic and wire at SS, against about 790 ps at 947 ps. The port budgets do
-not shrink with the period: the input register gets 833 - 360 - 28 = 445 ps
-for its pin-side wire and setup, and the output side stays on ``dec_clk``.
+At 833 ps, after 28 ps of uncertainty, 78 to 93 ps of scan-flop
+clock-to-output and 24 to 33 ps of setup at SS, and the 5% derate, about 660
+ps are left for logic and wire at SS, against about 770 ps at 947 ps. The
+input delay stays at 360 ps, so the input register's budget for its
+pin-side wire and setup shrinks from 947 - 360 - 28 = 559 ps to 445 ps. The
+output side stays on ``dec_clk``.
 
 ====================  ================================  ===================================================
 Path class            At the 1.056 GHz block's build    Lever at 833 ps
@@ -674,10 +675,11 @@ The levers, in the order we use them:
 - Placement. Floorplan, macro row, bands and density stay, because no class
   that touches a macro or a port is near failing. Macros and spare groups
   would move only where a path report called for it.
-- SRAM clock lead. The SRAM tree gives the macros 84 to 100 ps of lead at
-  SS. At 947 ps the write paths into the macros had 368 ps of slack and the
-  read paths 212 ps on the stock tree, so at 833 ps the lead still leaves
-  about 150 ps on the writes and gives the reads about 200 ps.
+- SRAM clock lead. The SRAM tree gives the macros 77 to 93 ps of lead at
+  SS. With it, release 1.2's block at 833 ps kept +38.5 ps on the plan
+  macros' write enable (from ``u_ingress.cfg_word``) and +60.7 ps on their
+  read (run 031), so the lead stays as built and may not grow: the grade's
+  clock tree check allows at most 120 ps.
 - Useful skew on a leaf net, only where a class misses by a few ps after the
   tree.
 - An RTL stage, only where a report shows that the levers above cannot close
@@ -696,14 +698,42 @@ Hold, drop and spares
   mW, 41.5 mW in all against 36.4), and the logic's switching power
   scales with it. The 1.056 GHz block's 2.26% on VDD, at the FIFO macro in
   the south-west corner, would become about 2.6% if everything scaled by
-  1200/1056. That is within the specification's 3% but above the 2.5% that
-  the integration notes give the block, so the grade's share is set from
-  its measured drop in ``integration.rst``. The grid stays, because the bump
-  array over the slot is the chip's and is the same for both grades.
+  1200/1056, above the block's 2.5% share of the specification's 3%. The
+  grid stays, because the bump array over the slot is the chip's and is the
+  same for both grades, and the grade's sign-off holds its drop to the
+  block's share with a goal. Measured, it is 2.46% (run 033).
 - Spare reach. Release 1.1 lays the groups for a reach of 40 um, at which a
   fix's net adds at most 47 ps at SS (10% of 947 ps for a fix's two nets).
-  The grade lays them by the same rule and reach, so that a metal-only fix
-  works the same way on both grades. At 833 ps the same two nets take 11.4%
-  of the period. A reach derived at 10% of 833 ps would be 35.9 um, which
-  release 1.1's spacing does not give every register. The group count
-  follows the placed control logic, as in release 1.1.
+  The grade lays them by the same rule and reach, so that the chip finds the
+  same groups in the same kind of places. A reach derived at 10% of 833 ps
+  would be 35.9 um, and the script then found no room for a group at the
+  south band's west end (run 032). A fix at the full reach takes 11.4% of
+  the grade's period, and more of the grade's registers lack that slack: at
+  SS, 302 control endpoints (301 of them in the scheduler) have less than
+  94.7 ps and 15 less than 47.4 ps (run 033). A fix on one of them must take
+  a nearer group or check its slack first. The group count follows the
+  placed control logic, as in release 1.1.
+
+Result
+~~~~~~
+
+Synthesis at 833 ps closed every class on the first build (run 032), and
+repair put SLVT on a few hundred cells, so no further lever was used: no
+useful skew, no RTL stage and no macro or spare move. The build that the
+grade releases has release 1.0's pins (run 033):
+
+====================  ================================  ==============================
+Figure                Release 1.2's block at 833 ps     Grade (run 033)
+====================  ================================  ==============================
+Setup at SS           -55.6 ps (run 031)                +30.8 ps (scheduler position)
+Hold at FF            +9.8 ps                           +7.2 ps
+CORDIC, worst         -55.7 ps                          +40.5 ps
+Farrow, worst         -45.1 ps                          +39.8 ps
+Scheduler, worst      -43.7 ps                          +30.0 ps
+Estimator, worst      -7.8 ps                           +44.8 ps
+SLVT share            0.91%                             0.58%
+Synthesized cells     43,745                            43,394
+Static drop, VDD      2.26% at 1.056 GHz                2.46%
+Power at TT           116.4 mW at 1.056 GHz             132.4 mW
+Spare groups          48                                48
+====================  ================================  ==============================
