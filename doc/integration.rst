@@ -9,7 +9,7 @@ chip's bump array. The ports and their protocol are in ``interface.rst``.
 Configurations
 --------------
 
-Three configurations of the block are built and signed off from this
+Four configurations of the block are built and signed off from this
 repository:
 
 - The frozen block, from the RTL through synthesis, layout and sign-off
@@ -21,6 +21,9 @@ repository:
 - The fixed block, the ECO'd block after release 1.2's metal-only fix of
   the unique-word threshold (``make fix1 fix1-views``,
   ``signoff/str_bank_fix1.toml``, Release 1.2 below).
+- The 1.2 GHz grade, release 1.2's function built anew at 833 ps on the kit
+  as updated (``make grade-views``, ``signoff/str_bank_1200.toml``, 1.2 GHz
+  grade below), for the chip's 2.4 GS/s variant.
 
 The chip takes the fixed block's views from release 1.2 on, and took the
 ECO'd block's views in release 1.1 (the README's table of releases names
@@ -342,3 +345,62 @@ register (``plan.rst``, Threshold fix). For the chip:
   the flat netlist still agree within 2.0 ps.
 - Spares. 859 spares are still free, in 47 complete groups, and every
   register keeps two complete groups within the 40 um reach.
+
+1.2 GHz grade (release 2.0)
+---------------------------
+
+The chip's variant with a 2.4 GS/s channelizer takes the 1.2 GHz grade, a
+new implementation of release 1.2's function with ``core_clk`` at 833 ps,
+built on the kit as updated (``make grade-views``,
+``signoff/str_bank_1200.toml``). Its views are in ``build/grade_1200/views``,
+with the same files as the table under Views. It fills the same slot: the
+die, the pins (side, order, position, layer and size), the 20 macros, the
+power grid with its M9 straps under the same bumps, the 48 spare groups laid
+by the same rule, and the routing rules above the block are those of the
+1.056 GHz grade. The ports, formats and protocol are the same
+(``interface.rst``). What differs for the chip:
+
+==========================  ===============================  ===============================
+Item                        1.056 GHz block (release 1.2)    1.2 GHz grade
+==========================  ===============================  ===============================
+``core_clk`` period         947 ps                           833 ps
+Reset and crossing bound    one core period, 947 ps          one core period, 833 ps
+Decoder's acceptance        70.4% of ``dec_clk`` cycles      80% of ``dec_clk`` cycles
+Port registers' mean        344 ps ``core_clk``, 129 ps      336 ps ``core_clk``, 151 ps
+arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (run 033)
+``core_clk`` insertion, SS  334 to 359 ps                    320 to 352 ps
+SRAM lead, ``core_clk`` SS  84 to 103 ps                     77 to 93 ps
+Power on the workload, TT   117.0 mW                         132.4 mW, 112.8 mW of it macros
+Static drop, VDD and VSS    2.26% and 1.20%                  2.46% and 1.19%
+Current per rail            about 165 mA                     about 189 mA
+SLVT share                  0.91%                            0.58%
+==========================  ===============================  ===============================
+
+The grade's figures are from its whole sign-off (run 033) and ``make
+grade-checks`` on the same build. Power and drop rest on the stated SRAM
+power, scaled by 1200/1056 (2.28, 1.14 and 1.37 mW), and on the typical-only
+SRAM views, so they are estimates.
+
+- Drop. The block keeps its 2.5% share of the 3% a rail, and the grade's
+  sign-off holds it there with a goal. The chip must deliver every bump
+  within 0.5% (3.5 mV) of the supply at the grade's current, about 189 mA a
+  rail over 14 or 16 bumps, 14% more than for the 1.056 GHz block.
+- Decoder. The bank sends 600 M records/s on average with a fully booked
+  plan, so the decoder array must accept at least 80% of ``dec_clk``
+  cycles at 750 MHz, against 70.4% for the 1.056 GHz block.
+- Clocks. The chip's tree delivers ``core_clk`` to the block's pin about 336
+  ps at SS ahead of the registers at the other end of its port paths, 8 ps
+  less than for the 1.056 GHz block, and ``dec_clk`` 151 ps ahead, 22 ps
+  more, because the grade's ``dec_clk`` insertion at SS is 150 to 154 ps
+  against 128 to 132 ps. Clock slew is at most 56 ps at SS on both clocks.
+- Spare cells. The groups stand where the rule puts them on the grade's own
+  placement, so the grade ships its own spare list and group table. A fix
+  at the 40 um reach adds up to 95 ps to its path, which 302 control
+  registers at 833 ps do not have (run 033), so a fix there takes a nearer
+  group or checks the register's slack first.
+
+The timing model agrees with the flat block within 1.5 ps on every port
+group at SS and FF (``make grade-check-context``, run 033, on a top timed
+at 833 ps):
+
+.. include:: context_1200.rst
