@@ -50,3 +50,5 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 032,placement,43414,9802,,,,43.1,0,-17.2,,,second try: floorplan and detailed placement repairs put 13637 xp cells and 1572 INVx1 into the block; cell bar set in both steps
 032,route,43414,9802,52820,,1.02,14.8,0,6.5,,0,third try: no banned or xp cell at any stage; flow estimate after routing; synthesis 57 s placement 45 s tree to GDS 87 s
 032,signoff,43414,9802,52820,,1.02,34.0,0,6.2,,,sign-off slack clocks electrical pass on the grade's routed DEF; 51 spare groups; second group at most 37.8 um
+033,placement,43394,9802,,53.4,,37.4,0,-17.2,,,frame check failed on run 032 with 142 pins moved; pins placed from release 1.0's frame before the floorplan repair; 48 spare groups
+033,signoff,43394,9802,49764,57.2,0.58,30.8,0,7.2,,0,whole sign-off of str_bank_1200 with --record: SIGNOFF PASS 29 checks; drop 2.46% VDD at 132.4 mW; own checks pass; frame 0 changes
