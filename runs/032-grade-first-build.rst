@@ -87,3 +87,7 @@ The spare script laid 51 groups (918 cells), three more than release 1.1's
 48, because the placed control logic gave more intervals a third group; every
 register has its second group within 37.8 um of the 40 um reach. Not run
 here: the rest of the sign-off, which run 033 ran whole.
+
+The grade's frame check, run afterwards, failed on this build: its pins were
+not release 1.0's. Run 033 gives the build with the frame's pins and its
+whole sign-off.

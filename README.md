@@ -5,36 +5,39 @@ hub demodulator, built flat on ASAP7. It buffers each carrier's samples from
 the channelizer in its own SRAM, estimates each burst's symbol timing from
 its preamble (Oerder and Meyr), interpolates the symbols with a cubic Farrow
 filter, marks the unique word and sends them to the burst decoder array
-through a two-clock FIFO. It has 20 SRAM macros and about 52,000 placed
-cells, and the hub chip places four copies. Release 1.2 runs at 1.056 GHz,
-and a 1.2 GHz grade (`str_bank_1200`) is being built for the same slot.
+through a two-clock FIFO. It has 20 SRAM macros and about 50,000 placed
+cells, and the hub chip places four copies. Release 1.2 runs at 1.056 GHz.
+The 1.2 GHz grade (`str_bank_1200`, release 2.0) is the same function built
+anew at 833 ps on the kit as updated, for the same slot.
 
-![Floorplan of str_bank](doc/floorplan.png)
+![Floorplan of the 1.2 GHz grade](doc/grade_floorplan.png)
 
-*Floorplan of release 1.1's frozen block (run 025), 384.48 by 96.12 um: the
-macro row between the logic bands, the FIFO pair at the south-west, the pins,
-the `core_clk` trunk and the 48 spare groups. The ECO'd and fixed blocks keep
-its outline, pins, macros and spares (`make picture`).*
+*Floorplan of the 1.2 GHz grade (run 033), 384.48 by 96.12 um: the macro row
+between the logic bands, the FIFO pair at the south-west, the pins as
+release 1.0 placed them, the `core_clk` trunk and the 48 spare groups. The
+1.056 GHz blocks have the same outline, pins and macros (`make
+grade-picture`).*
 
 ## Targets
 
-| Target | Specification's limit | 1.056 GHz block (release 1.2, run 030) | 1.2 GHz grade (`str_bank_1200`) | Where measured |
+| Target | Specification's limit | 1.056 GHz block (release 1.2, run 030) | 1.2 GHz grade (run 033) | Where measured |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 947 ps (grade 833 ps), 28 ps uncertainty | +58.4 ps (hit register +78.9 ps, run 028) | open | sign-off slack |
-| Decoder clock, setup at SS | 1,333 ps, 40 ps uncertainty | met | open | sign-off slack |
-| Hold at FF (and every corner) | 8 ps uncertainty | +9.8 ps | open | sign-off slack |
-| Input and output delays | 360 ps in, 600 ps out | met, as release 1.1 in context | open | sign-off slack, own check `fix1-check-context` |
-| Scan ports in shift mode | 4 ns tester budget | met | open | sign-off slack, shift mode |
-| SLVT share | at most 28% of cells | 0.91% | open | own check `fix1-check-vt` |
-| Static IR drop, each rail | 3% | 2.26% | open | sign-off ir |
-| Latency, last window sample to first FIFO write | at most 32 core cycles | 25 | open | own check `fix1-check-latency` |
-| Output rate, fully booked plan | at least 0.5 symbols a cycle | 0.500 | open | bench `workload`, sign-off goals |
-| Die area | at most 36,957 um2 | 36,956 um2 | open | sign-off goals |
-| Signal layers | M1 to M7 | met | open | sign-off routing |
-| Banned instances | 0 | 0 | open | own check `fix1-check-banned` |
+| Core clock, setup at SS with 5% OCV | 947 ps (grade 833 ps), 28 ps uncertainty | +58.4 ps | +30.8 ps | sign-off slack |
+| Decoder clock, setup at SS | 1,333 ps, 40 ps uncertainty | met | met | sign-off slack |
+| Hold at FF (and every corner) | 8 ps uncertainty | +9.8 ps | +7.2 ps | sign-off slack |
+| Input and output delays | 360 ps in, 600 ps out | met | met | sign-off slack, own context check |
+| Scan ports in shift mode | 4 ns tester budget | met | met | sign-off slack, shift mode |
+| SLVT share | at most 28% of cells | 0.91% | 0.58% (287 cells) | own check `check-vt` |
+| Static IR drop, each rail | 3% (block's share 2.5%) | 2.26% | 2.46% | sign-off ir and goals |
+| Latency, last window sample to first FIFO write | at most 32 core cycles | 25 | 25 | own check `check-latency` |
+| Output rate, fully booked plan | at least 0.5 symbols a cycle | 0.500 | 0.500 | bench `workload`, sign-off goals |
+| Die area, pins, macros | the 1.056 GHz grade's slot | 36,956 um2 | 36,956 um2, frame unchanged | sign-off goals, own check `check-frame` |
+| Signal layers | M1 to M7 | met | met | sign-off routing |
+| Banned instances | 0 | 0 | 0 | own check `check_banned.py` |
 
-The grade's figures come with its sign-off run. The drop takes the
-specification's SRAM power (2.0, 1.0 and 1.2 mW for the window buffer, plan
+The grade's figures are from its whole sign-off with `--record` and its own
+checks on one build (run 033). It is not yet signed off under the release
+bars. The drop takes the specification's SRAM power (2.0, 1.0 and 1.2 mW for the window buffer, plan
 and FIFO macros, and 2.28, 1.14 and 1.37 mW for the grade). Timing through
 the SRAMs, their power and the drop rest on typical-only macro views, so they
 are estimates.
@@ -55,7 +58,7 @@ A release is named by the commit at which `make signoff` signed it off, and
 ## Building
 
 ```
-make ci             # what CI runs: source and bench sign-off, flow through placement, equivalence, early checks, the fix's bench
+make ci             # what CI runs: source and bench sign-off, flow through placement, equivalence, early checks, the fix's and the grade's
 make                # the flow through placement
 make final          # on to the routed block and its GDS
 make views          # the frozen block's views: GDS, LEF, Liberty, netlist, SPEF, SDC
@@ -63,13 +66,14 @@ make eco            # the kit update ECO on the frozen routed block
 make eco-views      # the ECO'd block's views
 make fix1           # release 1.2's metal-only threshold fix
 make fix1-views     # the fixed block's views, which the chip takes
-make signoff        # from an empty build folder: sign-off and own checks of all three configurations
+make signoff        # from an empty build folder: sign-off and own checks of all four configurations
 make bench          # the testbench runs on the RTL
 make checks         # the project's own checks on the frozen block
 make grade-place    # the 1.2 GHz grade through placement
 make grade-final    # the grade's routed block and GDS
 make grade-views    # the grade's views
 make grade-signoff  # the grade's sign-off and own checks
+make grade-checks   # the grade's own checks
 ```
 
 `make ci` is the test command, and `.ci/run` calls it.
@@ -83,7 +87,18 @@ Icarus Verilog and Python 3.
 
 ## Open points
 
-- The 1.2 GHz grade (release 2.0) is not yet signed off.
+- The 1.2 GHz grade (release 2.0) passed its whole sign-off (run 033) but
+  has not yet been signed off under the release bars from an empty build
+  folder. Its known weaknesses:
+  - At 833 ps a spare fix at the full 40 um reach (up to 95 ps) does not fit
+    302 control registers, 301 of them in the scheduler, and 15 lack even one
+    net's 47 ps. Such a fix must take a nearer group.
+  - Its drop (2.46%) is 0.04% under the block's share, and the chip must hold
+    its 0.5% at 14% more current.
+  - The decoder must accept 80% of `dec_clk` cycles. No bench run holds
+    `out_ready` near that rate, because the testbench is locked for this job.
+  - The spare rule gave 48 groups on this placement and 51 on run 032's; no
+    check holds the count.
 - Nothing of releases 1.0 to 1.2 is open in `signoff/pending`. Their known
   weaknesses are given in full in `doc/releases.rst`:
   - The threshold fix's rerouted-net goal has no margin, and the hit
@@ -102,7 +117,7 @@ Icarus Verilog and Python 3.
 
 ## Documents
 
-- `doc/plan.rst`: the implementation's specification and budgets
+- `doc/plan.rst`: the implementation's specification and budgets, the 1.2 GHz grade's among them
 - `doc/interface.rst`: ports, formats and every case where requests meet
 - `doc/integration.rst`: what the hub chip needs from each copy
 - `doc/releases.rst`: releases 1.0 to 1.2 and the known weaknesses
