@@ -1,11 +1,12 @@
 Releases
 ========
 
-Three releases of ``str_bank`` have been signed off for the hub chip, all at
-1.056 GHz. Release 1.0 delivered the frozen block and the ECO'd block that
-absorbs the late kit update. Release 1.1 added spare cells to the base layers,
-and release 1.2 used five of them for a metal-only fix of the unique-word
-threshold.
+Four releases of ``str_bank`` have been signed off for the hub chip. The
+first three are at 1.056 GHz. Release 1.0 delivered the frozen block and the
+ECO'd block that absorbs the late kit update. Release 1.1 added spare cells to
+the base layers, and release 1.2 used five of them for a metal-only fix of the
+unique-word threshold. Release 2.0 adds a 1.2 GHz grade of release 1.2's
+function for the chip's 2.4 GS/s variant, in the same slot.
 
 A release is named by the commit at which ``make signoff`` signed it off, so
 ``git checkout COMMIT && make signoff`` rebuilds it from an empty build
@@ -35,6 +36,11 @@ folder. Later commits of a release changed only documents and run records.
      - 030
      - ``str_bank``, ``str_bank_eco``, ``str_bank_fix1`` (threshold fix)
      - ``ea2d013``
+   * - 2.0
+     - ``2b2ffc0``
+     - 034
+     - ``str_bank_1200`` (1.2 GHz grade), with release 1.2's three
+     - see the README
 
 Every release was signed off the same way. ``make signoff`` rebuilt every
 configuration from an empty build folder and ran its whole sign-off under
@@ -45,6 +51,85 @@ checks passing, makes a release, and ``signoff/pending`` was empty each time.
 Timing through the SRAMs, their power and the IR drop rest on the kit's
 typical-only macro views and on the specification's SRAM power, so those
 figures are estimates in every release.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade, ``str_bank_1200``: release 1.2's function,
+threshold rule included, with ``core_clk`` at 833 ps, built anew from
+synthesis on the kit as updated and placed in the slot that the chip keeps
+for the bank (``doc/plan.rst``, 1.2 GHz grade; ``doc/integration.rst``). The
+1.056 GHz configurations and their sources, constraints and settings are
+release 1.2's. The grade is **signed off**: ``make signoff`` at commit
+``2b2ffc0`` rebuilt all four configurations from an empty build folder, and
+each gave SIGNOFF PASS under the release bars with every recorded figure
+repeated, the grade's against run 033. The own checks passed for all four
+(run 034, ``runs/034-release-2.0.rst``). ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Target
+     - Limit
+     - 1.2 GHz grade (run 034)
+     - Where measured
+   * - Core clock, setup at SS with 5% OCV
+     - 833 ps, 28 ps uncertainty
+     - +30.8 ps
+     - sign-off slack
+   * - Decoder clock, setup at SS
+     - 1,333 ps, 40 ps uncertainty
+     - met
+     - sign-off slack
+   * - Hold at FF (and every corner)
+     - 8 ps uncertainty
+     - +7.2 ps
+     - sign-off slack
+   * - Input and output delays
+     - 360 ps in, 600 ps out
+     - met, and in context within 1.5 ps
+     - sign-off slack, ``grade-check-context``
+   * - SLVT share
+     - at most 28% of cells
+     - 0.58% (287 of 49,764 cells)
+     - own check ``check-vt``
+   * - Static IR drop, each rail
+     - 3% (block's share 2.5%)
+     - 2.46% VDD, 1.19% VSS
+     - sign-off ir and goals
+   * - Latency, last window sample to first FIFO write
+     - at most 32 core cycles
+     - 25 (30 port to port)
+     - own check ``check-latency``; bench
+   * - Output rate, fully booked plan
+     - at least 0.5 symbols a cycle
+     - 0.500
+     - bench ``workload``, sign-off goals
+   * - Die, pins and macros
+     - release 1.0's frame
+     - 36,956 um2, 0 changes, 0 macros moved
+     - sign-off goals, own check ``check-frame``
+   * - Signal layers
+     - M1 to M7
+     - met
+     - sign-off routing
+   * - Banned instances
+     - 0
+     - 0, never used
+     - own check ``check_banned.py``
+   * - Spare cells, two groups within 40 um
+     - as release 1.1
+     - 48 groups, 864 cells, second group at most 39.8 um
+     - own check ``check-spares``
+
+Other figures of the grade (run 034): 43,394 synthesized cells, 49,764
+placed cells with the spares, 132.4 mW on the workload at TT (112.8 mW of it
+in the SRAMs at their stated power), coverage 100% of lines and branches,
+mutants 28 of 30 and 20 of 20 in control logic, and the five release faults
+caught by the bench at 833 ps. Timing through the SRAMs, their power and the
+drop rest on typical-only macro views and the stated SRAM power, so they
+are estimates. The grade's known weaknesses are in the README's open points.
 
 Release 1.0
 -----------

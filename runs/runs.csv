@@ -52,3 +52,4 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 032,signoff,43414,9802,52820,,1.02,34.0,0,6.2,,,sign-off slack clocks electrical pass on the grade's routed DEF; 51 spare groups; second group at most 37.8 um
 033,placement,43394,9802,,53.4,,37.4,0,-17.2,,,frame check failed on run 032 with 142 pins moved; pins placed from release 1.0's frame before the floorplan repair; 48 spare groups
 033,signoff,43394,9802,49764,57.2,0.58,30.8,0,7.2,,0,whole sign-off of str_bank_1200 with --record: SIGNOFF PASS 29 checks; drop 2.46% VDD at 132.4 mW; own checks pass; frame 0 changes
+034,signoff,43394,9802,49764,57.2,0.58,30.8,0,7.2,0,0,make signoff at commit 2b2ffc0 from an empty build folder in 115 min: SIGNOFF PASS for str_bank (30) str_bank_eco (31) str_bank_fix1 (31) and str_bank_1200 (30) under --release; record 17 of 17 each; own checks pass for all four; release 2.0

@@ -8,7 +8,9 @@ filter, marks the unique word and sends them to the burst decoder array
 through a two-clock FIFO. It has 20 SRAM macros and about 50,000 placed
 cells, and the hub chip places four copies. Release 1.2 runs at 1.056 GHz.
 The 1.2 GHz grade (`str_bank_1200`, release 2.0) is the same function built
-anew at 833 ps on the kit as updated, for the same slot.
+anew at 833 ps on the kit as updated, for the same slot. All four
+configurations are **signed off**: `make signoff` at commit `2b2ffc0` gave
+SIGNOFF PASS for each under the release bars (run 034).
 
 ![Floorplan of the 1.2 GHz grade](doc/grade_floorplan.png)
 
@@ -20,7 +22,7 @@ grade-picture`).*
 
 ## Targets
 
-| Target | Specification's limit | 1.056 GHz block (release 1.2, run 030) | 1.2 GHz grade (run 033) | Where measured |
+| Target | Specification's limit | 1.056 GHz block (release 1.2, runs 030 and 034) | 1.2 GHz grade (release 2.0, runs 033 and 034) | Where measured |
 |---|---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 947 ps (grade 833 ps), 28 ps uncertainty | +58.4 ps | +30.8 ps | sign-off slack |
 | Decoder clock, setup at SS | 1,333 ps, 40 ps uncertainty | met | met | sign-off slack |
@@ -35,9 +37,9 @@ grade-picture`).*
 | Signal layers | M1 to M7 | met | met | sign-off routing |
 | Banned instances | 0 | 0 | 0 | own check `check_banned.py` |
 
-The grade's figures are from its whole sign-off with `--record` and its own
-checks on one build (run 033). It is not yet signed off under the release
-bars. The drop takes the specification's SRAM power (2.0, 1.0 and 1.2 mW for the window buffer, plan
+Run 034 rebuilt every configuration from an empty build folder and repeated
+each recorded figure: the fixed block's from run 029 and the grade's from
+run 033, its own `--record` run. The drop takes the specification's SRAM power (2.0, 1.0 and 1.2 mW for the window buffer, plan
 and FIFO macros, and 2.28, 1.14 and 1.37 mW for the grade). Timing through
 the SRAMs, their power and the drop rest on typical-only macro views, so they
 are estimates.
@@ -53,7 +55,7 @@ A release is named by the commit at which `make signoff` signed it off, and
 | 1.0 | `e56ce86` | 023 | `str_bank`, `str_bank_eco` | `f5093d8` |
 | 1.1 | `5229dd1` | 026 | `str_bank`, `str_bank_eco` (with spare cells) | `89d9971` |
 | 1.2 | `2c45af8` | 030 | `str_bank`, `str_bank_eco`, `str_bank_fix1` (threshold fix) | `ea2d013` |
-| 2.0 | open | | `str_bank_1200` (1.2 GHz grade) | |
+| 2.0 | `2b2ffc0` | 034 | `str_bank_1200` (1.2 GHz grade), with release 1.2's three | this commit |
 
 ## Building
 
@@ -87,9 +89,8 @@ Icarus Verilog and Python 3.
 
 ## Open points
 
-- The 1.2 GHz grade (release 2.0) passed its whole sign-off (run 033) but
-  has not yet been signed off under the release bars from an empty build
-  folder. Its known weaknesses:
+- Nothing is open in `signoff/pending`. The 1.2 GHz grade's known
+  weaknesses:
   - At 833 ps a spare fix at the full 40 um reach (up to 95 ps) does not fit
     302 control registers, 301 of them in the scheduler, and 15 lack even one
     net's 47 ps. Such a fix must take a nearer group.
@@ -98,9 +99,10 @@ Icarus Verilog and Python 3.
   - The decoder must accept 80% of `dec_clk` cycles. No bench run holds
     `out_ready` near that rate, because the testbench is locked for this job.
   - The spare rule gave 48 groups on this placement and 51 on run 032's; no
-    check holds the count.
-- Nothing of releases 1.0 to 1.2 is open in `signoff/pending`. Their known
-  weaknesses are given in full in `doc/releases.rst`:
+    check holds the count. The farthest register has its second group 39.8
+    um away, within the 40 um reach by 0.2 um.
+- The known weaknesses of releases 1.0 to 1.2, given in full in
+  `doc/releases.rst`:
   - The threshold fix's rerouted-net goal has no margin, and the hit
     register's polarity is proved only by equivalence.
   - The copy's bench accepts either setting's hit where a configuration
@@ -120,7 +122,7 @@ Icarus Verilog and Python 3.
 - `doc/plan.rst`: the implementation's specification and budgets, the 1.2 GHz grade's among them
 - `doc/interface.rst`: ports, formats and every case where requests meet
 - `doc/integration.rst`: what the hub chip needs from each copy
-- `doc/releases.rst`: releases 1.0 to 1.2 and the known weaknesses
+- `doc/releases.rst`: releases 1.0 to 2.0 and the known weaknesses
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `tests/README.rst`, `eco/README.rst`: own checks, the ECO and the fix
 - `runs/`: the runs table, run records and sign-off excerpts
