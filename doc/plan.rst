@@ -737,3 +737,218 @@ Static drop, VDD      2.26% at 1.056 GHz                2.46%
 Power at TT           116.4 mW at 1.056 GHz             132.4 mW
 Spare groups          48                                48
 ====================  ================================  ==============================
+
+20-carrier derivative (release 3.0)
+-----------------------------------
+
+A hub that carries 80 return carriers takes four banks of 20. The
+channelizer group still delivers two samples a cycle at 1.056 GHz, so each
+carrier runs at 528/20 = 26.4 Msym/s and the bank's rates, clocks, ports,
+budgets and every limit are the 1.056 GHz block's. The derivative is
+release 1.2's function, threshold rule included, with ``NUM_CARRIERS`` at
+20. It is a new implementation from synthesis on the kit as updated, like
+the 1.2 GHz grade, and the limits stand in
+``signoff/str_bank_n20.limits.toml`` (level ``str_bank_n20``).
+
+Build
+~~~~~
+
+The derivative runs the frozen block's make rules in a make of its own
+(``flow/n20.mk``), as the grade does, so the released configurations read
+nothing new.
+
+=====================  ==========================================================
+Input                  Derivative
+=====================  ==========================================================
+Sources                release 1.2's patched copy and ``rtl/str_bank_n20.sv``
+Top                    ``str_bank_n20``, the same ports as ``str_bank``, with one
+                       instance ``u_bank`` of ``str_bank`` at 20 carriers
+Constraints            ``constraints/func.sdc`` and ``shift.sdc``, as released
+Flow settings          ``flow/config_n20.mk``, on top of ``flow/config.mk``
+Pins                   release 1.0's frame, mapped onto the new edges
+                       (``flow/n20_pins.tcl``)
+Platform               the grade's copy with the kit update's wire values
+Build folder           ``build/n20``
+=====================  ==========================================================
+
+The carrier count is set by the top, not by editing a source. Sign-off
+elaborates the top with its own parameters and runs the testbench on the
+flat netlist, where no parameter can be passed, so the derivative's top is
+a module of its own whose only content is the bank at 20 carriers. The
+testbench takes the top's name and the carrier count from its defines, and
+the model and case generator take the count as an option that defaults to
+16, so the released cases stay as they are. Every instance path of the
+derivative starts with ``u_bank.``, and its sign-off configuration names
+its crossings with that prefix.
+
+The kit update is in force from synthesis on, as in the grade: synthesis
+and every repairing layout step bar the banned cells, and every estimate
+and extraction uses the scaled wire capacitance. The derivative is
+synthesized at 947 ps with the adder cells barred, which separates the two
+levers that the grade used together (Period budget below).
+
+Units at 20 carriers
+~~~~~~~~~~~~~~~~~~~~
+
+=====================  ==============================================================
+Unit                   What changes from 16 carriers
+=====================  ==============================================================
+Ingress                a round is 40 beats, pairing state and hold registers for 20
+                       carriers, tags 20 to 31 out of range
+Estimator              20 accumulator pairs, so the one-cycle loop's read is 20-way,
+                       one more mux level than at 16
+Scheduler              round robin over 20 carriers, three contexts each, 20
+                       position counters; the plan is walked one round ahead, so
+                       plan writes must land one round of 40 counted beats before
+                       the switch point, not 32 cycles
+Window buffer          20 macros, five groups of four (carriers 16 to 19 are the
+                       fifth) into group registers, and a 5:1 select at the
+                       interpolator
+Correlator             history and count banks for 20 carriers
+CORDIC, Farrow         unchanged, one symbol a cycle
+Egress                 unchanged, 128 entries of credit
+=====================  ==============================================================
+
+The issue rate does not change. At 20 carriers the bank still takes two
+samples a cycle and gives 0.5 symbols a cycle, and the credit of 128 FIFO
+entries is shared by more carriers, so a carrier's catch-up after a
+preamble is slower while all carriers end their preambles together. The
+preamble bound of the interface (at most 64 symbols) still keeps every
+carrier's lag inside its 256-symbol window.
+
+Size
+~~~~
+
+About 2,000 cells a carrier (run 016) give about 52,000 synthesized cells
+and 56,000 placed before spares. The locked ``cells`` (112,000) is a
+ceiling at twice the planned size, not a target. The count of the first
+synthesis is recorded in the runs table and below.
+
+Macros
+~~~~~~
+
+Twenty window buffers, two plan macros and two FIFO halves, 24 in all:
+20 x 16.72 x 42 + 2 x 8.93 x 42 + 2 x 8.36 x 28 = 15,263 um2, against
+12,454 um2 at 16 carriers.
+
+Outline
+~~~~~~~
+
+The outline keeps the 16-carrier bank's arrangement and data flow: 4:1,
+long axis east-west, the channelizer on the north edge, the decoders on
+the south edge, clocks, resets and scan on the west edge.
+
+- One macro row of ten window pairs (39.44 um each) and the plan pair
+  (23.86 um) is 418.3 um long, and 424.3 um with its 3 um halos.
+- At 53% utilization the core is (A + 15,263 + taps) / 0.53 um2 for A um2
+  of cells. With A near 8,000 um2 that is about 44,300 um2, or 421 by 105
+  um, just short of the row. The row then sets the core's width, with ends
+  only as wide as the halos: at least 424.3 um, a die of 4:1 around it, and
+  utilization about 52%.
+- The first synthesis gives A. The floorplan check holds utilization
+  within one point of 53% at that synthesis, so a row that would need a
+  core below 52% is a fault to report, not a reason to widen the die.
+- The die joins the derivative's sign-off configuration as a goal on
+  ``die_area_um2`` at the derivative's RTL freeze, which is its first
+  synthesis, since the RTL is release 1.2's.
+
+The bands keep their roles. From south to north: the south band with
+scheduler, interpolator, correlator, egress and the FIFO macros at its west
+end, the macro row, and the north band with ingress, configuration and
+estimator under the input pins. The core is about 10 um taller than at 16
+carriers, and the macro row keeps its distance from the north edge, so the
+south band grows from 32 to about 42 um.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+``flow/macros.tcl`` places the row from the centre out, as at 16 carriers:
+the plan pair in the centre, carriers 0 to 9 in five pairs west of it and
+10 to 19 in five pairs east of it, each pair's west macro flipped so that
+both pin edges face a 6 um channel under a hard placement blockage. The
+outermost macros' backs face the core's west and east edges across their
+halos, and no cell is placed there. Read group 2 (carriers 8 to 11) sits on
+both sides of the plan pair, so its group register is under the plan pair,
+in the middle of the south band, like the others under their groups.
+
+Pins
+~~~~
+
+The pins keep release 1.0's sides and order. Their positions follow the
+units that they serve, which stretch with the row:
+
+- North (``in_*``) and south (``out_*``) pins keep their place along the
+  edge in proportion to the core's width.
+- West pins keep their distance from the south edge in the south band and
+  from the north edge in the north band. At 16 carriers the row ended 20
+  um short of the west edge, and some west pins sat at the row's height
+  (``core_clk``, ``dec_clk``, ``dec_rst_n`` and a few scan pins). Now the
+  row reaches the west edge across its 3 um halo, so those pins move, in
+  their order, to the nearest band edge at the minimum pin pitch.
+
+``flow/n20_pins.tcl`` places them from release 1.0's frame and fixes them
+before the floorplan step repairs timing. The floorplan check holds the
+sides, and a pin-order comparison with the frame holds the order.
+
+Power grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid script is the 16-carrier block's, which derives every strap from
+the core. The SRAMs draw 44.4 mW at the stated power against 36.4 mW, and
+the logic about a quarter more, so the drop rises at the same bump density.
+The block's share of the specification's 3% is 2.5%, and the derivative's
+sign-off configuration holds it with a goal.
+
+The feed points are derived from the chip's bump array over the new die,
+never copied from the 16-carrier configuration, whose last points stop
+about 57 um short of the new core's east end:
+
+- Bump columns stand 25 um apart, VSS and VDD in turn, the first a VSS
+  column 13.08 um from the die's west edge, as over the 16-carrier slot.
+  A column is used where its 16 um pad lies inside the die.
+- Two bump rows stand 50 um apart, centred on the die's height.
+- Each pad covers the two M9 straps 3 um either side of its column, fed at
+  the row and 8 um above and below it.
+
+Clock tree and SRAM clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/clock_tree.tcl`` and ``flow/sram_clock.tcl`` find their objects by
+query and derive their sizes from the floorplan, so they serve the
+derivative unchanged: a root at the ``core_clk`` pin, a kept trunk 2 um
+under the macro row to the centre of a core about 41 um wider, leaf
+clusters no wider than the north band, and the SRAMs' own early tree with
+one buffer for each pair of clock pins that face a channel, now 24 core-side
+clock pins. The lead that the SRAMs take is checked as at 16 carriers.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+Scan keeps 16 chains on the same ports, chain 15 on ``dec_clk``, about 750
+flops a chain on ``core_clk``. Spare groups follow release 1.1's rule at
+947 ps (40 um reach). The row now reaches both ends of the core, so the
+macro-row end columns that held two groups each at 16 carriers no longer
+exist, and the bands' centre lines carry every group.
+
+Period budget
+~~~~~~~~~~~~~
+
+The period, uncertainty and derates are the 1.056 GHz block's, so every
+path class keeps its budget, and two classes grow with the carrier count:
+
+- The accumulator loop reads 20 banks, one more mux level.
+- The window read's group registers reach the interpolator over up to 210
+  um of wire (190 um at 16 carriers), through a 5:1 select.
+
+The other classes do not depend on the carrier count. The synthesis bar on
+the adder cells applies here as in the grade, so the derivative's path
+classes at 947 ps, set beside release 1.2's block at 947 ps, show what the
+bar alone does.
+
+Latency
+~~~~~~~
+
+The path from the last window sample to the FIFO write has no stage that
+depends on the carrier count, so the latency stays 25 core cycles with no
+other burst waiting, against the 32 allowed. The latency cases are run
+again at 20 carriers.
