@@ -9,7 +9,7 @@ XPROP_CASE         ?= tests/cases/single_burst
 XPROP_NETLIST      ?= $(SYNTH_NETLIST)
 XPROP_SHIFT_NETLIST ?= $(SCAN_NETLIST)
 XPROP_OPTIONS       = --top str_xprop_tb --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
-                      --cache $(XPROP_DIR)/cache --timescale 1ns/1ps
+                      --cache $(XPROP_DIR)/cache --timescale 1ns/1ps $(addprefix +define+,$(CHECK_DEFINES))
 
 .PHONY: check-xprop check-xprop-rtl check-xprop-netlist check-xprop-shift check-xprop-bad-inputs
 
