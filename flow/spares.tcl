@@ -162,6 +162,10 @@ proc overlaps {x0 y0 x1 y1} {
 # Control units are those whose fixes are most likely: configuration,
 # ingress, scheduler, correlator and egress.
 set control_units {u_config u_ingress u_scheduler u_correlator u_egress}
+set bank_prefix ""
+if {[info exists ::env(BANK_PREFIX)]} {
+  set bank_prefix $::env(BANK_PREFIX)
+}
 set registers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -171,7 +175,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set unit [lindex [split [$inst getName] .] 0]
+  set unit [lindex [split [string range [$inst getName] [string length $bank_prefix] end] .] 0]
   lappend registers [list $x $y [expr {$unit in $control_units}] [$inst getName]]
 }
 

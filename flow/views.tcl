@@ -7,12 +7,13 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(FLOW_DB)
+set name [[ord::get_db_block] getName]
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/str_bank_$corner.spef
-read_spef $views/str_bank_$corner.spef
+write_spef $views/${name}_$corner.spef
+read_spef $views/${name}_$corner.spef
 
 # TIMING MODEL
 # The SDC has no port driving cells, because the model would count the
@@ -20,14 +21,14 @@ read_spef $views/str_bank_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name str_bank_$corner $views/str_bank_$corner.lib
-report_checks -path_delay min_max -digits 1 > $views/str_bank_$corner.timing.txt
+write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
+report_checks -path_delay min_max -digits 1 > $views/${name}_$corner.timing.txt
 
 # ABSTRACT AND NETLIST
 if {$corner eq "slow"} {
-  set abstract $views/str_bank.lef
+  set abstract $views/$name.lef
   write_abstract_lef -bloat_occupied_layers $abstract
-  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/str_bank.v
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/$name.v
 }
 
 # M9 OBSTRUCTION

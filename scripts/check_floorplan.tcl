@@ -89,7 +89,11 @@ proc macros_of {master} {
 set windows [macros_of fakeram_256x64]
 set plans [macros_of fakeram7_256x34]
 set fifos [macros_of fakeregfile_64x64]
-if {[llength $windows] != 16 || [llength $plans] != 2 || [llength $fifos] != 2} {
+set carriers 16
+if {[info exists ::env(CHECK_CARRIERS)]} {
+  set carriers $::env(CHECK_CARRIERS)
+}
+if {[llength $windows] != $carriers || [llength $plans] != 2 || [llength $fifos] != 2} {
   fail "macros: [llength $windows] window buffers, [llength $plans] plan memories, [llength $fifos] FIFO halves"
 }
 

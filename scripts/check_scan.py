@@ -125,7 +125,8 @@ def simulate(arguments, chains_file):
     compiled = os.path.join(arguments.out, "shift.vvp")
     if os.path.exists(compiled):
         os.remove(compiled)
-    command = ["iverilog", "-g2012", "-o", compiled, arguments.bench, arguments.netlist] + arguments.models
+    command = ["iverilog", "-g2012", "-o", compiled] + ["-D%s" % define for define in arguments.define] \
+        + [arguments.bench, arguments.netlist] + arguments.models
     log_path = os.path.join(arguments.out, "build.log")
     with open(log_path, "w") as log:
         status = subprocess.call(command, stdout=log, stderr=subprocess.STDOUT)
@@ -155,6 +156,7 @@ def main():
     parser.add_argument("--bench", default="tests/scan/str_scan_tb.sv")
     parser.add_argument("--out", required=True)
     parser.add_argument("--period", type=float, default=10.0)
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the bench")
     parser.add_argument("--chains-only", action="store_true", help="write the chain table and stop")
     arguments = parser.parse_args()
 

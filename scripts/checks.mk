@@ -10,6 +10,7 @@ CHECK_MACRO_MODELS = tb/macros/fakeram_256x64.v tb/macros/fakeram7_256x34.v tb/m
 CHECK_RTL_MODELS   = $(CHECK_MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_L.v
 CHECK_CELL_MODELS  = $(CHECK_DIR)/cells/asap7_cells_L.v $(CHECK_DIR)/cells/asap7_cells_SL.v
 CHECK_LEFS        ?= $(LAYOUT_LEFS)
+CHECK_DEFINES     ?=
 
 LATENCY_CASE ?= tests/cases/single_burst
 VT_DESIGN    ?= $(FLOW_BUILD)/$(TOP)_final.def
@@ -43,7 +44,7 @@ LATENCY_BIN = $(CHECK_DIR)/latency/Vstr_latency_tb
 $(LATENCY_BIN): $(CHECK_RTL) $(CHECK_RTL_MODELS) tests/latency/str_latency_tb.sv
 	@mkdir -p $(CHECK_DIR)/latency
 	verilator --binary --timing --assert -Wno-fatal -j $(CHECK_THREADS) --top-module str_latency_tb \
-	  -Mdir $(CHECK_DIR)/latency/obj -o ../Vstr_latency_tb $^ \
+	  $(addprefix +define+,$(CHECK_DEFINES)) -Mdir $(CHECK_DIR)/latency/obj -o ../Vstr_latency_tb $^ \
 	  > $(CHECK_DIR)/latency/build.log 2>&1 || (tail -30 $(CHECK_DIR)/latency/build.log; exit 1)
 
 check-latency: $(LATENCY_BIN)
@@ -57,7 +58,7 @@ check-vt:
 # SCAN SHIFT
 check-scan: $(CHECK_CELL_MODELS)
 	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --lef $(CHECK_LEFS) \
-	  --models $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) --out $(CHECK_DIR)/scan
+	  --models $(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) $(addprefix --define ,$(CHECK_DEFINES)) --out $(CHECK_DIR)/scan
 
 # SPARE CELLS
 # The groups of the flow's manifest (SPARE_MANIFEST) against the DEF, with

@@ -7,6 +7,7 @@ CONTEXT_VIEWS ?= build/views
 CONTEXT_DIR   ?= build/context
 CONTEXT_BAD   = $(CONTEXT_DIR)/bad
 CONTEXT_SDC  ?= tests/context/top.sdc
+CONTEXT_TOP  ?= tests/context/str_bank_top.v
 CONTEXT_LIBS_slow = $(LAYOUT_SLOW_LIBS)
 CONTEXT_LIBS_fast = $(LAYOUT_FAST_LIBS)
 CONTEXT_VIEW_FILES = $(TOP).lef $(TOP).v $(foreach corner,slow fast,$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
@@ -21,9 +22,9 @@ endef
 
 # $(call time_in_context,WAY,CORNER,MODEL,FOLDER)
 define time_in_context
-CONTEXT_WAY=$(1) CONTEXT_CORNER=$(2) CONTEXT_MODEL=$(3) CONTEXT_VIEWS=$(CONTEXT_VIEWS) \
+CONTEXT_WAY=$(1) CONTEXT_CORNER=$(2) CONTEXT_MODEL=$(3) CONTEXT_VIEWS=$(CONTEXT_VIEWS) CONTEXT_BLOCK=$(TOP) \
   CONTEXT_LIBS='$(CONTEXT_LIBS_$(2))' CONTEXT_LEFS='$(LAYOUT_LEFS)' \
-  CONTEXT_TOP=tests/context/str_bank_top.v CONTEXT_SDC=$(CONTEXT_SDC) \
+  CONTEXT_TOP=$(CONTEXT_TOP) CONTEXT_SDC=$(CONTEXT_SDC) \
   CONTEXT_PORT_SPEF=$(4)/ports_$(2).spef CONTEXT_OUT=$(4)/$(1)_$(2).txt \
   $(call run_layout_script,tests/context/time_top.tcl,$(4)/$(1)_$(2).log)
 endef

@@ -159,7 +159,11 @@ foreach clock {core_clk dec_clk} {
 
 # SYNCHRONIZED RESETS
 # The tree starts at the output of the synchronizer's second and last stage.
-foreach {kind synchronizer} {core_rst u_core_reset dec_rst u_dec_reset} {
+set bank_prefix ""
+if {[info exists ::env(BANK_PREFIX)]} {
+  set bank_prefix $::env(BANK_PREFIX)
+}
+foreach {kind synchronizer} [list core_rst ${bank_prefix}u_core_reset dec_rst ${bank_prefix}u_dec_reset] {
   set stages {}
   foreach inst [$block getInsts] {
     if {[string match $synchronizer.stage2* [$inst getName]] && [cell_kind $inst] eq "register"} {

@@ -5,6 +5,7 @@
 set way $::env(CONTEXT_WAY)
 set corner $::env(CONTEXT_CORNER)
 set views $::env(CONTEXT_VIEWS)
+set name $::env(CONTEXT_BLOCK)
 set_thread_count 4
 
 foreach lef $::env(CONTEXT_LEFS) {
@@ -15,10 +16,10 @@ foreach lib $::env(CONTEXT_LIBS) {
 }
 
 if {$way eq "model"} {
-  read_lef $views/str_bank.lef
+  read_lef $views/$name.lef
   read_liberty $::env(CONTEXT_MODEL)
 } else {
-  read_verilog $views/str_bank.v
+  read_verilog $views/$name.v
 }
 read_verilog $::env(CONTEXT_TOP)
 link_design -hier str_bank_top
@@ -28,7 +29,7 @@ link_design -hier str_bank_top
 # resistance, because their driver or load is a top-level port. They are read
 # again whole from the top, with the block's instances renamed under u_block.
 if {$way eq "flat"} {
-  read_spef -path u_block $views/str_bank_$corner.spef
+  read_spef -path u_block $views/${name}_$corner.spef
   read_spef $::env(CONTEXT_PORT_SPEF)
 }
 

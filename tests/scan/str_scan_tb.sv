@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef STR_TOP
+`define STR_TOP str_bank
+`endif
+
 module str_scan_tb;
 
   localparam int CHAINS       = 16;
@@ -29,7 +33,7 @@ module str_scan_tb;
   logic [15:0] scan_in    = '0;
   logic [15:0] scan_out;
 
-  str_bank dut (
+  `STR_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (1'b1),
     .in_valid   (in_valid),

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef STR_TOP
+`define STR_TOP str_bank
+`endif
+
 module str_xprop_tb;
 
   localparam int STIM_DEPTH  = 65536;
@@ -58,7 +62,7 @@ module str_xprop_tb;
   logic [15:0] scan_in    = 'x;
   logic [15:0] scan_out;
 
-  str_bank dut (
+  `STR_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .in_valid   (in_valid),
