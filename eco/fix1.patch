@@ -186,7 +186,7 @@
  
 --- a/tb/str_bank_tb.sv
 +++ b/tb/str_bank_tb.sv
-@@ -78,12 +78,14 @@
+@@ -89,12 +89,14 @@
  
    // VECTORS
    string       test_name;
@@ -201,7 +201,7 @@
    int          stim_count;
    int          dec_count;
    int          burst_count;
-@@ -105,7 +107,9 @@
+@@ -116,7 +118,9 @@
      foreach (burst_table[i]) burst_table[i] = '0;
      foreach (expected[i]) expected[i] = '0;
      foreach (params[i]) params[i] = '0;
@@ -211,7 +211,7 @@
      $readmemh({case_dir, "stim.hex"}, stim);
      $readmemh({case_dir, "dec.hex"}, dec_script);
      $readmemh({case_dir, "bursts.hex"}, burst_table);
-@@ -122,6 +126,10 @@
+@@ -133,6 +137,10 @@
        total += int'(burst_table[b][23:12]);
      end
      if (total != record_count) return 1'b0;
@@ -222,7 +222,7 @@
      if (stim[stim_count - 1] === 40'b0 || dec_script[dec_count - 1] === 64'b0) return 1'b0;
      return 1'b1;
    endfunction
-@@ -138,6 +146,7 @@
+@@ -149,6 +157,7 @@
    int last_k      [BURST_DEPTH];
    int received    [BURST_DEPTH];
    int jumps       [BURST_DEPTH];
@@ -230,7 +230,7 @@
  
    function automatic int key_of(int epoch, int carrier, int number);
      return (epoch & 3) << 8 | (carrier & 31) << 3 | (number & 7);
-@@ -161,6 +170,7 @@
+@@ -172,6 +181,7 @@
        last_k[b]      = -1;
        received[b]    = 0;
        jumps[b]       = 0;
@@ -238,7 +238,7 @@
        if (tail[burst_key[b]] < 0) key_head[burst_key[b]] = b;
        else burst_next[tail[burst_key[b]]] = b;
        tail[burst_key[b]] = b;
-@@ -174,11 +184,39 @@
+@@ -185,11 +195,39 @@
                       record[32:30], record[29:28], $signed(record[27:14]), $signed(record[13:0]));
    endfunction
  
@@ -279,7 +279,7 @@
      if (burst_mode[b] == MODE_EXACT || burst_mode[b] == MODE_PREFIX) return k == last_k[b] + 1;
      return k > last_k[b];
    endfunction
-@@ -194,6 +232,7 @@
+@@ -206,6 +244,7 @@
      int key;
      int b;
      int k;
@@ -287,7 +287,7 @@
      key = key_of(epoch, int'(record[63:59]), int'(record[32:30]));
      b = key_current[key];
      if (epoch < 0 || b < 0) begin
-@@ -216,6 +255,10 @@
+@@ -228,6 +267,10 @@
                       epoch, describe(record), describe(expected[burst_first[b] + want])));
        // A record in its place with wrong fields still takes that place, so one bad record gives one failure.
        if (k != want) return -1;
@@ -298,7 +298,7 @@
      end
      if (k != last_k[b] + 1) jumps[b]++;
      last_k[b] = k;
-@@ -232,16 +275,21 @@
+@@ -244,16 +287,21 @@
    int     latency_burst = -1;
    realtime latency_beat_time = -1.0;
  
@@ -323,7 +323,7 @@
      for (int i = 0; i < stim_count; i++) begin
        if (i > 0) @(negedge core_clk);
        beat = stim[i];
-@@ -254,20 +302,21 @@
+@@ -266,20 +314,21 @@
      in_data  = '0;
      stim_end_cycle = core_cycle;
      stim_done = 1'b1;
@@ -350,7 +350,7 @@
  
    // OUTPUT PORT
    int      mark_count;
-@@ -361,14 +410,28 @@
+@@ -394,14 +443,28 @@
      end
    endfunction
  
@@ -384,7 +384,7 @@
      load();
      stim_count    = int'(params[0]);
      dec_count     = int'(params[1]);
-@@ -383,22 +446,35 @@
+@@ -416,22 +479,35 @@
        mark_time[m] = -1.0;
        mark_accepted[m] = 0;
      end
@@ -429,7 +429,7 @@
  
      // drain, then a quiet stretch so late or extra records are seen
      wait (stim_done);
-@@ -412,21 +488,30 @@
+@@ -445,21 +521,30 @@
      end
      final_checks();
      report_figures();

@@ -13,6 +13,16 @@ CARRIERS = 16
 ROUND_BEATS = 2 * CARRIERS
 MAX_EPOCHS = 4
 
+
+# A bank of another size counts rounds of 2N beats, so every run built after
+# this call follows the new count.
+def set_carriers(count):
+    global CARRIERS, ROUND_BEATS
+    if not 1 <= count <= 32:
+        raise ValueError("carrier count %d outside the 5-bit tag" % count)
+    CARRIERS = count
+    ROUND_BEATS = 2 * count
+
 MODE_EXACT = 0
 MODE_PREFIX = 1
 MODE_SUBSET = 2
@@ -165,6 +175,8 @@ class Script:
         self.signal = {}
         self.description = ""
         self.generator = "model/gen_cases.py"
+        if CARRIERS != 16:
+            self.generator += " --carriers %d" % CARRIERS
         self.verify = None
 
     # CYCLES
@@ -1275,8 +1287,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--carriers", type=int, default=16)
     parser.add_argument("runs", nargs="*")
     arguments = parser.parse_args()
+    set_carriers(arguments.carriers)
     selected = arguments.runs or [name for name, _, _ in RUNS]
     known = [name for name, _, _ in RUNS + FIX1_RUNS]
     unknown = [name for name in selected if name not in known]

@@ -507,16 +507,47 @@ def check_angles():
 
 # Truncating z to 12 bits costs up to one step and the residual angle about a third more.
 # The three truncated Horner steps cost under one unit each.
+# A round ends after 2N counted beats, and beats with a tag of N or more
+# are not counted.
+def check_rounds(carriers):
+    bank = Bank(carriers)
+    bank.edge(0, 0, 0)
+    for _ in range(3):
+        bank.edge(1, 0, 0)
+    bank.edge(1, 1, 1 << 37 | word_of(OP_ALIGN, 99))
+    for r in range(3):
+        for beat in range(2 * carriers):
+            if carriers < 32:
+                bank.edge(1, 1, 1 << 37 | 31 << 32 | word_of(OP_NOP, 0))
+            bank.edge(1, 1, (beat // 2) << 32)
+            if bank.round != r + (beat == 2 * carriers - 1):
+                return "round %d ends at beat %d of %d" % (bank.round, beat + 1, 2 * carriers)
+    if any(len(carrier.words) != 3 for carrier in bank.carriers):
+        return "a carrier lacks a word"
+    return None
+
+
+def word_of(opcode, payload):
+    return (opcode & 0xF) << 28 | (payload & 0xFFFFFFF)
+
+
 def main(argv):
-    if argv[1:] != ["--check"]:
-        print("usage: str_model.py --check")
+    arguments = argv[1:]
+    carriers = 16
+    if arguments[1:2] == ["--carriers"] and len(arguments) == 3 and arguments[2].isdigit():
+        carriers = int(arguments[2])
+        arguments = arguments[:1]
+    if arguments != ["--check"] or not 1 <= carriers <= 32:
+        print("usage: str_model.py --check [--carriers N]")
         return 2
     check_angles()
     cordic_error = check_cordic()
     farrow_error = check_farrow()
+    rounds_error = check_rounds(carriers)
     print("cordic: worst error %.2f of 4096 turns" % cordic_error)
     print("farrow: worst error %.2f against 6 x Lagrange" % farrow_error)
-    if cordic_error > 1.6 or farrow_error > 3.0:
+    print("rounds: %s at %d carriers" % (rounds_error or "%d counted beats a round" % (2 * carriers), carriers))
+    if cordic_error > 1.6 or farrow_error > 3.0 or rounds_error:
         print("MODEL CHECK FAIL")
         return 1
     print("MODEL CHECK PASS")

@@ -1,5 +1,14 @@
 `timescale 1ns/1ps
 
+// The design top and its carrier count come from defines, because a
+// gate-level netlist has no parameter to set.
+`ifndef STR_TOP
+`define STR_TOP str_bank
+`endif
+`ifndef NUM_CARRIERS
+`define NUM_CARRIERS 16
+`endif
+
 module str_bank_tb;
 
   // SIZES
@@ -10,6 +19,8 @@ module str_bank_tb;
   localparam int KEYS         = 1024;
   localparam int PARAMS       = 32;
   localparam int SHOWN_ERRORS = 20;
+  localparam int CARRIERS     = `NUM_CARRIERS;
+  localparam int READ_GROUPS  = (CARRIERS + 3) / 4;
 
   localparam int MODE_EXACT  = 0;
   localparam int MODE_PREFIX = 1;
@@ -61,7 +72,7 @@ module str_bank_tb;
   logic [15:0] scan_in    = '0;
   logic [15:0] scan_out;
 
-  str_bank dut (
+  `STR_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .in_valid   (in_valid),
@@ -189,6 +200,7 @@ module str_bank_tb;
   int     exact_left = 0;
   longint last_record_cycle = 0;
   longint core_cycle = 0;
+  int     carrier_records [32] = '{default: 0};
 
   function automatic int accept(logic [63:0] record);
     int key;
@@ -304,6 +316,7 @@ module str_bank_tb;
       previous_taken = 1'b1;
       if ($isunknown(out_data)) fail("out_data unknown in a transfer");
       b = accept(out_data);
+      if (b >= 0) carrier_records[out_data[63:59]]++;
       if (b >= 0) begin
         if (b == latency_burst && out_data[58] && latency_time < 0.0) latency_time = presented_time;
         for (int m = 0; m < mark_count; m++) begin
@@ -322,9 +335,29 @@ module str_bank_tb;
   end
 
   // FIGURES AND FINAL CHECKS
+  // Counts of the records checked, by carrier and by read group of four
+  // window buffers, show which carriers a case reached.
+  function automatic void report_carriers();
+    string by_carrier;
+    string by_group;
+    int    group_records;
+    by_carrier = "";
+    by_group = "";
+    for (int c = 0; c < CARRIERS; c++) by_carrier = {by_carrier, $sformatf(" %0d", carrier_records[c])};
+    for (int g = 0; g < READ_GROUPS; g++) begin
+      group_records = 0;
+      for (int c = 4 * g; c < 4 * g + 4 && c < CARRIERS; c++) group_records += carrier_records[c];
+      by_group = {by_group, $sformatf(" %0d", group_records)};
+    end
+    $display("records by carrier, 0 to %0d:%s", CARRIERS - 1, by_carrier);
+    $display("records by read group, 0 to %0d:%s", READ_GROUPS - 1, by_group);
+    foreach (carrier_records[c]) carrier_records[c] = 0;
+  endfunction
+
   function automatic void report_figures();
     real cycles;
     real rate;
+    report_carriers();
     if (latency_burst >= 0) begin
       if (latency_time < 0.0 || latency_beat_time < 0.0) fail("no latency measured");
       else $display("FIGURE latency_port_cycles %0d",
