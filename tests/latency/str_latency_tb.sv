@@ -1,5 +1,16 @@
 `timescale 1ns/1ps
 
+// A top named by STR_TOP is a wrapper that holds the bank as u_bank, so the
+// probe reaches its egress one level down.
+`ifdef STR_TOP
+`ifndef STR_EGRESS
+`define STR_EGRESS dut.u_bank.u_egress
+`endif
+`else
+`define STR_TOP str_bank
+`define STR_EGRESS dut.u_egress
+`endif
+
 module str_latency_tb;
 
   localparam int STIM_DEPTH   = 65536;
@@ -42,7 +53,7 @@ module str_latency_tb;
   logic [63:0] out_data;
   logic [15:0] scan_out;
 
-  str_bank dut (
+  `STR_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .in_valid   (in_valid),
@@ -94,12 +105,12 @@ module str_latency_tb;
         fail($sformatf("the probe beat at core cycle %0d is not a sample beat of carrier %0d", core_cycle, probe_carrier));
       beat_cycle = core_cycle;
     end
-    if (loaded && dut.u_egress.write_accept === 1'b1 && write_cycle < 0) begin
-      if (dut.u_egress.wr_data[58] === 1'b1 && dut.u_egress.wr_data[63:59] === probe_carrier
-          && dut.u_egress.wr_data[32:30] === probe_number) begin
+    if (loaded && `STR_EGRESS.write_accept === 1'b1 && write_cycle < 0) begin
+      if (`STR_EGRESS.wr_data[58] === 1'b1 && `STR_EGRESS.wr_data[63:59] === probe_carrier
+          && `STR_EGRESS.wr_data[32:30] === probe_number) begin
         write_cycle = core_cycle;
-        if (dut.u_egress.wr_data !== probe_record)
-          fail($sformatf("first record %h written, the model gives %h", dut.u_egress.wr_data, probe_record));
+        if (`STR_EGRESS.wr_data !== probe_record)
+          fail($sformatf("first record %h written, the model gives %h", `STR_EGRESS.wr_data, probe_record));
       end else begin
         writes_before++;
       end
