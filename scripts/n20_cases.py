@@ -182,6 +182,32 @@ def verify_plan_lead(script, bank):
     return lines
 
 
+# A bad input for the bench: plan_lead's records from a model whose switch
+# point is 32 counted beats before the wrap, as the 16-carrier plan had it.
+# A commit in the first 2N - 32 counted beats of round L - 1 then still
+# counts for the next superframe. Every entry of the case starts at symbol
+# 1 or later, so swapping the plans after that round's first beats takes
+# the same entries as swapping at its start.
+def short_lead(lead_beats):
+    bank_class = cases.model.Bank
+    configure = bank_class._configure
+
+    def late_configure(self, word):
+        configure(self, word)
+        symbol = self.round % self.superframe_length
+        early_beats = 2 * self.carriers_count - lead_beats
+        if (word >> 28 == cases.model.OP_PLAN_COMMIT and symbol == self.superframe_length - 1
+                and self.round_beats < early_beats):
+            self._switch()
+    bank_class._configure = late_configure
+
+    def run(s):
+        run_plan_lead(s)
+        s.verify = None
+        s.description += "; records as if the switch point were %d counted beats before the wrap" % lead_beats
+    return run
+
+
 def released(name, description=None):
     function = getattr(cases, "run_" + name)
 
@@ -233,11 +259,23 @@ def main():
     parser.add_argument("--model", default=os.path.join(ROOT, "build", "fix1", "src", "model"),
                         help="folder of release 1.2's model and generator")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "n20"))
+    parser.add_argument("--lead-beats", type=int, help="write plan_lead alone, with a switch point this many "
+                        "counted beats before the wrap, as a case that the bench must fail")
     parser.add_argument("runs", nargs="*")
     arguments = parser.parse_args()
     sys.path.insert(0, os.path.abspath(arguments.model))
     cases = importlib.import_module("gen_cases")
     cases.set_carriers(CARRIERS)
+    if arguments.lead_beats:
+        function = short_lead(arguments.lead_beats)
+
+        def bad(s):
+            function(s)
+            s.generator = GENERATOR.replace("(make n20-cases)", "--lead-beats %d (make n20-bad-inputs)"
+                                            % arguments.lead_beats)
+        print(cases.generate("plan_lead_%d" % arguments.lead_beats, bad, 215,
+                             os.path.join(arguments.out, "plan_lead_%d" % arguments.lead_beats)))
+        return
 
     known = runs()
     selected = arguments.runs or [name for name, _, _ in known]

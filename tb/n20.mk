@@ -13,7 +13,7 @@ N20_RUNS        = workload single_burst consecutive aligned backpressure core_re
 N20_INPUTS      = rtl/str_bank_n20.sv scripts/n20_cases.py scripts/latency_cases.py tb/n20.mk $(N20_CASES)
 N20_THREADS     = 4
 
-.PHONY: n20-source n20-inputs n20-cases n20-bench n20-bench-build n20-netlist-bench n20-latency
+.PHONY: n20-source n20-inputs n20-cases n20-bench n20-bench-build n20-bad-inputs n20-netlist-bench n20-latency
 
 # INPUTS
 # Checksums of the inputs, rewritten only when one of them changes, so the
@@ -89,6 +89,25 @@ n20-bench: $(N20_BENCH_BIN)
 	  printf '%-40s %s %6.2f s  %s\n' $$run $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	echo "$$failed of $(words $(N20_RUNS)) runs failed in $$(echo "$$(date +%s.%N) - $$total_start" | bc | cut -c1-5) s, logs in $(N20_BENCH_DIR)/rtl"; \
+	[ $$failed -eq 0 ]
+
+# BAD INPUTS
+# The derivative's bench must fail on a released 16-carrier case, whose
+# rounds end eight beats early at 20 carriers, and on plan_lead with the
+# records of a switch point 32 counted beats before the wrap.
+N20_BAD_DIR = $(N20_BENCH_DIR)/bad
+
+n20-bad-inputs: $(N20_BENCH_BIN)
+	@mkdir -p $(N20_BAD_DIR)
+	python3 scripts/n20_cases.py --model $(FIX1_SRC)/model --out $(N20_BAD_DIR) --lead-beats 32 > $(N20_BAD_DIR)/cases.log
+	@failed=0; \
+	for run in tests/cases:aligned $(N20_BAD_DIR):plan_lead_32; do \
+	  root=$${run%%:*}; test=$${run##*:}; log=$(N20_BAD_DIR)/$$test.log; \
+	  $(N20_BENCH_BIN) +test=$$test +cases=$$root +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "$$root/$$test: passes, but must fail"; failed=$$((failed + 1)); \
+	  else echo "$$root/$$test: fails as it must, $$(grep 'check failures' $$log | tail -1)"; fi; \
+	done; \
 	[ $$failed -eq 0 ]
 
 # BENCH ON A NETLIST
