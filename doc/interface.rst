@@ -2,7 +2,7 @@ Interface specification
 =======================
 
 ``str_bank`` takes the channelizer's tagged sample stream for ``NUM_CARRIERS``
-return carriers (N, 16 in this build), finds each burst's symbol timing from its
+return carriers (N, 16 in ``str_bank`` and 20 in ``str_bank_n20``), finds each burst's symbol timing from its
 preamble and sends the burst's symbols, interpolated at the estimated instants,
 to the burst decoder array. This note gives everything that is visible at the
 ports, and it is the reference for the testbench and the reference model in
@@ -81,6 +81,48 @@ fall anywhere.
 
 The superframe length L (1 to 2048 symbols) comes with ``ALIGN``. Round r lies
 in superframe f = floor(r / L) at superframe symbol s = r mod L.
+
+Carrier count
+-------------
+
+The ports, formats and configuration words are the same at every carrier
+count. ``str_bank_n20`` is ``str_bank`` with N = 20 and nothing else
+changed. The following depend on N.
+
+==========================  ==========================  ========  ========
+Item                        Rule                        N = 16    N = 20
+==========================  ==========================  ========  ========
+Round                       2N counted beats            32        40
+Symbol rate a carrier       528/N Msym/s at 1.056 GHz   33        26.4
+Valid tags                  0 to N - 1                  0 to 15   0 to 19
+Plan lead (see below)       one round, 2N counted       32        40
+                            beats before the wrap
+Window read groups          carriers 4g to 4g + 3       4         5
+                            form group g
+==========================  ==========================  ========  ========
+
+- A sample beat whose tag is N or more is ignored. It is not counted, its
+  samples go nowhere, and its round and every carrier's pairing go on as if
+  it had not come.
+- A configuration beat whose tag is N or more is not counted either, but its
+  word is taken as from any other configuration beat. ``ALIGN`` is taken
+  whatever its tag.
+- A plan entry whose carrier is N or more is not taken, and no burst number is
+  used for it.
+- The switch point of a superframe, where a committed plan comes into force
+  (see Frame plan), is the first counted beat of its round L - 1, which is
+  one round of 2N counted beats before the wrap. A plan write or commit
+  must arrive before it to count for the next superframe. The lead is
+  counted in beats, so gaps and beats with tags of N or more lengthen it in
+  cycles. At N = 20 a commit 36 counted beats before the wrap is too late,
+  although it would come in time at N = 16.
+- Each carrier keeps three burst contexts at every N, and the total output
+  rate is 0.5 symbols a core cycle at every N, so the decoder's acceptance
+  (see Throughput and latency) does not depend on N.
+- The window buffers are read in groups of four, one group register each,
+  and a final select of the group registers. The group is not visible at the
+  ports, but the testbench counts records by group to show that every group
+  was read.
 
 Configuration words
 -------------------
