@@ -188,11 +188,18 @@ foreach inst [$block getInsts] {
 set group_width_um [um $group_width]
 set first_x [expr {$core_x0 + $group_width_um / 2}]
 set last_x [expr {$core_x1 - $group_width_um / 2}]
+# A register at the far edge beside a group has the next group exactly at
+# the reach, so a margin that the spare check holds (SPARE_REACH_MARGIN, um)
+# comes off the reach here.
+set layout_reach $spare_reach_um
+if {[info exists ::env(SPARE_REACH_MARGIN)]} {
+  set layout_reach [expr {$spare_reach_um - $::env(SPARE_REACH_MARGIN)}]
+}
 set slots {}
 dict for {band extent} $bands {
   lassign $extent y0 y1
   set height [expr {$y1 - $y0}]
-  set pitch [expr {$spare_reach_um - $height / 2}]
+  set pitch [expr {$layout_reach - $height / 2}]
   set count [expr {int(ceil(($last_x - $first_x) / $pitch))}]
   set step [expr {($last_x - $first_x) / $count}]
   set centre_y [expr {($y0 + $y1) / 2}]
@@ -233,13 +240,13 @@ foreach {x0 x1} [list $core_x0 $row_x0 $row_x1 $core_x1] {
 # Each group goes to the nearest spot to its slot, along its line first and
 # then a row at a time away from it, where all its rows exist and nothing
 # fixed stands; it may not leave its band or its interval.
-proc find_spot {x y band_y0 band_y1 interval} {
+proc find_spot {x y band_y0 band_y1 interval {share 2}} {
   set width $::group_width
   set height [expr {$::group_row_count * $::row_height}]
   set base_x [expr {round(($x * $::dbu - $width / 2.0 - $::row_x_origin) / $::site_width) * $::site_width + $::row_x_origin}]
   set base_row [expr {round(($y * $::dbu - $height / 2.0 - [lindex [$::first_row getOrigin] 1]) / $::row_height)}]
   set row_origin [lindex [$::first_row getOrigin] 1]
-  set max_shift [expr {int($interval * $::dbu / 2 / $::site_width)}]
+  set max_shift [expr {int($interval * $::dbu / $share / $::site_width)}]
   set max_rows [expr {int(($band_y1 - $band_y0) * $::dbu / $::row_height)}]
   for {set row_step 0} {$row_step <= $max_rows} {incr row_step} {
     foreach row_sign {1 -1} {
@@ -270,6 +277,11 @@ proc find_spot {x y band_y0 band_y1 interval} {
   return {}
 }
 
+# At a short reach half an interval can end inside a macro and its halo that
+# fill the band's height, as the FIFO pair does at the south-west. With
+# SPARE_PASS_MACROS set, such a group may move up to a whole interval along
+# its line, past the macro, to the nearest place that holds it.
+set pass_macros [expr {[info exists ::env(SPARE_PASS_MACROS)] && $::env(SPARE_PASS_MACROS)}]
 set band_index [dict create north 0 south 0]
 set manifest {}
 set groups {}
@@ -277,6 +289,13 @@ set spare_count 0
 foreach slot [lsort -index 2 -real $slots] {
   lassign $slot band kind x y y0 y1 interval
   set spot [find_spot $x $y $y0 $y1 $interval]
+  if {$spot eq "" && $pass_macros} {
+    set spot [find_spot $x $y $y0 $y1 $interval 1]
+    if {$spot ne ""} {
+      utl::info FLW 63 [format "spare group of the %s band near x %.1f um moved past a macro to x %.1f um" \
+        $band $x [expr {[um [lindex $spot 0]] + [um $group_width] / 2}]]
+    }
+  }
   if {$spot eq ""} {
     utl::error FLW 54 [format "no room for a spare group in the %s band near x %.1f um" $band $x]
   }

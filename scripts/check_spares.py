@@ -575,9 +575,9 @@ def check_bands(design, cells, manifest, members, halo, core, report):
 
 
 # 7 REACH
-def check_reach(design, cells, spares, complete, group_boxes, reach, report, spent=None):
-    """Two complete groups within the reach of every register. With the groups that a fix
-    spent, the registers that it leaves with fewer than two are reported, not failed."""
+def check_reach(design, cells, spares, complete, group_boxes, reach, margin, report, spent=None):
+    """Two complete groups within the reach, less the margin, of every register. With the groups
+    that a fix spent, the registers that it leaves with fewer than two are reported, not failed."""
     units = design.units
     centres = [(group, centre(group_boxes[group])) for group in complete if group in group_boxes]
     if len(centres) < 2:
@@ -609,12 +609,15 @@ def check_reach(design, cells, spares, complete, group_boxes, reach, report, spe
         raise SpareError("no register found in the design")
     print("%d registers, %d groups complete before the fix" % (registers, len(centres)) if spent
           else "%d registers, %d complete groups" % (registers, len(centres)))
+    limit = reach - margin
     for rank, label in ((1, "nearest"), (2, "second")):
         distance, name, group = worst[rank]
         print("FIGURE spare_%s_max_um %.2f" % (label, distance))
-        if distance > reach:
-            report.fail("reach", "register %s has its %s group %s at %.2f um, beyond %.1f um" % (
-                name, "nearest" if rank == 1 else "second-nearest", group, distance, reach))
+        if distance > limit:
+            report.fail("reach", "register %s has its %s group %s at %.2f um, beyond %.1f um (reach %.1f um less %.1f um)" % (
+                name, "nearest" if rank == 1 else "second-nearest", group, distance, limit, reach, margin))
+    print("FIGURE spare_reach_left_um %.2f (reach %.1f um less the farthest second group, at least %.1f um)" % (
+        reach - worst[2][0], reach, margin))
 
     if spent:
         print("FIGURE spare_second_max_after_fix_um %.2f" % after)
@@ -666,6 +669,8 @@ def main():
     parser.add_argument("--config", default="flow/config.mk", help="flow settings with the halo and core area")
     parser.add_argument("--frozen", help="DEF whose spares must be kept as they are")
     parser.add_argument("--used", help="spares that a metal-only fix uses, one '<instance> <cell>' a line")
+    parser.add_argument("--groups", type=int, help="number of groups that the manifest must hold")
+    parser.add_argument("--margin", type=float, default=0.0, help="distance (um) that the reach keeps in hand")
     arguments = parser.parse_args()
 
     report = Report()
@@ -688,6 +693,11 @@ def main():
         if missing:
             raise SpareError("no LEF view of %s" % " ".join(missing[:5]))
 
+        if arguments.margin < 0:
+            raise SpareError("the margin must not be negative")
+        if arguments.groups is not None and len(manifest) != arguments.groups:
+            report.fail("count", "the manifest holds %d groups, and the configuration %d" % (
+                len(manifest), arguments.groups))
         members, complete = check_count(design, roles, manifest, report)
         spares = {name for names in members.values() for name in names.values()}
         spent = {SPARE.match(name).group(1) for name in used if name in spares}
@@ -715,7 +725,7 @@ def main():
         check_scan(design, cells, roles, members, used, report)
         check_cells(design, members, banned, report)
         group_boxes = check_bands(design, cells, manifest, members, halo, core, report)
-        check_reach(design, cells, spares - set(used), complete, group_boxes, reach, report,
+        check_reach(design, cells, spares - set(used), complete, group_boxes, reach, arguments.margin, report,
                     spent if used else None)
         if frozen is not None:
             check_frozen(design, frozen, report)
@@ -733,7 +743,8 @@ def main():
         print("spare cell check: PASS, %d used spares, %d of %d groups complete, reach %.1f um" % (
             len(used), len(complete) - len(spent), len(complete), reach))
     else:
-        print("spare cell check: PASS, %d groups, reach %.1f um" % (len(complete), reach))
+        print("spare cell check: PASS, %d groups, reach %.1f um with %.1f um in hand" % (
+            len(complete), reach, arguments.margin))
     return 0
 
 

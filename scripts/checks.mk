@@ -62,7 +62,12 @@ check-scan: $(CHECK_CELL_MODELS)
 
 # SPARE CELLS
 # The groups of the flow's manifest (SPARE_MANIFEST) against the DEF, with
-# the flow's reach (SPARE_REACH) and the kit update's banned list.
+# the flow's reach (SPARE_REACH) and the kit update's banned list. The
+# manifest must hold the configuration's group count (SPARE_GROUPS), and
+# every register its second group within the reach less SPARE_REACH_MARGIN
+# (um). Release 1.1 laid 48 groups with no margin.
+SPARE_GROUPS       ?= 48
+SPARE_REACH_MARGIN ?= 0
 SPARE_BAD_DEF     ?= $(FLOW_BUILD)/$(TOP)_placed.def
 SPARE_BAD_DIR      = $(CHECK_DIR)/spares_bad
 SPARE_FIX_BAD_DEF ?= $(ECO_DEF)
@@ -70,16 +75,21 @@ SPARE_FIX_BAD_DIR  = $(CHECK_DIR)/spares_fix_bad
 
 # $(call check_spares,DEF,OPTIONS)
 check_spares = python3 scripts/check_spares.py $(1) --lef $(CHECK_LEFS) --manifest $(SPARE_MANIFEST) \
-  --reach $(SPARE_REACH) --banned $(ECO_KIT)/banned_cells.txt $(2)
+  --reach $(SPARE_REACH) --banned $(ECO_KIT)/banned_cells.txt --groups $(SPARE_GROUPS) \
+  --margin $(SPARE_REACH_MARGIN) $(2)
 
 check-spares: $(ECO_KIT)/swaps.tcl
 	$(call check_spares,$(SPARE_DEF))
 
 # Each bad copy must fail on its own item, and the DEF that they are made
-# from must pass against itself as the frozen one.
+# from must pass against itself as the frozen one. The copy without a group
+# is checked with a manifest without it too, so that only the held count
+# catches it. A reach 0.5 um above the DEF's farthest second group must fail
+# with 1 um in hand.
 check-spares-bad-inputs: $(ECO_KIT)/swaps.tcl
 	@mkdir -p $(SPARE_BAD_DIR); failed=0; \
-	python3 tests/cases/check_spares/mutate.py $(SPARE_BAD_DEF) --out $(SPARE_BAD_DIR) || exit 1; \
+	python3 tests/cases/check_spares/mutate.py $(SPARE_BAD_DEF) --manifest $(SPARE_MANIFEST) \
+	  --out $(SPARE_BAD_DIR) || exit 1; \
 	for run in removed_group:count floating_input:inputs banned_cell:cells moved:frozen; do \
 	  design=$${run%%:*}; item=$${run##*:}; log=$(SPARE_BAD_DIR)/$$design.log; \
 	  if $(call check_spares,$(SPARE_BAD_DIR)/$$design.def,--frozen $(SPARE_BAD_DEF)) > $$log 2>&1; then \
@@ -92,6 +102,22 @@ check-spares-bad-inputs: $(ECO_KIT)/swaps.tcl
 	done; \
 	$(call check_spares,$(SPARE_BAD_DEF),--frozen $(SPARE_BAD_DEF)) > $(SPARE_BAD_DIR)/good.log 2>&1 \
 	  && echo "good: passes" || { echo "good: fails, but must pass"; failed=$$((failed + 1)); }; \
+	if $(call check_spares,$(SPARE_BAD_DIR)/removed_group.def,--manifest $(SPARE_BAD_DIR)/removed_group.txt) \
+	     > $(SPARE_BAD_DIR)/removed_listed.log 2>&1; then \
+	  echo "removed_listed: passed, but must fail"; failed=$$((failed + 1)); \
+	else \
+	  echo "removed_listed: fails, $$(grep '^FAIL' $(SPARE_BAD_DIR)/removed_listed.log | head -1)"; \
+	  grep -q '^FAIL: count: the manifest holds' $(SPARE_BAD_DIR)/removed_listed.log || failed=$$((failed + 1)); \
+	fi; \
+	second=$$(sed -n 's/^FIGURE spare_second_max_um \([0-9.]*\).*/\1/p' $(SPARE_BAD_DIR)/good.log); \
+	echo "set spare_reach_um $$(python3 -c "print(round($${second:-0} + 0.5, 2))")" > $(SPARE_BAD_DIR)/near_reach.tcl; \
+	if $(call check_spares,$(SPARE_BAD_DEF),--reach $(SPARE_BAD_DIR)/near_reach.tcl --margin 1.0) \
+	     > $(SPARE_BAD_DIR)/near_reach.log 2>&1; then \
+	  echo "near_reach: passed, but must fail"; failed=$$((failed + 1)); \
+	else \
+	  echo "near_reach: fails, $$(grep '^FAIL' $(SPARE_BAD_DIR)/near_reach.log | head -1)"; \
+	  grep -q '^FAIL: reach: ' $(SPARE_BAD_DIR)/near_reach.log || failed=$$((failed + 1)); \
+	fi; \
 	[ $$failed -eq 0 ]
 
 # A metal-only fix made from the ECO'd DEF, with its list of used spares, must

@@ -97,6 +97,7 @@ def main():
     parser = argparse.ArgumentParser(description="Bad copies of a DEF with spare groups, for the spare cell check.")
     parser.add_argument("design", help="placed or routed DEF on which the check passes")
     parser.add_argument("--out", required=True, help="folder for the copies")
+    parser.add_argument("--manifest", help="the flow's group manifest, copied without the removed group")
     arguments = parser.parse_args()
 
     try:
@@ -115,6 +116,12 @@ def main():
             "moved": (move(text, group + "_xor2", round(SITE_UM * int(units.group(1)))),
                       "%s_xor2 moved one site east" % group),
         }
+        if arguments.manifest:
+            with open(arguments.manifest) as handle:
+                lines = handle.read().splitlines(True)
+            kept = [line for line in lines if line.split()[:1] != [group]]
+            if len(kept) != len(lines) - 1:
+                raise MutateError("%s lists %s %d times" % (arguments.manifest, group, len(lines) - len(kept)))
     except (MutateError, OSError) as error:
         print("FAIL: %s" % error)
         return 1
@@ -124,6 +131,10 @@ def main():
         with open(os.path.join(arguments.out, name + ".def"), "w") as handle:
             handle.write(copy)
         print("%s.def: %s" % (name, change))
+    if arguments.manifest:
+        with open(os.path.join(arguments.out, "removed_group.txt"), "w") as handle:
+            handle.write("".join(kept))
+        print("removed_group.txt: the manifest without %s" % group)
     return 0
 
 
