@@ -1,6 +1,10 @@
 source /opt/signoff/sdc.tcl
 
+# A grade sets its own core period in ps (CORE_PERIOD).
 set core_period 947
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 set dec_period 1333
 
 # CORE CLOCK

@@ -1,7 +1,12 @@
 source /opt/signoff/sdc.tcl
 
 set shift_period 10000
+# A grade sets its own core period in ps (CORE_PERIOD), which bounds the
+# resets and crossings here too.
 set core_period 947
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 
 # CORE CLOCK
 create_clock -name core_clk -period $shift_period [get_ports core_clk]

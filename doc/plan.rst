@@ -591,9 +591,9 @@ Input                  Grade
 =====================  ==========================================================
 Sources                release 1.2's patched copy, with ``core_clk`` at 0.833 ns
                        in its ``design.json`` (``make grade-source``)
-Constraints            ``constraints/func_1200.sdc`` and ``shift_1200.sdc``: the
-                       1.056 GHz grade's, with the core period at 833 ps, which
-                       also bounds the resets and the crossings
+Constraints            ``constraints/func.sdc`` and ``shift.sdc``, the 1.056 GHz
+                       grade's, with the core period at 833 ps (``CORE_PERIOD``),
+                       which also bounds the resets and the crossings
 Flow settings          ``flow/config_1200.mk``, on top of ``flow/config.mk``
 Pins                   release 1.0's frame (``flow/frame_pins.tcl``), read from
                        ``tests/cases/check_frame/release-1.0``

@@ -7,27 +7,31 @@
 GRADE_DIR       = build/grade_1200
 GRADE_BUILD     = $(GRADE_DIR)/flow
 GRADE_DESIGN    = $(GRADE_DIR)/design.json
-GRADE_FUNC_SDC  = constraints/func_1200.sdc
-GRADE_SHIFT_SDC = constraints/shift_1200.sdc
 GRADE_RTL      := $(FIX_RTL)
 GRADE_RESULTS   = $(GRADE_BUILD)/orfs/results/asap7/$(TOP)/base
 GRADE_DEF       = $(GRADE_BUILD)/$(TOP)_final.def
 GRADE_VIEWS     = $(GRADE_DIR)/views
-GRADE_PERIOD_NS = 0.833
+GRADE_PERIOD_PS = 833
+GRADE_SPARE_GROUPS = 60
 GRADE_PLATFORM  = $(GRADE_DIR)/platform
 
 # The banned list is read when a recipe runs, after eco-kit has derived it.
 # The kit update is always derived from the installed platform, never from
 # the grade's scaled copy (KIT_PLATFORM_DIR).
-# The spare groups are laid as in release 1.1, by the reach that the 1.056
-# GHz grade's period gives. The SRAM clock may lead by at most 120 ps, since
-# the plan macros' write paths had 42 ps of setup slack at a 93 ps lead.
+# The constraints are the 1.056 GHz grade's, which take the core period
+# from CORE_PERIOD (ps), and so does the spare reach. The spare groups are
+# laid for that reach less a margin of 1 um, which the spare check holds
+# with the group count, and the first group of the south band may pass the
+# FIFO macros to find room (flow/spares.tcl). The SRAM clock may lead by at
+# most 120 ps, since the plan macros' write paths had 42 ps of setup slack
+# at a 93 ps lead.
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) KIT_PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/config_1200.mk FLOW_HOOKS='flow/frame_pins.tcl flow/frame_pins_placed.tcl flow/dont_use.tcl' \
-  PLATFORM_DIR=$(CURDIR)/$(GRADE_PLATFORM) \
-  FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) RTL='$(GRADE_RTL)' CHECK_RTL='$(GRADE_RTL)' \
+  PLATFORM_DIR=$(CURDIR)/$(GRADE_PLATFORM) CORE_PERIOD=$(GRADE_PERIOD_PS) \
+  SPARE_REACH_MARGIN=1.0 SPARE_PASS_MACROS=1 SPARE_GROUPS=$(GRADE_SPARE_GROUPS) \
+  RTL='$(GRADE_RTL)' CHECK_RTL='$(GRADE_RTL)' \
   VIEWS=$(GRADE_VIEWS) CHECK_DIR=$(GRADE_DIR)/checks XPROP_DIR=$(GRADE_DIR)/checks/xprop \
-  CLOCK_DIR=$(GRADE_DIR)/checks/clock CLOCK_SRAM_LEAD_MAX=120 SPARE_REACH_SDC=$(FUNC_SDC) \
+  CLOCK_DIR=$(GRADE_DIR)/checks/clock CLOCK_SRAM_LEAD_MAX=120 \
   SYNTH_DONT_USE='$(SYNTH_DONT_USE) $(shell cat $(ECO_KIT)/banned_cells.txt)'
 
 .PHONY: grade-source grade-platform grade-synth grade-place grade-final grade-views grade-early grade-signoff ci-grade \
@@ -42,10 +46,10 @@ $(GRADE_DESIGN): $(FIX_SRC)/design.json flow/grade_1200.mk
 	@mkdir -p $(@D)
 	python3 -c "import json, sys; \
 	  design = json.load(open(sys.argv[1])); \
-	  design['clocks'][0].update(period_ns=$(GRADE_PERIOD_NS), target_ns=$(GRADE_PERIOD_NS)); \
-	  design['flow'] = {'config': 'flow/config_1200.mk', 'sdc': ['$(GRADE_FUNC_SDC)']}; \
+	  design['clocks'][0].update(period_ns=$(GRADE_PERIOD_PS) / 1000, target_ns=$(GRADE_PERIOD_PS) / 1000); \
+	  design['flow'] = {'config': 'flow/config_1200.mk', 'sdc': ['$(FUNC_SDC)']}; \
 	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $< $@
-	@echo "$@: core_clk $(GRADE_PERIOD_NS) ns, release 1.2 sources in $(FIX_SRC)"
+	@echo "$@: core_clk $(GRADE_PERIOD_PS) ps, release 1.2 sources in $(FIX_SRC)"
 
 # KIT AS UPDATED
 # A copy of the platform, each file a link to the installed kit's but for
@@ -90,8 +94,7 @@ grade-check-banned:
 	python3 scripts/check_banned.py --banned $(ECO_KIT)/banned_cells.txt $(GRADE_DEF)
 
 grade-check-context: grade-platform
-	$(GRADE_MAKE) context-check CONTEXT_VIEWS=$(GRADE_VIEWS) CONTEXT_DIR=$(GRADE_DIR)/context \
-	  CONTEXT_SDC=tests/context/top_1200.sdc
+	$(GRADE_MAKE) context-check CONTEXT_VIEWS=$(GRADE_VIEWS) CONTEXT_DIR=$(GRADE_DIR)/context
 
 # SIGN-OFF
 # The whole run on the grade's routed block, then its own checks.

@@ -25,6 +25,7 @@ Fails if a cell, a table or a value cannot be read.
 import argparse
 import gzip
 import math
+import os
 import re
 import sys
 
@@ -144,10 +145,16 @@ def wire_rc(path):
 
 
 def core_period(path):
+    """The SDC's core_period, or CORE_PERIOD from the environment, which a
+    grade sets and the SDC takes in its place."""
     text = open(path).read()
     match = re.search(r"^set\s+core_period\s+([\d.]+)", text, re.M)
     if match is None:
         raise ReachError("%s sets no core_period" % path)
+    if "CORE_PERIOD" in os.environ:
+        if "::env(CORE_PERIOD)" not in text:
+            raise ReachError("CORE_PERIOD is set, but %s does not read it" % path)
+        return float(os.environ["CORE_PERIOD"])
     return float(match.group(1))
 
 
@@ -156,7 +163,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="slow-corner Liberty of the base Vt")
     parser.add_argument("--group", required=True, help="the spare group's cells (flow/spare_group.txt)")
     parser.add_argument("--rc", required=True, help="the kit update's setRC.tcl")
-    parser.add_argument("--sdc", required=True, help="functional SDC, for core_period")
+    parser.add_argument("--sdc", required=True, help="functional SDC, for core_period (CORE_PERIOD overrides it)")
     parser.add_argument("--out", required=True, help="Tcl file to write")
     args = parser.parse_args()
     try:

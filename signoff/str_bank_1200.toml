@@ -43,13 +43,16 @@ role = "fast"
 rcx = "build/eco/kit/rcx_patterns.rules"
 
 # MODES
+# The 1.056 GHz grade's constraints, with core_clk at 833 ps.
 [[mode]]
 name = "func"
-sdc = ["constraints/func_1200.sdc"]
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "833" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift_1200.sdc"]
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "833" }
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The scan ports carry no function with scan_en at 0; the SDC gives them a

@@ -1,4 +1,7 @@
 set core_period 947
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
 set dec_period 1333
 
 # CLOCKS
