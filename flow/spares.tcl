@@ -229,11 +229,42 @@ dict for {band extent} $bands {
 }
 
 # Row ends: each column between the bands gets a group in each band's half.
+# A row that reaches the core's end across its halo leaves no column there.
 foreach {x0 x1} [list $core_x0 $row_x0 $row_x1 $core_x1] {
+  if {$x1 - $x0 < $group_width_um} {
+    continue
+  }
   set x [expr {($x0 + $x1) / 2}]
   set span [expr {$row_y1 - $row_y0}]
   lappend slots [list south end $x [expr {$row_y0 + $span / 4}] $row_y0 $row_centre [expr {$x1 - $x0}]]
   lappend slots [list north end $x [expr {$row_y0 + 3 * $span / 4}] $row_centre $row_y1 [expr {$x1 - $x0}]]
+}
+
+# Gaps between macros inside a band: with SPARE_MACRO_GAPS set, each gap
+# wide enough for a group gets one in the lower half of the macros' height,
+# because the band's line then runs above the macros and leaves the
+# registers at the gap's foot out of reach of a second group.
+if {[info exists ::env(SPARE_MACRO_GAPS)] && $::env(SPARE_MACRO_GAPS)} {
+  set band_macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && $inst ni $macro_row} {
+      lappend band_macros [list [um [[$inst getBBox] xMin]] $inst]
+    }
+  }
+  set band_macros [lmap entry [lsort -real -index 0 $band_macros] {lindex $entry 1}]
+  foreach west [lrange $band_macros 0 end-1] east [lrange $band_macros 1 end] {
+    set wbox [$west getBBox]
+    set ebox [$east getBBox]
+    set gap_x0 [expr {[um [$wbox xMax]] + $macro_halo_x}]
+    set gap_x1 [expr {[um [$ebox xMin]] - $macro_halo_x}]
+    if {[$wbox yMin] != [$ebox yMin] || $gap_x1 - $gap_x0 < $group_width_um} {
+      continue
+    }
+    set y [expr {[um [$wbox yMin]] + [um [expr {[$wbox yMax] - [$wbox yMin]}]] / 4}]
+    set band [expr {$y > $row_centre ? "north" : "south"}]
+    lassign [dict get $bands $band] y0 y1
+    lappend slots [list $band gap [expr {($gap_x0 + $gap_x1) / 2}] $y $y0 $y1 [expr {$gap_x1 - $gap_x0}]]
+  }
 }
 
 # PLACEMENT

@@ -8,7 +8,7 @@ import sys
 SPARE = re.compile(r"^(spare_([ns])\d\d)_(\w+)$")
 GROUP = re.compile(r"^spare_([ns])\d\d$")
 BANDS = {"n": "north", "s": "south"}
-KINDS = ("base", "control", "end")
+KINDS = ("base", "control", "end", "gap")
 BASE_VT = "_ASAP7_75t_L"
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 REGISTER = re.compile(r"^(SDFH|DFF)")
@@ -110,12 +110,14 @@ def read_used(path):
     return used
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for _, text in read_lines(path):
-        match = re.match(r"^(?:override\s+)?export\s+(\w+)\s*=\s*(.*)$", text)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
+    for path in paths:
+        for _, text in read_lines(path):
+            match = re.match(r"^(?:override\s+)?export\s+(\w+)\s*=\s*(.*)$", text)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
+    path = " ".join(paths)
     try:
         halo = (float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"]))
         core = [float(value) for value in settings["CORE_AREA"].split()]
@@ -666,7 +668,8 @@ def main():
     parser.add_argument("--manifest", required=True, help="groups placed by the flow")
     parser.add_argument("--reach", required=True, help="Tcl file that sets spare_reach_um")
     parser.add_argument("--banned", required=True, help="the kit update's banned cells")
-    parser.add_argument("--config", default="flow/config.mk", help="flow settings with the halo and core area")
+    parser.add_argument("--config", nargs="+", default=["flow/config.mk"],
+                        help="flow settings with the halo and core area, later files over earlier ones")
     parser.add_argument("--frozen", help="DEF whose spares must be kept as they are")
     parser.add_argument("--used", help="spares that a metal-only fix uses, one '<instance> <cell>' a line")
     parser.add_argument("--groups", type=int, help="number of groups that the manifest must hold")

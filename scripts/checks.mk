@@ -68,6 +68,7 @@ check-scan: $(CHECK_CELL_MODELS)
 # (um). Release 1.1 laid 48 groups with no margin.
 SPARE_GROUPS       ?= 48
 SPARE_REACH_MARGIN ?= 0
+SPARE_CONFIG       ?= flow/config.mk
 SPARE_BAD_DEF     ?= $(FLOW_BUILD)/$(TOP)_placed.def
 SPARE_BAD_DIR      = $(CHECK_DIR)/spares_bad
 SPARE_FIX_BAD_DEF ?= $(ECO_DEF)
@@ -76,7 +77,7 @@ SPARE_FIX_BAD_DIR  = $(CHECK_DIR)/spares_fix_bad
 # $(call check_spares,DEF,OPTIONS)
 check_spares = python3 scripts/check_spares.py $(1) --lef $(CHECK_LEFS) --manifest $(SPARE_MANIFEST) \
   --reach $(SPARE_REACH) --banned $(ECO_KIT)/banned_cells.txt --groups $(SPARE_GROUPS) \
-  --margin $(SPARE_REACH_MARGIN) $(2)
+  --margin $(SPARE_REACH_MARGIN) --config $(SPARE_CONFIG) $(2)
 
 check-spares: $(ECO_KIT)/swaps.tcl
 	$(call check_spares,$(SPARE_DEF))
