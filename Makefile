@@ -47,6 +47,8 @@ include eco/eco.mk
 include eco/fix1_source.mk
 include eco/fix1.mk
 include flow/grade_1200.mk
+include flow/n20.mk
+-include tb/n20.mk
 
 # SPARE CELLS
 # Placed after the first global placement (flow/spares.tcl), within a reach
@@ -155,10 +157,12 @@ check-floorplan: $(FLOW_BUILD)/$(TOP)_placed.def
 # Sources, bench, coverage and mutants, the flow through placement with its
 # checks, equivalence of the placed netlist with the RTL, the early sign-off
 # checks on its DEF, the floorplan check, the bench of release 1.2's
-# changed copy, and the same steps for the 1.2 GHz grade but for coverage
-# and mutants. Every step runs, and the last line counts them.
+# changed copy, and the same steps for the 1.2 GHz grade and the 20-carrier
+# derivative but for coverage and mutants. Every step runs, and the last
+# line counts them.
 CI_STEPS = ci-sources ci-flow equivalence early check-floorplan ci-fix1 \
-           ci-grade grade-ci-flow grade-equivalence grade-early grade-check-floorplan
+           ci-grade grade-ci-flow grade-equivalence grade-early grade-check-floorplan \
+           ci-n20 n20-ci-flow n20-equivalence n20-early n20-check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -219,8 +223,8 @@ $(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/views.tcl flow/mode_sdc.tcl $(F
 	ls -l $(VIEWS)
 
 # SIGN-OFF
-# From an empty build folder to GDS, the ECO, the threshold fix and the 1.2
-# GHz grade, then the whole sign-off run of each configuration under the release bars, which
+# From an empty build folder to GDS, the ECO, the threshold fix, the 1.2
+# GHz grade and the 20-carrier derivative, then the whole sign-off run of each configuration under the release bars, which
 # compare its figures with runs/signoff.csv, and our own checks. Each runs whatever the others
 # give, and any failing fails.
 SIGNOFF_FLAGS ?= --release
@@ -235,6 +239,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory fix1-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory n20-signoff || status=1; \
 	exit $$status
 
 clean-flow:

@@ -48,11 +48,9 @@ proc on_track {layer direction value} {
   set dbu [$block getDbUnitsPerMicron]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   if {$direction eq "x"} {
-    set origin [$grid getGridPatternOriginX 0]
-    set step [$grid getGridPatternSpacingX 0]
+    lassign [$grid getGridPatternX 0] origin count step
   } else {
-    set origin [$grid getGridPatternOriginY 0]
-    set step [$grid getGridPatternSpacingY 0]
+    lassign [$grid getGridPatternY 0] origin count step
   }
   set index [expr {round(($value * $dbu - $origin) / double($step))}]
   expr {double($origin + $index * $step) / $dbu}

@@ -1,0 +1,35 @@
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# 20-CARRIER DERIVATIVE
+# The 1.056 GHz block's settings for the top of 20 carriers. The kit update
+# is in force from synthesis on: its banned cells are never used, and the
+# platform (PLATFORM_DIR) is a copy with the scaled wire values.
+export DESIGN_NAME     = str_bank_n20
+export DESIGN_NICKNAME = str_bank_n20
+export VERILOG_FILES   = $(FLOW_ROOT)/rtl/str_bank_n20.sv
+
+override export DONT_USE_CELLS = $(FLOW_DONT_USE) $(shell cat $(FLOW_BANNED_CELLS))
+
+# Every instance path starts with the bank's instance under the top.
+export BANK_PREFIX = u_bank.
+
+# FLOORPLAN
+# The first synthesis gives 7,803 um2 of cells, with 15,263 um2 of macros
+# and about 214 um2 of taps ('make n20-outline'). At 53% that is a core of
+# 422.3 by 104.0 um, 2 um narrower than the macro row with its halos (424.26
+# um), so the row sets the core's width: 7,860 sites (424.44 um) by 387 rows
+# (104.49 um), and a 4:1 die around it. Utilization is then 52.5%.
+export DIE_AREA  = 0 0 426.60 106.65
+export CORE_AREA = 1.08 1.08 425.52 105.57
+
+# Pins from release 1.0's frame, mapped onto the new edges. The footprint
+# script also sets the cell bar, which the floorplan step's repair needs.
+export FRAME_PINS    = $(FLOW_ROOT)/tests/cases/check_frame/release-1.0/str_bank_frame.def
+export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/n20_pins.tcl
+
+# PLACEMENT
+# The macro row reaches the core's ends, so there are no end columns, and
+# the FIFO pair's gap gets a spare group of its own (flow/spares.tcl).
+export SPARE_MACRO_GAPS = 1
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/frame_pins_placed.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_ROOT)/flow/dont_use.tcl
