@@ -208,6 +208,35 @@ def short_lead(lead_beats):
     return run
 
 
+# Four back-to-back bursts a carrier pass through all three contexts, with
+# lengths whose bits 6 to 8 differ, so every context holds lengths on both
+# sides of 128 and 256.
+BURST_LENGTHS = (130, 322, 200, 96)
+BURST_PREAMBLES = (2, 63, 33, 17, 48, 9)
+
+
+def run_burst_lengths(s):
+    s.description = ("four back-to-back bursts on every carrier, of 96, 130, 200 and 322 symbols rotated over the "
+                     "three contexts, preambles of 2 to 63")
+    s.start()
+    s.align(2048)
+    s.config([cases.params_word(4, 12)] + cases.uw_words(0x2C6B91E5))
+    plan = []
+    last_round = 0
+    for carrier in range(CARRIERS):
+        start = 2 + carrier
+        for index in range(4):
+            length = BURST_LENGTHS[(carrier + index) % 4]
+            plan.append((start, carrier, BURST_PREAMBLES[(carrier + index) % 6], length))
+            start += length
+        last_round = max(last_round, start)
+    plan = cases.sort_plan(plan)
+    s.config(cases.plan_table(plan) + [cases.commit_word(len(plan))])
+    s.flush_config()
+    s.align(2048)
+    s.until(last_round + 6)
+
+
 def released(name, description=None):
     function = getattr(cases, "run_" + name)
 
@@ -235,6 +264,7 @@ def runs():
         ("uw_threshold", released("uw_threshold"), 113),
         ("params_mid_burst", released("params_mid_burst"), 114),
         ("plan_lead", run_plan_lead, 215),
+        ("burst_lengths", run_burst_lengths, 216),
     ]
 
 

@@ -9,7 +9,7 @@ N20_CASES       = tests/cases/n20
 N20_BENCH_DIR   = build/bench_n20
 N20_DEFINES     = STR_TOP=str_bank_n20 NUM_CARRIERS=20
 N20_RUNS        = workload single_burst consecutive aligned backpressure core_reset,uw_threshold,params_mid_burst \
-                  dec_reset long_drift boundary dense_walk estimate_queue plan_lead
+                  dec_reset long_drift boundary dense_walk estimate_queue plan_lead,burst_lengths
 N20_INPUTS      = rtl/str_bank_n20.sv scripts/n20_cases.py scripts/latency_cases.py tb/n20.mk $(N20_CASES)
 N20_THREADS     = 4
 
