@@ -6,8 +6,9 @@ reviews that had no part in writing it. Each finding below came with a failing
 case worked through the plan: R1 to R11 from the first review, S1 to S5 from a
 later review of the plan, L1 to L13 from reviews of the signed-off layout,
 P1 to P8 from a review of the spare cell plan before its script was written,
-F1 to F6 from the review of the threshold fix, and G1 to G10 from the review
-of the 1.2 GHz grade.
+F1 to F6 from the review of the threshold fix, G1 to G10 from the review
+of the 1.2 GHz grade, and D1 to D4 and N1 to N4 from the reviews of the
+20-carrier derivative.
 The last column names the testbench run (``+test=NAME``), assertion or flow run
 that covers the finding. Its state is in ``tb/pending`` and
 ``signoff/pending``.
@@ -586,3 +587,112 @@ came after the fixes below.
      - low
      - The clock's row names both grades, and the comment states its reason.
      - ``doc/interface.rst``
+
+20-carrier derivative review
+----------------------------
+
+The plan's section on the derivative was read against the requirements by
+one reviewer with no part in it, who worked concrete cases through it (D1
+to D4). A second reviewer, also with no part in it, was given only the
+requirements, the whole plan with its derivative section and the
+derivative's locked limits, before any build of the derivative (N1 to N4).
+Every finding was taken into the plan before the first synthesis, and the
+runs below are the derivative's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The bench instantiated the design without a parameter, and the case
+       generator fixed 16 carriers and 32-beat rounds. On a 20-carrier
+       netlist beats 33 to 40 of each stimulus round are third beats of
+       their carrier and are dropped, so every later round slips by eight
+       beats, while the RTL bench still built 16 carriers and passed.
+     - high
+     - The derivative's top is a module of its own, ``str_bank_n20``, whose
+       only content is the bank at 20 carriers, because sign-off runs the
+       bench on the flat netlist, where no parameter can be passed. The
+       bench takes the top's name and the carrier count from defines, and
+       the model, the generator and the latency cases take ``--carriers``
+       (default 16). Every released case regenerates byte for byte.
+     - ``make n20-bench`` (12 runs at 20 carriers, every read group and
+       carriers 16 to 19 reached), ``make n20-netlist-bench``, sign-off
+       ``bench`` and ``gatesim``; ``make n20-bad-inputs`` (the released
+       ``aligned`` case fails at 20 carriers)
+   * - D2
+     - The plan gave a 32-cycle lead for plan writes, one round only at
+       N = 16. At 20 carriers a ``PLAN_COMMIT`` 36 beats before the wrap is
+       inside 32 but after the switch point, so the next superframe runs
+       on the old plan.
+     - medium
+     - The interface gives the lead as one round of 2N counted beats (40
+       at N = 20) and what a later write does.
+     - ``+test=plan_lead`` at 20 carriers (commits on the last beat before
+       the switch point, on its first beat and 36 beats before the wrap);
+       ``make n20-bad-inputs`` (records of a 32-beat lead fail)
+   * - D3
+     - "The smallest 4:1 die that holds the arrangement" let utilization
+       fall to 44.6% with release 1.0's row ends.
+     - medium
+     - One row with ends only as wide as the halos. The first synthesis
+       (7,803 um2 of cells) gives a core of 422.3 um at 53%, so the row
+       sets it at 424.44 um, and utilization is 52.2%.
+     - ``make n20-check-floorplan`` (utilization, keep-outs, pin sides,
+       macro orientation, chains, layers); ``make check-pin-order``
+   * - D4
+     - Only the grade held the block's 2.5% share of the drop, and feed
+       points copied from the 16-carrier configuration stop about 57 um
+       short of the new core's east end.
+     - medium
+     - A goal holds the derivative's drop to 2.5%, and
+       ``scripts/bump_points.py`` derives the feed points from the bump
+       array over the derivative's die (17 columns, rows at 28.33 and 78.33
+       um).
+     - sign-off ``ir`` and ``goals`` (run 035); the drop map's east end
+   * - N1
+     - Every instance of the derivative lies under ``u_bank.``. Constraints
+       or reports that name cells by their path from ``str_bank`` match
+       nothing, and the flow check fails, or with ``-quiet`` the crossings
+       lose their bound.
+     - medium
+     - The SDCs name only ports and the synchronizers' first stages by a
+       pin pattern below any hierarchy, so they serve as released. The
+       sign-off crossings carry the prefix, and the spare scripts and the
+       path-class report strip it (``BANK_PREFIX``).
+     - ``make n20-ci-flow`` (no constraint matching nothing); sign-off
+       ``crossings`` and ``slack`` (max delay) on run 035
+   * - N2
+     - A plan write 32 counted beats before the switch is legal by the
+       released rule but lands after the walk has read the first entries
+       at 20 carriers; the 32-entry ``dense_walk`` leaves 8 beats of
+       round 0 unused at 20 carriers, so a late walk start would pass.
+     - medium
+     - The interface states the lead in 2N counted beats and the outcome of
+       a later write. The derivative's ``dense_walk`` walks 40 entries in
+       round 0.
+     - ``+test=plan_lead`` and ``+test=dense_walk`` at 20 carriers
+   * - N3
+     - The plan mixed a 4:1 core with a 4:1 die. With a 4:1 core around
+       the row, utilization is 51.2% and the floorplan check fails.
+     - low
+     - The die is 4:1 around a core of 424.44 by 104.49 um (426.60 by
+       106.65 um), as at 16 carriers, and the plan gives the measured
+       52.2%.
+     - ``make n20-check-floorplan``
+   * - N4
+     - The budget named only two classes that grow with the carrier count,
+       though the scheduler, the correlator and the interpolator's
+       previous-word select also gain a mux level; and the derivative set
+       beside release 1.2's block cannot show what the synthesis bar alone
+       does, since the carrier count and the row change too.
+     - low
+     - The plan lists every class that selects among carriers. The bar is
+       judged on release 1.2's 16-carrier RTL, synthesized on the kit as
+       updated at 947 and 833 ps with and without it.
+     - run 039; ``scripts/path_classes.tcl`` on run 035

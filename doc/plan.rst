@@ -778,8 +778,12 @@ a module of its own whose only content is the bank at 20 carriers. The
 testbench takes the top's name and the carrier count from its defines, and
 the model and case generator take the count as an option that defaults to
 16, so the released cases stay as they are. Every instance path of the
-derivative starts with ``u_bank.``, and its sign-off configuration names
-its crossings with that prefix.
+derivative starts with ``u_bank.``. The constraints name only ports and
+the synchronizers' first stages by a pin pattern below any hierarchy
+(``*stage1*/D``), so they serve the derivative as released, and the flow
+check fails on any constraint that matches nothing. The sign-off
+configuration names the crossings with the prefix, and the spare scripts
+and the path-class report strip it (``BANK_PREFIX``).
 
 The kit update is in force from synthesis on, as in the grade: synthesis
 and every repairing layout step bar the banned cells, and every estimate
@@ -841,13 +845,15 @@ the south edge, clocks, resets and scan on the west edge.
 - One macro row of ten window pairs (39.44 um each) and the plan pair
   (23.86 um) is 418.3 um long, and 424.3 um with its 3 um halos.
 - At 53% utilization the core is (A + 15,263 + taps) / 0.53 um2 for A um2
-  of cells. With A near 8,000 um2 that is about 44,300 um2, or 421 by 105
-  um, just short of the row. The row then sets the core's width, with ends
-  only as wide as the halos: at least 424.3 um, a die of 4:1 around it, and
-  utilization about 52%.
-- The first synthesis gives A. The floorplan check holds utilization
-  within one point of 53% at that synthesis, so a row that would need a
-  core below 52% is a fault to report, not a reason to widen the die.
+  of cells. The first synthesis gives A = 7,803 um2 (50,496 cells) and
+  about 214 um2 of taps, so the core at 53% would be 43,922 um2, or 422.3
+  by 104.0 um, 2 um short of the row.
+- The row therefore sets the core's width, with ends only as wide as the
+  halos: 424.44 um (7,860 sites) by 104.49 um (387 rows), and the die is
+  4:1 around it, 426.60 by 106.65 um (45,497 um2). The die is 4:1, not the
+  core, as at 16 carriers.
+- Utilization at that core is 52.2% by the floorplan check's count, within
+  the one point of 53% that the check holds.
 - The die joins the derivative's sign-off configuration as a goal on
   ``die_area_um2`` at the derivative's RTL freeze, which is its first
   synthesis, since the RTL is release 1.2's.
@@ -934,13 +940,42 @@ Period budget
 ~~~~~~~~~~~~~
 
 The period, uncertainty and derates are the 1.056 GHz block's, so every
-path class keeps its budget, and two classes grow with the carrier count:
+path class keeps its budget. The classes that select among carriers grow
+by one mux level (16 to 20 inputs):
 
-- The accumulator loop reads 20 banks, one more mux level.
+- The estimator's accumulator read, one stage ahead of the loop, is 20-way;
+  the loop itself keeps its depth, and its result fans out to 20
+  accumulator pairs.
+- The scheduler's round robin arbitrates over 20 carriers (60 contexts).
+- The correlator reads 20 history and count banks.
+- The interpolator selects among 20 previous words (64 bits, 20:1).
 - The window read's group registers reach the interpolator over up to 210
   um of wire (190 um at 16 carriers), through a 5:1 select.
 
-The other classes do not depend on the carrier count. The synthesis bar on
+The CORDIC, the Farrow arithmetic, the ports and the crossings do not
+depend on the carrier count.
+
+The derivative cannot show what the kit update's synthesis bar does, since
+it also changes the carrier count and the row. Release 1.2's 16-carrier
+RTL was therefore synthesized four times on the kit as updated, at 947 and
+833 ps, with and without the bar (run 039). By synthesis's own estimate of
+the layout:
+
+===========  ============  ============  ===================
+Period       Bar           Cells         Estimated slack
+===========  ============  ============  ===================
+947 ps       none          43,890        +10 ps
+947 ps       kit update    42,895        +22 ps
+833 ps       none          44,471        +10 ps
+833 ps       kit update    43,414        +9 ps (the grade)
+===========  ============  ============  ===================
+
+The bar takes about 1,000 cells off at either period and moves the
+estimate by no more than 12 ps, while synthesizing for 833 ps is what meets
+833 ps. So the grade's 86 ps over release 1.2's block at 833 ps comes from
+synthesis at that period, and its 351 fewer cells from the bar (synthesis
+at 833 ps alone would have added 706). This rests on synthesis estimates;
+no layout was built without the bar. The synthesis bar on
 the adder cells applies here as in the grade, so the derivative's path
 classes at 947 ps, set beside release 1.2's block at 947 ps, show what the
 bar alone does.

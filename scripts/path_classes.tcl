@@ -85,6 +85,9 @@ proc path_class {start end} {
   if {$start_cell eq ""} {
     return "input ports"
   }
+  if {[info exists ::env(BANK_PREFIX)] && [string first $::env(BANK_PREFIX) $end_cell] == 0} {
+    set end_cell [string range $end_cell [string length $::env(BANK_PREFIX)] end]
+  }
   if {[regexp {^u_([a-z_]+)\.} $end_cell -> unit]} {
     return $unit
   }
