@@ -14,6 +14,10 @@ override export DONT_USE_CELLS = $(FLOW_DONT_USE) $(shell cat $(FLOW_BANNED_CELL
 export FRAME_PINS    = $(FLOW_ROOT)/tests/cases/check_frame/release-1.0/str_bank_frame.def
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/frame_pins.tcl
 
+# Extra VDD straps on M6 over the south band, where the FIFO corner had the
+# grade's largest drop (flow/pdn.tcl).
+export PDN_SOUTH_VDD_STRAPS = 6
+
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/frame_pins_placed.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_ROOT)/flow/dont_use.tcl

@@ -25,6 +25,19 @@ foreach offset {9.0 15.0} {
   add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset
 }
 
+# SOUTH BAND, VDD
+# West of the first VDD bumps (x = 35 um) VDD reaches the FIFO corner only
+# sideways on M8, and the 1.2 GHz grade's current made that the largest drop.
+# PDN_SOUTH_VDD_STRAPS adds that many VDD straps on M6 at each of two
+# offsets, between the M6 pairs from the core's south edge, in parallel with
+# M8. VSS has its own bumps over the corner.
+if {[info exists ::env(PDN_SOUTH_VDD_STRAPS)]} {
+  foreach offset {2.526 4.283} {
+    add_pdn_stripe -grid core -layer M6 -width 0.544 -pitch 5.4 -offset $offset -nets VDD \
+      -number_of_straps $::env(PDN_SOUTH_VDD_STRAPS)
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
