@@ -355,10 +355,10 @@ built on the kit as updated (``make grade-views``,
 ``signoff/str_bank_1200.toml``). Its views are in ``build/grade_1200/views``,
 with the same files as the table under Views. It fills the same slot: the
 die, the pins (side, order, position, layer and size), the 20 macros, the
-power grid with its M9 straps under the same bumps, the 48 spare groups laid
-by the same rule, and the routing rules above the block are those of the
-1.056 GHz grade. The ports, formats and protocol are the same
-(``interface.rst``). What differs for the chip:
+power grid's M8 and M9 with the M9 straps under the same bumps, and the
+routing rules above the block are those of the 1.056 GHz grade. The ports,
+formats and protocol are the same (``interface.rst``). What differs for the
+chip:
 
 ==========================  ===============================  ===============================
 Item                        1.056 GHz block (release 1.2)    1.2 GHz grade
@@ -371,18 +371,23 @@ arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (run 03
 ``core_clk`` insertion, SS  334 to 359 ps                    320 to 352 ps
 SRAM lead, ``core_clk`` SS  84 to 103 ps                     77 to 93 ps
 Power on the workload, TT   117.0 mW                         132.4 mW, 112.8 mW of it macros
-Static drop, VDD and VSS    2.26% and 1.20%                  2.46% and 1.19%
+Static drop, VDD and VSS    2.26% and 1.20%                  1.75% and 1.19% (run 038)
+Spare groups, reach         48, 40 um                        60, 35 um (run 037)
 Current per rail            about 165 mA                     about 189 mA
 SLVT share                  0.91%                            0.58%
 ==========================  ===============================  ===============================
 
 The grade's figures are from its whole sign-off (run 033) and ``make
-grade-checks`` on the same build. Power and drop rest on the stated SRAM
+grade-checks`` on the same build, but for the drop and the spares, which
+runs 037 and 038 measured on the build with the grade's own spare groups
+and M6 straps. Power and drop rest on the stated SRAM
 power, scaled by 1200/1056 (2.28, 1.14 and 1.37 mW), and on the typical-only
 SRAM views, so they are estimates.
 
-- Drop. The block keeps its 2.5% share of the 3% a rail, and the grade's
-  sign-off holds it there with a goal. The chip must deliver every bump
+- Drop. The block keeps its 2.5% share of the 3% a rail. The grade adds
+  VDD straps on M6 over the south band, inside the block, and its sign-off
+  holds the drop to 2.0% with a goal, 0.5% under the share, because the
+  SRAM power is stated. The chip must deliver every bump
   within 0.5% (3.5 mV) of the supply at the grade's current, about 189 mA a
   rail over 14 or 16 bumps, 14% more than for the 1.056 GHz block.
 - Decoder. The bank sends 600 M records/s on average with a fully booked
@@ -393,11 +398,11 @@ SRAM views, so they are estimates.
   less than for the 1.056 GHz block, and ``dec_clk`` 151 ps ahead, 22 ps
   more, because the grade's ``dec_clk`` insertion at SS is 150 to 154 ps
   against 128 to 132 ps. Clock slew is at most 56 ps at SS on both clocks.
-- Spare cells. The groups stand where the rule puts them on the grade's own
-  placement, so the grade ships its own spare list and group table. A fix
-  at the 40 um reach adds up to 95 ps to its path, which 302 control
-  registers at 833 ps do not have (run 033), so a fix there takes a nearer
-  group or checks the register's slack first.
+- Spare cells. The grade lays its groups by the same rule at its own
+  reach, 35 um, at which a fix adds at most 83 ps (10% of 833 ps) to its
+  path. Every register has two complete groups within 34 um. The groups
+  stand where the rule puts them on the grade's own placement, so the grade
+  ships its own spare list and group table.
 
 The timing model agrees with the flat block within 1.5 ps on every port
 group at SS and FF (``make grade-check-context``, run 033, on a top timed

@@ -698,21 +698,35 @@ Hold, drop and spares
   mW, 41.5 mW in all against 36.4), and the logic's switching power
   scales with it. The 1.056 GHz block's 2.26% on VDD, at the FIFO macro in
   the south-west corner, would become about 2.6% if everything scaled by
-  1200/1056, above the block's 2.5% share of the specification's 3%. The
-  grid stays, because the bump array over the slot is the chip's and is the
-  same for both grades, and the grade's sign-off holds its drop to the
-  block's share with a goal. Measured, it is 2.46% (run 033).
-- Spare reach. Release 1.1 lays the groups for a reach of 40 um, at which a
-  fix's net adds at most 47 ps at SS (10% of 947 ps for a fix's two nets).
-  The grade lays them by the same rule and reach, so that the chip finds the
-  same groups in the same kind of places. A reach derived at 10% of 833 ps
-  would be 35.9 um, and the script then found no room for a group at the
-  south band's west end (run 032). A fix at the full reach takes 11.4% of
-  the grade's period, and more of the grade's registers lack that slack: at
-  SS, 302 control endpoints (301 of them in the scheduler) have less than
-  94.7 ps and 15 less than 47.4 ps (run 033). A fix on one of them must take
-  a nearer group or check its slack first. The group count follows the
-  placed control logic, as in release 1.1.
+  1200/1056, above the block's 2.5% share of the specification's 3%.
+  Measured with the 1.056 GHz grade's grid, it was 2.46% (run 033).
+- Grid. The bump array over the slot is the chip's, so the M9 straps and
+  their feed points stay. The first VDD bumps stand at x = 35 um, and
+  everything west of them, the FIFO pair among it, takes VDD sideways on M8
+  from there: about 15 mA on the south band's five M8 straps over 30 um,
+  12.8 mV of the 17.2 mV peak (run 038). The grade adds twelve VDD straps
+  on M6 (0.544 um, two in each gap between the M6 pairs) over the south
+  band, in parallel with M8. VSS has bumps over the corner and stays at
+  1.19%.
+- Drop margin. The SRAM power is stated, not characterized, and the
+  activity is one workload's. We keep 0.5% of the block's 2.5% in hand, a
+  drop of at most 2.0%, so that the current in the corner may be 25% above
+  what the stated power and the workload give before the share is used up
+  (2.0% x 1.25 = 2.5%). The grade's sign-off goal holds 2.0%. Measured, the
+  drop is 1.75% on VDD, at the SRAM clock buffers atop the FIFO gap, so the
+  share allows 43% more current there.
+- Spare reach. A fix's net may add 10% of the period at SS, half for each
+  net: 41.7 ps at 833 ps, which gives 35.9 um, taken as 35 um. The groups
+  are laid by release 1.1's rule for 34 um, and the spare check holds every
+  register's second group within 35 um less 1 um. The margin covers the
+  register moves after the check and the rule's own worst case, in which a
+  register at the far edge beside a group has the next group exactly at the
+  pitch's reach (run 037). At the south band's west end FIFO macro 0 and its
+  halo fill the band for 11.4 um from the first slot, more than the half
+  interval (9.5 um) that a group may move, so the grade lets that group pass
+  the macro into the gap between the FIFO macros. The rule then gives 60
+  groups, which the spare check holds. The count follows the placed control
+  logic, so a new placement can change it, and the check then says so.
 
 Result
 ~~~~~~
@@ -737,6 +751,19 @@ Static drop, VDD      2.26% at 1.056 GHz                2.46%
 Power at TT           116.4 mW at 1.056 GHz             132.4 mW
 Spare groups          48                                48
 ====================  ================================  ==============================
+
+Runs 037 and 038 then laid the spares at the grade's own reach and added the
+M6 straps. The layout is the same floorplan and netlist:
+
+========================  ==============================  ==============================
+Figure                    Run 033                         Runs 037 and 038
+========================  ==============================  ==============================
+Spare reach, pitch        40 um, 40 um                    35 um, 34 um
+Spare groups              48                              60
+Second group, farthest    39.80 um                        33.80 um (1.20 um left)
+Static drop, VDD and VSS  2.46% and 1.19%                 1.75% and 1.19%
+Setup at SS, hold at FF   +30.8 ps, +7.2 ps               +28.3 ps, +6.8 ps
+========================  ==============================  ==============================
 
 20-carrier derivative (release 3.0)
 -----------------------------------

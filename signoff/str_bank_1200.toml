@@ -18,10 +18,11 @@ gds = "$gds"
 # The specification's 3% a rail is shared between the block and the chip,
 # whose drops add. The block keeps 2.5% and the chip 0.5%, as in the 1.056
 # GHz grade, and the chip holds its share at the grade's higher current
-# (doc/integration.rst).
+# (doc/integration.rst). Of the block's share 0.5% stays in hand, because
+# the SRAM power is stated and the activity is one workload's.
 [[goal]]
 figure = "ir_drop_pct"
-max = 2.5
+max = 2.0
 
 # CORNERS
 # Every corner extracts with the kit update's rules: the platform's own,
