@@ -113,8 +113,9 @@ n20-bad-inputs: $(N20_BENCH_BIN)
 # BENCH ON A NETLIST
 # The netlist has no parameter, so the defines come in a file of their own
 # ahead of the bench. NETLIST from the command line, else the derivative's
-# synthesized netlist.
+# synthesized netlist, and N20_NETLIST_RUNS may name fewer runs.
 N20_NETLIST      = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(N20_DIR)/flow/synth/str_bank_n20.v)
+N20_NETLIST_RUNS = $(N20_RUNS)
 N20_GATES        = $(N20_BENCH_DIR)/netlist/$(basename $(notdir $(N20_NETLIST)))
 N20_DEFINES_FILE = $(N20_BENCH_DIR)/netlist/defines.svh
 
@@ -122,7 +123,7 @@ n20-netlist-bench: n20-source
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_CELL_MODELS)
 	@mkdir -p $(dir $(N20_DEFINES_FILE))
 	@printf '`define %s %s\n' $(subst =, ,$(N20_DEFINES)) > $(N20_DEFINES_FILE)
-	$(call run_netlist_bench,$(N20_GATES),$(N20_NETLIST),$(N20_DEFINES_FILE) $(FIX1_SRC)/tb/str_bank_tb.sv,$(N20_CASES),$(N20_RUNS))
+	$(call run_netlist_bench,$(N20_GATES),$(N20_NETLIST),$(N20_DEFINES_FILE) $(FIX1_SRC)/tb/str_bank_tb.sv,$(N20_CASES),$(N20_NETLIST_RUNS))
 
 # LATENCY AT 20 CARRIERS
 # The probe bench on the derivative's RTL, on single_burst (carrier 18)
