@@ -726,7 +726,10 @@ Hold, drop and spares
   interval (9.5 um) that a group may move, so the grade lets that group pass
   the macro into the gap between the FIFO macros. The rule then gives 60
   groups, which the spare check holds. The count follows the placed control
-  logic, so a new placement can change it, and the check then says so.
+  logic, so a new placement can change it, and the check then says so. At
+  SS, 212 control endpoints (211 in the scheduler) have less than the 83 ps
+  that a fix may add, and 2 less than one net's 41.7 ps (run 037), so a fix
+  on one of them takes a nearer group or checks its slack first.
 
 Result
 ~~~~~~

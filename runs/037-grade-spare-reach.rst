@@ -71,6 +71,8 @@ Nearest group, farthest register   28.51 um               24.41 um
 Second group, farthest register    39.80 um               33.80 um
 Reach left over                    0.20 um                1.20 um
 Added wire delay of a fix at SS    up to 95 ps            up to 83 ps
+Control endpoints short of it      302 (301 scheduler)    212 (211 scheduler)
+Short of one net's share           15 (47.4 ps)           2 (41.7 ps)
 Setup at SS, sign-off              +30.8 ps               +28.3 ps
 Hold at FF, sign-off               +7.2 ps                +6.8 ps
 =================================  =====================  =====================
@@ -84,6 +86,7 @@ placed DEF and on release 1.1's (``make check-spares-bad-inputs``)::
 
 Sign-off's slack and electrical checks passed on the routed block
 (``--only slack,electrical``), with the setup path in the scheduler as in run
-033. The layout also carried run 038's grid. Not run here: the grade's whole
-sign-off and its own checks, and a count of the control registers whose setup
-slack at SS is below the 83 ps that a fix at the new reach may add.
+033. The layout also carried run 038's grid. The control endpoints short of
+a fix's delay were counted by ``scripts/path_classes.tcl`` on sign-off's SS
+parasitics with ``CLASS_NEAR_PS`` at 83.3 and 41.7 ps. Not run here: the
+grade's whole sign-off and its own checks.
