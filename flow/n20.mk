@@ -77,8 +77,15 @@ n20-checks: n20-platform
 n20-check-banned:
 	python3 scripts/check_banned.py --banned $(ECO_KIT)/banned_cells.txt $(N20_DEF)
 
-n20-check-context: n20-platform
-	$(N20_MAKE) context-check CONTEXT_VIEWS=$(N20_VIEWS) CONTEXT_DIR=$(N20_DIR)/context
+# The context top with the derivative in place of the bank.
+$(N20_DIR)/context_top.v: tests/context/str_bank_top.v
+	@mkdir -p $(@D)
+	sed 's/^  str_bank u_block (/  $(N20_TOP) u_block (/' $< > $@
+	grep -q '^  $(N20_TOP) u_block (' $@
+
+n20-check-context: n20-platform $(N20_DIR)/context_top.v
+	$(N20_MAKE) context-check CONTEXT_VIEWS=$(N20_VIEWS) CONTEXT_DIR=$(N20_DIR)/context \
+	  CONTEXT_TOP=$(N20_DIR)/context_top.v
 
 # SIGN-OFF
 n20-signoff: n20-views
