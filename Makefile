@@ -225,7 +225,8 @@ $(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/views.tcl flow/mode_sdc.tcl $(F
 # SIGN-OFF
 # From an empty build folder to GDS, the ECO, the threshold fix, the 1.2
 # GHz grade and the 20-carrier derivative, then the whole sign-off run of each configuration under the release bars, which
-# compare its figures with runs/signoff.csv, and our own checks. Each runs whatever the others
+# compare its figures with runs/signoff.csv, our own checks and the output
+# acceptance runs of every configuration. Each runs whatever the others
 # give, and any failing fails.
 SIGNOFF_FLAGS ?= --release
 
@@ -240,6 +241,7 @@ signoff:
 	$(MAKE) --no-print-directory fix1-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory n20-signoff || status=1; \
+	$(MAKE) --no-print-directory acceptance || status=1; \
 	exit $$status
 
 clean-flow:

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 reviews that had no part in writing it. Each finding below came with a failing
 case worked through the plan: R1 to R11 from the first review, S1 to S5 from a
-later review of the plan, L1 to L13 from reviews of the signed-off layout,
+later review of the plan, L1 to L18 from reviews of the signed-off layout,
 P1 to P8 from a review of the spare cell plan before its script was written,
 F1 to F6 from the review of the threshold fix, G1 to G10 from the review
 of the 1.2 GHz grade, and D1 to D4 and N1 to N4 from the reviews of the
@@ -306,6 +306,66 @@ reads a block before it accepts it.
        views byte for byte, prints a line for each and fails when one
        differs or is missing.
      - ``make fix1-check-views``, ``make fix1-check-views-bad-input``
+   * - L14
+     - The grade's spares were laid for 947 ps, not its own period. At 833
+       ps a fix at the full 40 um reach did not fit 302 control registers
+       (15 lacked even one net's 47 ps), the farthest register's second
+       group was 0.2 um inside the reach, and no check held the count of
+       48. At the grade's 35.9 um reach the script found no room at the
+       south band's west end, because the FIFO macro and its halo fill the
+       band's height for 11.4 um from the first slot.
+     - medium
+     - The grade lays its groups at its own 35 um reach less a 1 um margin
+       (``SPARE_REACH_MARGIN``), and the first south group may pass the
+       FIFO macros along its line (``SPARE_PASS_MACROS``). 60 groups, every
+       register's second group within 33.8 um, 212 control endpoints below
+       a fix's 83.3 ps. The spare check holds the count and the margin.
+     - run 037; ``make grade-checks`` (``check-spares``); ``make
+       check-spares-bad-inputs`` (a group removed, a reach 0.5 um over)
+   * - L15
+     - The grade's drop was 2.46% against the block's 2.5% share, 0.04% of
+       margin, while the SRAM power is stated and the activity is one
+       workload's. 12.8 of its 17.2 mV came from VDD carried sideways about
+       30 um on M8 to the FIFO corner.
+     - medium
+     - Twelve VDD straps on M6 over the south band in the grade only
+       (``PDN_SOUTH_VDD_STRAPS``), with the bumps, M8 and M9 unchanged. VDD
+       drops 1.75%, and the grade's goal holds 2.0%, so 0.5% of the share
+       is kept in hand for a corner current 25% above the estimate.
+     - run 038; sign-off ``ir`` and ``goals`` of the grade
+   * - L16
+     - The decoder must accept 80% of ``dec_clk`` cycles for the grade and
+       70.4% for the 1.056 GHz block, and no bench run held ``out_ready``
+       near that rate.
+     - low
+     - Own runs hold ``out_ready`` high in 88 of 125 cycles (70.4%) and in
+       87, and for the grade in 100 and 99, on the workload measured over
+       whole superframes once the backlog has settled. Each must deliver
+       every record, and the figure must be 0.500 at the acceptance.
+     - ``make acceptance`` (0.500 at the acceptance in all four
+       configurations, 0.494 to 0.495 just below, no record lost); ``make
+       acceptance-bad-inputs``
+   * - L17
+     - ``func_1200.sdc`` and ``shift_1200.sdc`` were the 1.056 GHz SDCs
+       with one line changed, so a fix to one grade's constraints would
+       miss the other, and the derivative would add a third copy.
+     - low
+     - One SDC per mode, with ``core_clk``'s period from ``CORE_PERIOD``
+       (947 ps when unset), which the grade's make and sign-off modes set.
+       The copies are gone.
+     - run 036 (the frozen block's and the grade's netlists byte for byte
+       as before, ``write_sdc`` and worst slacks unchanged on both routed
+       blocks, and the grade with the variable unset fails)
+   * - L18
+     - The plan credited the grade's gain over release 1.2's block at 833
+       ps to synthesis at 833 ps, but the grade's synthesis also barred the
+       half and full adders, and no run separated the two.
+     - low
+     - Release 1.2's RTL synthesized on the kit as updated at both periods
+       with and without the bar: synthesis at 833 ps gives the timing, and
+       the bar takes about 1,000 cells off. Stated in the plan, with the
+       caveat that it rests on synthesis's estimates.
+     - run 039
 
 Spare cell review
 -----------------

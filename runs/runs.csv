@@ -53,3 +53,11 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 033,placement,43394,9802,,53.4,,37.4,0,-17.2,,,frame check failed on run 032 with 142 pins moved; pins placed from release 1.0's frame before the floorplan repair; 48 spare groups
 033,signoff,43394,9802,49764,57.2,0.58,30.8,0,7.2,,0,whole sign-off of str_bank_1200 with --record: SIGNOFF PASS 29 checks; drop 2.46% VDD at 132.4 mW; own checks pass; frame 0 changes
 034,signoff,43394,9802,49764,57.2,0.58,30.8,0,7.2,0,0,make signoff at commit 2b2ffc0 from an empty build folder in 115 min: SIGNOFF PASS for str_bank (30) str_bank_eco (31) str_bank_fix1 (31) and str_bank_1200 (30) under --release; record 17 of 17 each; own checks pass for all four; release 2.0
+035,synthesis,50496,11722,,52.2,,,,,,,20-carrier derivative first synthesis at 947 ps with the kit update's bar: 7803 um2 of cells; the macro row sets the core at 424.44 um in a 426.60 x 106.65 um die
+035,placement,50496,11722,53771,52.2,,66.6,0,-17.0,,,derivative placed with release 1.0's pin order; no end columns; a spare group in the FIFO gap; 55 groups with the second at most 38.93 um
+035,route,50496,11722,,,,57.4,0,8.1,0,0,derivative flow estimate after routing; tree to GDS in 86 s on 8 threads
+036,synthesis,43856,9802,,,,,,,,,one SDC per mode: frozen RTL with new func.sdc and grade at CORE_PERIOD=833 give byte-identical netlists (grade 43394 cells as run 034); write_sdc and worst slacks identical on both routed DEFs; variable unset fails (947 ps)
+037,placement,43394,9802,,,,,,,,,grade spares at own reach 35 um laid for 34 um: first try without margin 58 groups second group 34.51 um fails 1 um margin; FIFO-gap pass FLW-0063
+037,signoff,43394,9802,49704,,0.77,28.3,0,6.8,3,0,slack electrical pass; 60 spare groups second group 33.80 um (1.20 left); 212 control endpoints under 83.3 ps; M6 VDD straps of run 038 in the same layout
+038,signoff,43394,9802,49704,,0.77,28.3,0,6.8,3,0,grid ir pass: VDD drop 2.46% to 1.75% (12.2 mV at sram_clk_dec_buffer) with 12 VDD M6 straps over the south band; VSS 1.19%; goal now 2.0%
+039,synthesis,43414,9802,,,,,,,,,synthesis bar separated: release 1.2 RTL on the scaled kit; 947 ps 43890 cells +10 ps estimate without the bar and 42895 +22 with it; 833 ps 44471 +10 without and 43414 +9 with (the grade)
