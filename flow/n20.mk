@@ -115,7 +115,6 @@ n20-early: n20-place
 n20-picture: n20-final
 	$(N20_MAKE) picture
 
-	$(N20_MAKE) path-classes
 
 # PIN ORDER
 # The derivative keeps release 1.0's pin sides and order, not its positions.
