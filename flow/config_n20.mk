@@ -22,12 +22,23 @@ export BANK_PREFIX = u_bank.
 export DIE_AREA  = 0 0 426.60 106.65
 export CORE_AREA = 1.08 1.08 425.52 105.57
 
+# The first build dropped 2.34% on VDD at the FIFO macro in the south-west
+# corner (run 035), 0.16% under the block's share, as the grade did before
+# its M6 straps. The grade's extra VDD straps on M6 over the south band
+# carry the current sideways beside M8 (flow/pdn.tcl).
+export PDN_SOUTH_VDD_STRAPS = 6
+
 # Pins from release 1.0's frame, mapped onto the new edges. The footprint
 # script also sets the cell bar, which the floorplan step's repair needs.
 export FRAME_PINS    = $(FLOW_ROOT)/tests/cases/check_frame/release-1.0/str_bank_frame.def
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/n20_pins.tcl
 
 # PLACEMENT
+# The first build's in_data port registers held by 0.9 ps at FF in
+# sign-off against 8.1 ps in the flow's estimate (run 035), so hold is
+# repaired with a 10 ps margin.
+export HOLD_SLACK_MARGIN = 10
+
 # The macro row reaches the core's ends, so there are no end columns, and
 # the FIFO pair's gap gets a spare group of its own (flow/spares.tcl).
 export SPARE_MACRO_GAPS = 1
