@@ -88,7 +88,7 @@ n20-check-context: n20-platform $(N20_DIR)/context_top.v
 	  CONTEXT_TOP=$(N20_DIR)/context_top.v
 
 # SIGN-OFF
-n20-signoff: n20-views
+n20-signoff: n20-source n20-views
 	@status=0; \
 	signoff run signoff/$(N20_TOP).toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(N20_DIR)/signoff || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) n20-checks || status=1; \
@@ -107,7 +107,7 @@ n20-ci-flow: n20-place
 n20-equivalence: n20-place
 	$(N20_MAKE) equivalence
 
-n20-early: n20-place
+n20-early: n20-source n20-place
 	signoff run signoff/$(N20_TOP).toml --early $(N20_BUILD)/$(N20_TOP)_placed.def -j $(FLOW_THREADS) \
 	  --out $(N20_DIR)/signoff-early
 
