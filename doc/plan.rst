@@ -817,9 +817,8 @@ and the path-class report strip it (``BANK_PREFIX``).
 
 The kit update is in force from synthesis on, as in the grade: synthesis
 and every repairing layout step bar the banned cells, and every estimate
-and extraction uses the scaled wire capacitance. The derivative is
-synthesized at 947 ps with the adder cells barred, which separates the two
-levers that the grade used together (Period budget below).
+and extraction uses the scaled wire capacitance. What the bar alone
+does is judged on release 1.2's 16-carrier RTL (Period budget below).
 
 Units at 20 carriers
 ~~~~~~~~~~~~~~~~~~~~
@@ -829,8 +828,8 @@ Unit                   What changes from 16 carriers
 =====================  ==============================================================
 Ingress                a round is 40 beats, pairing state and hold registers for 20
                        carriers, tags 20 to 31 out of range
-Estimator              20 accumulator pairs, so the one-cycle loop's read is 20-way,
-                       one more mux level than at 16
+Estimator              20 accumulator pairs; the read one stage ahead of the loop is
+                       20-way, and the loop's result fans out to 20 pairs
 Scheduler              round robin over 20 carriers, three contexts each, 20
                        position counters; the plan is walked one round ahead, so
                        plan writes must land one round of 40 counted beats before
@@ -845,8 +844,9 @@ Egress                 unchanged, 128 entries of credit
 
 The issue rate does not change. At 20 carriers the bank still takes two
 samples a cycle and gives 0.5 symbols a cycle, and the credit of 128 FIFO
-entries is shared by more carriers, so a carrier's catch-up after a
-preamble is slower while all carriers end their preambles together. The
+entries is shared by more carriers. Counted in each carrier's own symbol
+periods, which are 2N cycles long, its catch-up after a preamble does not
+depend on N. The
 preamble bound of the interface (at most 64 symbols) still keeps every
 carrier's lag inside its 256-symbol window.
 
@@ -933,7 +933,10 @@ The grid script is the 16-carrier block's, which derives every strap from
 the core. The SRAMs draw 44.4 mW at the stated power against 36.4 mW, and
 the logic about a quarter more, so the drop rises at the same bump density.
 The block's share of the specification's 3% is 2.5%, and the derivative's
-sign-off configuration holds it with a goal.
+sign-off configuration holds it with a goal. The first build dropped 2.34%
+on VDD at the FIFO macro in the south-west corner, 0.16% under the share,
+so the derivative takes the grade's extra VDD straps on M6 over the south
+band, which carry the current sideways beside M8 (1.69%, run 035).
 
 The feed points are derived from the chip's bump array over the new die,
 never copied from the 16-carrier configuration, whose last points stop
@@ -960,11 +963,15 @@ clock pins. The lead that the SRAMs take is checked as at 16 carriers.
 Scan and spares
 ~~~~~~~~~~~~~~~
 
-Scan keeps 16 chains on the same ports, chain 15 on ``dec_clk``, about 750
-flops a chain on ``core_clk``. Spare groups follow release 1.1's rule at
-947 ps (40 um reach). The row now reaches both ends of the core, so the
-macro-row end columns that held two groups each at 16 carriers no longer
-exist, and the bands' centre lines carry every group.
+Scan keeps 16 chains on the same ports, chain 15 on ``dec_clk`` (170
+flops) and 769 to 780 flops in each of the others. Spare groups follow
+release 1.1's rule at 947 ps (40 um reach). The row now reaches both ends
+of the core, so the macro-row end columns that held two groups each at 16
+carriers no longer exist. The south band's line crosses the FIFO macros,
+and its first group then stands above them, out of reach of a second group
+for the registers at the foot of the gap between the macros, so the gap
+gets a group of its own (``SPARE_MACRO_GAPS``). The rule lays 55 groups,
+with every register's second group within 38.8 um.
 
 Period budget
 ~~~~~~~~~~~~~
@@ -1017,3 +1024,26 @@ The path from the last window sample to the FIFO write has no stage that
 depends on the carrier count, so the latency stays 25 core cycles with no
 other burst waiting, against the 32 allowed. The latency cases are run
 again at 20 carriers.
+
+Result
+~~~~~~
+
+The derivative met every target on its second build (run 035). The first
+build held hold by 0.9 ps at FF on the ``in_data`` port registers, whose
+clock arrives about 30 ps after the registers' mean, against which the
+port's 0 ps minimum input delay counts, and dropped 2.34%. The second build
+took the M6 straps and a hold repair margin of 10 ps.
+
+====================  ================================  ==============================
+Figure                1.056 GHz block (release 1.2)     Derivative (run 035)
+====================  ================================  ==============================
+Setup at SS           +58.4 ps                          +57.2 ps
+Hold at FF            +9.8 ps                           +9.2 ps
+Synthesized cells     43,745                            50,472
+Placed cells          53,252                            57,953
+SLVT share            0.91%                             0.58%
+Static drop, VDD      2.26%                             1.69%
+Power at TT           116.4 mW                          139.1 mW
+Spare groups          48                                55
+Latency               25 cycles                         25 cycles
+====================  ================================  ==============================

@@ -61,3 +61,5 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 037,signoff,43394,9802,49704,,0.77,28.3,0,6.8,3,0,slack electrical pass; 60 spare groups second group 33.80 um (1.20 left); 212 control endpoints under 83.3 ps; M6 VDD straps of run 038 in the same layout
 038,signoff,43394,9802,49704,,0.77,28.3,0,6.8,3,0,grid ir pass: VDD drop 2.46% to 1.75% (12.2 mV at sram_clk_dec_buffer) with 12 VDD M6 straps over the south band; VSS 1.19%; goal now 2.0%
 039,synthesis,43414,9802,,,,,,,,,synthesis bar separated: release 1.2 RTL on the scaled kit; 947 ps 43890 cells +10 ps estimate without the bar and 42895 +22 with it; 833 ps 44471 +10 without and 43414 +9 with (the grade)
+035,route,50472,11722,,,,52.2,0,10.1,1,0,derivative second build with the grade's M6 VDD straps and a 10 ps hold margin: flow estimate after routing
+035,signoff,50472,11722,57953,52.2,0.58,57.2,0,9.2,,0,derivative whole sign-off with --record: SIGNOFF PASS 29 checks; drop 1.69% VDD at 139.1 mW; first build had +0.9 ps hold and 2.34% drop; own checks pass
