@@ -714,7 +714,9 @@ runs below are the derivative's.
        ``scripts/bump_points.py`` derives the feed points from the bump
        array over the derivative's die (17 columns, rows at 28.33 and 78.33
        um).
-     - sign-off ``ir`` and ``goals`` (run 035); the drop map's east end
+     - sign-off ``ir`` and ``goals`` (runs 035 and 040); the drop map's
+       east end, east of x = 380 um, drops 0.73% on VDD and 0.58% on VSS
+       against 1.69% and 1.32% at the FIFO corner in the south-west
    * - N1
      - Every instance of the derivative lies under ``u_bank.``. Constraints
        or reports that name cells by their path from ``str_bank`` match

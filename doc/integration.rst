@@ -9,7 +9,7 @@ chip's bump array. The ports and their protocol are in ``interface.rst``.
 Configurations
 --------------
 
-Four configurations of the block are built and signed off from this
+Five configurations of the block are built and signed off from this
 repository:
 
 - The frozen block, from the RTL through synthesis, layout and sign-off
@@ -24,6 +24,10 @@ repository:
 - The 1.2 GHz grade, release 1.2's function built anew at 833 ps on the kit
   as updated (``make grade-views``, ``signoff/str_bank_1200.toml``, 1.2 GHz
   grade below), for the chip's 2.4 GS/s variant.
+- The 20-carrier derivative, release 1.2's function at 20 carriers built
+  anew on the kit as updated (``make n20-views``,
+  ``signoff/str_bank_n20.toml``, 20-carrier derivative below), for the
+  chip's 80-carrier variant.
 
 The chip takes the fixed block's views from release 1.2 on, and took the
 ECO'd block's views in release 1.1 (the README's table of releases names
@@ -409,3 +413,75 @@ group at SS and FF (``make grade-check-context``, run 033, on a top timed
 at 833 ps):
 
 .. include:: context_1200.rst
+
+20-carrier derivative (release 3.0)
+-----------------------------------
+
+The chip's 80-carrier variant takes the 20-carrier derivative,
+``str_bank_n20``: release 1.2's function at 20 carriers, built from
+synthesis on the kit as updated (``make n20-views``,
+``signoff/str_bank_n20.toml``). Its views are in ``build/n20/views``, named
+after its top (``str_bank_n20.gds``, ``.lef``, ``.v``, ``_slow.lib`` and so
+on, as in the table under Views). The ports, formats, configuration
+packets and clocks are the 1.056 GHz block's (``interface.rst``), and the
+carrier tag now names carriers 0 to 19. What differs for the chip:
+
+==========================  ===============================  ===============================
+Item                        1.056 GHz block (release 1.2)    20-carrier derivative
+==========================  ===============================  ===============================
+Carriers, rate each         16, 33 Msym/s                    20, 26.4 Msym/s
+Plan lead (2N beats)        32 counted beats                 40 counted beats
+Die                         384.48 by 96.12 um               426.60 by 106.65 um
+Macros                      20                               24 (20 window buffers)
+Signal pins                 release 1.0's frame              release 1.0's sides and order,
+                                                             north and south scaled by 1.110,
+                                                             west kept in the bands
+Scan chains                 15 of about 650 flops and one    15 of 769 to 780 flops and one
+                            of 170 (``dec_clk``)             of 170 (``dec_clk``)
+Port registers' mean        344 ps ``core_clk``, 129 ps      353 ps ``core_clk``, 170 ps
+arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (own check, run 035)
+``core_clk`` insertion, SS  334 to 359 ps                    335 to 375 ps
+Power on the workload, TT   117.0 mW                         139.1 mW, 119.8 mW of it macros
+Static drop, VDD and VSS    2.26% and 1.20%                  1.69% and 1.32%
+Current per rail            about 165 mA                     about 199 mA
+Spare groups, reach         48, 40 um                        55, 40 um
+SLVT share                  0.91%                            0.58%
+==========================  ===============================  ===============================
+
+Power and drop rest on the stated SRAM power (2.0, 1.0 and 1.2 mW, 44.4 mW
+in all) and on the typical-only SRAM views, so they are estimates. The power
+is sign-off's at TT on the derivative's own workload at 20 carriers.
+
+- Slot. The derivative does not fit the 16-carrier slot: one row of ten
+  window pairs and the plan pair is 424.26 um long with its halos, so the
+  die is 42 um wider and 10.5 um taller. The chip keeps the bank's
+  arrangement, with the channelizer on the north edge, the decoders on the
+  south edge and clocks, resets and scan on the west edge.
+- Pins. The north and south pins keep release 1.0's order along their edge
+  at 1.110 times its distance from the core's west end. The west pins keep
+  their order and their distance from the nearer band edge. Those that sat
+  at the macro row's height in release 1.0 (``dec_rst_n``, ``dec_clk``,
+  ``scan_in[10]``, ``scan_out[15]``) move to the band edges, because the row
+  now reaches the west edge. The abstract gives every position.
+- Bumps. The chip's bump array lands on the new die as on the 16-carrier
+  slot: columns 25 um apart from a VSS column 13.08 um from the west edge,
+  17 columns (9 VSS, 8 VDD) inside the die, and two rows 50 um apart centred
+  on the die's height, at y = 28.33 and 78.33 um. The block's M9 straps are
+  laid for it (``scripts/bump_points.py`` writes the feed points that
+  sign-off uses).
+- Drop. The block keeps its 2.5% share, held by a sign-off goal, and adds
+  the grade's VDD straps on M6 over the south band. The chip must deliver
+  every bump within 0.5% (3.5 mV) at the derivative's current.
+- Decoder. The output rate is 0.5 symbols a core cycle, as for the 1.056
+  GHz block, so the decoder must accept 70.4% of ``dec_clk`` cycles.
+- Clocks. The chip's tree delivers each clock to the block's pin that much
+  earlier than to the registers at the other end of the port paths.
+- Spare cells. The groups follow release 1.1's rule at 947 ps, with no
+  macro-row end columns (the row reaches the core's ends) and one group in
+  the gap between the FIFO macros. Every register has two complete groups
+  within 38.8 um. The derivative ships its own spare list and group table.
+
+The timing model agrees with the flat block on every port group at SS and
+FF (``make n20-check-context``, run 035, on a top timed at 947 ps):
+
+.. include:: context_n20.rst

@@ -1,12 +1,15 @@
 Releases
 ========
 
-Four releases of ``str_bank`` have been signed off for the hub chip. The
+Five releases of ``str_bank`` have been signed off for the hub chip. The
 first three are at 1.056 GHz. Release 1.0 delivered the frozen block and the
 ECO'd block that absorbs the late kit update. Release 1.1 added spare cells to
 the base layers, and release 1.2 used five of them for a metal-only fix of the
 unique-word threshold. Release 2.0 adds a 1.2 GHz grade of release 1.2's
-function for the chip's 2.4 GS/s variant, in the same slot.
+function for the chip's 2.4 GS/s variant, in the same slot. Release 3.0
+adds a 20-carrier derivative for the chip's 80-carrier variant, in a slot
+of its own, and gives the grade spares at its own reach and a stronger
+grid.
 
 A release is named by the commit at which ``make signoff`` signed it off, so
 ``git checkout COMMIT && make signoff`` rebuilds it from an empty build
@@ -40,9 +43,16 @@ folder. Later commits of a release changed only documents and run records.
      - ``2b2ffc0``
      - 034
      - ``str_bank_1200`` (1.2 GHz grade), with release 1.2's three
+     - ``4fd63a3``
+   * - 3.0
+     - ``f62b51f``
+     - 040
+     - ``str_bank_n20`` (20-carrier derivative), the grade renewed, with
+       release 1.2's three
      - see the README
 
-Every release was signed off the same way. ``make signoff`` rebuilt every
+Every release was signed off the same way, release 3.0 but for the open
+own check above. ``make signoff`` rebuilt every
 configuration from an empty build folder and ran its whole sign-off under
 the release bars (``signoff run --release``), which repeat every recorded
 figure. Only SIGNOFF PASS for every configuration, with the project's own
@@ -51,6 +61,91 @@ checks passing, makes a release, and ``signoff/pending`` was empty each time.
 Timing through the SRAMs, their power and the IR drop rest on the kit's
 typical-only macro views and on the specification's SRAM power, so those
 figures are estimates in every release.
+
+Release 3.0
+-----------
+
+Release 3.0 adds the 20-carrier derivative, ``str_bank_n20``: release
+1.2's function, threshold rule included, at 20 carriers and 1.056 GHz,
+built from synthesis on the kit as updated under a top of its own, in a
+die of 426.60 by 106.65 um with 24 macros (``doc/plan.rst``, 20-carrier
+derivative; ``doc/integration.rst``). It also renews the 1.2 GHz grade,
+whose spare groups are now laid at its own 35 um reach (60 groups) and
+whose grid has VDD straps on M6 over the south band (drop 2.46% to 1.75%),
+and it keeps one SDC a mode for every configuration, with the core period
+from the configuration. The 1.056 GHz configurations' RTL, timing and
+layout are release 1.2's. ``make signoff`` at commit ``f62b51f`` rebuilt all five configurations from
+an empty build folder, and each gave SIGNOFF PASS under the release bars
+with every recorded figure repeated (run 040, ``runs/040-release-3.0.rst``).
+The own checks and the output acceptance runs passed for every
+configuration but one check of the grade: its timing model in context
+reads 5.8 ps less setup slack on ``scan_in`` than the flat block, against 5
+ps allowed. That miss stands in ``signoff/pending`` with its cause, so the
+renewed grade is not fully signed off by the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Target
+     - Limit
+     - 20-carrier derivative (runs 035 and 040)
+     - Where measured
+   * - Core clock, setup at SS with 5% OCV
+     - 947 ps, 28 ps uncertainty
+     - +57.2 ps
+     - sign-off slack
+   * - Decoder clock, setup at SS
+     - 1,333 ps, 40 ps uncertainty
+     - met
+     - sign-off slack
+   * - Hold at FF (and every corner)
+     - 8 ps uncertainty
+     - +9.2 ps
+     - sign-off slack
+   * - Input and output delays
+     - 360 ps in, 600 ps out
+     - met, and in context within 2.9 ps
+     - sign-off slack, ``n20-check-context``
+   * - SLVT share
+     - at most 28% of cells
+     - 0.58%
+     - own check ``check-vt``
+   * - Static IR drop, each rail
+     - 3% (block's share 2.5%)
+     - 1.69% VDD
+     - sign-off ir and goals
+   * - Latency, last window sample to first FIFO write
+     - at most 32 core cycles
+     - 25 (29 port to port)
+     - own check ``check-latency``; bench
+   * - Output rate, fully booked plan
+     - at least 0.5 symbols a cycle
+     - 0.500, and 0.500 at 70.4% decoder acceptance
+     - bench ``workload``, sign-off goals; ``make acceptance``
+   * - Die, pins and macros
+     - 4:1, 53% at the first synthesis, release 1.0's pin sides and order
+     - 45,496.9 um2 at 52.2%, order kept, 24 macros
+     - sign-off goals, own checks ``check-floorplan`` and
+       ``check-pin-order``
+   * - Signal layers
+     - M1 to M7
+     - met
+     - sign-off routing
+   * - Banned instances
+     - 0
+     - 0, never used
+     - own check ``check_banned.py``
+   * - Spare cells, two groups within 40 um
+     - release 1.1's rule
+     - 55 groups, 990 cells, second group at most 38.83 um
+     - own check ``check-spares``
+
+Other figures of the derivative (run 035): 50,472 synthesized cells, 57,953
+placed cells, 139.1 mW on its workload at TT (119.8 mW of it in the SRAMs
+at their stated power), mutants 26 of 30 and 17 of 20 in control logic, and
+the five release faults caught by its bench. The known weaknesses are in
+the README's open points.
 
 Release 2.0
 -----------

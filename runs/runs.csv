@@ -63,3 +63,4 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 039,synthesis,43414,9802,,,,,,,,,synthesis bar separated: release 1.2 RTL on the scaled kit; 947 ps 43890 cells +10 ps estimate without the bar and 42895 +22 with it; 833 ps 44471 +10 without and 43414 +9 with (the grade)
 035,route,50472,11722,,,,52.2,0,10.1,1,0,derivative second build with the grade's M6 VDD straps and a 10 ps hold margin: flow estimate after routing
 035,signoff,50472,11722,57953,52.2,0.58,57.2,0,9.2,,0,derivative whole sign-off with --record: SIGNOFF PASS 29 checks; drop 1.69% VDD at 139.1 mW; first build had +0.9 ps hold and 2.34% drop; own checks pass
+040,signoff,50472,11722,57953,52.2,0.58,57.2,0,9.2,,0,make signoff at commit f62b51f from an empty build folder in 117 min: SIGNOFF PASS for str_bank (30) str_bank_eco (31) str_bank_fix1 (31) str_bank_1200 (30) and str_bank_n20 (30) under --release; record 17 of 17 each; own checks pass but the grade's context check (scan_in 5.81 ps against 5); acceptance passes; release 3.0

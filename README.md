@@ -8,41 +8,50 @@ filter, marks the unique word and sends them to the burst decoder array
 through a two-clock FIFO. It has 20 SRAM macros and about 50,000 placed
 cells, and the hub chip places four copies. Release 1.2 runs at 1.056 GHz.
 The 1.2 GHz grade (`str_bank_1200`, release 2.0) is the same function built
-anew at 833 ps on the kit as updated, for the same slot. All four
-configurations are **signed off**: `make signoff` at commit `2b2ffc0` gave
-SIGNOFF PASS for each under the release bars (run 034).
+anew at 833 ps on the kit as updated, for the same slot. The 20-carrier
+derivative (`str_bank_n20`, release 3.0) is the same function at 20
+carriers and 1.056 GHz, for an 80-carrier hub, in a slot of its own with 24
+macros. All five configurations pass the sign-off command: `make signoff` at
+commit `f62b51f` gave SIGNOFF PASS for each under the release bars (run
+040), which is release 3.0. One of our own checks is open: the grade's
+timing model in context misses its 5 ps agreement on `scan_in` by 0.8 ps
+(`signoff/pending`), so the renewed grade is **not fully signed off** by
+our own checks, while the derivative and release 1.2's three are.
 
-![Floorplan of the 1.2 GHz grade](doc/grade_floorplan.png)
+![Floorplan of the 20-carrier derivative](doc/n20_floorplan.png)
 
-*Floorplan of the 1.2 GHz grade (run 033), 384.48 by 96.12 um: the macro row
-between the logic bands, the FIFO pair at the south-west, the pins as
-release 1.0 placed them, the `core_clk` trunk and the 48 spare groups. The
-1.056 GHz blocks have the same outline, pins and macros (`make
-grade-picture`).*
+*Floorplan of the 20-carrier derivative (run 035), 426.60 by 106.65 um: one
+macro row of ten window pairs and the plan pair reaching both ends of the
+core, the FIFO pair at the south-west, the pins in release 1.0's order, the
+`core_clk` trunk and the 55 spare groups (`make n20-picture`). The 1.056 GHz
+blocks and the grade keep the 384.48 by 96.12 um slot
+(`doc/grade_floorplan.png`).*
 
 ## Targets
 
-| Target | Specification's limit | 1.056 GHz block (release 1.2, runs 030 and 034) | 1.2 GHz grade (release 2.0, runs 033 and 034) | Where measured |
-|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 947 ps (grade 833 ps), 28 ps uncertainty | +58.4 ps | +30.8 ps | sign-off slack |
-| Decoder clock, setup at SS | 1,333 ps, 40 ps uncertainty | met | met | sign-off slack |
-| Hold at FF (and every corner) | 8 ps uncertainty | +9.8 ps | +7.2 ps | sign-off slack |
-| Input and output delays | 360 ps in, 600 ps out | met | met | sign-off slack, own context check |
-| Scan ports in shift mode | 4 ns tester budget | met | met | sign-off slack, shift mode |
-| SLVT share | at most 28% of cells | 0.91% | 0.58% (287 cells) | own check `check-vt` |
-| Static IR drop, each rail | 3% (block's share 2.5%) | 2.26% | 2.46% | sign-off ir and goals |
-| Latency, last window sample to first FIFO write | at most 32 core cycles | 25 | 25 | own check `check-latency` |
-| Output rate, fully booked plan | at least 0.5 symbols a cycle | 0.500 | 0.500 | bench `workload`, sign-off goals |
-| Die area, pins, macros | the 1.056 GHz grade's slot | 36,956 um2 | 36,956 um2, frame unchanged | sign-off goals, own check `check-frame` |
-| Signal layers | M1 to M7 | met | met | sign-off routing |
-| Banned instances | 0 | 0 | 0 | own check `check_banned.py` |
+| Target | Specification's limit | 1.056 GHz block (release 1.2, runs 030 and 040) | 1.2 GHz grade (runs 037, 038 and 040) | 20-carrier derivative (runs 035 and 040) | Where measured |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 947 ps (grade 833 ps), 28 ps uncertainty | +58.4 ps | +28.3 ps | +57.2 ps | sign-off slack |
+| Decoder clock, setup at SS | 1,333 ps, 40 ps uncertainty | met | met | met | sign-off slack |
+| Hold at FF (and every corner) | 8 ps uncertainty | +9.8 ps | +6.8 ps | +9.2 ps | sign-off slack |
+| Input and output delays | 360 ps in, 600 ps out | met | met | met | sign-off slack, own context check |
+| Scan ports in shift mode | 4 ns tester budget | met | met | met | sign-off slack, shift mode |
+| SLVT share | at most 28% of cells | 0.91% | 0.77% | 0.58% | own check `check-vt` |
+| Static IR drop, each rail | 3% (block's share 2.5%) | 2.26% | 1.75% | 1.69% | sign-off ir and goals |
+| Latency, last window sample to first FIFO write | at most 32 core cycles | 25 | 25 | 25 | own check `check-latency` |
+| Output rate, fully booked plan | at least 0.5 symbols a cycle | 0.500 | 0.500 | 0.500 | bench `workload`, sign-off goals |
+| Decoder acceptance | 70.4% of `dec_clk` (grade 80%) | 0.500 at 70.4% | 0.500 at 80% | 0.500 at 70.4% | own runs `make acceptance` |
+| Die area, pins, macros | the slot of each | 36,956 um2 | 36,956 um2, frame unchanged | 45,497 um2, release 1.0's pin order, 24 macros | sign-off goals, own checks `check-frame`, `check-pin-order` |
+| Signal layers | M1 to M7 | met | met | met | sign-off routing |
+| Banned instances | 0 | 0 | 0 | 0 | own check `check_banned.py` |
 
-Run 034 rebuilt every configuration from an empty build folder and repeated
-each recorded figure: the fixed block's from run 029 and the grade's from
-run 033, its own `--record` run. The drop takes the specification's SRAM power (2.0, 1.0 and 1.2 mW for the window buffer, plan
-and FIFO macros, and 2.28, 1.14 and 1.37 mW for the grade). Timing through
-the SRAMs, their power and the drop rest on typical-only macro views, so they
-are estimates.
+The drop takes the specification's SRAM power (2.0, 1.0 and 1.2 mW for the
+window buffer, plan and FIFO macros, and 2.28, 1.14 and 1.37 mW for the
+grade). Timing through the SRAMs, their power and the drop rest on
+typical-only macro views, so they are estimates. Run 040 rebuilt every configuration from
+an empty build folder and repeated each recorded figure: release 1.2's from
+runs 025 and 029, the grade's renewed after runs 037 and 038, and the
+derivative's from run 035.
 
 ## Releases
 
@@ -55,12 +64,13 @@ A release is named by the commit at which `make signoff` signed it off, and
 | 1.0 | `e56ce86` | 023 | `str_bank`, `str_bank_eco` | `f5093d8` |
 | 1.1 | `5229dd1` | 026 | `str_bank`, `str_bank_eco` (with spare cells) | `89d9971` |
 | 1.2 | `2c45af8` | 030 | `str_bank`, `str_bank_eco`, `str_bank_fix1` (threshold fix) | `ea2d013` |
-| 2.0 | `2b2ffc0` | 034 | `str_bank_1200` (1.2 GHz grade), with release 1.2's three | this commit |
+| 2.0 | `2b2ffc0` | 034 | `str_bank_1200` (1.2 GHz grade), with release 1.2's three | `4fd63a3` |
+| 3.0 | `f62b51f` | 040 | `str_bank_n20` (20-carrier derivative), the grade with its own spares and M6 straps, with release 1.2's three | this commit |
 
 ## Building
 
 ```
-make ci             # what CI runs: source and bench sign-off, flow through placement, equivalence, early checks, the fix's and the grade's
+make ci             # what CI runs: source and bench sign-off, flow through placement, equivalence, early checks, the fix's, the grade's and the derivative's
 make                # the flow through placement
 make final          # on to the routed block and its GDS
 make views          # the frozen block's views: GDS, LEF, Liberty, netlist, SPEF, SDC
@@ -68,14 +78,15 @@ make eco            # the kit update ECO on the frozen routed block
 make eco-views      # the ECO'd block's views
 make fix1           # release 1.2's metal-only threshold fix
 make fix1-views     # the fixed block's views, which the chip takes
-make signoff        # from an empty build folder: sign-off and own checks of all four configurations
+make signoff        # from an empty build folder: sign-off and own checks of all five configurations
 make bench          # the testbench runs on the RTL
 make checks         # the project's own checks on the frozen block
-make grade-place    # the 1.2 GHz grade through placement
-make grade-final    # the grade's routed block and GDS
-make grade-views    # the grade's views
+make acceptance     # the output acceptance runs of every configuration
+make grade-views    # the 1.2 GHz grade's routed block and views (grade-place, grade-final before it)
 make grade-signoff  # the grade's sign-off and own checks
-make grade-checks   # the grade's own checks
+make n20-views      # the 20-carrier derivative's routed block and views (n20-place, n20-final before it)
+make n20-bench      # the derivative's testbench runs on its RTL
+make n20-signoff    # the derivative's sign-off and own checks
 ```
 
 `make ci` is the test command, and `.ci/run` calls it.
@@ -89,18 +100,32 @@ Icarus Verilog and Python 3.
 
 ## Open points
 
-- Nothing is open in `signoff/pending`. The 1.2 GHz grade's known
-  weaknesses:
-  - At 833 ps a spare fix at the full 40 um reach (up to 95 ps) does not fit
-    302 control registers, 301 of them in the scheduler, and 15 lack even one
-    net's 47 ps. Such a fix must take a nearer group.
-  - Its drop (2.46%) is 0.04% under the block's share, and the chip must hold
-    its 0.5% at 14% more current.
-  - The decoder must accept 80% of `dec_clk` cycles. No bench run holds
-    `out_ready` near that rate, because the testbench is locked for this job.
-  - The spare rule gave 48 groups on this placement and 51 on run 032's; no
-    check holds the count. The farthest register has its second group 39.8
-    um away, within the 40 um reach by 0.2 um.
+- `signoff/pending` holds one row, `grade_context_scan_in`: the grade's
+  timing model reads 5.8 ps less setup slack on `scan_in` than its flat
+  block (5 ps allowed), because chain 3 now starts about 380 um from its
+  pin. The model is the pessimistic side of a token 100 ps budget; the fix
+  is to start each chain near its pin, which changes the grade's placement.
+- The 20-carrier derivative's known weaknesses:
+  - Its drop (1.69%) and power rest on the stated SRAM power and one
+    workload, and the chip must hold its 0.5% at about 199 mA a rail.
+  - The spare check holds 55 groups with the farthest second group at 38.83
+    um, 1.17 um inside the reach; a new placement may lay another count,
+    and the check then fails and names it.
+  - Mutants are 26 of 30 and 17 of 20, at the bar's edge. Two survivors
+    change no output; two need timings that no case produces.
+  - No case sends a configuration beat or plan entry with a tag of 20 or
+    more; the interface states their outcome from the RTL. `config_plan`
+    is not run at 20 carriers.
+  - The die is 4:1 around the macro row, so the derivative needs a slot of
+    its own, 42 um wider and 10.5 um taller than the 16-carrier bank's.
+- The 1.2 GHz grade's known weaknesses:
+  - At 833 ps a spare fix at the grade's 35 um reach (up to 83 ps) does not
+    fit 212 control registers, 211 of them in the scheduler, and 2 lack one
+    net's 42 ps. Such a fix must take a nearer group.
+  - Its 60 spare groups follow the placed control logic, and its M6 straps
+    left 3 overflowing global-route edges, which detailed routing cleared.
+  - The 80% acceptance run is 0.01% short of 80% at the bench's clock
+    resolution.
 - The known weaknesses of releases 1.0 to 1.2, given in full in
   `doc/releases.rst`:
   - The threshold fix's rerouted-net goal has no margin, and the hit
@@ -119,10 +144,10 @@ Icarus Verilog and Python 3.
 
 ## Documents
 
-- `doc/plan.rst`: the implementation's specification and budgets, the 1.2 GHz grade's among them
+- `doc/plan.rst`: the implementation's specification and budgets, the 1.2 GHz grade's and the 20-carrier derivative's among them
 - `doc/interface.rst`: ports, formats and every case where requests meet
 - `doc/integration.rst`: what the hub chip needs from each copy
-- `doc/releases.rst`: releases 1.0 to 2.0 and the known weaknesses
+- `doc/releases.rst`: releases 1.0 to 3.0 and the known weaknesses
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `tests/README.rst`, `eco/README.rst`: own checks, the ECO and the fix
 - `runs/`: the runs table, run records and sign-off excerpts
