@@ -884,9 +884,9 @@ the south edge, clocks, resets and scan on the west edge.
   core, as at 16 carriers.
 - Utilization at that core is 52.2% by the floorplan check's count, within
   the one point of 53% that the check holds.
-- The die joins the derivative's sign-off configuration as a goal on
-  ``die_area_um2`` at the derivative's RTL freeze, which is its first
-  synthesis, since the RTL is release 1.2's.
+- The die stands in the derivative's locked limits as ``die_area_um2`` at
+  most 45,497 um2, fixed at its RTL freeze, which is its first synthesis,
+  since the RTL is release 1.2's.
 
 The bands keep their roles. From south to north: the south band with
 scheduler, interpolator, correlator, egress and the FIFO macros at its west

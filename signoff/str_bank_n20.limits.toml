@@ -75,3 +75,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_out_symbols_per_cycle"
 min = 0.5
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 426.60 x 106.65 um die (4:1) around the 20-carrier macro row, at 52.2%
+# utilization from the first synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 45497.0

@@ -13,13 +13,6 @@ synth = "$synth"
 def = "$def"
 gds = "$gds"
 
-# OUTLINE, FIXED AT THE DERIVATIVE'S FIRST SYNTHESIS
-# 426.60 x 106.65 um die (4:1) around the macro row's 424.44 um core, at
-# 52.2% utilization (flow/config_n20.mk)
-[[goal]]
-figure = "die_area_um2"
-max = 45497.0
-
 # DROP SHARE
 # The specification's 3% a rail is shared between the block and the chip,
 # whose drops add. The block keeps 2.5% and the chip 0.5%, as in the 1.056
