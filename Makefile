@@ -89,7 +89,7 @@ $(RESULTS)/1_synth.odb: $(SYNTH_NETLIST)
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spares.tcl \
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/scan_spares.tcl flow/spares.tcl \
                              $(SPARE_GROUP) $(SPARE_REACH) $(ECO_KIT)/swaps.tcl
 	mkdir -p $(dir $(SPARE_MANIFEST))
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -20,4 +20,10 @@ export PDN_SOUTH_VDD_STRAPS = 6
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/frame_pins_placed.tcl
+# Every pin is fixed before placement, so the flow skips its placement
+# without pins. The chains are stitched after the placement with pins, and
+# each starts and ends beside its own pins.
+export SCAN_PINS_FIXED = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_spares.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_ROOT)/flow/dont_use.tcl

@@ -43,4 +43,10 @@ export HOLD_SLACK_MARGIN = 10
 # the FIFO pair's gap gets a spare group of its own (flow/spares.tcl).
 export SPARE_MACRO_GAPS = 1
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/frame_pins_placed.tcl
+# Every pin is fixed before placement, so the flow skips its placement
+# without pins. The chains are stitched after the placement with pins, and
+# each starts and ends beside its own pins.
+export SCAN_PINS_FIXED = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_spares.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_ROOT)/flow/dont_use.tcl

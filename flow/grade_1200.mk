@@ -12,7 +12,7 @@ GRADE_RESULTS   = $(GRADE_BUILD)/orfs/results/asap7/$(TOP)/base
 GRADE_DEF       = $(GRADE_BUILD)/$(TOP)_final.def
 GRADE_VIEWS     = $(GRADE_DIR)/views
 GRADE_PERIOD_PS = 833
-GRADE_SPARE_GROUPS = 60
+GRADE_SPARE_GROUPS = 61
 GRADE_PLATFORM  = $(GRADE_DIR)/platform
 
 # The banned list is read when a recipe runs, after eco-kit has derived it.

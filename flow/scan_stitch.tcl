@@ -6,6 +6,14 @@
 set block [ord::get_db_block]
 set core_chains 15
 
+# PINS FIXED BEFORE PLACEMENT
+# With every pin fixed (SCAN_PINS_FIXED), the flow skips its placement
+# without pins, so the chains are stitched after the global placement with
+# pins instead (flow/scan_spares.tcl). Each chain then starts at its band's
+# flop nearest scan_in[i] and ends at the one nearest scan_out[i], and the
+# port buffers that placement added stay at the chain's ends.
+set pins_fixed [expr {[info exists ::env(SCAN_PINS_FIXED)] && $::env(SCAN_PINS_FIXED)}]
+
 proc driver_of {net} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
@@ -156,15 +164,65 @@ proc band_order {band} {
   return $order
 }
 
+proc pin_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    utl::error FLW 16 "no placed pin $name"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Index of the unit nearest a point, by Manhattan distance.
+proc nearest {band point} {
+  lassign $point x y
+  set best 0
+  set best_distance -1
+  for {set i 0} {$i < [llength $band]} {incr i} {
+    lassign [lindex $band $i] unit_x unit_y
+    set distance [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Band order between the units nearest the chain's two pins.
+proc pin_order {band chain} {
+  set first [lindex $band [nearest $band [pin_centre "scan_in\[$chain\]"]]]
+  set band [lsearch -all -inline -not -exact $band $first]
+  set last [lindex $band [nearest $band [pin_centre "scan_out\[$chain\]"]]]
+  set band [lsearch -all -inline -not -exact $band $last]
+  concat [lindex $first 2] [band_order $band] [lindex $last 2]
+}
+
+# Bands go to chains in the order of their pins' mean height, so that each
+# band lies beside its pins.
 set core_units [lsort -integer -index 1 [dict get $units core_clk]]
 set per_chain [expr {double([llength $core_units]) / $core_chains}]
-set chains {}
+set chain_order {}
 for {set i 0} {$i < $core_chains} {incr i} {
-  set first [expr {round($i * $per_chain)}]
-  set last [expr {round(($i + 1) * $per_chain) - 1}]
-  lappend chains [band_order [lrange $core_units $first $last]]
+  if {$pins_fixed} {
+    set height [expr {([lindex [pin_centre "scan_in\[$i\]"] 1] + [lindex [pin_centre "scan_out\[$i\]"] 1]) / 2}]
+  } else {
+    set height $i
+  }
+  lappend chain_order [list $i $height]
 }
-lappend chains [band_order [dict get $units dec_clk]]
+set chain_order [lsort -real -index 1 $chain_order]
+
+set chains [lrepeat [expr {$core_chains + 1}] {}]
+for {set band 0} {$band < $core_chains} {incr band} {
+  set chain [lindex $chain_order $band 0]
+  set first [expr {round($band * $per_chain)}]
+  set last [expr {round(($band + 1) * $per_chain) - 1}]
+  set members [lrange $core_units $first $last]
+  lset chains $chain [expr {$pins_fixed ? [pin_order $members $chain] : [band_order $members]}]
+}
+set dec_units [dict get $units dec_clk]
+lset chains $core_chains [expr {$pins_fixed ? [pin_order $dec_units $core_chains] : [band_order $dec_units]}]
 
 # STITCHING
 proc output_net {inst} {
@@ -212,13 +270,70 @@ proc release_output {name} {
   }
 }
 
+# PORT BUFFERS
+# Placement buffers every port but constant ones, and the scan outputs are
+# tied low until now. Each scan port gets the buffer that placement gave the
+# other ports, so the chip's load stays off the chain's end flop, which may
+# also drive functional logic.
+proc port_buffer_master {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
+        return $master
+      }
+    }
+  }
+  utl::error FLW 17 "no buffered output port to take the buffer from"
+}
+
+# A buffer at the port, between the port's net and a new net.
+proc port_buffer {name label} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [port_buffer_master] $label]
+  lassign [pin_centre $name] x y
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$buffer getMaster] getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [[$buffer getMaster] getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc chain_start {chain} {
+  set name "scan_in\[$chain\]"
+  set buffer [port_buffer $name scan_input$chain]
+  [$buffer findITerm A] connect [port_net $name]
+  set net [odb::dbNet_create [ord::get_db_block] scan_input${chain}_net]
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+proc chain_end {chain previous} {
+  set name "scan_out\[$chain\]"
+  release_output $name
+  set buffer [port_buffer $name scan_output$chain]
+  [$buffer findITerm A] connect $previous
+  set net [odb::dbNet_create [ord::get_db_block] scan_output${chain}_net]
+  [$buffer findITerm Y] connect $net
+  [[ord::get_db_block] findBTerm $name] connect $net
+}
+
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set i 0} {$i < [llength $chains]} {incr i} {
   set chain [lindex $chains $i]
   if {[llength $chain] == 0} {
     utl::error FLW 14 "scan chain $i is empty"
   }
-  set previous [port_net "scan_in\[$i\]"]
+  if {$pins_fixed} {
+    set previous [chain_start $i]
+  } else {
+    set previous [port_net "scan_in\[$i\]"]
+  }
   foreach inst $chain {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -227,8 +342,12 @@ for {set i 0} {$i < [llength $chains]} {incr i} {
     $si connect $previous
     set previous [output_net $inst]
   }
-  release_output "scan_out\[$i\]"
-  [$block findBTerm "scan_out\[$i\]"] connect $previous
+  if {$pins_fixed} {
+    chain_end $i $previous
+  } else {
+    release_output "scan_out\[$i\]"
+    [$block findBTerm "scan_out\[$i\]"] connect $previous
+  }
 
   puts $record "chain $i $domain([lindex $chain 0]) [llength $chain]"
   foreach inst $chain {

@@ -337,6 +337,23 @@ foreach inst [array names domain] {
   }
 }
 
+# A chain's ends lie within the scan pin reach of its two pins, by Manhattan
+# distance between the pin's centre and the flop's.
+set scan_pin_reach 160.0
+proc box_centre {box} {
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc pin_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    return ""
+  }
+  box_centre [[lindex [$bterm getBPins] 0] getBBox]
+}
+
 set on_chain 0
 for {set chain 0} {$chain < 16} {incr chain} {
   set want [expr {$chain < 15 ? "core_clk" : "dec_clk"}]
@@ -348,6 +365,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set net [$bterm getNet]
   set length 0
   set last ""
+  set members {}
   while 1 {
     set next [lsearch -all -inline -index 0 [reached $net] SI]
     set ports [lsearch -all -inline -index 0 [reached $net] port]
@@ -368,6 +386,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
       break
     }
     set visited($last) 1
+    lappend members $last
     incr length
     if {$domain($last) ne $want} {
       fail "chain $chain holds [$last getName] on $domain($last)"
@@ -384,7 +403,30 @@ for {set chain 0} {$chain < 16} {incr chain} {
   if {$last ne "" && [dict exists $first_stages $last]} {
     fail "chain $chain ends on the synchronizer first stage [$last getName]"
   }
-  puts [format "chain %2d: %5d flops on %s" $chain $length $want]
+
+  # Pin to first flop, last flop to pin, and the wire of the whole chain
+  # from pin to pin, each hop by Manhattan distance between centres.
+  set in_pin [pin_centre "scan_in\[$chain\]"]
+  set out_pin [pin_centre "scan_out\[$chain\]"]
+  if {$in_pin eq "" || $out_pin eq "" || $length == 0} {
+    fail "chain $chain has no placed pin or no flop to measure"
+    continue
+  }
+  set points [list $in_pin {*}[lmap inst $members {box_centre [$inst getBBox]}] $out_pin]
+  set wire 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set wire [expr {$wire + [distance [lindex $points [expr {$i - 1}]] [lindex $points $i]]}]
+  }
+  set in_reach [distance $in_pin [lindex $points 1]]
+  set out_reach [distance [lindex $points end-1] $out_pin]
+  if {$in_reach > $scan_pin_reach} {
+    fail [format "chain %d starts %.1f um from scan_in\[%d\], beyond %.0f um" $chain $in_reach $chain $scan_pin_reach]
+  }
+  if {$out_reach > $scan_pin_reach} {
+    fail [format "chain %d ends %.1f um from scan_out\[%d\], beyond %.0f um" $chain $out_reach $chain $scan_pin_reach]
+  }
+  puts [format "chain %2d: %5d flops on %s, pin to first %6.1f um, last to pin %6.1f um, scan wire %6.0f um" \
+    $chain $length $want $in_reach $out_reach $wire]
 }
 if {$on_chain != $scan_flops} {
   set off_chain [lsort [lmap inst [array names domain] {

@@ -196,6 +196,9 @@ define spare_clock_copy
   $(call run_layout_script,$(SPARE_CLOCK_EDIT),$(3).log) ) || failed=$$((failed + 1));
 endef
 
+# The first flop of chain 0 moved to the core's east end (far_chain_end).
+CHAIN_END_EDIT = tests/cases/check_floorplan/chain_end.tcl
+
 FLOORPLAN_BAD_DEF ?= $(FLOW_BUILD)/$(TOP)_placed.def
 FLOW_BAD_DB       ?= $(RESULTS)/3_place.odb
 
@@ -250,6 +253,10 @@ check-bad-inputs: $(LATENCY_BIN) $(CHECK_CELL_MODELS)
 	  $(call check_floorplan,$(CHECK_DIR)/bad/floorplan-held_flop.def)) \
 	$(call must_fail_on,floorplan-clocked_spare,on no chain.* spare_[ns][0-9]+_flop_[01]$$,\
 	  $(call check_floorplan,$(CHECK_DIR)/bad/floorplan-clocked_spare.def)) \
+	( CASE_DESIGN=$(FLOORPLAN_BAD_DEF) CASE_OUT=$(CHECK_DIR)/bad/floorplan-far_chain_end.def CASE_LEFS='$(LAYOUT_LEFS)' \
+	  $(call run_layout_script,$(CHAIN_END_EDIT),$(CHECK_DIR)/bad/floorplan-far_chain_end.def.log) ) || failed=$$((failed + 1)); \
+	$(call must_fail_on,floorplan-far_chain_end,chain 0 starts .* from scan_in\[0\]. beyond,\
+	  $(call check_floorplan,$(CHECK_DIR)/bad/floorplan-far_chain_end.def)) \
 	$(call check_floorplan,$(FLOORPLAN_BAD_DEF)) > $(CHECK_DIR)/bad/floorplan-good.log 2>&1 \
 	  && echo "floorplan-good: passes, $$(grep '^chain:' $(CHECK_DIR)/bad/floorplan-good.log)" \
 	  || { echo "floorplan-good: fails, but must pass"; failed=$$((failed + 1)); }; \
