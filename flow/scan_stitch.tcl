@@ -152,9 +152,20 @@ foreach inst $flops {
 }
 
 # Serpentine order of one band: east along the south half, west along the north.
-proc band_order {band} {
+proc band_order {band {split_height ""}} {
   set band [lsort -integer -index 1 $band]
   set half [expr {[llength $band] / 2}]
+  if {$split_height ne ""} {
+    set below 0
+    foreach entry $band {
+      if {[lindex $entry 1] < $split_height} {
+        incr below
+      }
+    }
+    if {$below > 0 && $below < [llength $band]} {
+      set half $below
+    }
+  }
   set south [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]]
   set north [lsort -integer -decreasing -index 0 [lrange $band $half end]]
   set order {}
@@ -189,13 +200,30 @@ proc nearest {band point} {
   return $best
 }
 
-# Band order between the units nearest the chain's two pins.
-proc pin_order {band chain} {
+# Band order between the units nearest the chain's two pins. A band with
+# units on both sides of the macro row turns at the row, so that it crosses
+# the row twice and not at every step along it.
+proc pin_order {band chain row_middle} {
   set first [lindex $band [nearest $band [pin_centre "scan_in\[$chain\]"]]]
   set band [lsearch -all -inline -not -exact $band $first]
   set last [lindex $band [nearest $band [pin_centre "scan_out\[$chain\]"]]]
   set band [lsearch -all -inline -not -exact $band $last]
-  concat [lindex $first 2] [band_order $band] [lindex $last 2]
+  concat [lindex $first 2] [band_order $band $row_middle] [lindex $last 2]
+}
+
+# Middle of the macro row: the median height of the macros, most of which
+# stand in the row.
+proc macro_row_middle {} {
+  set heights {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend heights [lindex [centre $inst] 1]
+    }
+  }
+  if {[llength $heights] == 0} {
+    utl::error FLW 18 "no macros to find the macro row by"
+  }
+  lindex [lsort -integer $heights] [expr {[llength $heights] / 2}]
 }
 
 # Bands go to chains in the order of their pins' mean height, so that each
@@ -214,15 +242,18 @@ for {set i 0} {$i < $core_chains} {incr i} {
 set chain_order [lsort -real -index 1 $chain_order]
 
 set chains [lrepeat [expr {$core_chains + 1}] {}]
+if {$pins_fixed} {
+  set macro_row_middle [macro_row_middle]
+}
 for {set band 0} {$band < $core_chains} {incr band} {
   set chain [lindex $chain_order $band 0]
   set first [expr {round($band * $per_chain)}]
   set last [expr {round(($band + 1) * $per_chain) - 1}]
   set members [lrange $core_units $first $last]
-  lset chains $chain [expr {$pins_fixed ? [pin_order $members $chain] : [band_order $members]}]
+  lset chains $chain [expr {$pins_fixed ? [pin_order $members $chain $macro_row_middle] : [band_order $members]}]
 }
 set dec_units [dict get $units dec_clk]
-lset chains $core_chains [expr {$pins_fixed ? [pin_order $dec_units $core_chains] : [band_order $dec_units]}]
+lset chains $core_chains [expr {$pins_fixed ? [pin_order $dec_units $core_chains $macro_row_middle] : [band_order $dec_units]}]
 
 # STITCHING
 proc output_net {inst} {
