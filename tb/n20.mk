@@ -8,8 +8,9 @@ N20_STAGE       = $(N20_DIR)/function-source
 N20_CASES       = tests/cases/n20
 N20_BENCH_DIR   = build/bench_n20
 N20_DEFINES     = STR_TOP=str_bank_n20 NUM_CARRIERS=20
-N20_RUNS        = workload single_burst consecutive aligned backpressure core_reset,uw_threshold,params_mid_burst \
-                  dec_reset long_drift boundary dense_walk estimate_queue plan_lead,burst_lengths
+N20_RUNS        = workload single_burst consecutive aligned,config_plan backpressure \
+                  core_reset,uw_threshold,params_mid_burst dec_reset long_drift boundary dense_walk,high_tags \
+                  estimate_queue,overrun_next plan_lead,burst_lengths
 N20_INPUTS      = rtl/str_bank_n20.sv scripts/n20_cases.py scripts/latency_cases.py tb/n20.mk $(N20_CASES)
 N20_THREADS     = 4
 
@@ -93,15 +94,29 @@ n20-bench: $(N20_BENCH_BIN)
 
 # BAD INPUTS
 # The derivative's bench must fail on a released 16-carrier case, whose
-# rounds end eight beats early at 20 carriers, and on plan_lead with the
-# records of a switch point 32 counted beats before the wrap.
+# rounds end eight beats early at 20 carriers, on plan_lead with the records
+# of a switch point 32 counted beats before the wrap, and on the cases that
+# a model with one of the faults of scripts/n20_cases.py writes. With the
+# run's own check kept, the generator must refuse each faulty case.
 N20_BAD_DIR = $(N20_BENCH_DIR)/bad
+N20_FAULTS  = alias-samples count-config early-switch
 
 n20-bad-inputs: $(N20_BENCH_BIN)
 	@mkdir -p $(N20_BAD_DIR)
 	python3 scripts/n20_cases.py --model $(FIX1_SRC)/model --out $(N20_BAD_DIR) --lead-beats 32 > $(N20_BAD_DIR)/cases.log
+	@for fault in $(N20_FAULTS); do \
+	  python3 scripts/n20_cases.py --model $(FIX1_SRC)/model --out $(N20_BAD_DIR) --fault $$fault >> $(N20_BAD_DIR)/cases.log \
+	    || { echo "n20-bad-inputs: the case of $$fault was not written"; exit 1; }; \
+	done
 	@failed=0; \
-	for run in tests/cases:aligned $(N20_BAD_DIR):plan_lead_32; do \
+	for fault in $(N20_FAULTS); do \
+	  if python3 scripts/n20_cases.py --model $(FIX1_SRC)/model --out $(N20_BAD_DIR)/checked --fault $$fault --checked \
+	    > $(N20_BAD_DIR)/checked_$$fault.log 2>&1; then \
+	    echo "generator with $$fault: passes, but must fail"; failed=$$((failed + 1)); \
+	  else echo "generator with $$fault: fails as it must, $$(tail -1 $(N20_BAD_DIR)/checked_$$fault.log | cut -c1-100)"; fi; \
+	done; \
+	for run in tests/cases:aligned $(N20_BAD_DIR):plan_lead_32 $(N20_BAD_DIR):high_tags_alias_samples \
+	  $(N20_BAD_DIR):high_tags_count_config $(N20_BAD_DIR):config_plan_early_switch; do \
 	  root=$${run%%:*}; test=$${run##*:}; log=$(N20_BAD_DIR)/$$test.log; \
 	  $(N20_BENCH_BIN) +test=$$test +cases=$$root +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
