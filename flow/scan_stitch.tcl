@@ -344,12 +344,16 @@ proc chain_start {chain} {
   return $net
 }
 
+# The port's net keeps the port's name, as on every other port.
 proc chain_end {chain previous} {
   set name "scan_out\[$chain\]"
   release_output $name
   set buffer [port_buffer $name scan_output$chain]
   [$buffer findITerm A] connect $previous
-  set net [odb::dbNet_create [ord::get_db_block] scan_output${chain}_net]
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 19 "the net $name is still in use"
+  }
   [$buffer findITerm Y] connect $net
   [[ord::get_db_block] findBTerm $name] connect $net
 }
