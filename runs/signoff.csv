@@ -16,19 +16,19 @@ str_bank,timed_endpoints,52320
 str_bank,wire_length_um,390779
 str_bank_1200,bench_latency_port_cycles,30
 str_bank_1200,bench_out_symbols_per_cycle,0.5
-str_bank_1200,cell_area_um2,8057.93
+str_bank_1200,cell_area_um2,8254.98
 str_bank_1200,core_area_um2,35922.8
 str_bank_1200,die_area_um2,36956.2
 str_bank_1200,excepted_endpoints,84
 str_bank_1200,exceptions,11
-str_bank_1200,hold_slack_ns,0.006786
+str_bank_1200,hold_slack_ns,0.005707
 str_bank_1200,max_delays_ns,0.833
 str_bank_1200,period_ns,0.833
-str_bank_1200,power_mw,132.188
-str_bank_1200,setup_slack_ns,0.028267
+str_bank_1200,power_mw,132.763
+str_bank_1200,setup_slack_ns,0.048354
 str_bank_1200,synth_cells,43394
 str_bank_1200,timed_endpoints,52320
-str_bank_1200,wire_length_um,410993
+str_bank_1200,wire_length_um,389216
 str_bank_eco,bench_latency_port_cycles,30
 str_bank_eco,bench_out_symbols_per_cycle,0.5
 str_bank_eco,cell_area_um2,7984.66
