@@ -61,16 +61,16 @@ str_bank_fix1,timed_endpoints,52320
 str_bank_fix1,wire_length_um,392677
 str_bank_n20,bench_latency_port_cycles,29
 str_bank_n20,bench_out_symbols_per_cycle,0.5
-str_bank_n20,cell_area_um2,9442.29
+str_bank_n20,cell_area_um2,9750.1
 str_bank_n20,core_area_um2,44349.7
 str_bank_n20,die_area_um2,45496.9
 str_bank_n20,excepted_endpoints,84
 str_bank_n20,exceptions,11
-str_bank_n20,hold_slack_ns,0.009216
+str_bank_n20,hold_slack_ns,0.007321
 str_bank_n20,max_delays_ns,0.947
 str_bank_n20,period_ns,0.947
-str_bank_n20,power_mw,139.087
-str_bank_n20,setup_slack_ns,0.057207
+str_bank_n20,power_mw,139.007
+str_bank_n20,setup_slack_ns,0.051286
 str_bank_n20,synth_cells,50472
 str_bank_n20,timed_endpoints,62586
-str_bank_n20,wire_length_um,498447
+str_bank_n20,wire_length_um,497120
