@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 reviews that had no part in writing it. Each finding below came with a failing
 case worked through the plan: R1 to R11 from the first review, S1 to S5 from a
-later review of the plan, L1 to L18 from reviews of the signed-off layout,
+later review of the plan, L1 to L21 from reviews of the signed-off layout,
 P1 to P8 from a review of the spare cell plan before its script was written,
 F1 to F6 from the review of the threshold fix, G1 to G10 from the review
 of the 1.2 GHz grade, and D1 to D4 and N1 to N4 from the reviews of the
@@ -365,6 +365,47 @@ reads a block before it accepts it.
        with and without the bar: synthesis at 833 ps gives the timing, and
        the bar takes about 1,000 cells off. Stated in the plan, with the
        caveat that it rests on synthesis's estimates.
+     - run 039
+   * - L19
+     - The scan stitch cuts the flops into bands and leaves the pins to the
+       pin placer, but the grade and the derivative fix every pin before
+       placement. In the grade, chain 3 started 382 um from ``scan_in[3]``,
+       and the timing model read 5.81 ps less slack on ``scan_in`` than
+       flat timing, against the context check's 5 ps.
+     - medium
+     - The flow skipped its placement without pins there, so the stitch had
+       run on unplaced cells. With fixed pins the chains are now stitched
+       after the global placement with pins, each from the flop nearest its
+       ``scan_in`` pin to the one nearest its ``scan_out`` pin, and both
+       scan ports get a port buffer. The frozen block's stitch is unchanged.
+       The floorplan check holds each scan pin within 160 um of its chain's
+       end, derived in the plan, and fails on run 040's grade placement.
+     - run 041 (ends within 61 um in the grade and 118 um in the
+       derivative, context within 5 ps in every group, both records
+       renewed), run 042
+   * - L20
+     - The derivative's bench sends no tag of 20 to 31, does not run
+       ``config_plan``, and leaves two survivors that need timings no case
+       makes.
+     - medium
+     - ``high_tags`` sends samples, a ``NOP``, ``PARAMS``, a whole plan and
+       an ``ALIGN`` on tags 20 to 31 in mid-traffic, and the generator
+       holds the model's outcome to ``doc/interface.rst``. ``config_plan``
+       is written again for 40-beat rounds. The two survivors were a burst
+       of carrier 6 or 19 that is never abandoned, which ``overrun_next``
+       makes. Three survivors remain, each argued unreachable by legal
+       input in ``tests/README.rst``.
+     - ``+test=dense_walk,high_tags``, ``+test=aligned,config_plan``,
+       ``+test=estimate_queue,overrun_next``, ``make n20-bad-inputs``,
+       mutants 27 of 30 and 18 of 20 (were 26 and 17)
+   * - L21
+     - The plan said both that the derivative cannot show what the kit
+       update's synthesis bar does and that its path classes beside release
+       1.2's block show it.
+     - low
+     - The second statement is gone. The plan keeps run 039's separation
+       at synthesis level and says the derivative's classes also change
+       with the carrier count and the row.
      - run 039
 
 Spare cell review

@@ -370,21 +370,19 @@ Item                        1.056 GHz block (release 1.2)    1.2 GHz grade
 ``core_clk`` period         947 ps                           833 ps
 Reset and crossing bound    one core period, 947 ps          one core period, 833 ps
 Decoder's acceptance        70.4% of ``dec_clk`` cycles      80% of ``dec_clk`` cycles
-Port registers' mean        344 ps ``core_clk``, 129 ps      336 ps ``core_clk``, 151 ps
-arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (run 033)
-``core_clk`` insertion, SS  334 to 359 ps                    320 to 352 ps
-SRAM lead, ``core_clk`` SS  84 to 103 ps                     77 to 93 ps
-Power on the workload, TT   117.0 mW                         132.4 mW, 112.8 mW of it macros
-Static drop, VDD and VSS    2.26% and 1.20%                  1.75% and 1.19% (run 038)
-Spare groups, reach         48, 40 um                        60, 35 um (run 037)
+Port registers' mean        344 ps ``core_clk``, 129 ps      335 ps ``core_clk``, 153 ps
+arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (run 041)
+``core_clk`` insertion, SS  334 to 359 ps                    322 to 348 ps
+SRAM lead, ``core_clk`` SS  84 to 103 ps                     77 to 102 ps
+Power on the workload, TT   117.0 mW                         132.8 mW, 112.8 mW of it macros
+Static drop, VDD and VSS    2.26% and 1.20%                  1.74% and 1.16%
+Spare groups, reach         48, 40 um                        61, 35 um
 Current per rail            about 165 mA                     about 189 mA
-SLVT share                  0.91%                            0.58%
+SLVT share                  0.91%                            2.73%
 ==========================  ===============================  ===============================
 
-The grade's figures are from its whole sign-off (run 033) and ``make
-grade-checks`` on the same build, but for the drop and the spares, which
-runs 037 and 038 measured on the build with the grade's own spare groups
-and M6 straps. Power and drop rest on the stated SRAM
+The grade's figures are from its whole sign-off (run 041) and ``make
+grade-checks`` on the same build. Power and drop rest on the stated SRAM
 power, scaled by 1200/1056 (2.28, 1.14 and 1.37 mW), and on the typical-only
 SRAM views, so they are estimates.
 
@@ -408,8 +406,8 @@ SRAM views, so they are estimates.
   stand where the rule puts them on the grade's own placement, so the grade
   ships its own spare list and group table.
 
-The timing model agrees with the flat block within 1.5 ps on every port
-group at SS and FF (``make grade-check-context``, run 033, on a top timed
+The timing model agrees with the flat block within 1.3 ps on every port
+group at SS and FF (``make grade-check-context``, run 041, on a top timed
 at 833 ps):
 
 .. include:: context_1200.rst
@@ -436,16 +434,16 @@ Macros                      20                               24 (20 window buffe
 Signal pins                 release 1.0's frame              release 1.0's sides and order,
                                                              north and south scaled by 1.110,
                                                              west kept in the bands
-Scan chains                 15 of about 650 flops and one    15 of 769 to 780 flops and one
+Scan chains                 15 of about 650 flops and one    15 of 769 to 777 flops and one
                             of 170 (``dec_clk``)             of 170 (``dec_clk``)
-Port registers' mean        344 ps ``core_clk``, 129 ps      353 ps ``core_clk``, 170 ps
-arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (own check, run 035)
-``core_clk`` insertion, SS  334 to 359 ps                    335 to 375 ps
-Power on the workload, TT   117.0 mW                         139.1 mW, 119.8 mW of it macros
-Static drop, VDD and VSS    2.26% and 1.20%                  1.69% and 1.32%
+Port registers' mean        344 ps ``core_clk``, 129 ps      369 ps ``core_clk``, 173 ps
+arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (own check, run 041)
+``core_clk`` insertion, SS  334 to 359 ps                    350 to 378 ps
+Power on the workload, TT   117.0 mW                         139.0 mW, 119.8 mW of it macros
+Static drop, VDD and VSS    2.26% and 1.20%                  1.72% and 1.31%
 Current per rail            about 165 mA                     about 199 mA
 Spare groups, reach         48, 40 um                        55, 40 um
-SLVT share                  0.91%                            0.58%
+SLVT share                  0.91%                            0.70%
 ==========================  ===============================  ===============================
 
 Power and drop rest on the stated SRAM power (2.0, 1.0 and 1.2 mW, 44.4 mW
@@ -482,6 +480,6 @@ is sign-off's at TT on the derivative's own workload at 20 carriers.
   within 38.8 um. The derivative ships its own spare list and group table.
 
 The timing model agrees with the flat block on every port group at SS and
-FF (``make n20-check-context``, run 035, on a top timed at 947 ps):
+FF (``make n20-check-context``, run 041, on a top timed at 947 ps):
 
 .. include:: context_n20.rst

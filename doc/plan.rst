@@ -1012,10 +1012,9 @@ estimate by no more than 12 ps, while synthesizing for 833 ps is what meets
 833 ps. So the grade's 86 ps over release 1.2's block at 833 ps comes from
 synthesis at that period, and its 351 fewer cells from the bar (synthesis
 at 833 ps alone would have added 706). This rests on synthesis estimates;
-no layout was built without the bar. The synthesis bar on
-the adder cells applies here as in the grade, so the derivative's path
-classes at 947 ps, set beside release 1.2's block at 947 ps, show what the
-bar alone does.
+no layout was built without the bar. The derivative is synthesized with the
+bar, as the grade is, and its path classes are not read as the bar's
+effect, because they change with the carrier count and the row as well.
 
 Latency
 ~~~~~~~
@@ -1047,3 +1046,65 @@ Power at TT           116.4 mW                          139.1 mW
 Spare groups          48                                55
 Latency               25 cycles                         25 cycles
 ====================  ================================  ==============================
+
+Scan chains at fixed pins (release 3.1)
+---------------------------------------
+
+The frozen block stitches its chains on the flow's first placement, which
+ignores pins, and the pin placer then puts ``scan_in[i]`` and
+``scan_out[i]`` beside each chain's ends. The grade and the derivative fix
+every pin from release 1.0's frame before placement, so the flow skips that
+first placement, and the stitch ran on cells that still stood where the
+floorplan had put them. The bands were cut from an arbitrary order, and
+after placement the chains started and ended anywhere in the core, up to
+388 um from their pins in the grade (run 040). The frozen block keeps its
+stitch as released, so that it and its two ECO configurations rebuild byte
+for byte.
+
+Stitch
+~~~~~~
+
+Where the pins are fixed (``SCAN_PINS_FIXED``), the chains are stitched
+after the global placement with pins, before the spare groups are laid, so
+that the flops stand where they will stay:
+
+- The ``core_clk`` flops are cut into 15 bands by height, of equal count as
+  before, and the ``dec_clk`` flops form chain 15.
+- Band k goes to the chain whose two pins have the k-th lowest mean height.
+  In release 1.0's frame that is chain k, since the pins are ordered by
+  chain along the west edge.
+- A chain starts at its band's flop nearest ``scan_in[i]`` and ends at the
+  one nearest ``scan_out[i]``, by Manhattan distance. The rest of the band
+  runs east along its south half and back west along its north half, as in
+  the frozen block.
+- Each scan port gets the buffer that placement gives every other port.
+  Placement leaves constant ports unbuffered, and the scan outputs are tied
+  low until the stitch, so without it the chip's load would sit on the last
+  flop, which may also drive functional logic. The first build without the
+  buffer put ``scan_out[15]`` on the output net of ``u_dec_reset.stage2``,
+  which also drives ``out_valid``, and the grade's timing model then read
+  ``out_valid`` 218 ps later than flat timing.
+
+Scan pin reach
+~~~~~~~~~~~~~~
+
+A scan port's path inside the block enters its timing model as one arc,
+and the model's error grows with that path. On the grade's run 040 build,
+``scan_in[3]`` reached its first flop over 382 um through four inverters,
+301 ps at SS, and the model read 5.81 ps less slack than flat timing, 1.9%
+of the path. The context check allows 5 ps in all, and we give the scan
+port's wire half of it:
+
+- 2.5 ps at 1.9% is 130 ps of path inside the block.
+- The buffered wire of that path cost 301 ps over 382 um, 0.79 ps/um, so
+  130 ps is about 165 um.
+- The floorplan check holds every scan pin within 160 um of its chain's end,
+  in every configuration.
+
+The frozen block's farthest end is 158.1 um from its pin (``scan_out[13]``),
+within the bound, because its pins were placed after its chains. With the
+new stitch the grade's ends lie within 60 um of their pins and the
+derivative's within 119 um. The derivative's chains 10, 11 and 14 end
+farthest, because the north band's nearest flops lie 90 to 119 um from
+their pins.
+

@@ -658,6 +658,30 @@ Spare cells
 - The reach is held on registers. The south-east corner of the core, where
   no register stands, has its second group 40.6 um away.
 
+1.2 GHz grade
+~~~~~~~~~~~~~
+
+- At 833 ps a spare fix at the grade's 35 um reach (up to 83 ps) does not
+  fit every control register. In release 3.0's build 212 registers lacked
+  it, 211 of them in the scheduler, and such a fix must take a nearer group.
+- The grade's spare groups follow its placed control logic, so a new
+  placement may lay another count. The spare check then fails and names it
+  (60 groups in release 3.0, 61 in release 3.1).
+- The 80% acceptance run is 0.01% short of 80% at the bench's clock
+  resolution.
+
+20-carrier derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+- Its drop and power rest on the stated SRAM power and one workload, and
+  the chip must hold its 0.5% share at about 199 mA a rail.
+- The spare check holds 55 groups at the 40 um reach with no margin, as
+  release 1.1's rule has none. A new placement may lay another count.
+- The die is 4:1 around the macro row, so the derivative needs a slot of
+  its own, 42 um wider and 10.5 um taller than the 16-carrier bank's.
+- Three mutants survive, each argued unreachable by legal input in
+  ``tests/README.rst``, but not shown so by an assertion.
+
 Sign-off
 ~~~~~~~~
 
