@@ -64,3 +64,6 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 035,route,50472,11722,,,,52.2,0,10.1,1,0,derivative second build with the grade's M6 VDD straps and a 10 ps hold margin: flow estimate after routing
 035,signoff,50472,11722,57953,52.2,0.58,57.2,0,9.2,,0,derivative whole sign-off with --record: SIGNOFF PASS 29 checks; drop 1.69% VDD at 139.1 mW; first build had +0.9 ps hold and 2.34% drop; own checks pass
 040,signoff,50472,11722,57953,52.2,0.58,57.2,0,9.2,,0,make signoff at commit f62b51f from an empty build folder in 117 min: SIGNOFF PASS for str_bank (30) str_bank_eco (31) str_bank_fix1 (31) str_bank_1200 (30) and str_bank_n20 (30) under --release; record 17 of 17 each; own checks pass but the grade's context check (scan_in 5.81 ps against 5); acceptance passes; release 3.0
+041,placement,43394,9802,,53.4,,,,,,,grade stitched after the placement with pins: chain ends within 61 um of their pins (were up to 387.5 um); first build without scan port buffers missed the context check on out_valid by 218 ps
+041,signoff,43394,9802,52152,53.4,2.73,48.4,0,5.7,,0,grade third build (port buffers and bands turned at the macro row) whole sign-off with --record: SIGNOFF PASS 29 checks; drop 1.74% at 132.8 mW; own checks pass with context within 1.3 ps; scan wire 18079 um (was 49399)
+041,signoff,50472,11722,62056,52.2,0.70,51.3,0,7.3,,0,derivative third build whole sign-off with --record: SIGNOFF PASS 29 checks; drop 1.72% at 139.0 mW; mutants 27 of 30 and 18 of 20 with the new cases; own checks pass with context within 3.0 ps; chain ends within 119 um
