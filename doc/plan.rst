@@ -768,6 +768,11 @@ Static drop, VDD and VSS  2.46% and 1.19%                 1.75% and 1.19%
 Setup at SS, hold at FF   +30.8 ps, +7.2 ps               +28.3 ps, +6.8 ps
 ========================  ==============================  ==============================
 
+Release 3.1 stitches the grade's chains from its fixed pins (Scan chains at
+fixed pins, below). With the flops free of chains strung across the core
+during placement, setup at SS rose to +48.4 ps, hold at FF is +5.7 ps, the
+drop 1.74%, and 61 spare groups fit the placed control logic (run 041).
+
 20-carrier derivative (release 3.0)
 -----------------------------------
 
@@ -1046,6 +1051,10 @@ Power at TT           116.4 mW                          139.1 mW
 Spare groups          48                                55
 Latency               25 cycles                         25 cycles
 ====================  ================================  ==============================
+
+Release 3.1 stitches the derivative's chains from its fixed pins (Scan
+chains at fixed pins, below): setup at SS +51.3 ps, hold at FF +7.3 ps, drop
+1.72% and 62,056 placed cells, of which 5,751 are hold buffers (run 041).
 
 Scan chains at fixed pins (release 3.1)
 ---------------------------------------

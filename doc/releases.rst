@@ -1,7 +1,7 @@
 Releases
 ========
 
-Five releases of ``str_bank`` have been signed off for the hub chip. The
+Six releases of ``str_bank`` have been signed off for the hub chip. The
 first three are at 1.056 GHz. Release 1.0 delivered the frozen block and the
 ECO'd block that absorbs the late kit update. Release 1.1 added spare cells to
 the base layers, and release 1.2 used five of them for a metal-only fix of the
@@ -9,7 +9,8 @@ unique-word threshold. Release 2.0 adds a 1.2 GHz grade of release 1.2's
 function for the chip's 2.4 GS/s variant, in the same slot. Release 3.0
 adds a 20-carrier derivative for the chip's 80-carrier variant, in a slot
 of its own, and gives the grade spares at its own reach and a stronger
-grid.
+grid. Release 3.1 stitches the grade's and the derivative's scan chains
+from their fixed pins and completes the derivative's bench.
 
 A release is named by the commit at which ``make signoff`` signed it off, so
 ``git checkout COMMIT && make signoff`` rebuilds it from an empty build
@@ -49,10 +50,16 @@ folder. Later commits of a release changed only documents and run records.
      - 040
      - ``str_bank_n20`` (20-carrier derivative), the grade renewed, with
        release 1.2's three
+     - ``5e90b7a``
+   * - 3.1
+     - ``adaf2f3``
+     - 042
+     - the grade and the derivative with scan chains from their fixed
+       pins, with release 1.2's three
      - see the README
 
-Every release was signed off the same way, release 3.0 but for the open
-own check above. ``make signoff`` rebuilt every
+Every release was signed off the same way, release 3.0 but for one open
+own check, which release 3.1 closed. ``make signoff`` rebuilt every
 configuration from an empty build folder and ran its whole sign-off under
 the release bars (``signoff run --release``), which repeat every recorded
 figure. Only SIGNOFF PASS for every configuration, with the project's own
@@ -61,6 +68,44 @@ checks passing, makes a release, and ``signoff/pending`` was empty each time.
 Timing through the SRAMs, their power and the IR drop rest on the kit's
 typical-only macro views and on the specification's SRAM power, so those
 figures are estimates in every release.
+
+Release 3.1
+-----------
+
+Release 3.1 changes how the grade and the derivative stitch their scan
+chains. Both fix every pin from release 1.0's frame before placement, so
+the flow skipped the placement on which the stitch cut its bands, and
+chains started and ended up to 388 um from their pins. They are now
+stitched after the global placement with pins, each chain from the flop
+nearest its ``scan_in`` pin to the one nearest its ``scan_out`` pin, with
+a port buffer on each scan port, and the floorplan check holds every scan
+pin within 160 um of its chain's end in every configuration (``doc/plan.rst``,
+Scan chains at fixed pins; run 041). The grade's timing model now agrees
+with its flat block within 1.3 ps in every port group, which closes
+release 3.0's open own check. The derivative's bench sends tags 20 to 31
+in mid-traffic, runs ``config_plan`` at 20 carriers and kills two more
+mutants. The 1.056 GHz configurations are release 1.2's, byte for byte.
+
+``make signoff`` at commit ``adaf2f3`` rebuilt all five configurations from
+an empty build folder, and each gave SIGNOFF PASS under the release bars
+with every recorded figure repeated, the grade's and the derivative's
+against run 041. Every own check and the output acceptance runs passed, and
+``signoff/pending`` is empty (run 042, ``runs/042-release-3.1.rst``).
+
+======================  ========================  ========================
+Figure                  1.2 GHz grade             20-carrier derivative
+======================  ========================  ========================
+Setup at SS             +48.4 ps (was +28.3)      +51.3 ps (was +57.2)
+Hold at FF              +5.7 ps (was +6.8)        +7.3 ps (was +9.2)
+Static drop, VDD        1.74%                     1.72%
+Power at TT             132.8 mW                  139.0 mW
+Placed cells            52,152                    62,056
+SLVT share              2.73%                     0.70%
+Scan pin to chain end   at most 59.8 um           at most 118.4 um
+Scan wire, placed       18,079 um (was 49,399)    21,710 um (was 53,328)
+Context, worst group    1.26 ps                   2.97 ps
+Mutants                 28 of 30, 20 of 20        27 of 30, 18 of 20
+======================  ========================  ========================
 
 Release 3.0
 -----------

@@ -67,3 +67,4 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 041,placement,43394,9802,,53.4,,,,,,,grade stitched after the placement with pins: chain ends within 61 um of their pins (were up to 387.5 um); first build without scan port buffers missed the context check on out_valid by 218 ps
 041,signoff,43394,9802,52152,53.4,2.73,48.4,0,5.7,,0,grade third build (port buffers and bands turned at the macro row) whole sign-off with --record: SIGNOFF PASS 29 checks; drop 1.74% at 132.8 mW; own checks pass with context within 1.3 ps; scan wire 18079 um (was 49399)
 041,signoff,50472,11722,62056,52.2,0.70,51.3,0,7.3,,0,derivative third build whole sign-off with --record: SIGNOFF PASS 29 checks; drop 1.72% at 139.0 mW; mutants 27 of 30 and 18 of 20 with the new cases; own checks pass with context within 3.0 ps; chain ends within 119 um
+042,signoff,50472,11722,62056,52.2,0.70,51.3,0,7.3,,0,make signoff at commit adaf2f3 from an empty build folder in 94 min: SIGNOFF PASS for str_bank (30) str_bank_eco (31) str_bank_fix1 (31) str_bank_1200 (30) and str_bank_n20 (30) under --release; record 17 of 17 each; every own check passes (context within 3.0 ps everywhere); acceptance passes; signoff/pending empty; release 3.1

@@ -11,16 +11,15 @@ The 1.2 GHz grade (`str_bank_1200`, release 2.0) is the same function built
 anew at 833 ps on the kit as updated, for the same slot. The 20-carrier
 derivative (`str_bank_n20`, release 3.0) is the same function at 20
 carriers and 1.056 GHz, for an 80-carrier hub, in a slot of its own with 24
-macros. All five configurations pass the sign-off command: `make signoff` at
-commit `f62b51f` gave SIGNOFF PASS for each under the release bars (run
-040), which is release 3.0. One of our own checks is open: the grade's
-timing model in context misses its 5 ps agreement on `scan_in` by 0.8 ps
-(`signoff/pending`), so the renewed grade is **not fully signed off** by
-our own checks, while the derivative and release 1.2's three are.
+macros. Release 3.1 stitches the grade's and the derivative's scan chains from
+their fixed pins and closes the derivative's open bench cases. All five
+configurations are **signed off**: `make signoff` at commit `adaf2f3`
+gave SIGNOFF PASS for each under the release bars, and every own check
+passed, with `signoff/pending` empty (run 042).
 
 ![Floorplan of the 20-carrier derivative](doc/n20_floorplan.png)
 
-*Floorplan of the 20-carrier derivative (run 035), 426.60 by 106.65 um: one
+*Floorplan of the 20-carrier derivative (run 041), 426.60 by 106.65 um: one
 macro row of ten window pairs and the plan pair reaching both ends of the
 core, the FIFO pair at the south-west, the pins in release 1.0's order, the
 `core_clk` trunk and the 55 spare groups (`make n20-picture`). The 1.056 GHz
@@ -29,29 +28,30 @@ blocks and the grade keep the 384.48 by 96.12 um slot
 
 ## Targets
 
-| Target | Specification's limit | 1.056 GHz block (release 1.2, runs 030 and 040) | 1.2 GHz grade (runs 037, 038 and 040) | 20-carrier derivative (runs 035 and 040) | Where measured |
+| Target | Specification's limit | 1.056 GHz block (release 1.2, runs 030 and 042) | 1.2 GHz grade (runs 041 and 042) | 20-carrier derivative (runs 041 and 042) | Where measured |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 947 ps (grade 833 ps), 28 ps uncertainty | +58.4 ps | +28.3 ps | +57.2 ps | sign-off slack |
+| Core clock, setup at SS with 5% OCV | 947 ps (grade 833 ps), 28 ps uncertainty | +58.4 ps | +48.4 ps | +51.3 ps | sign-off slack |
 | Decoder clock, setup at SS | 1,333 ps, 40 ps uncertainty | met | met | met | sign-off slack |
-| Hold at FF (and every corner) | 8 ps uncertainty | +9.8 ps | +6.8 ps | +9.2 ps | sign-off slack |
-| Input and output delays | 360 ps in, 600 ps out | met | met | met | sign-off slack, own context check |
+| Hold at FF (and every corner) | 8 ps uncertainty | +9.8 ps | +5.7 ps | +7.3 ps | sign-off slack |
+| Input and output delays | 360 ps in, 600 ps out | met | met, model within 1.3 ps of flat | met, model within 3.0 ps of flat | sign-off slack, own context check |
 | Scan ports in shift mode | 4 ns tester budget | met | met | met | sign-off slack, shift mode |
-| SLVT share | at most 28% of cells | 0.91% | 0.77% | 0.58% | own check `check-vt` |
-| Static IR drop, each rail | 3% (block's share 2.5%) | 2.26% | 1.75% | 1.69% | sign-off ir and goals |
+| Scan pin to chain end | 160 um (ours, `doc/plan.rst`) | 158.1 um | 59.8 um | 118.4 um | own check `check-floorplan` |
+| SLVT share | at most 28% of cells | 0.91% | 2.73% | 0.70% | own check `check-vt` |
+| Static IR drop, each rail | 3% (block's share 2.5%) | 2.26% | 1.74% | 1.72% | sign-off ir and goals |
 | Latency, last window sample to first FIFO write | at most 32 core cycles | 25 | 25 | 25 | own check `check-latency` |
 | Output rate, fully booked plan | at least 0.5 symbols a cycle | 0.500 | 0.500 | 0.500 | bench `workload`, sign-off goals |
 | Decoder acceptance | 70.4% of `dec_clk` (grade 80%) | 0.500 at 70.4% | 0.500 at 80% | 0.500 at 70.4% | own runs `make acceptance` |
-| Die area, pins, macros | the slot of each | 36,956 um2 | 36,956 um2, frame unchanged | 45,497 um2, release 1.0's pin order, 24 macros | sign-off goals, own checks `check-frame`, `check-pin-order` |
+| Die area, pins, macros | the slot of each | 36,956 um2 | 36,956 um2, frame unchanged | 45,497 um2, release 1.0's pin order, 24 macros | sign-off limits and goals, own checks `check-frame`, `check-pin-order` |
 | Signal layers | M1 to M7 | met | met | met | sign-off routing |
 | Banned instances | 0 | 0 | 0 | 0 | own check `check_banned.py` |
 
 The drop takes the specification's SRAM power (2.0, 1.0 and 1.2 mW for the
 window buffer, plan and FIFO macros, and 2.28, 1.14 and 1.37 mW for the
 grade). Timing through the SRAMs, their power and the drop rest on
-typical-only macro views, so they are estimates. Run 040 rebuilt every configuration from
-an empty build folder and repeated each recorded figure: release 1.2's from
-runs 025 and 029, the grade's renewed after runs 037 and 038, and the
-derivative's from run 035.
+typical-only macro views, so they are estimates. Run 042 rebuilt every
+configuration from an empty build folder and repeated each recorded figure:
+release 1.2's from runs 025 and 029, and the grade's and the derivative's
+from run 041.
 
 ## Releases
 
@@ -65,7 +65,8 @@ A release is named by the commit at which `make signoff` signed it off, and
 | 1.1 | `5229dd1` | 026 | `str_bank`, `str_bank_eco` (with spare cells) | `89d9971` |
 | 1.2 | `2c45af8` | 030 | `str_bank`, `str_bank_eco`, `str_bank_fix1` (threshold fix) | `ea2d013` |
 | 2.0 | `2b2ffc0` | 034 | `str_bank_1200` (1.2 GHz grade), with release 1.2's three | `4fd63a3` |
-| 3.0 | `f62b51f` | 040 | `str_bank_n20` (20-carrier derivative), the grade with its own spares and M6 straps, with release 1.2's three | this commit |
+| 3.0 | `f62b51f` | 040 | `str_bank_n20` (20-carrier derivative), the grade with its own spares and M6 straps, with release 1.2's three | `5e90b7a` |
+| 3.1 | `adaf2f3` | 042 | the grade and the derivative with scan chains stitched from their fixed pins, with release 1.2's three | this commit |
 
 ## Building
 
@@ -100,54 +101,33 @@ Icarus Verilog and Python 3.
 
 ## Open points
 
-- `signoff/pending` holds one row, `grade_context_scan_in`: the grade's
-  timing model reads 5.8 ps less setup slack on `scan_in` than its flat
-  block (5 ps allowed), because chain 3 now starts about 380 um from its
-  pin. The model is the pessimistic side of a token 100 ps budget; the fix
-  is to start each chain near its pin, which changes the grade's placement.
-- The 20-carrier derivative's known weaknesses:
-  - Its drop (1.69%) and power rest on the stated SRAM power and one
-    workload, and the chip must hold its 0.5% at about 199 mA a rail.
-  - The spare check holds 55 groups with the farthest second group at 38.83
-    um, 1.17 um inside the reach; a new placement may lay another count,
-    and the check then fails and names it.
-  - Mutants are 26 of 30 and 17 of 20, at the bar's edge. Two survivors
-    change no output; two need timings that no case produces.
-  - No case sends a configuration beat or plan entry with a tag of 20 or
-    more; the interface states their outcome from the RTL. `config_plan`
-    is not run at 20 carriers.
-  - The die is 4:1 around the macro row, so the derivative needs a slot of
-    its own, 42 um wider and 10.5 um taller than the 16-carrier bank's.
-- The 1.2 GHz grade's known weaknesses:
-  - At 833 ps a spare fix at the grade's 35 um reach (up to 83 ps) does not
-    fit 212 control registers, 211 of them in the scheduler, and 2 lack one
-    net's 42 ps. Such a fix must take a nearer group.
-  - Its 60 spare groups follow the placed control logic, and its M6 straps
-    left 3 overflowing global-route edges, which detailed routing cleared.
-  - The 80% acceptance run is 0.01% short of 80% at the bench's clock
-    resolution.
-- The known weaknesses of releases 1.0 to 1.2, given in full in
-  `doc/releases.rst`:
-  - The threshold fix's rerouted-net goal has no margin, and the hit
-    register's polarity is proved only by equivalence.
-  - The copy's bench accepts either setting's hit where a configuration
-    change meets a burst, and its model still takes a dropped third beat.
-  - The chip must make scan patterns again for the fixed netlist.
-  - Two mutants survive, `estimate_queue` rests on a meeting chosen in
-    simulation, and timing-dependent outcomes are checked by rule.
-  - Hold at FF is +6.4 ps on the frozen block, delay cells remain before 48
-    SRAM input pins, and the bump array is our assumption.
-  - The spares' 40 um reach assumes a driver no weaker than a spare, and
-    only four groups reach a `dec_clk` leaf.
-  - The RTL changed after the freeze (commit `f03d608`), and sign-off
-    refuses `--record` in a release run.
+`signoff/pending` is empty. These weaknesses of release 3.1 are known;
+those of earlier releases are in `doc/releases.rst`.
+
+- The scan stitch from fixed pins cuts the bands by height and orders each
+  by x, so chain 15, whose `dec_clk` flops stand in a narrow column at the
+  west end, zigzags up and down it (1,161 um of scan wire in the grade
+  against 341 um before). The derivative's north-band chains end up to 118
+  um from their pins, within the 160 um bound, because the north band holds
+  no flop near the west edge.
+- The grade's SLVT share rose from 0.77% to 2.73% with its new placement,
+  inside the plan's 10% and the 28% cap, and its hold at FF is +5.7 ps.
+- If a carrier misses its second beat in the last round of a preamble, the
+  RTL holds that burst, which has no estimate, as its head context until
+  the next `ALIGN`, so the carrier's next burst never leaves, while the
+  model drops only that burst. The interface asks the channelizer for two
+  beats of every carrier in every round, so no case holds such a round.
+- Three of the derivative's mutants survive, each argued unreachable by
+  legal input in `tests/README.rst`, but not shown so by an assertion.
+- Drop and power rest on the specification's SRAM power and one workload,
+  and timing through the SRAMs on their typical-only views.
 
 ## Documents
 
 - `doc/plan.rst`: the implementation's specification and budgets, the 1.2 GHz grade's and the 20-carrier derivative's among them
 - `doc/interface.rst`: ports, formats and every case where requests meet
 - `doc/integration.rst`: what the hub chip needs from each copy
-- `doc/releases.rst`: releases 1.0 to 3.0 and the known weaknesses
+- `doc/releases.rst`: releases 1.0 to 3.1 and the known weaknesses
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `tests/README.rst`, `eco/README.rst`: own checks, the ECO and the fix
 - `runs/`: the runs table, run records and sign-off excerpts
