@@ -115,8 +115,10 @@ those of earlier releases are in `doc/releases.rst`.
 - If a carrier misses its second beat in the last round of a preamble, the
   RTL holds that burst, which has no estimate, as its head context until
   the next `ALIGN`, so the carrier's next burst never leaves, while the
-  model drops only that burst. The interface asks the channelizer for two
-  beats of every carrier in every round, so no case holds such a round.
+  model drops only that burst. The interface requires two beats of every
+  carrier in every round and states only that no word is written when the
+  second is missing, so no case holds such a round, and the estimate's
+  outcome is left open.
 - Three of the derivative's mutants survive, each argued unreachable by
   legal input in `tests/README.rst`, but not shown so by an assertion.
 - Drop and power rest on the specification's SRAM power and one workload,
