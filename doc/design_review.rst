@@ -380,7 +380,7 @@ reads a block before it accepts it.
        scan ports get a port buffer. The frozen block's stitch is unchanged.
        The floorplan check holds each scan pin within 160 um of its chain's
        end, derived in the plan, and fails on run 040's grade placement.
-     - run 041 (ends within 61 um in the grade and 118 um in the
+     - run 041 (ends within 60 um in the grade and 119 um in the
        derivative, context within 5 ps in every group, both records
        renewed), run 042
    * - L20

@@ -107,7 +107,7 @@ those of earlier releases are in `doc/releases.rst`.
 - The scan stitch from fixed pins cuts the bands by height and orders each
   by x, so chain 15, whose `dec_clk` flops stand in a narrow column at the
   west end, zigzags up and down it (1,161 um of scan wire in the grade
-  against 341 um before). The derivative's north-band chains end up to 118
+  against 341 um before). The derivative's north-band chains end up to 119
   um from their pins, within the 160 um bound, because the north band holds
   no flop near the west edge.
 - The grade's SLVT share rose from 0.77% to 2.73% with its new placement,
