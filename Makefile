@@ -97,11 +97,11 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flo
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl flow/clock_tree.tcl flow/sram_clock.tcl \
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl flow/clock_tree.tcl flow/sram_clock.tcl flow/scan_order.tcl \
                      $(ECO_KIT)/swaps.tcl
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb tools/route_finish.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb tools/route_finish.tcl flow/grt_setup_margin.tcl
 	$(ORFS) do-route
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb flow/final_report.tcl
@@ -126,7 +126,8 @@ $(FLOW_BUILD)/$(TOP)_cts.def: $(RESULTS)/4_cts.odb
 
 # The routed DEF that sign-off reads.
 $(FLOW_BUILD)/$(TOP)_final.def: $(RESULTS)/6_final.odb
-	FLOW_DB=$< FLOW_DEF=$@ FLOW_REPORT=$(FLOW_BUILD)/final_timing.txt FLOW_TREE_BUILT=1 \
+	FLOW_DB=$< FLOW_DEF=$@ FLOW_REPORT=$(FLOW_BUILD)/final_timing.txt FLOW_TREE_BUILT=1 FLOW_SPEF=$(RESULTS)/6_final.spef \
+	  FLOW_NETLIST=$(FLOW_BUILD)/$(TOP)_final.v \
 	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/final_views.log)
 
 # PICTURES
@@ -147,7 +148,11 @@ picture: $(FLOW_BUILD)/$(TOP)_final.def
 # groups against the flow's manifest.
 CHECK_CONFIG = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
 
-check-floorplan: $(FLOW_BUILD)/$(TOP)_placed.def
+# The placed DEF, or the routed one where a build orders its chains after
+# the tree (FLOORPLAN_DEF).
+FLOORPLAN_DEF ?= $(FLOW_BUILD)/$(TOP)_placed.def
+
+check-floorplan: $(FLOORPLAN_DEF)
 	CHECK_DEF=$< CHECK_LEFS='$(LAYOUT_LEFS)' CHECK_NETLIST=$(SYNTH_NETLIST) CHECK_CONFIG='$(CHECK_CONFIG)' \
 	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(chain|FAIL|floorplan|utilization)' $(FLOW_BUILD)/check_floorplan.log; \
@@ -158,11 +163,12 @@ check-floorplan: $(FLOW_BUILD)/$(TOP)_placed.def
 # checks, equivalence of the placed netlist with the RTL, the early sign-off
 # checks on its DEF, the floorplan check, the bench of release 1.2's
 # changed copy, and the same steps for the 1.2 GHz grade and the 20-carrier
-# derivative but for coverage and mutants. Every step runs, and the last
+# derivative but for coverage and mutants, and the hold trace's parsers on
+# their bad inputs. Every step runs, and the last
 # line counts them.
 CI_STEPS = ci-sources ci-flow equivalence early check-floorplan ci-fix1 \
            ci-grade grade-ci-flow grade-equivalence grade-early grade-check-floorplan \
-           ci-n20 n20-ci-flow n20-equivalence n20-early n20-check-floorplan
+           ci-n20 n20-ci-flow n20-equivalence n20-early n20-check-floorplan hold-bad-inputs
 
 ci:
 	@passed=0; failed=0; \
@@ -255,6 +261,7 @@ print-%:
 	@echo '$($*)'
 
 include scripts/checks.mk
+include scripts/hold.mk
 include scripts/clock.mk
 include scripts/context.mk
 include scripts/mask.mk

@@ -27,3 +27,20 @@ export SCAN_PINS_FIXED = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_spares.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_ROOT)/flow/dont_use.tcl
+
+# ESTIMATES
+# Every stage estimates wires with the extraction rules that sign-off
+# extracts with, in place of the wire values alone (doc/plan.rst, "Hold
+# repair and its margin").
+export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/tools/layer_parasitics.tcl
+
+# CLOCK TREE
+# Once the tree is built, each scan chain is ordered leaf by leaf before
+# timing repair (flow/scan_order.tcl).
+export SCAN_TREE_ORDER = 1
+
+# ROUTING
+# The repair on the global routes aims for 40 ps of setup slack
+# (flow/grt_setup_margin.tcl).
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_ROOT)/flow/grt_setup_margin.tcl
+export GRT_SETUP_SLACK_MARGIN = 40

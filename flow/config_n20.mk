@@ -34,10 +34,11 @@ export FRAME_PINS    = $(FLOW_ROOT)/tests/cases/check_frame/release-1.0/str_bank
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/n20_pins.tcl
 
 # PLACEMENT
-# The first build's in_data port registers held by 0.9 ps at FF in
-# sign-off against 8.1 ps in the flow's estimate (run 035), so hold is
-# repaired with a 10 ps margin.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired with the block's margin of 5 ps (flow/config.mk). Run
+# 035's 10 ps answered a disagreement at the in_data port registers that
+# came from the estimates' wire values; with the extraction rules in the
+# estimates the repair's estimate and sign-off agree on that class within
+# the margin (doc/plan.rst, "Hold repair and its margin").
 
 # The macro row reaches the core's ends, so there are no end columns, and
 # the FIFO pair's gap gets a spare group of its own (flow/spares.tcl).
@@ -50,3 +51,20 @@ export SCAN_PINS_FIXED = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scan_spares.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_ROOT)/flow/dont_use.tcl
+
+# ESTIMATES
+# Every stage estimates wires with the extraction rules that sign-off
+# extracts with, in place of the wire values alone (doc/plan.rst, "Hold
+# repair and its margin").
+export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/tools/layer_parasitics.tcl
+
+# CLOCK TREE
+# Once the tree is built, each scan chain is ordered leaf by leaf before
+# timing repair (flow/scan_order.tcl).
+export SCAN_TREE_ORDER = 1
+
+# ROUTING
+# The repair on the global routes aims for 40 ps of setup slack
+# (flow/grt_setup_margin.tcl).
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_ROOT)/flow/grt_setup_margin.tcl
+export GRT_SETUP_SLACK_MARGIN = 40

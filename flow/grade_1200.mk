@@ -26,7 +26,7 @@ GRADE_PLATFORM  = $(GRADE_DIR)/platform
 # most 120 ps, since the plan macros' write paths had 42 ps of setup slack
 # at a 93 ps lead.
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) KIT_PLATFORM_DIR=$(PLATFORM_DIR) \
-  FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/config_1200.mk FLOW_HOOKS='flow/frame_pins.tcl flow/frame_pins_placed.tcl flow/dont_use.tcl' \
+  FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/config_1200.mk FLOW_HOOKS='flow/frame_pins.tcl flow/frame_pins_placed.tcl flow/dont_use.tcl tools/layer_parasitics.tcl' \
   PLATFORM_DIR=$(CURDIR)/$(GRADE_PLATFORM) CORE_PERIOD=$(GRADE_PERIOD_PS) \
   SPARE_REACH_MARGIN=1.0 SPARE_PASS_MACROS=1 SPARE_GROUPS=$(GRADE_SPARE_GROUPS) \
   RTL='$(GRADE_RTL)' CHECK_RTL='$(GRADE_RTL)' \
@@ -80,10 +80,13 @@ grade-views: grade-final
 # OWN CHECKS
 # The frozen block's own checks on the grade's build, with its RTL, SDC and
 # the kit update's extraction, then the banned cells and the timing model
-# in a top level at 833 ps. Each runs whatever the others give.
+# in a top level at 833 ps. Each runs whatever the others give. The scan
+# shift and the floorplan check read the routed netlist and DEF, since the
+# chains are ordered again once the tree is built (flow/scan_order.tcl).
 grade-checks: grade-platform
 	@failed=0; \
-	$(GRADE_MAKE) checks || failed=$$((failed + 1)); \
+	$(GRADE_MAKE) checks SCAN_NETLIST=$(GRADE_BUILD)/$(TOP)_final.v FLOORPLAN_DEF=$(GRADE_BUILD)/$(TOP)_final.def \
+	  || failed=$$((failed + 1)); \
 	for check in grade-check-banned grade-check-context; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
 	done; \

@@ -21,7 +21,7 @@ N20_CHECKS    = check-latency check-vt check-scan check-xprop check-floorplan ch
 # from the installed platform (KIT_PLATFORM_DIR), never from the copy.
 N20_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) KIT_PLATFORM_DIR=$(PLATFORM_DIR) \
   TOP=$(N20_TOP) FLOW_BUILD=$(N20_BUILD) FLOW_CONFIG=flow/config_n20.mk \
-  FLOW_HOOKS='flow/n20_pins.tcl flow/frame_pins_placed.tcl flow/dont_use.tcl' \
+  FLOW_HOOKS='flow/n20_pins.tcl flow/frame_pins_placed.tcl flow/dont_use.tcl tools/layer_parasitics.tcl' \
   PLATFORM_DIR=$(CURDIR)/$(N20_PLATFORM) RTL='$(N20_RTL)' CHECK_RTL='$(N20_RTL)' \
   VIEWS=$(N20_VIEWS) CHECK_DIR=$(N20_DIR)/checks XPROP_DIR=$(N20_DIR)/checks/xprop \
   CLOCK_DIR=$(N20_DIR)/checks/clock SPARE_REACH_SDC=$(FUNC_SDC) CHECK_CARRIERS=20 \
@@ -64,10 +64,13 @@ n20-views: n20-final
 # OWN CHECKS
 # The frozen block's own checks on the derivative's build, with the pin
 # order held to release 1.0's frame in place of its positions, then the
-# banned cells and the timing model in a top level.
+# banned cells and the timing model in a top level. The scan shift and the
+# floorplan check read the routed netlist and DEF, since the chains are
+# ordered again once the tree is built (flow/scan_order.tcl).
 n20-checks: n20-platform
 	@failed=0; \
-	$(N20_MAKE) checks || failed=$$((failed + 1)); \
+	$(N20_MAKE) checks SCAN_NETLIST=$(N20_BUILD)/$(N20_TOP)_final.v FLOORPLAN_DEF=$(N20_BUILD)/$(N20_TOP)_final.def \
+	  || failed=$$((failed + 1)); \
 	for check in n20-check-banned n20-check-context; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
 	done; \

@@ -19,8 +19,16 @@ read_sdc $::env(FLOW_SDC)
 if {[info exists ::env(FLOW_TREE_BUILT)]} {
   set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed stage is timed on the flow's own extraction, which the final
+# stage writes with the platform's extraction rules, read for each corner;
+# an earlier stage on the placement estimate.
+if {[info exists ::env(FLOW_SPEF)]} {
+  read_spef -corner slow $::env(FLOW_SPEF)
+  read_spef -corner fast $::env(FLOW_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_def $::env(FLOW_DEF)
 
@@ -40,8 +48,10 @@ if {[info exists ::env(FLOW_REPORT)]} {
   report_design_area >> $report
 }
 
+# Fill and decap cells, which a routed stage holds, have no function and
+# are left out of the netlist with the taps.
 if {[info exists ::env(FLOW_NETLIST)]} {
-  write_verilog -remove_cells {TAPCELL*} $::env(FLOW_NETLIST)
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(FLOW_NETLIST)
 
   # The scan outputs are left off the copy that is proved against the RTL,
   # where they are tied low.
@@ -52,5 +62,5 @@ if {[info exists ::env(FLOW_NETLIST)]} {
       odb::dbBTerm_destroy $bterm
     }
   }
-  write_verilog -remove_cells {TAPCELL*} [file rootname $::env(FLOW_NETLIST)]_eq.v
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file rootname $::env(FLOW_NETLIST)]_eq.v
 }

@@ -12,7 +12,7 @@ set core_chains 15
 # pins instead (flow/scan_spares.tcl). Each chain then starts at its band's
 # flop nearest scan_in[i] and ends at the one nearest scan_out[i], and the
 # port buffers that placement added stay at the chain's ends.
-set pins_fixed [expr {[info exists ::env(SCAN_PINS_FIXED)] && $::env(SCAN_PINS_FIXED)}]
+set ::pins_fixed [expr {[info exists ::env(SCAN_PINS_FIXED)] && $::env(SCAN_PINS_FIXED)}]
 
 proc driver_of {net} {
   foreach bterm [$net getBTerms] {
@@ -152,7 +152,28 @@ foreach inst $flops {
 }
 
 # Serpentine order of one band: east along the south half, west along the north.
+# With the pins fixed, a band that stands taller than it is wide (the
+# dec_clk column at the west end) runs along its height instead: north along
+# the west half and south along the east half.
 proc band_order {band {split_height ""}} {
+  if {$::pins_fixed && [llength $band] > 1} {
+    set xs [lmap entry $band {lindex $entry 0}]
+    set ys [lmap entry $band {lindex $entry 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$height > $width} {
+      set turned [lmap entry $band {list [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]}]
+      set turned [lsort -integer -index 1 $turned]
+      set half [expr {[llength $turned] / 2}]
+      set west [lsort -integer -index 0 [lrange $turned 0 [expr {$half - 1}]]]
+      set east [lsort -integer -decreasing -index 0 [lrange $turned $half end]]
+      set order {}
+      foreach entry [concat $west $east] {
+        lappend order {*}[lindex $entry 2]
+      }
+      return $order
+    }
+  }
   set band [lsort -integer -index 1 $band]
   set half [expr {[llength $band] / 2}]
   if {$split_height ne ""} {
@@ -232,7 +253,7 @@ set core_units [lsort -integer -index 1 [dict get $units core_clk]]
 set per_chain [expr {double([llength $core_units]) / $core_chains}]
 set chain_order {}
 for {set i 0} {$i < $core_chains} {incr i} {
-  if {$pins_fixed} {
+  if {$::pins_fixed} {
     set height [expr {([lindex [pin_centre "scan_in\[$i\]"] 1] + [lindex [pin_centre "scan_out\[$i\]"] 1]) / 2}]
   } else {
     set height $i
@@ -242,7 +263,7 @@ for {set i 0} {$i < $core_chains} {incr i} {
 set chain_order [lsort -real -index 1 $chain_order]
 
 set chains [lrepeat [expr {$core_chains + 1}] {}]
-if {$pins_fixed} {
+if {$::pins_fixed} {
   set macro_row_middle [macro_row_middle]
 }
 for {set band 0} {$band < $core_chains} {incr band} {
@@ -250,10 +271,10 @@ for {set band 0} {$band < $core_chains} {incr band} {
   set first [expr {round($band * $per_chain)}]
   set last [expr {round(($band + 1) * $per_chain) - 1}]
   set members [lrange $core_units $first $last]
-  lset chains $chain [expr {$pins_fixed ? [pin_order $members $chain $macro_row_middle] : [band_order $members]}]
+  lset chains $chain [expr {$::pins_fixed ? [pin_order $members $chain $macro_row_middle] : [band_order $members]}]
 }
 set dec_units [dict get $units dec_clk]
-lset chains $core_chains [expr {$pins_fixed ? [pin_order $dec_units $core_chains $macro_row_middle] : [band_order $dec_units]}]
+lset chains $core_chains [expr {$::pins_fixed ? [pin_order $dec_units $core_chains $macro_row_middle] : [band_order $dec_units]}]
 
 # STITCHING
 proc output_net {inst} {
@@ -364,7 +385,7 @@ for {set i 0} {$i < [llength $chains]} {incr i} {
   if {[llength $chain] == 0} {
     utl::error FLW 14 "scan chain $i is empty"
   }
-  if {$pins_fixed} {
+  if {$::pins_fixed} {
     set previous [chain_start $i]
   } else {
     set previous [port_net "scan_in\[$i\]"]
@@ -377,7 +398,7 @@ for {set i 0} {$i < [llength $chains]} {incr i} {
     $si connect $previous
     set previous [output_net $inst]
   }
-  if {$pins_fixed} {
+  if {$::pins_fixed} {
     chain_end $i $previous
   } else {
     release_output "scan_out\[$i\]"
