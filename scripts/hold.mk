@@ -1,0 +1,77 @@
+# HOLD REPAIR: TRACE AND CORRELATION
+# hold-trace classifies each hold buffer of the routed block by the endpoint
+# that it protects, with the endpoints' slack before repair and the clock
+# arrivals of each scan hop (scripts/hold_trace.tcl, then hold_trace.py).
+# hold-correlation sets the flow's hold estimates at the fast corner beside
+# sign-off's, endpoint by endpoint: the global-route estimate on which the
+# last repair ran, and the flow's own extraction of the routed block
+# (scripts/hold_estimate.tcl, then hold_correlation.py). It reads the
+# timing facts of a whole sign-off run (HOLD_SIGNOFF). HOLD_PARASITICS
+# names the wire values of the build's estimates, where it sets its own.
+# hold-table gives the trace's table for the frozen block, the grade and
+# the derivative side by side, from their routed builds.
+HOLD_DIR        = $(FLOW_BUILD)/hold
+HOLD_PARASITICS ?=
+HOLD_SIGNOFF    ?= build/signoff/$(TOP)
+HOLD_ENV = LAYER_PARASITICS_FILE=$(if $(HOLD_PARASITICS),$(CURDIR)/$(HOLD_PARASITICS)) SIGNOFF_MODE=func
+
+.PHONY: hold-trace hold-correlation hold-table grade-hold-trace n20-hold-trace grade-hold-correlation \
+        n20-hold-correlation hold-bad-inputs
+
+hold-trace: $(RESULTS)/6_final.odb
+	rm -rf $(HOLD_DIR)/trace
+	TRACE_DB=$< TRACE_OUT=$(CURDIR)/$(HOLD_DIR)/trace $(HOLD_ENV) \
+	  $(call run_layout_script,scripts/hold_trace.tcl,$(HOLD_DIR)/trace.log)
+	python3 scripts/hold_trace.py --name $(TOP) $(HOLD_DIR)/trace | tee $(HOLD_DIR)/trace.txt
+
+hold-correlation: $(RESULTS)/6_final.odb
+	@[ -f $(HOLD_SIGNOFF)/timing/func/FF/sta.tsv ] || \
+	  { echo "hold-correlation: no sign-off timing in $(HOLD_SIGNOFF)"; exit 1; }
+	mkdir -p $(HOLD_DIR)
+	ESTIMATE_DB=$(RESULTS)/5_1_grt.odb ESTIMATE=global_routing ESTIMATE_OUT=$(CURDIR)/$(HOLD_DIR)/grt.txt $(HOLD_ENV) \
+	  $(call run_layout_script,scripts/hold_estimate.tcl,$(HOLD_DIR)/grt.log)
+	ESTIMATE_DB=$(RESULTS)/6_final.odb ESTIMATE=spef ESTIMATE_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+	  ESTIMATE_OUT=$(CURDIR)/$(HOLD_DIR)/routed.txt $(HOLD_ENV) \
+	  $(call run_layout_script,scripts/hold_estimate.tcl,$(HOLD_DIR)/routed.log)
+	python3 scripts/hold_correlation.py --signoff $(HOLD_SIGNOFF)/timing/func/FF/sta.tsv \
+	  --name 'global-route estimate' $(HOLD_DIR)/grt.txt --name 'flow extraction' $(HOLD_DIR)/routed.txt \
+	  | tee $(HOLD_DIR)/correlation.txt
+
+grade-hold-trace: grade-platform
+	$(GRADE_MAKE) hold-trace HOLD_PARASITICS=tools/layer_parasitics.tcl
+
+n20-hold-trace: n20-platform
+	$(N20_MAKE) hold-trace HOLD_PARASITICS=tools/layer_parasitics.tcl
+
+grade-hold-correlation: grade-platform
+	$(GRADE_MAKE) hold-correlation HOLD_PARASITICS=tools/layer_parasitics.tcl HOLD_SIGNOFF=$(GRADE_DIR)/signoff
+
+n20-hold-correlation: n20-platform
+	$(N20_MAKE) hold-correlation HOLD_PARASITICS=tools/layer_parasitics.tcl HOLD_SIGNOFF=$(N20_DIR)/signoff
+
+hold-table: hold-trace grade-hold-trace n20-hold-trace
+	python3 scripts/hold_trace.py --name str_bank $(HOLD_DIR)/trace --name str_bank_1200 $(GRADE_BUILD)/hold/trace \
+	  --name str_bank_n20 $(N20_BUILD)/hold/trace
+
+# BAD INPUTS
+# Each parser stops on a line that it cannot read, and the trace on a
+# buffer class that it does not know.
+hold-bad-inputs:
+	@failed=0; \
+	for case in tests/cases/hold_trace/bad_*/; do \
+	  if python3 scripts/hold_trace.py --name bad $$case > /dev/null 2>&1; then \
+	    echo "hold-bad-inputs: $$case passed the trace"; failed=$$((failed + 1)); \
+	  else echo "hold-bad-inputs: $$case fails, as it must"; fi; \
+	done; \
+	if ! python3 scripts/hold_trace.py --name good tests/cases/hold_trace/good > /dev/null; then \
+	  echo "hold-bad-inputs: the good trace failed"; failed=$$((failed + 1)); \
+	else echo "hold-bad-inputs: tests/cases/hold_trace/good passes"; fi; \
+	if python3 scripts/hold_correlation.py --signoff tests/cases/hold_correlation/sta.tsv \
+	     --name bad tests/cases/hold_correlation/unparsed.txt > /dev/null 2>&1; then \
+	  echo "hold-bad-inputs: unparsed estimate passed"; failed=$$((failed + 1)); \
+	else echo "hold-bad-inputs: tests/cases/hold_correlation/unparsed.txt fails, as it must"; fi; \
+	if ! python3 scripts/hold_correlation.py --signoff tests/cases/hold_correlation/sta.tsv \
+	     --name good tests/cases/hold_correlation/good.txt > /dev/null; then \
+	  echo "hold-bad-inputs: the good estimate failed"; failed=$$((failed + 1)); \
+	else echo "hold-bad-inputs: tests/cases/hold_correlation/good.txt passes"; fi; \
+	[ $$failed -eq 0 ]
