@@ -14,13 +14,14 @@
 # core chains: sorted by height and cut into bands of even flop counts,
 # each band to the chain whose pins' mean height is next, as at placement.
 # Each chain starts at its unit nearest scan_in and ends at the one nearest
-# scan_out. In between it takes its leaves in a serpentine of their centres
-# and a leaf's units one after another, each the nearest to the last, so
-# that only the hops from one leaf to the next part below a leaf buffer.
-# The dec_clk chain is ordered the
-# same way. A flop and the flop whose D its output feeds straight (a
-# synchronizer's two stages, among others) stay together as one unit, so
-# that no chain ends on a first stage and no chain crosses domains.
+# scan_out, or, where that lies beyond 150 um, at the nearest unit of its
+# domain that another chain holds. In between it takes its leaves in a
+# serpentine of their centres and a leaf's units one after another, each
+# the nearest to the last, so that only the hops from one leaf to the next
+# part below a leaf buffer. The dec_clk chain is ordered the same way. A
+# flop and the flop whose D its output feeds straight (a synchronizer's two
+# stages, among others) stay together as one unit, so that no chain ends on
+# a first stage and no chain crosses domains.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -202,12 +203,13 @@ proc chain_units {flops} {
   return $units
 }
 
-# Index of the unit nearest a point.
-proc nearest_unit {units point} {
+# Index of the unit nearest a point, by its first flop, or by its last
+# flop with "last", where a chain ends.
+proc nearest_unit {units point {end first}} {
   set best 0
   set near -1
   for {set i 0} {$i < [llength $units]} {incr i} {
-    set d [distance $point [centre [lindex $units $i 0]]]
+    set d [distance $point [centre [lindex $units $i [expr {$end eq "last" ? "end" : 0}]]]]
     if {$near < 0 || $d < $near} {
       set best $i
       set near $d
@@ -216,21 +218,14 @@ proc nearest_unit {units point} {
   return $best
 }
 
-# Order of one chain's units: the unit nearest scan_in first and the one
-# nearest scan_out last. In between the chain takes its leaves in a
-# serpentine of their mean centres, east along the lower half of the band
-# and back west along the upper half (or the reverse, whichever puts the
-# turns nearer the two end units), and within a leaf one unit after
-# another, each the nearest to the last. The serpentine keeps every hop
-# between neighbouring leaves short: a long hop loads the launch flop's
+# Order of one chain's units between its two end units: the chain takes its
+# leaves in a serpentine of their mean centres, east along the lower half of
+# the band and back west along the upper half (or the reverse, whichever
+# puts the turns nearer the two end units), and within a leaf one unit
+# after another, each the nearest to the last. The serpentine keeps every
+# hop between neighbouring leaves short: a long hop loads the launch flop's
 # output, which is also a functional net.
-proc order_chain {units chain path_of} {
-  set first_index [nearest_unit $units [pin_centre "scan_in\[$chain\]"]]
-  set first [lindex $units $first_index]
-  set units [lreplace $units $first_index $first_index]
-  set last_index [nearest_unit $units [pin_centre "scan_out\[$chain\]"]]
-  set last [lindex $units $last_index]
-  set units [lreplace $units $last_index $last_index]
+proc order_chain {first units last path_of} {
 
   # Leaves and their mean centres.
   set leaves {}
@@ -415,6 +410,53 @@ foreach entry $leaf_list {
   incr counted $size
 }
 
+# CHAIN ENDS
+# Each chain starts at its unit whose first flop is nearest scan_in[i] and
+# ends at the one whose last flop is nearest scan_out[i]. Where that lies
+# beyond the reach, 10 um inside the floorplan check's bound of 160 um, the
+# chain takes the nearest unit of its domain that no chain has taken as an
+# end yet from the chain that holds it.
+set units_of {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  dict set units_of $chain [lindex $bands [lsearch -exact [lmap entry $chain_order {lindex $entry 0}] $chain]]
+}
+dict set units_of $core_chains $dec_units
+set reach [expr {150.0 * $dbu}]
+set ends {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  foreach pin [list "scan_in\[$chain\]" "scan_out\[$chain\]"] end {first last} {
+    set point [pin_centre $pin]
+    set own [dict get $units_of $chain]
+    set index [nearest_unit $own $point $end]
+    set near [distance $point [centre [lindex $own $index [expr {$end eq "last" ? "end" : 0}]]]]
+    if {$near > $reach} {
+      set best ""
+      dict for {other list} $units_of {
+        if {$other == $chain || ($other == $core_chains) != ($chain == $core_chains) || [llength $list] < 3} {
+          continue
+        }
+        set candidate [nearest_unit $list $point $end]
+        set distance [distance $point [centre [lindex $list $candidate [expr {$end eq "last" ? "end" : 0}]]]]
+        if {$distance < $near} {
+          set best [list $other $candidate]
+          set near $distance
+        }
+      }
+      if {$best ne ""} {
+        lassign $best other candidate
+        set list [dict get $units_of $other]
+        lappend own [lindex $list $candidate]
+        dict set units_of $other [lreplace $list $candidate $candidate]
+        set index [expr {[llength $own] - 1}]
+        utl::info FLW 77 [format "chain %d takes its end at %s from chain %d, %.1f um from the pin" \
+                            $chain $pin $other [expr {double($near) / $dbu}]]
+      }
+    }
+    dict lappend ends $chain [lindex $own $index]
+    dict set units_of $chain [lreplace $own $index $index]
+  }
+}
+
 # ORDER AND STITCH
 set record [open $::env(RESULTS_DIR)/scan_chains_ordered.txt w]
 set total_after 0
@@ -422,15 +464,12 @@ set leaves_after 0
 set removed 0
 set placed_count 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  if {$chain < $core_chains} {
-    set units [lindex $bands [lsearch -exact [lmap entry $chain_order {lindex $entry 0}] $chain]]
-  } else {
-    set units $dec_units
+  set units [dict get $units_of $chain]
+  if {[llength $units] < 1} {
+    utl::error FLW 73 "chain $chain gets no units between its ends"
   }
-  if {[llength $units] < 2} {
-    utl::error FLW 73 "chain $chain gets [llength $units] units"
-  }
-  set ordered [order_chain $units $chain $path_of]
+  lassign [dict get $ends $chain] first last
+  set ordered [order_chain $first $units $last $path_of]
   incr placed_count [llength $ordered]
   incr removed [stitch_chain $chain $ordered]
   set wire [scan_hop_wire $ordered]

@@ -205,13 +205,18 @@ proc pin_centre {name} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Index of the unit nearest a point, by Manhattan distance.
-proc nearest {band point} {
+# Index of the unit nearest a point, by Manhattan distance from the unit's
+# first flop, or from its last flop with "last", where a chain ends.
+proc nearest {band point {end first}} {
   lassign $point x y
   set best 0
   set best_distance -1
   for {set i 0} {$i < [llength $band]} {incr i} {
-    lassign [lindex $band $i] unit_x unit_y
+    if {$end eq "last"} {
+      lassign [centre [lindex $band $i 2 end]] unit_x unit_y
+    } else {
+      lassign [lindex $band $i] unit_x unit_y
+    }
     set distance [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
       set best $i
@@ -221,15 +226,14 @@ proc nearest {band point} {
   return $best
 }
 
-# Band order between the units nearest the chain's two pins. A band with
-# units on both sides of the macro row turns at the row, so that it crosses
-# the row twice and not at every step along it.
-proc pin_order {band chain row_middle} {
-  set first [lindex $band [nearest $band [pin_centre "scan_in\[$chain\]"]]]
-  set band [lsearch -all -inline -not -exact $band $first]
-  set last [lindex $band [nearest $band [pin_centre "scan_out\[$chain\]"]]]
-  set band [lsearch -all -inline -not -exact $band $last]
-  concat [lindex $first 2] [band_order $band $row_middle] [lindex $last 2]
+# Distance from a point to a unit's first or last flop.
+proc end_distance {entry point end} {
+  if {$end eq "last"} {
+    lassign [centre [lindex $entry 2 end]] x y
+  } else {
+    lassign $entry x y
+  }
+  expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
 }
 
 # Middle of the macro row: the median height of the macros, most of which
@@ -266,15 +270,70 @@ set chains [lrepeat [expr {$core_chains + 1}] {}]
 if {$::pins_fixed} {
   set macro_row_middle [macro_row_middle]
 }
+set members_of {}
 for {set band 0} {$band < $core_chains} {incr band} {
   set chain [lindex $chain_order $band 0]
   set first [expr {round($band * $per_chain)}]
   set last [expr {round(($band + 1) * $per_chain) - 1}]
-  set members [lrange $core_units $first $last]
-  lset chains $chain [expr {$::pins_fixed ? [pin_order $members $chain $macro_row_middle] : [band_order $members]}]
+  dict set members_of $chain [lrange $core_units $first $last]
 }
-set dec_units [dict get $units dec_clk]
-lset chains $core_chains [expr {$::pins_fixed ? [pin_order $dec_units $core_chains $macro_row_middle] : [band_order $dec_units]}]
+dict set members_of $core_chains [dict get $units dec_clk]
+if {$::pins_fixed} {
+  # CHAIN ENDS
+  # Each chain starts at its band's unit whose first flop is nearest
+  # scan_in[i] and ends at the one whose last flop is nearest scan_out[i]: a
+  # synchronizer's two stages may stand far apart. Where that lies
+  # beyond the reach, 10 um inside the floorplan check's bound of 160 um,
+  # the chain takes the nearest unit of its domain that no chain has taken
+  # as an end yet from the band that holds it. In between, the band runs in
+  # its serpentine, and a band with units on both sides of the macro row
+  # turns at the row, so that it crosses the row twice and not at every step.
+  set reach [expr {150.0 * [$block getDbUnitsPerMicron]}]
+  set ends {}
+  for {set chain 0} {$chain <= $core_chains} {incr chain} {
+    foreach pin [list "scan_in\[$chain\]" "scan_out\[$chain\]"] end {first last} {
+      set point [pin_centre $pin]
+      set own [dict get $members_of $chain]
+      set index [nearest $own $point $end]
+      set unit [lindex $own $index]
+      set near [end_distance $unit $point $end]
+      if {$near > $reach} {
+        set best ""
+        dict for {other list} $members_of {
+          if {$other == $chain || ($other == $core_chains) != ($chain == $core_chains) || [llength $list] < 3} {
+            continue
+          }
+          set candidate [nearest $list $point $end]
+          set distance [end_distance [lindex $list $candidate] $point $end]
+          if {$distance < $near} {
+            set best [list $other $candidate]
+            set near $distance
+          }
+        }
+        if {$best ne ""} {
+          lassign $best other candidate
+          set list [dict get $members_of $other]
+          set unit [lindex $list $candidate]
+          dict set members_of $other [lreplace $list $candidate $candidate]
+          lappend own $unit
+          set index [expr {[llength $own] - 1}]
+          utl::info FLW 20 "chain $chain takes its end at $pin from chain $other's band, [format %.1f [expr {$near / [$block getDbUnitsPerMicron]}]] um from the pin"
+        }
+      }
+      dict lappend ends $chain $unit
+      dict set members_of $chain [lreplace $own $index $index]
+    }
+  }
+  for {set chain 0} {$chain <= $core_chains} {incr chain} {
+    lassign [dict get $ends $chain] first last
+    lset chains $chain [concat [lindex $first 2] [band_order [dict get $members_of $chain] $macro_row_middle] \
+                          [lindex $last 2]]
+  }
+} else {
+  for {set chain 0} {$chain <= $core_chains} {incr chain} {
+    lset chains $chain [band_order [dict get $members_of $chain]]
+  }
+}
 
 # STITCHING
 proc output_net {inst} {

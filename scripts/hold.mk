@@ -19,7 +19,7 @@ HOLD_ENV = LAYER_PARASITICS_FILE=$(if $(HOLD_PARASITICS),$(CURDIR)/$(HOLD_PARASI
         n20-hold-correlation hold-bad-inputs
 
 hold-trace: $(RESULTS)/6_final.odb
-	rm -rf $(HOLD_DIR)/trace
+	rm -rf $(HOLD_DIR)/trace && mkdir -p $(HOLD_DIR)
 	TRACE_DB=$< TRACE_OUT=$(CURDIR)/$(HOLD_DIR)/trace $(HOLD_ENV) \
 	  $(call run_layout_script,scripts/hold_trace.tcl,$(HOLD_DIR)/trace.log)
 	python3 scripts/hold_trace.py --name $(TOP) $(HOLD_DIR)/trace | tee $(HOLD_DIR)/trace.txt
