@@ -10,8 +10,8 @@ step writes, whose 'slack min hold' rows give each endpoint's hold slack at
 the corner. For each estimate and each class of endpoint the table gives the
 count and the estimate less sign-off (ps): mean, least and most. A positive
 difference is an optimistic estimate, which the repair margin must cover.
-The second block keeps the endpoints that the estimate puts within
---binding ps, where the margin binds. Classes: the in_data port registers'
+The next blocks keep the endpoints that the estimate puts under each
+--binding value (10 and 20 ps unless given), where the repair margin binds. Classes: the in_data port registers'
 D pins, other input-port registers, scan SI pins, other register D pins,
 macro pins and output ports. An endpoint of one file that the other lacks,
 or a line that does not parse, is an error.
@@ -100,11 +100,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--name", action="append", required=True)
-    parser.add_argument("--binding", type=float, default=20.0)
+    parser.add_argument("--binding", type=float, action="append")
     parser.add_argument("estimates", nargs="+")
     args = parser.parse_intermixed_args()
     if len(args.name) != len(args.estimates):
         parser.error("give one --name for each estimate")
+    bounds = args.binding or [10.0, 20.0]
     try:
         signoff = read_signoff(args.signoff)
         for name, path in zip(args.name, args.estimates):
@@ -113,16 +114,18 @@ def main():
             if missing:
                 raise CorrelationError(f"{path}: {len(missing)} endpoints in one file only, such as {missing[0]}")
             every = {}
-            binding = {}
+            binding = {bound: {} for bound in bounds}
             for pin, value in estimate.items():
                 difference = value - signoff[pin]
                 every.setdefault(endpoint_class(pin), []).append(difference)
-                if value < args.binding:
-                    binding.setdefault(endpoint_class(pin), []).append(difference)
+                for bound in bounds:
+                    if value < bound:
+                        binding[bound].setdefault(endpoint_class(pin), []).append(difference)
             print(block(f"{name}: estimate less sign-off, every endpoint (ps)", every))
             print()
-            print(block(f"{name}: estimate less sign-off, endpoints under {args.binding:g} ps (ps)", binding))
-            print()
+            for bound in bounds:
+                print(block(f"{name}: estimate less sign-off, endpoints under {bound:g} ps (ps)", binding[bound]))
+                print()
     except (OSError, CorrelationError) as error:
         print(f"hold correlation: {error}", file=sys.stderr)
         return 1
