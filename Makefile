@@ -124,11 +124,22 @@ $(FLOW_BUILD)/$(TOP)_cts.def: $(RESULTS)/4_cts.odb
 	FLOW_DB=$< FLOW_DEF=$@ FLOW_REPORT=$(FLOW_BUILD)/cts_timing.txt FLOW_TREE_BUILT=1 \
 	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/cts_views.log)
 
-# The routed DEF that sign-off reads.
-$(FLOW_BUILD)/$(TOP)_final.def: $(RESULTS)/6_final.odb
-	FLOW_DB=$< FLOW_DEF=$@ FLOW_REPORT=$(FLOW_BUILD)/final_timing.txt FLOW_TREE_BUILT=1 FLOW_SPEF=$(RESULTS)/6_final.spef \
-	  FLOW_NETLIST=$(FLOW_BUILD)/$(TOP)_final.v \
+# The routed DEF that sign-off reads, the routed netlist, the DEF's
+# extraction by sign-off's extractor and rules (flow/extract.tcl), and the
+# report after routing on that extraction, each corner in a session of its
+# own as sign-off times it (final_timing.txt at SS, final_timing_fast.txt at
+# FF).
+$(FLOW_BUILD)/$(TOP)_final.def: $(RESULTS)/6_final.odb flow/extract.tcl
+	FLOW_DB=$< FLOW_DEF=$@ FLOW_NETLIST=$(FLOW_BUILD)/$(TOP)_final.v \
 	  $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/final_views.log)
+	FLOW_LEFS='$(LAYOUT_LEFS)' FLOW_DEF=$@ FLOW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FLOW_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  FLOW_SPEF_OUT=$(FLOW_BUILD)/$(TOP)_final.spef \
+	  openroad -exit -no_init flow/extract.tcl > $(FLOW_BUILD)/final_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/final_extract.log; exit 1; }
+	FLOW_DB=$< FLOW_REPORT=$(FLOW_BUILD)/final_timing.txt FLOW_TREE_BUILT=1 FLOW_SPEF=$(FLOW_BUILD)/$(TOP)_final.spef \
+	  FLOW_CORNER=slow $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/final_report.log)
+	FLOW_DB=$< FLOW_REPORT=$(FLOW_BUILD)/final_timing_fast.txt FLOW_TREE_BUILT=1 FLOW_SPEF=$(FLOW_BUILD)/$(TOP)_final.spef \
+	  FLOW_CORNER=fast $(call run_layout_script,flow/placed_views.tcl,$(FLOW_BUILD)/final_report_fast.log)
 
 # PICTURES
 # From the routed DEF: the floorplan with the trunk, pins and spare groups

@@ -1,12 +1,23 @@
 # VIEWS OF A SAVED STAGE
 # DEF for sign-off and pictures, timing at both corners, and optionally the
 # netlist with and without the scan outputs (the second for equivalence).
-define_corners slow fast
-foreach lib $::env(LAYOUT_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(LAYOUT_FAST_LIBS) {
-  read_liberty -corner fast $lib
+# With FLOW_CORNER, one corner alone, as sign-off times it: with both
+# loaded, the port budgets count from the register nearest the mean at both
+# corners, which at FF may stand a few ps off sign-off's.
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner_args {}
+  foreach lib $::env(LAYOUT_[string toupper $::env(FLOW_CORNER)]_LIBS) {
+    read_liberty $lib
+  }
+} else {
+  set corner_args 1
+  define_corners slow fast
+  foreach lib $::env(LAYOUT_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(LAYOUT_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
 }
 read_db $::env(FLOW_DB)
 
@@ -19,10 +30,12 @@ read_sdc $::env(FLOW_SDC)
 if {[info exists ::env(FLOW_TREE_BUILT)]} {
   set_propagated_clock [all_clocks]
 }
-# A routed stage is timed on the flow's own extraction, which the final
-# stage writes with the platform's extraction rules, read for each corner;
-# an earlier stage on the placement estimate.
-if {[info exists ::env(FLOW_SPEF)]} {
+# A routed stage is timed on the extraction of its DEF by sign-off's
+# extractor (flow/extract.tcl), read for each corner; an earlier stage on
+# the placement estimate.
+if {[info exists ::env(FLOW_SPEF)] && $corner_args eq ""} {
+  read_spef $::env(FLOW_SPEF)
+} elseif {[info exists ::env(FLOW_SPEF)]} {
   read_spef -corner slow $::env(FLOW_SPEF)
   read_spef -corner fast $::env(FLOW_SPEF)
 } else {
@@ -30,7 +43,9 @@ if {[info exists ::env(FLOW_SPEF)]} {
   estimate_parasitics -placement
 }
 
-write_def $::env(FLOW_DEF)
+if {[info exists ::env(FLOW_DEF)]} {
+  write_def $::env(FLOW_DEF)
+}
 
 if {[info exists ::env(FLOW_REPORT)]} {
   set report $::env(FLOW_REPORT)
@@ -38,9 +53,11 @@ if {[info exists ::env(FLOW_REPORT)]} {
   report_wns -digits 1 >> $report
   report_worst_slack -max -digits 1 >> $report
   report_worst_slack -min -digits 1 >> $report
-  report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 \
+  set slow [expr {$corner_args eq "" ? {} : {-corner slow}}]
+  set fast [expr {$corner_args eq "" ? {} : {-corner fast}}]
+  report_checks -path_delay max {*}$slow -group_path_count 30 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1 >> $report
-  report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
+  report_checks -path_delay min {*}$fast -group_path_count 5 -digits 1 >> $report
   if {[info exists ::env(FLOW_TREE_BUILT)]} {
     report_clock_skew -digits 1 >> $report
     report_clock_latency -digits 1 >> $report

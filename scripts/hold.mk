@@ -4,8 +4,10 @@
 # arrivals of each scan hop (scripts/hold_trace.tcl, then hold_trace.py).
 # hold-correlation sets the flow's hold estimates at the fast corner beside
 # sign-off's, endpoint by endpoint: the global-route estimate on which the
-# last repair ran, and the flow's own extraction of the routed block
-# (scripts/hold_estimate.tcl, then hold_correlation.py). It reads the
+# last repair ran, the routing tool's own extraction of the routed block,
+# and the report after routing, which reads the DEF's extraction by
+# sign-off's extractor (scripts/hold_estimate.tcl, then
+# hold_correlation.py). It reads the
 # timing facts of a whole sign-off run (HOLD_SIGNOFF). HOLD_PARASITICS
 # names the wire values of the build's estimates, where it sets its own.
 # hold-table gives the trace's table for the frozen block, the grade and
@@ -24,7 +26,7 @@ hold-trace: $(RESULTS)/6_final.odb
 	  $(call run_layout_script,scripts/hold_trace.tcl,$(HOLD_DIR)/trace.log)
 	python3 scripts/hold_trace.py --name $(TOP) $(HOLD_DIR)/trace | tee $(HOLD_DIR)/trace.txt
 
-hold-correlation: $(RESULTS)/6_final.odb
+hold-correlation: $(FLOW_BUILD)/$(TOP)_final.def
 	@[ -f $(HOLD_SIGNOFF)/timing/func/FF/sta.tsv ] || \
 	  { echo "hold-correlation: no sign-off timing in $(HOLD_SIGNOFF)"; exit 1; }
 	mkdir -p $(HOLD_DIR)
@@ -33,9 +35,12 @@ hold-correlation: $(RESULTS)/6_final.odb
 	ESTIMATE_DB=$(RESULTS)/6_final.odb ESTIMATE=spef ESTIMATE_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
 	  ESTIMATE_OUT=$(CURDIR)/$(HOLD_DIR)/routed.txt $(HOLD_ENV) \
 	  $(call run_layout_script,scripts/hold_estimate.tcl,$(HOLD_DIR)/routed.log)
+	ESTIMATE_DB=$(RESULTS)/6_final.odb ESTIMATE=spef ESTIMATE_SPEF=$(CURDIR)/$(FLOW_BUILD)/$(TOP)_final.spef \
+	  ESTIMATE_CORNERS=fast ESTIMATE_OUT=$(CURDIR)/$(HOLD_DIR)/report.txt $(HOLD_ENV) \
+	  $(call run_layout_script,scripts/hold_estimate.tcl,$(HOLD_DIR)/report.log)
 	python3 scripts/hold_correlation.py --signoff $(HOLD_SIGNOFF)/timing/func/FF/sta.tsv \
-	  --name 'global-route estimate' $(HOLD_DIR)/grt.txt --name 'flow extraction' $(HOLD_DIR)/routed.txt \
-	  | tee $(HOLD_DIR)/correlation.txt
+	  --name 'global-route estimate' $(HOLD_DIR)/grt.txt --name 'routing tool extraction' $(HOLD_DIR)/routed.txt \
+	  --name 'report after routing' $(HOLD_DIR)/report.txt | tee $(HOLD_DIR)/correlation.txt
 
 grade-hold-trace: grade-platform
 	$(GRADE_MAKE) hold-trace HOLD_PARASITICS=tools/layer_parasitics.tcl
