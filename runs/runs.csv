@@ -68,3 +68,10 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 041,signoff,43394,9802,52152,53.4,2.73,48.4,0,5.7,,0,grade third build (port buffers and bands turned at the macro row) whole sign-off with --record: SIGNOFF PASS 29 checks; drop 1.74% at 132.8 mW; own checks pass with context within 1.3 ps; scan wire 18079 um (was 49399)
 041,signoff,50472,11722,62056,52.2,0.70,51.3,0,7.3,,0,derivative third build whole sign-off with --record: SIGNOFF PASS 29 checks; drop 1.72% at 139.0 mW; mutants 27 of 30 and 18 of 20 with the new cases; own checks pass with context within 3.0 ps; chain ends within 119 um
 042,signoff,50472,11722,62056,52.2,0.70,51.3,0,7.3,,0,make signoff at commit adaf2f3 from an empty build folder in 94 min: SIGNOFF PASS for str_bank (30) str_bank_eco (31) str_bank_fix1 (31) str_bank_1200 (30) and str_bank_n20 (30) under --release; record 17 of 17 each; every own check passes (context within 3.0 ps everywhere); acceptance passes; signoff/pending empty; release 3.1
+043,route,43394,9802,48340,53.4,,23.4,0,8.1,,,grade trial 2: chains by whole leaves with the next leaf by tree distance; hops up to 153 um; repair after the tree started at -252 ps; 801 hold buffers; partial sign-off (slack placement power) 132.06 mW
+043,route,43394,9802,48467,53.4,0.73,31.2,0,9.1,,,grade trial 3: leaves in a serpentine; 950 hold buffers; setup 17.2 ps under release 3.1 (more than 2% of the period); partial sign-off 132.13 mW
+043,route,43394,9802,48503,53.4,,71.7,0,8.5,,,grade trial 4: 40 ps setup margin at global route (4412 cells sized together); 954 hold buffers; partial sign-off 132.31 mW
+043,route,50472,11722,57019,52.2,,42.6,0,8.9,,,derivative trial 3: leaves in a serpentine and the 5 ps hold margin; 1520 hold buffers; partial sign-off 138.62 mW
+043,route,50472,11722,56986,52.2,,76.9,0,8.6,,,derivative trial 4: 40 ps setup margin at global route; 1525 hold buffers; partial sign-off 138.70 mW
+043,signoff,43394,9802,48405,53.4,1.56,66.7,0,8.1,,0,grade trial 6 (chain ends by last flop within 150 um) whole sign-off with --record: SIGNOFF PASS 29 checks; 909 hold buffers (0.093 a scan flop); 132.35 mW; drop 1.78%; own checks pass with context within 1.42 ps
+043,signoff,50472,11722,56792,52.2,1.27,98.3,0,6.5,,0,derivative trial 6 whole sign-off with --record: SIGNOFF PASS 29 checks; 1442 hold buffers (0.123 a scan flop); 138.70 mW; drop 1.89%; own checks pass with context within 2.97 ps; placed chain 13 ends 97.9 um from its pin (was 190.7 in the first official build)
