@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 reviews that had no part in writing it. Each finding below came with a failing
 case worked through the plan: R1 to R11 from the first review, S1 to S5 from a
-later review of the plan, L1 to L21 from reviews of the signed-off layout,
+later review of the plan, L1 to L23 from reviews of the signed-off layout,
 P1 to P8 from a review of the spare cell plan before its script was written,
 F1 to F6 from the review of the threshold fix, G1 to G10 from the review
 of the 1.2 GHz grade, and D1 to D4 and N1 to N4 from the reviews of the
@@ -407,6 +407,40 @@ reads a block before it accepts it.
        at synthesis level and says the derivative's classes also change
        with the carrier count and the row.
      - run 039
+   * - L22
+     - Hold repair's buffers more than doubled with release 3.1's short scan
+       hops (3,913 in the grade, 5,751 in the derivative), and no run said
+       which endpoints they protect. The derivative repaired every endpoint
+       with a 10 ps margin because one class, the ``in_data`` port
+       registers, had read 7 ps more hold slack in the flow than in
+       sign-off.
+     - medium
+     - The trace classes every hold buffer by its endpoint: scan hops took
+       three quarters, and none between two flops on one clock leaf. The
+       grade and the derivative now order each chain by clock leaves once
+       the tree is built (``flow/scan_order.tcl``): 909 and 1,442 hold
+       buffers, 0.093 and 0.123 a scan flop against the frozen block's
+       0.425. The 7 ps came from the flow's report after routing, which
+       estimated the routed wires from the placement without the
+       extraction rules. Every stage now estimates with the rules, the
+       report reads sign-off's extractor with each corner alone and agrees
+       with sign-off on the port registers within 0.24 ps, and both blocks
+       repair with one margin of 5 ps, derived in the plan. The repair on
+       the global routes aims for 40 ps of setup, so that setup stays
+       within 2% of the period of release 3.1's.
+     - run 043 (trace, correlation, trial builds and records), run 044,
+       ``make hold-table``, ``make grade-hold-correlation``, ``make
+       n20-hold-correlation``, ``make hold-bad-inputs``
+   * - L23
+     - Chain 15's ``dec_clk`` flops stand in a narrow column at the west
+       end, and the stitch orders every band by x, so the chain ran up and
+       down it: 1,161 um of scan wire in the grade against 341 um before.
+     - low
+     - With the pins fixed, a band taller than wide runs along its height,
+       and after the tree the chain is ordered by leaves like the others:
+       399 and 439 um in the grade and the derivative as placed, 402 and
+       506 um as routed.
+     - run 043 (per-chain table), run 044
 
 Spare cell review
 -----------------

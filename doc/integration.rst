@@ -370,18 +370,18 @@ Item                        1.056 GHz block (release 1.2)    1.2 GHz grade
 ``core_clk`` period         947 ps                           833 ps
 Reset and crossing bound    one core period, 947 ps          one core period, 833 ps
 Decoder's acceptance        70.4% of ``dec_clk`` cycles      80% of ``dec_clk`` cycles
-Port registers' mean        344 ps ``core_clk``, 129 ps      335 ps ``core_clk``, 153 ps
-arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (run 041)
-``core_clk`` insertion, SS  334 to 359 ps                    322 to 348 ps
-SRAM lead, ``core_clk`` SS  84 to 103 ps                     77 to 102 ps
-Power on the workload, TT   117.0 mW                         132.8 mW, 112.8 mW of it macros
-Static drop, VDD and VSS    2.26% and 1.20%                  1.74% and 1.16%
+Port registers' mean        344 ps ``core_clk``, 129 ps      334 ps ``core_clk``, 156 ps
+arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (run 043)
+``core_clk`` insertion, SS  334 to 359 ps                    317 to 349 ps
+SRAM lead, ``core_clk`` SS  84 to 103 ps                     73 to 92 ps
+Power on the workload, TT   117.0 mW                         132.3 mW, 112.8 mW of it macros
+Static drop, VDD and VSS    2.26% and 1.20%                  1.78% and 1.16%
 Spare groups, reach         48, 40 um                        61, 35 um
 Current per rail            about 165 mA                     about 189 mA
-SLVT share                  0.91%                            2.73%
+SLVT share                  0.91%                            1.56%
 ==========================  ===============================  ===============================
 
-The grade's figures are from its whole sign-off (run 041) and ``make
+The grade's figures are from its whole sign-off (run 043) and ``make
 grade-checks`` on the same build. Power and drop rest on the stated SRAM
 power, scaled by 1200/1056 (2.28, 1.14 and 1.37 mW), and on the typical-only
 SRAM views, so they are estimates.
@@ -395,10 +395,10 @@ SRAM views, so they are estimates.
 - Decoder. The bank sends 600 M records/s on average with a fully booked
   plan, so the decoder array must accept at least 80% of ``dec_clk``
   cycles at 750 MHz, against 70.4% for the 1.056 GHz block.
-- Clocks. The chip's tree delivers ``core_clk`` to the block's pin about 336
-  ps at SS ahead of the registers at the other end of its port paths, 8 ps
-  less than for the 1.056 GHz block, and ``dec_clk`` 151 ps ahead, 22 ps
-  more, because the grade's ``dec_clk`` insertion at SS is 150 to 154 ps
+- Clocks. The chip's tree delivers ``core_clk`` to the block's pin about 334
+  ps at SS ahead of the registers at the other end of its port paths, 10 ps
+  less than for the 1.056 GHz block, and ``dec_clk`` 156 ps ahead, 27 ps
+  more, because the grade's ``dec_clk`` insertion at SS is 155 to 157 ps
   against 128 to 132 ps. Clock slew is at most 56 ps at SS on both clocks.
 - Spare cells. The grade lays its groups by the same rule at its own
   reach, 35 um, at which a fix adds at most 83 ps (10% of 833 ps) to its
@@ -406,8 +406,8 @@ SRAM views, so they are estimates.
   stand where the rule puts them on the grade's own placement, so the grade
   ships its own spare list and group table.
 
-The timing model agrees with the flat block within 1.3 ps on every port
-group at SS and FF (``make grade-check-context``, run 041, on a top timed
+The timing model agrees with the flat block within 1.5 ps on every port
+group at SS and FF (``make grade-check-context``, run 043, on a top timed
 at 833 ps):
 
 .. include:: context_1200.rst
@@ -434,16 +434,16 @@ Macros                      20                               24 (20 window buffe
 Signal pins                 release 1.0's frame              release 1.0's sides and order,
                                                              north and south scaled by 1.110,
                                                              west kept in the bands
-Scan chains                 15 of about 650 flops and one    15 of 769 to 777 flops and one
+Scan chains                 15 of about 650 flops and one    15 of 754 to 780 flops and one
                             of 170 (``dec_clk``)             of 170 (``dec_clk``)
-Port registers' mean        344 ps ``core_clk``, 129 ps      369 ps ``core_clk``, 173 ps
-arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (own check, run 041)
-``core_clk`` insertion, SS  334 to 359 ps                    350 to 378 ps
-Power on the workload, TT   117.0 mW                         139.0 mW, 119.8 mW of it macros
-Static drop, VDD and VSS    2.26% and 1.20%                  1.72% and 1.31%
-Current per rail            about 165 mA                     about 199 mA
+Port registers' mean        344 ps ``core_clk``, 129 ps      357 ps ``core_clk``, 168 ps
+arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (own check, run 043)
+``core_clk`` insertion, SS  334 to 359 ps                    348 to 371 ps
+Power on the workload, TT   117.0 mW                         138.7 mW, 119.8 mW of it macros
+Static drop, VDD            2.26%                            1.89%
+Current per rail            about 165 mA                     about 198 mA
 Spare groups, reach         48, 40 um                        55, 40 um
-SLVT share                  0.91%                            0.70%
+SLVT share                  0.91%                            1.27%
 ==========================  ===============================  ===============================
 
 Power and drop rest on the stated SRAM power (2.0, 1.0 and 1.2 mW, 44.4 mW
@@ -479,7 +479,8 @@ is sign-off's at TT on the derivative's own workload at 20 carriers.
   the gap between the FIFO macros. Every register has two complete groups
   within 38.8 um. The derivative ships its own spare list and group table.
 
-The timing model agrees with the flat block on every port group at SS and
-FF (``make n20-check-context``, run 041, on a top timed at 947 ps):
+The timing model agrees with the flat block within 3.0 ps on every port
+group at SS and FF (``make n20-check-context``, run 043, on a top timed at
+947 ps):
 
 .. include:: context_n20.rst

@@ -1117,3 +1117,178 @@ derivative's within 119 um. The derivative's chains 10, 11 and 14 end
 farthest, because the north band's nearest flops lie 90 to 119 um from
 their pins.
 
+
+Hold repair at its causes (release 3.2)
+---------------------------------------
+
+Release 3.1's stitch from fixed pins shortened every scan hop, and hold
+repair's buffers then rose to 3,913 in the grade and 5,751 in the
+derivative (run 041), with no measured cause. This section gives the
+trace, the rule that removes the scan hops' cost, the correlation that
+sets one hold margin, and the setup margin that keeps the release's setup
+slack. Figures are from run 043 unless a run is named.
+
+Trace
+~~~~~
+
+``make hold-table`` (``scripts/hold_trace.tcl`` and ``hold_trace.py``)
+reads each routed block at the fast corner alone with the flow's placement
+estimate. It follows every hold buffer's output through further hold
+buffers, and through logic, to the first timing endpoints, and classes the
+buffer by them: a scan hop into ``SI``, a register's ``D`` fed from an input
+port, another register's ``D``, an SRAM input, or other (the scan-enable
+tree, clock-gate enables, and buffers whose endpoints fall in several
+classes). It then removes every hold buffer from the same database and
+times it again, which gives the slack that repair started from on that
+placement, and it gives each scan hop the clock arrivals and leaf buffers
+of its launch and capture flops.
+
+On release 3.1 (the table in ``runs/043-hold-repair.rst``):
+
+- Scan hops took 2,984 of the grade's 3,913 hold buffers, 4,630 of the
+  derivative's 5,751 and 3,639 of the frozen block's 4,163.
+- No hop between two flops on one clock leaf fell under +8.5 ps before
+  repair, in any of the three blocks (13,484 hops), and only one of them
+  has a hold buffer. Hops between leaves fell to -15.7 ps, and 1,131 to
+  1,615 of them lay under the 5 ps margin in each block.
+- About 55% of the hops ran between leaves. The stitch orders flops by
+  position in thin bands, while the tree clusters them in blobs of up to
+  24 flops about 20 um across, so a band crosses each leaf several times.
+- The ``in_data`` port registers' clock arrives about 36 ps after the
+  registers' mean, against which the port's 0 ps minimum input delay
+  counts: they start 30 ps short and take three or four buffers each.
+- The SRAM inputs, whose pins need about 50 ps of hold, took 240 buffers in
+  the frozen block, 536 in the grade and 733 in the derivative.
+
+Scan order by the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scan hop has no logic. Its hold slack at FF is the launch flop's
+clock-to-output and the hop's wire, less the capture flop's hold time, the
+8 ps hold uncertainty, the capture clock's lateness against the launch
+clock, and the 5% derate on each clock path below the point where the two
+parted (reconvergence pessimism removes it above that point):
+
+- Two flops on one leaf buffer part only at the leaf net, so both the skew
+  and the derate are nearly nothing, and the hop keeps the flop's own
+  margin, +8.5 ps or more before repair above.
+- Two flops on different leaves part at least one buffer up. With 15 to
+  25 ps a buffer at FF and up to 150 ps below the trunk, the derate costs 2
+  to 15 ps, and the skew between branches adds up to 13 ps either way.
+
+So the rule is: consecutive flops share a clock leaf wherever the chain's
+flops allow, and only the hops from one leaf to the next are left for
+repair. The leaves are known only once the tree is built, so the grade and
+the derivative stitch again there (``flow/scan_order.tcl``, after the SRAM
+clock group and before repair):
+
+- The ``core_clk`` flops are grouped by leaf buffer, and whole leaves go
+  to the 15 core chains, sorted by the height of their mean centre and cut
+  into bands of even flop counts, each band to the chain whose pins' mean
+  height is next, as at placement. Chains then hold 630 to 652 flops in the
+  grade (641 to 651 before).
+- Each chain starts at its unit whose first flop is nearest ``scan_in[i]``
+  and ends at the unit whose last flop is nearest ``scan_out[i]``. Where
+  that lies beyond 150 um, 10 um inside the floorplan check's bound, the
+  chain takes the nearest unit of its domain from another chain. The
+  stitch at placement follows the same rule. Its first version measured a
+  unit from its first flop alone, and the derivative's chain 13 then ended
+  on the core reset synchronizer, whose first stage stood beside
+  ``scan_out[13]`` and whose second stage, the chain's last flop, 190.7 um
+  from it.
+- In between, the chain takes its leaves in a serpentine of their mean
+  centres and a leaf's flops one after another, each the nearest to the
+  last. A first trial took the next leaf by its distance in the tree
+  instead: it left hops of up to 153 um, which loaded the launch flops'
+  outputs, also functional nets, and repair then started from -252 ps of
+  setup. With the serpentine it started at -17 ps.
+- A flop and the flop whose ``D`` its output feeds straight stay together,
+  so a synchronizer's first stage is always followed by its second, and no
+  chain ends on a first stage. Chains keep their domains.
+- The scan shift simulation and the floorplan check read the routed
+  netlist and DEF of these two blocks, since the chains change after
+  placement. CI checks the placed chains, which obey the same rules.
+
+Hops between leaves fell from 5,423 to 793 in the grade and from 6,644 to
+960 in the derivative, and the hold buffers on scan hops from 2,984 to 419
+and from 4,630 to 626 (run 043). The cost is wire: a leaf's flops lie in a
+blob, not a strip, and the chains' wire from pin to pin grew from 18,079 um
+to 29,954 um in the grade.
+
+Estimates, sign-off and one hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 035 set the derivative's hold margin to 10 ps because the ``in_data``
+port registers held by 0.9 ps at FF in sign-off, where the flow's figure
+after routing was +8.1 ps. That figure came from the report after routing,
+which estimated the routed block's wires from its placement, and every
+stage's estimate priced wires by the platform's wire values alone. On
+release 3.1's derivative that estimate read ``in_data[28]``'s port net at
+6.7 fF against 4.3 fF extracted (31 um from its pin on the north edge to
+its input buffer), 7.4 ps more hold slack at the register than sign-off.
+Three changes in the grade's and the derivative's flow set this right:
+
+- Every stage estimates with the platform's extraction rules, the same
+  that sign-off extracts with (``tools/layer_parasitics.tcl``).
+- The report after routing reads an extraction of the routed DEF by
+  sign-off's extractor, with the platform's rules and via resistances
+  (``flow/extract.tcl``). The routing tool's own extraction read the
+  double-spaced clock trunk nets 5 to 12% lighter than sign-off's, and
+  the port registers hang on other branches than the register from which
+  their budget counts, so on the derivative that extraction still read the
+  class up to 4.7 ps above sign-off.
+- The report times each corner in a session of its own, as sign-off does:
+  with both corners loaded, the port budgets count from the register
+  nearest the mean at both corners, a few ps off sign-off's at FF.
+
+``make grade-hold-correlation`` and ``n20-hold-correlation``
+(``scripts/hold_estimate.tcl`` and ``hold_correlation.py``) set each
+endpoint's hold slack at FF beside sign-off's (tables in
+``runs/043-hold-repair.rst``). On the ``in_data`` port
+registers the report after routing now agrees with sign-off within 0.24 ps
+in the grade and 0.09 ps in the derivative. The last repair's estimate, on
+the global routes, reads that class 3.4 ps under to 0.2 ps over sign-off in
+the grade and 4.4 ps under to 4.8 ps over in the derivative: the estimate
+of each clock branch differs by up to 3 ps, and the port registers and
+their reference register sit on different branches.
+
+The hold margin must cover that last estimate's optimism at the endpoints
+that the repair leaves near the margin. Where it reads under 10 ps, it read
+at most 1.0 ps more than sign-off in both blocks. The optimism grows with
+the slack: under 20 ps it reached 6.0 ps on a scan hop that it read at
+16.8 ps (sign-off 10.8 ps), and 4.8 ps on the port registers, whose
+buffers leave them at 15.8 ps or more in sign-off. So both blocks repair with
+the 1.056 GHz block's margin of 5 ps, which leaves at least 4 ps where the
+repair ends. No class gets a margin of its own. The SRAM inputs are the
+class that would need one: the global-route estimate reads their hold up to
+63 ps above sign-off, and in the derivative up to 7.1 ps above it at the
+ten SRAM pins that it puts under 20 ps. Sign-off's worst SRAM pin holds by
++6.5 ps (``u_window.g_buffer[0]``'s ``addr_in[3]`` in the derivative), so
+none fails; the release notes list it as a weakness.
+
+Setup margin at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair on the global routes is the last one before routing. With the
+rules, its setup estimate on the grade's worst path read +31.0 ps where
+sign-off read +31.2 ps (trial build). Release 3.1 signed off at +48.4 ps in
+the grade and +51.3 ps in the derivative, and this release keeps setup
+within 2% of the period of those figures (16.7 and 18.9 ps). The repair on
+the global routes therefore aims for 40 ps of setup slack
+(``flow/grt_setup_margin.tcl``); the repair after the tree keeps 0. In a
+trial build that sized 4,412 of the grade's cells together, +0.3% of cell
+area, and sign-off read +71.7 ps; the released grade signs off at +66.7 ps
+and the derivative at +98.3 ps.
+
+Chain 15
+~~~~~~~~
+
+The stitch at placement orders a band east along its south half and west
+along its north half. Chain 15's ``dec_clk`` flops stand in a narrow column
+at the west end, so the chain ran up and down it: 1,161 um of scan wire in
+the grade against 341 um before release 3.1, and 833 um in the derivative.
+With the pins fixed, a band that stands taller than it is wide now runs
+along its height, north along its west half and south along its east half.
+After the tree the chain is ordered by leaves like the others. Its wire
+is now 399 um in the grade and 439 um in the derivative as placed, and 402
+and 506 um as routed; the per-chain figures are in the run record.
