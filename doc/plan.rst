@@ -1275,10 +1275,10 @@ sign-off read +31.2 ps (trial build). Release 3.1 signed off at +48.4 ps in
 the grade and +51.3 ps in the derivative, and this release keeps setup
 within 2% of the period of those figures (16.7 and 18.9 ps). The repair on
 the global routes therefore aims for 40 ps of setup slack
-(``flow/grt_setup_margin.tcl``); the repair after the tree keeps 0. In a
-trial build that sized 4,412 of the grade's cells together, +0.3% of cell
-area, and sign-off read +71.7 ps; the released grade signs off at +66.7 ps
-and the derivative at +98.3 ps.
+(``flow/grt_setup_margin.tcl``); the repair after the tree keeps 0. In the
+released grade that repair started from 41 endpoints under the margin and
+sized 2,412 cells together (1,860 up, +0.2% of cell area), and the grade
+signs off at +66.7 ps and the derivative at +98.3 ps.
 
 Chain 15
 ~~~~~~~~
