@@ -440,7 +440,7 @@ Port registers' mean        344 ps ``core_clk``, 129 ps      357 ps ``core_clk``
 arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (own check, run 043)
 ``core_clk`` insertion, SS  334 to 359 ps                    348 to 371 ps
 Power on the workload, TT   117.0 mW                         138.7 mW, 119.8 mW of it macros
-Static drop, VDD            2.26%                            1.89%
+Static drop, VDD and VSS    2.26% and 1.20%                  1.89% and 1.30%
 Current per rail            about 165 mA                     about 198 mA
 Spare groups, reach         48, 40 um                        55, 40 um
 SLVT share                  0.91%                            1.27%

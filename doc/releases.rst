@@ -1,7 +1,7 @@
 Releases
 ========
 
-Six releases of ``str_bank`` have been signed off for the hub chip. The
+Seven releases of ``str_bank`` have been signed off for the hub chip. The
 first three are at 1.056 GHz. Release 1.0 delivered the frozen block and the
 ECO'd block that absorbs the late kit update. Release 1.1 added spare cells to
 the base layers, and release 1.2 used five of them for a metal-only fix of the
@@ -10,7 +10,8 @@ function for the chip's 2.4 GS/s variant, in the same slot. Release 3.0
 adds a 20-carrier derivative for the chip's 80-carrier variant, in a slot
 of its own, and gives the grade spares at its own reach and a stronger
 grid. Release 3.1 stitches the grade's and the derivative's scan chains
-from their fixed pins and completes the derivative's bench.
+from their fixed pins and completes the derivative's bench, and release 3.2
+recovers the area that their hold repair spent.
 
 A release is named by the commit at which ``make signoff`` signed it off, so
 ``git checkout COMMIT && make signoff`` rebuilds it from an empty build
@@ -56,6 +57,12 @@ folder. Later commits of a release changed only documents and run records.
      - 042
      - the grade and the derivative with scan chains from their fixed
        pins, with release 1.2's three
+     - ``73e007d``
+   * - 3.2
+     - ``c8d10b7``
+     - 044
+     - the grade and the derivative with chains ordered by clock leaves
+       and one hold margin, with release 1.2's three
      - see the README
 
 Every release was signed off the same way, release 3.0 but for one open
@@ -68,6 +75,76 @@ checks passing, makes a release, and ``signoff/pending`` was empty each time.
 Timing through the SRAMs, their power and the IR drop rest on the kit's
 typical-only macro views and on the specification's SRAM power, so those
 figures are estimates in every release.
+
+Release 3.2
+-----------
+
+Release 3.2 recovers the area that hold repair spent in the grade and the
+derivative, at its causes. A trace of every hold buffer by the endpoint it
+protects showed that three quarters sat on scan hops, and none on a hop
+between two flops of one clock leaf: once the tree is built, both blocks now
+stitch their chains leaf by leaf (``flow/scan_order.tcl``). The derivative's
+10 ps hold margin answered a 7 ps disagreement on the ``in_data`` port
+registers that came from the flow's report after routing, which estimated
+the routed wires from the placement with the wire values alone: every stage
+of both blocks now estimates with the extraction rules, the report reads
+sign-off's extractor with each corner alone and agrees with sign-off on
+those registers within 0.24 ps, and both repair with the block's margin of
+5 ps.
+The repair on the global routes aims for 40 ps of setup, so that setup
+stays within 2% of the period of release 3.1's, and chain 15 runs along its
+column (``doc/plan.rst``, Hold repair at its causes; run 043). The 1.056
+GHz configurations are release 1.2's, byte for byte.
+
+``make signoff`` at commit ``c8d10b7`` rebuilt all five configurations from
+an empty build folder, and each gave SIGNOFF PASS under the release bars
+with every recorded figure repeated, the grade's and the derivative's
+against run 043. Every own check and the output acceptance runs passed, and
+``signoff/pending`` is empty (run 044, ``runs/044-release-3.2.rst``).
+
+======================  ========================  ========================
+Figure                  1.2 GHz grade             20-carrier derivative
+======================  ========================  ========================
+Hold buffers            909 (was 3,913)           1,442 (was 5,751)
+Hold buffers a flop     0.093 (frozen 0.425)      0.123 (frozen 0.425)
+Placed cells            48,405 (was 52,152)       56,792 (was 62,056)
+Power at TT             132.3 mW (was 132.8)      138.7 mW (was 139.0)
+Setup at SS             +66.7 ps (was +48.4)      +98.3 ps (was +51.3)
+Hold at FF              +8.1 ps (was +5.7)        +6.5 ps (was +7.3)
+Static drop, VDD        1.78%                     1.89%
+SLVT share              1.56%                     1.27%
+Routed wire             400,393 um (was 389,216)  507,574 um (was 497,120)
+Scan wire, routed       29,954 um (was 18,079)    36,224 um (was 21,710)
+Scan pin to chain end   at most 57.5 um           at most 122.8 um
+Context, worst group    1.42 ps                   2.97 ps
+Mutants                 28 of 30, 20 of 20        27 of 30, 18 of 20
+======================  ========================  ========================
+
+Known weaknesses of release 3.2:
+
+- The chains ordered by leaves are longer: 29,954 um of scan wire in the
+  grade and 36,224 um in the derivative, against 18,079 and 21,710 um,
+  and the routed wire grew by 2.9% and 2.1%. The hops are the launch
+  flops' functional outputs, so the extra wire also loads them in
+  functional mode.
+- Power fell by 0.3% and 0.2% only. The SRAMs take 112.8 and 119.8 mW of
+  it, and the removed buffers switched with flops that change rarely.
+- The ``in_data`` port registers still take 171 and 183 hold buffers: their
+  clock arrives about 36 ps after the registers' mean, from which the
+  port's 0 ps minimum input delay counts. An earlier leaf for them is a
+  tree change that this release does not make.
+- The SRAM inputs still take 218 and 445 hold buffers, and the last
+  repair's estimate reads their hold up to 63 ps above sign-off, up to 7.1
+  ps where it binds. No SRAM pin fails: the derivative's worst holds by
+  +6.5 ps, which is also its worst hold and 0.8 ps under release 3.1's.
+  The 5 ps margin does not cover that class by correlation.
+- The last repair's estimate reads the derivative's port registers 4.4 ps
+  under to 4.8 ps over sign-off. The report after routing agrees within
+  0.1 ps, but it comes after the repair.
+- The 40 ps setup margin at global route makes the repair size cells
+  together: 2,412 in the released grade, +0.2% of cell area.
+- The derivative's static drop on VDD rose from 1.72% to 1.89%, within its
+  2.5% share.
 
 Release 3.1
 -----------
@@ -719,7 +796,7 @@ Spare cells
 ~~~~~~~~~~~~~~~~~~~~~
 
 - Its drop and power rest on the stated SRAM power and one workload, and
-  the chip must hold its 0.5% share at about 199 mA a rail.
+  the chip must hold its 0.5% share at about 198 mA a rail.
 - The spare check holds 55 groups at the 40 um reach with no margin, as
   release 1.1's rule has none. A new placement may lay another count.
 - The die is 4:1 around the macro row, so the derivative needs a slot of

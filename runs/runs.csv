@@ -75,3 +75,4 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 043,route,50472,11722,56986,52.2,,76.9,0,8.6,,,derivative trial 4: 40 ps setup margin at global route; 1525 hold buffers; partial sign-off 138.70 mW
 043,signoff,43394,9802,48405,53.4,1.56,66.7,0,8.1,,0,grade trial 6 (chain ends by last flop within 150 um) whole sign-off with --record: SIGNOFF PASS 29 checks; 909 hold buffers (0.093 a scan flop); 132.35 mW; drop 1.78%; own checks pass with context within 1.42 ps
 043,signoff,50472,11722,56792,52.2,1.27,98.3,0,6.5,,0,derivative trial 6 whole sign-off with --record: SIGNOFF PASS 29 checks; 1442 hold buffers (0.123 a scan flop); 138.70 mW; drop 1.89%; own checks pass with context within 2.97 ps; placed chain 13 ends 97.9 um from its pin (was 190.7 in the first official build)
+044,signoff,50472,11722,56792,52.2,1.27,98.3,0,6.5,,0,make signoff at commit c8d10b7 from an empty build folder in 90 min: SIGNOFF PASS for str_bank (30) str_bank_eco (31) str_bank_fix1 (31) str_bank_1200 (30) and str_bank_n20 (30) under --release; record 17 of 17 each; every own check passes (context within 3.0 ps everywhere); acceptance passes; signoff/pending empty; release 3.2
