@@ -49,8 +49,7 @@ Derivative   +98.3 ps     +6.5 ps     1.89%        138.7 mW     56,792        1,
 Hold buffers are the trace's of run 043 on the same databases. The VSS
 drop is 1.16% in the grade and 1.30% in the derivative.
 
-``make ci`` was not run beside this release run. It was run in a fresh
-clone with an empty ``HOME`` at ``b264cd5``, which differs from
-``c8d10b7`` in the report after routing, the hold correlation's columns
-and the recorded figures, beside the grade's record run (17 passed in 10.0
-minutes).
+``make ci`` was not run beside this release run. ``.ci/run`` in a fresh
+clone with an empty ``HOME`` passed 17 of 17 in 9.8 minutes at commit
+``f3b8e51``, which differs from ``c8d10b7`` only in documents and run
+records, and in 10.0 minutes at ``b264cd5`` beside the grade's record run.
