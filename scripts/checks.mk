@@ -273,3 +273,37 @@ check-bad-inputs: $(LATENCY_BIN) $(CHECK_CELL_MODELS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-spares-fix-bad-inputs || failed=$$((failed + 1)); \
 	echo "$$failed bad inputs were not caught"; \
 	[ $$failed -eq 0 ]
+
+# RUN EXCERPTS
+EXCERPT_CASES = tests/cases/excerpt
+EXCERPT_DIR   = $(CHECK_DIR)/excerpt
+
+.PHONY: excerpt excerpt-bad-inputs
+
+excerpt:
+	@[ -n "$(LOG)" ] && [ -n "$(OUT)" ] || { echo "excerpt: give LOG=make.log OUT=excerpt.txt"; exit 1; }
+	python3 scripts/excerpt.py $(LOG) --out $(OUT)
+
+# BAD INPUTS
+# make.log must give exactly make.excerpt, without its command lines. An
+# empty log, a log of command lines alone and a missing log must fail and
+# write no excerpt.
+excerpt-bad-inputs:
+	@rm -rf $(EXCERPT_DIR) && mkdir -p $(EXCERPT_DIR); failed=0; \
+	if python3 scripts/excerpt.py $(EXCERPT_CASES)/make.log --out $(EXCERPT_DIR)/make.txt 2> $(EXCERPT_DIR)/make.err \
+	   && cmp -s $(EXCERPT_DIR)/make.txt $(EXCERPT_CASES)/make.excerpt; then \
+	  echo "excerpt-bad-inputs: make.log passes, $$(sed 's/^excerpt: //' $(EXCERPT_DIR)/make.err)"; \
+	else \
+	  echo "excerpt-bad-inputs: make.log does not give make.excerpt: $$(cat $(EXCERPT_DIR)/make.err)"; \
+	  failed=$$((failed + 1)); \
+	fi; \
+	for log in empty.log commands.log missing.log; do \
+	  if python3 scripts/excerpt.py $(EXCERPT_CASES)/$$log --out $(EXCERPT_DIR)/$$log.txt 2> $(EXCERPT_DIR)/$$log.err; then \
+	    echo "excerpt-bad-inputs: $$log passes, but must fail"; failed=$$((failed + 1)); \
+	  elif [ -e $(EXCERPT_DIR)/$$log.txt ]; then \
+	    echo "excerpt-bad-inputs: $$log fails, but wrote an excerpt"; failed=$$((failed + 1)); \
+	  else \
+	    echo "excerpt-bad-inputs: $$log fails, as it must: $$(sed 's/^excerpt: //' $(EXCERPT_DIR)/$$log.err)"; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
