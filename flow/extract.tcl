@@ -1,12 +1,6 @@
 # EXTRACTION OF THE ROUTED BLOCK
-# OpenROAD's extractor with the platform's rules and via resistances, the
-# extractor, rules and cut values that sign-off uses, on the routed DEF. The
-# routing tool's own extraction read the clock trunk nets, which run at
-# double spacing, 5 to 12% lighter than sign-off's, and the hold of the
-# derivative's in_data port registers then read up to 4.7 ps more than
-# sign-off (runs/043). The report after routing reads this file instead
-# (FLOW_SPEF). The technology LEF's cut layers carry no resistance of use,
-# so each takes the value of the platform's setRC.tcl (kilohms there).
+# The technology LEF's cut layers carry no usable resistance, so each takes
+# the value of the platform's setRC.tcl (kilohms there).
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
 }

@@ -1,27 +1,7 @@
 # SCAN ORDER BY THE CLOCK TREE
-# Sourced after the clock tree is built, before timing repair
-# (SCAN_TREE_ORDER). A scan hop has no logic between its flops, so its hold
-# slack is the launch flop's clock-to-output less the capture flop's hold
-# time, the hold uncertainty, the capture clock's lateness and the on-chip
-# variation on the clock paths below the point where the two clocks part.
-# Between two flops on one leaf buffer that last part is nearly nothing;
-# between leaves it is the derate on every buffer below their common
-# ancestor, and such hops took all of release 3.1's scan hold buffers
-# (doc/plan.rst, "Scan order by the clock tree").
-#
-# The chains are therefore stitched again here, by leaves. The core_clk
-# flops are grouped by their leaf buffer, and whole leaves go to the 15
-# core chains: sorted by height and cut into bands of even flop counts,
-# each band to the chain whose pins' mean height is next, as at placement.
-# Each chain starts at its unit nearest scan_in and ends at the one nearest
-# scan_out, or, where that lies beyond 150 um, at the nearest unit of its
-# domain that another chain holds. In between it takes its leaves in a
-# serpentine of their centres and a leaf's units one after another, each
-# the nearest to the last, so that only the hops from one leaf to the next
-# part below a leaf buffer. The dec_clk chain is ordered the same way. A
-# flop and the flop whose D its output feeds straight (a synchronizer's two
-# stages, among others) stay together as one unit, so that no chain ends on
-# a first stage and no chain crosses domains.
+# The chains are stitched again after the tree, by leaf buffer. A hop between
+# two leaves carries the derate of every buffer below their common ancestor,
+# and such hops took all of release 3.1's scan hold buffers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -1,17 +1,4 @@
-# HOLD REPAIR: TRACE AND CORRELATION
-# hold-trace classifies each hold buffer of the routed block by the endpoint
-# that it protects, with the endpoints' slack before repair and the clock
-# arrivals of each scan hop (scripts/hold_trace.tcl, then hold_trace.py).
-# hold-correlation sets the flow's hold estimates at the fast corner beside
-# sign-off's, endpoint by endpoint: the global-route estimate on which the
-# last repair ran, the routing tool's own extraction of the routed block,
-# and the report after routing, which reads the DEF's extraction by
-# sign-off's extractor (scripts/hold_estimate.tcl, then
-# hold_correlation.py). It reads the
-# timing facts of a whole sign-off run (HOLD_SIGNOFF). HOLD_PARASITICS
-# names the wire values of the build's estimates, where it sets its own.
-# hold-table gives the trace's table for the frozen block, the grade and
-# the derivative side by side, from their routed builds.
+# HOLD TRACE AND CORRELATION
 HOLD_DIR        = $(FLOW_BUILD)/hold
 HOLD_PARASITICS ?=
 HOLD_SIGNOFF    ?= build/signoff/$(TOP)

@@ -1,21 +1,5 @@
 #!/usr/bin/env python3
-"""The flow's hold estimate against sign-off's, endpoint by endpoint.
-
-    python3 scripts/hold_correlation.py --signoff build/.../timing/func/FF/sta.tsv \
-        --name 'GRT estimate' ESTIMATE.txt [--name ... FILE ...] [--binding 20]
-
-ESTIMATE.txt is report_checks' end format (scripts/hold_estimate.tcl, or the
-trace's ends_after.txt); the sign-off file is the fact table that its timing
-step writes, whose 'slack min hold' rows give each endpoint's hold slack at
-the corner. For each estimate and each class of endpoint the table gives the
-count and the estimate less sign-off (ps): mean, least and most. A positive
-difference is an optimistic estimate, which the repair margin must cover.
-The next blocks keep the endpoints that the estimate puts under each
---binding value (10 and 20 ps unless given), where the repair margin binds. Classes: the in_data port registers'
-D pins, other input-port registers, scan SI pins, other register D pins,
-macro pins and output ports. An endpoint of one file that the other lacks,
-or a line that does not parse, is an error.
-"""
+"""The flow's hold estimate against sign-off's, endpoint by endpoint."""
 import argparse
 import re
 import statistics

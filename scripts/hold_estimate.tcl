@@ -1,14 +1,6 @@
-# HOLD ESTIMATE OF A SAVED STAGE
-# Times a saved stage as the flow's repair does: both corners loaded, the
-# stage's own estimate (ESTIMATE = placement or global_routing) with the
-# wire values that the stage uses (LAYER_PARASITICS_FILE where the build
-# sets one, else the platform's setRC.tcl), and the SDC read behind the
-# tree; or, with ESTIMATE = spef, the flow's own extraction of a routed
-# stage (ESTIMATE_SPEF) at both corners. Writes every endpoint's hold
-# slack at the fast corner to ESTIMATE_OUT in report_checks' end format,
-# for scripts/hold_correlation.py to set beside sign-off's slack.
-# ESTIMATE_CORNERS = fast loads the fast corner alone, as sign-off and the
-# report after routing time it.
+# HOLD ESTIMATE
+# Both corners are loaded, as in the flow's repair, unless ESTIMATE_CORNERS
+# is fast, which times the fast corner alone as sign-off does.
 set both [expr {![info exists ::env(ESTIMATE_CORNERS)] || $::env(ESTIMATE_CORNERS) ne "fast"}]
 if {$both} {
   define_corners slow fast

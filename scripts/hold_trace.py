@@ -1,20 +1,5 @@
 #!/usr/bin/env python3
-"""Table of hold buffers by the endpoint that each protects.
-
-Reads the files that scripts/hold_trace.tcl writes for one build and prints
-one table: the hold buffers by class, the hold buffers per scan flop, the
-endpoints' hold slack before repair, and for scan hops the clock arrival
-difference between capture and launch flop that made them fail.
-
-    python3 scripts/hold_trace.py --name grade TRACE_DIR [--name n20 DIR ...]
-
-Classes: 'scan' is a hop into a flop's SI pin (from the flop before it, or
-from scan_in at the chain's start), 'port' a register's D fed from an input
-port, 'register' any other register's D pin,
-'sram' an SRAM input pin, and 'other' the rest (the scan-enable tree, clock
-gate enables, output ports) and buffers whose endpoints fall in several
-classes. Every line of every file must parse; anything else is an error.
-"""
+"""Table of hold buffers by the endpoint that each protects."""
 import argparse
 import collections
 import csv

@@ -1,17 +1,6 @@
 # HOLD BUFFER TRACE
-# Reads a saved stage at the fast corner alone and writes, to TRACE_OUT:
-#   buffers.tsv   each hold buffer, the endpoint pin that it protects and the
-#                 endpoint's class, found by following its output through
-#                 further hold buffers and through logic to the first timing
-#                 endpoints
-#   hops.tsv      each scan hop into a flop's SI pin: launch and capture flop,
-#                 the hold buffers on the hop, both clock arrivals and leaves
-#   ends_after.txt   hold slack of every endpoint as built
-#   ends_before.txt  the same with every hold buffer removed, the slack
-#                 that repair started from on this placement
-# scripts/hold_trace.py turns them into the run record's table. The stage is
-# timed with the flow's own placement estimate, so that before and after
-# count alike; sign-off's figures come from its own run.
+# The stage is timed with the placement estimate even when it is routed, so
+# that the slack before and after repair counts alike.
 foreach lib $::env(LAYOUT_FAST_LIBS) {
   read_liberty $lib
 }
