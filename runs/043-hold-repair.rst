@@ -99,128 +99,9 @@ estimate charged that wire 0.19 fF/um where the extraction found about
 0.11. ``make n20-hold-correlation`` sets every endpoint's slack at FF by an
 estimate beside sign-off's (``scripts/hold_estimate.tcl`` and
 ``hold_correlation.py``; the estimate less sign-off in ps, positive where the
-estimate is optimistic). On release 3.1's derivative::
-
-    report after routing (placement estimate): estimate less sign-off, every endpoint (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers        38    +3.34    +0.45    +8.89
-    scan SI                    11722    +0.27    -9.73   +73.51
-    register D                 11663    +0.34   -18.98   +38.97
-    macro pins                  1724   +25.80   -17.01  +163.89
-    output ports                  81    -1.85   -20.27   +12.76
-    other                        122    +1.06    -6.79   +12.94
-    ======================== ======= ======== ======== ========
-
-    report after routing (placement estimate): estimate less sign-off, endpoints under 10 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    ======================== ======= ======== ======== ========
-
-    report after routing (placement estimate): estimate less sign-off, endpoints under 20 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    scan SI                     5699    +0.11    -5.44    +5.07
-    register D                   150    +0.43    -2.36    +3.22
-    macro pins                    17    -4.65   -10.20    -1.16
-    ======================== ======= ======== ======== ========
-
-    routing tool extraction: estimate less sign-off, every endpoint (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers        38    +0.45    -0.20    +1.16
-    scan SI                    11722    +0.45    -2.08    +6.30
-    register D                 11663    +0.00   -15.22   +10.43
-    macro pins                  1724    +7.28    -1.65   +16.70
-    output ports                  81    -8.17   -21.34    -4.59
-    other                        122    +2.49    -6.27    +6.34
-    ======================== ======= ======== ======== ========
-
-    routing tool extraction: estimate less sign-off, endpoints under 10 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    scan SI                       23    +0.14    -0.36    +0.73
-    ======================== ======= ======== ======== ========
-
-    routing tool extraction: estimate less sign-off, endpoints under 20 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers         1    -0.20    -0.20    -0.20
-    scan SI                     5422    +0.32    -1.60    +2.29
-    register D                   158    +0.39    -0.41    +1.94
-    ======================== ======= ======== ======== ========
-
-    global-route estimate: estimate less sign-off, every endpoint (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers        38    -3.51    -6.47    +2.56
-    scan SI                    11722    +0.30    -7.29   +26.38
-    register D                 11663    +0.29   -18.42   +38.47
-    macro pins                  1724    +4.54   -24.33   +92.95
-    output ports                  81    -3.57   -17.49    +1.52
-    other                        122    +3.73    -5.49   +12.66
-    ======================== ======= ======== ======== ========
-
-    global-route estimate: estimate less sign-off, endpoints under 10 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    ======================== ======= ======== ======== ========
-
-    global-route estimate: estimate less sign-off, endpoints under 20 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    scan SI                     5610    +0.09    -5.40    +5.76
-    register D                   160    +0.48    -1.97    +3.63
-    macro pins                     1    -1.72    -1.72    -1.72
-    ======================== ======= ======== ======== ========
-
-    global-route estimate with the extraction rules: estimate less sign-off, every endpoint (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers        38    +1.24    -0.17    +3.66
-    scan SI                    11722    +0.32    -9.52   +11.38
-    register D                 11663    -0.05   -17.09   +15.01
-    macro pins                  1724    +9.77   -26.35   +35.61
-    output ports                  81    -4.32   -20.90    +1.02
-    other                        122    +1.14    -6.50    +9.61
-    ======================== ======= ======== ======== ========
-
-    global-route estimate with the extraction rules: estimate less sign-off, endpoints under 10 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    scan SI                       17    -0.34    -2.99    +1.80
-    ======================== ======= ======== ======== ========
-
-    global-route estimate with the extraction rules: estimate less sign-off, endpoints under 20 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    scan SI                     5650    +0.17    -4.65    +4.48
-    register D                   166    +0.34    -1.12    +2.53
-    ======================== ======= ======== ======== ========
+estimate is optimistic). The tables of every estimate, on release 3.1's
+derivative and on both released builds, are in
+``runs/signoff/043-hold-correlation.txt``.
 
 On release 3.1's derivative the routing tool's own extraction agreed with
 sign-off on the port registers within -0.2 to +1.2 ps, but on the released
@@ -256,22 +137,22 @@ tree is the flow's estimate, and the sign-off figures come from partial
 runs (``--only slack,placement,power,routing``, each with its own
 ``--out``).
 
-=====  ===========================================  ============  ==============  ====================  =========  ============
+=====  ===========================================  ============  ==============  ======================  =========  ============
 Trial  Change                                       Hold buffers  Setup at start  Setup, hold (sign-off)  Power, TT  Placed cells
-=====  ===========================================  ============  ==============  ====================  =========  ============
-3.1    release 3.1, grade                           3,913         +10.9 ps        +48.4, +5.7 ps        132.76 mW  52,152
+=====  ===========================================  ============  ==============  ======================  =========  ============
+3.1    release 3.1, grade                           3,913         +10.9 ps        +48.4, +5.7 ps          132.76 mW  52,152
 g1     rules; chains ordered by leaf in each band   826           -166.0 ps
-g2     whole leaves to chains, tree-distance order  801           -252.2 ps       +23.4, +8.1 ps        132.06 mW  48,340
-g3     leaves in a serpentine                       950           -16.8 ps        +31.2, +9.1 ps        132.13 mW  48,467
-g4     40 ps setup margin at global route           954           -16.8 ps        +71.7, +8.5 ps        132.31 mW  48,503
-g6     chain ends by their last flop, 150 um reach  909           -16.8 ps        +66.7, +8.1 ps        132.35 mW  48,405
-3.1    release 3.1, derivative                      5,751         +28.3 ps        +51.3, +7.3 ps        139.01 mW  62,056
+g2     whole leaves to chains, tree-distance order  801           -252.2 ps       +23.4, +8.1 ps          132.06 mW  48,340
+g3     leaves in a serpentine                       950           -16.8 ps        +31.2, +9.1 ps          132.13 mW  48,467
+g4     40 ps setup margin at global route           954           -16.8 ps        +71.7, +8.5 ps          132.31 mW  48,503
+g6     chain ends by their last flop, 150 um reach  909           -16.8 ps        +66.7, +8.1 ps          132.35 mW  48,405
+3.1    release 3.1, derivative                      5,751         +28.3 ps        +51.3, +7.3 ps          139.01 mW  62,056
 n1     rules; leaf order in each band; margin 10    1,533         -1.5 ps
 n2     whole leaves, tree-distance order; margin 5  1,120         -131.9 ps
-n3     leaves in a serpentine                       1,520         +21.2 ps        +42.6, +8.9 ps        138.62 mW  57,019
-n4     40 ps setup margin at global route           1,525         +21.2 ps        +76.9, +8.6 ps        138.70 mW  56,986
-n6     chain ends by their last flop, 150 um reach  1,442         -30.8 ps        +98.3, +6.5 ps        138.70 mW  56,792
-=====  ===========================================  ============  ==============  ====================  =========  ============
+n3     leaves in a serpentine                       1,520         +21.2 ps        +42.6, +8.9 ps          138.62 mW  57,019
+n4     40 ps setup margin at global route           1,525         +21.2 ps        +76.9, +8.6 ps          138.70 mW  56,986
+n6     chain ends by their last flop, 150 um reach  1,442         -30.8 ps        +98.3, +6.5 ps          138.70 mW  56,792
+=====  ===========================================  ============  ==============  ======================  =========  ============
 
 - Trials 1: the chains kept their flops and were ordered by leaf inside
   each band, the next leaf by its distance in the tree. Scan buffers fell
@@ -357,203 +238,13 @@ which still run between leaves, and the rest on the hops from ``scan_in``
 to each chain's first flop, whose port budget counts from the registers'
 mean clock.
 
-Correlation at FF on the released builds (``make grade-hold-correlation``
-and ``make n20-hold-correlation``; the routing tool's extraction is the
-flow's own, the report after routing reads sign-off's extractor with each
-corner alone). Grade::
-
-    global-route estimate: estimate less sign-off, every endpoint (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers        38    -1.47    -3.41    +0.21
-    scan SI                     9802    +0.38    -8.78   +13.37
-    register D                  9742    -0.44   -16.46   +13.82
-    macro pins                  1428   +14.32   -40.30   +57.21
-    output ports                  81    -8.54   -19.57    -5.58
-    other                         98    +1.63    -4.35    +7.45
-    ======================== ======= ======== ======== ========
-
-    global-route estimate: estimate less sign-off, endpoints under 10 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    scan SI                        5    -0.06    -0.75    +0.99
-    ======================== ======= ======== ======== ========
-
-    global-route estimate: estimate less sign-off, endpoints under 20 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers        18    -1.54    -3.41    +0.21
-    scan SI                     5240    +0.27    -4.30    +6.02
-    register D                   227    +0.36    -2.79    +4.34
-    macro pins                     6    -4.17    -4.67    -3.68
-    ======================== ======= ======== ======== ========
-
-    routing tool extraction: estimate less sign-off, every endpoint (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers        38    +0.08    -0.75    +0.69
-    scan SI                     9802    +0.49    -3.26    +4.92
-    register D                  9742    -0.30   -12.73    +9.68
-    macro pins                  1428    -1.41   -13.14    +4.97
-    output ports                  81    -8.33   -16.65    -4.77
-    other                         98    +2.40    -5.35    +5.66
-    ======================== ======= ======== ======== ========
-
-    routing tool extraction: estimate less sign-off, endpoints under 10 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    scan SI                       10    +0.18    -0.44    +0.69
-    ======================== ======= ======== ======== ========
-
-    routing tool extraction: estimate less sign-off, endpoints under 20 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers         7    -0.09    -0.75    +0.68
-    scan SI                     5056    +0.40    -1.40    +2.55
-    register D                   224    +0.46    -2.23    +3.08
-    macro pins                    70    -1.11    -3.51    +0.58
-    ======================== ======= ======== ======== ========
-
-    report after routing: estimate less sign-off, every endpoint (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers        38    -0.21    -0.24    -0.20
-    scan SI                     9802    +0.00    -0.46    +0.13
-    register D                  9742    -1.35   -13.66    +0.14
-    macro pins                  1428    -0.13   -12.27    +0.09
-    output ports                  81    -8.75   -15.54    -7.15
-    other                         98    -0.21    -7.80    +0.10
-    ======================== ======= ======== ======== ========
-
-    report after routing: estimate less sign-off, endpoints under 10 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    scan SI                       12    +0.01    -0.01    +0.02
-    ======================== ======= ======== ======== ========
-
-    report after routing: estimate less sign-off, endpoints under 20 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers        12    -0.21    -0.24    -0.20
-    scan SI                     5487    +0.00    -0.46    +0.07
-    register D                   258    -0.04    -3.57    +0.06
-    macro pins                    54    -0.04    -0.14    +0.02
-    ======================== ======= ======== ======== ========
-
-Derivative::
-
-    global-route estimate: estimate less sign-off, every endpoint (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers        38    +1.87    -4.40    +4.75
-    scan SI                    11722    +0.46    -9.08   +10.90
-    register D                 11663    +0.10   -17.64   +22.23
-    macro pins                  1724   +10.07   -40.83   +62.98
-    output ports                  81    -2.81   -16.13    +2.08
-    other                        122    +1.59   -10.66   +12.04
-    ======================== ======= ======== ======== ========
-
-    global-route estimate: estimate less sign-off, endpoints under 10 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    scan SI                       13    -0.20    -2.93    +1.00
-    ======================== ======= ======== ======== ========
-
-    global-route estimate: estimate less sign-off, endpoints under 20 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    scan SI                     5254    +0.32    -2.94    +3.98
-    register D                   149    +0.28    -1.75    +1.78
-    macro pins                    10    +5.82    +4.43    +7.13
-    ======================== ======= ======== ======== ========
-
-    routing tool extraction: estimate less sign-off, every endpoint (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers        38    +2.70    -0.13    +4.67
-    scan SI                    11722    +0.58    -2.37    +7.47
-    register D                 11663    +0.16   -17.45   +16.99
-    macro pins                  1724    +8.79    -0.20   +17.55
-    output ports                  81    -3.55   -18.77    +1.39
-    other                        122    +3.16    -3.53    +9.25
-    ======================== ======= ======== ======== ========
-
-    routing tool extraction: estimate less sign-off, endpoints under 10 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    scan SI                       14    +0.09    -0.51    +0.59
-    ======================== ======= ======== ======== ========
-
-    routing tool extraction: estimate less sign-off, endpoints under 20 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    scan SI                     5106    +0.44    -2.26    +4.04
-    register D                   138    +0.37    -1.62    +1.60
-    macro pins                     9    +8.06    +6.47   +12.12
-    ======================== ======= ======== ======== ========
-
-    report after routing: estimate less sign-off, every endpoint (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers        38    +0.04    +0.01    +0.09
-    scan SI                    11722    +0.00    -0.39    +0.19
-    register D                 11663    -1.11   -17.25    +0.19
-    macro pins                  1724    -0.06    -8.75    +0.16
-    output ports                  81    -4.53   -17.49    +0.39
-    other                        122    -0.08    -5.98    +0.13
-    ======================== ======= ======== ======== ========
-
-    report after routing: estimate less sign-off, endpoints under 10 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    scan SI                       17    +0.00    -0.02    +0.02
-    macro pins                     5    -0.02    -0.05    +0.02
-    ======================== ======= ======== ======== ========
-
-    report after routing: estimate less sign-off, endpoints under 20 ps (ps)
-
-    ======================== ======= ======== ======== ========
-    Class                      Count     Mean    Least     Most
-    ======================== ======= ======== ======== ========
-    in_data port registers        12    +0.02    +0.02    +0.02
-    scan SI                     5665    +0.00    -0.39    +0.15
-    register D                   169    -0.04    -6.67    +0.07
-    macro pins                   199    -0.15    -8.75    +0.11
-    ======================== ======= ======== ======== ========
+On the released builds at FF (``make grade-hold-correlation`` and ``make
+n20-hold-correlation``), the report after routing, which reads sign-off's
+extractor with each corner alone, agrees with sign-off on the ``in_data``
+port registers within 0.24 ps in the grade and 0.09 ps in the derivative.
+The routing tool's own extraction reads them up to 4.67 ps high in the
+derivative, and the global-route estimate, on which the last repair runs, is
+optimistic by at most 1.0 ps on the endpoints that it puts under 10 ps.
 
 Before and after
 ----------------
