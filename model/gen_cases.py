@@ -169,9 +169,12 @@ class Script:
         self.lags = {}
         self.groups = []
         self.late = {}
+        self.short = {}
+        self.missing = []
         self.marks = None
         self.window = 0
         self.latency_carrier = None
+        self.latency_ordinal = 0
         self.signal = {}
         self.description = ""
         self.generator = "model/gen_cases.py"
@@ -231,10 +234,28 @@ class Script:
 
     # ROUNDS
     def shuffled_order(self):
+        if self.bank_round in self.short:
+            return self.short_order(self.short[self.bank_round])
         closing = list(self.late.get(self.bank_round, ()))
         order = [c for c in range(CARRIERS) for _ in range(1 if c in closing else 2)]
         self.rng.shuffle(order)
         return order + closing
+
+    # A round in which each carrier of beats sends that many beats (0 or 1).
+    # Third beats of other carriers, at random slots, keep it at 2N counted
+    # beats. A configuration word could land on a dropped third beat, so
+    # none may be queued.
+    def short_order(self, beats):
+        if self.pending:
+            raise ValueError("%s: configuration queued in round %d with a missing beat" % (self.name, self.bank_round))
+        order = [c for c in range(CARRIERS) for _ in range(beats.get(c, 2))]
+        self.rng.shuffle(order)
+        donors = [c for c in range(CARRIERS) if c not in beats]
+        for carrier in sorted(beats):
+            for _ in range(2 - beats[carrier]):
+                order.insert(self.rng.randrange(len(order) + 1), self.rng.choice(donors))
+        self.missing.append((self.cycle(), self.bank_round, dict(beats)))
+        return order
 
     def place_config(self, order):
         placed = {}
@@ -330,6 +351,27 @@ class Script:
 
     def dropped(self, words):
         return {ROUND_BEATS - 2 + i: value for i, value in enumerate(words)}
+
+
+# MISSING BEATS
+# Rounds, in the timeline of a burst, in which its carrier misses its second
+# beat by the script's own record of its short rounds.
+def timeline_at(bank, cycle):
+    started = [timeline for timeline, start in bank.timeline_starts.items() if start <= cycle]
+    return max(started) if started else None
+
+
+def missing_rounds(script, bank, carrier, timeline):
+    return sorted(bank_round for cycle, bank_round, beats in script.missing
+                  if beats.get(carrier, 2) < 2 and timeline_at(bank, cycle) == timeline)
+
+
+# A burst with a missing word of its carrier from the round before its start
+# to the round after its end may end early, and is then checked exactly with
+# its shorter record count.
+def ended_early(script, bank, burst):
+    return any(burst.r0 - 1 <= r <= burst.r0 + burst.length + 1
+               for r in missing_rounds(script, bank, burst.carrier, burst.timeline))
 
 
 # RUNS
@@ -1054,6 +1096,293 @@ def verify_params_mid_burst(script, bank):
     return lines
 
 
+# RELEASE 3.3: MISSING SECOND BEATS
+# Each run makes carriers miss their second beat (or both beats) in chosen
+# rounds with Script.short. Its check counts each burst's records from the
+# specification, apart from burst_records(), and names the kinds of round
+# that its missing beats fall in.
+MISSING_KINDS = ("outside", "before start, used", "before start, unused", "preamble", "preamble end",
+                 "later estimate", "payload", "twice in one burst", "after end, unused",
+                 "next burst at r0 + B", "latency on the next burst")
+MISSING_HELD = {}
+
+
+# For each symbol of a burst, its estimate and the rounds whose words hold
+# samples n - 1 to n + 2, up to the first symbol whose estimate is missing,
+# which comes with no rounds.
+def symbol_rounds(burst, missing):
+    position = None
+    previous = None
+    for k in range(burst.length):
+        j = 0 if k < burst.preamble - 1 else (k - burst.preamble + 1) // 128
+        if burst.r0 + burst.preamble - 1 + 128 * j in missing:
+            yield k, j, None
+            return
+        if j not in burst.estimates:
+            raise ValueError("carrier %d burst %d: estimate %d never formed, the stream ends too soon"
+                             % (burst.carrier, burst.number, j))
+        tau = burst.estimates[j]
+        if position is None:
+            position = 4096 * burst.r0 + tau
+        else:
+            position += 4096 + ((tau - previous + 2048) & 4095) - 2048
+        previous = tau
+        n = position >> 10
+        yield k, j, set((n + offset) >> 2 for offset in (-1, 0, 1, 2))
+
+
+def spec_count(burst, missing):
+    for k, _, rounds in symbol_rounds(burst, missing):
+        if rounds is None or rounds & missing:
+            return k
+    return burst.length
+
+
+def verify_missing_beat(script, bank):
+    lines = []
+    held = set()
+    groups = set()
+    counts = {}
+
+    # RECORD COUNTS
+    for burst in bank.bursts:
+        missing = set(missing_rounds(script, bank, burst.carrier, burst.timeline))
+        for j in range((burst.length - burst.preamble) // 128 + 1):
+            lost = burst.r0 + burst.preamble - 1 + 128 * j in missing
+            if lost == (j in burst.estimates):
+                raise ValueError("%s: carrier %d burst %d: estimate %d %s" % (
+                    script.name, burst.carrier, burst.number, j, "formed without its beat" if lost else "missing"))
+        count = spec_count(burst, missing)
+        counts[id(burst)] = count
+        if len(burst.records) != count:
+            raise ValueError("%s: carrier %d burst %d (r0 %d, P %d, B %d): the model sends %d records, the "
+                             "specification %d" % (script.name, burst.carrier, burst.number, burst.r0,
+                                                   burst.preamble, burst.length, len(burst.records), count))
+        near = sorted(r for r in missing if burst.r0 - 1 <= r <= burst.r0 + burst.length + 1)
+        if near:
+            lines.append("  carrier %2d burst %d, r0 %3d P %2d B %3d, tau_0 %4d: missing words %s, %3d records"
+                         % (burst.carrier, burst.number, burst.r0, burst.preamble, burst.length,
+                            burst.estimates.get(0, -1), ", ".join(str(r) for r in near), count))
+        if len([r for r in near if burst.r0 <= r < burst.r0 + burst.length]) >= 2:
+            held.add("twice in one burst")
+
+    # KINDS OF ROUND
+    for cycle, r, beats in script.missing:
+        timeline = timeline_at(bank, cycle)
+        for carrier in sorted(c for c in beats if beats[c] < 2):
+            missing = set(missing_rounds(script, bank, carrier, timeline))
+            own = [b for b in bank.bursts if b.carrier == carrier and b.timeline == timeline]
+            kinds = set()
+            for index, burst in enumerate(own):
+                uses = {k: rounds for k, _, rounds in symbol_rounds(burst, missing) if rounds is not None}
+                estimate_round = burst.r0 + burst.preamble - 1
+                last = burst.r0 + burst.length - 1
+                if r == burst.r0 - 1:
+                    kinds.add("before start, used" if r in uses.get(0, ()) else "before start, unused")
+                elif burst.r0 <= r < estimate_round:
+                    kinds.add("preamble")
+                elif r == estimate_round:
+                    kinds.add("preamble end")
+                    if index + 1 == len(own):
+                        raise ValueError("%s: carrier %d has no burst after the one whose estimate 0 is missing"
+                                         % (script.name, carrier))
+                elif estimate_round < r <= last:
+                    kinds.add("later estimate" if (r - estimate_round) % 128 == 0 else "payload")
+                elif r == last + 1 and counts[id(burst)] == burst.length:
+                    if any(r in rounds for rounds in uses.values()):
+                        raise ValueError("%s: carrier %d: a full burst uses missing word %d" % (script.name, carrier, r))
+                    kinds.add("after end, unused")
+                elif r == last + 1:
+                    kinds.add("after end, used")
+            if not kinds:
+                kinds.add("outside")
+            else:
+                groups.add(carrier // 4)
+            held |= kinds
+            lines.append("  round %3d, carrier %2d (group %d), %d beats: %s"
+                         % (r, carrier, carrier // 4, beats[carrier], ", ".join(sorted(kinds))))
+
+    # NEXT BURSTS
+    for burst in bank.bursts:
+        if counts[id(burst)] == burst.length:
+            continue
+        after = [b for b in bank.bursts if b.carrier == burst.carrier and b.timeline == burst.timeline
+                 and b.r0 == burst.r0 + burst.length]
+        if after and counts[id(after[0])] == after[0].length:
+            held.add("next burst at r0 + B")
+    if script.latency_carrier is not None:
+        own = [b for b in bank.bursts if b.carrier == script.latency_carrier]
+        probe = own[script.latency_ordinal]
+        ended = own[script.latency_ordinal - 1] if script.latency_ordinal else None
+        end_round = probe.r0 + probe.preamble - 1
+        others = [b for b in bank.bursts if b is not probe and b.r0 - 1 <= end_round <= b.r0 + b.length]
+        if others:
+            raise ValueError("%s: another burst is active at the probe's last preamble round" % script.name)
+        if ended is not None and counts[id(ended)] < ended.length and ended.r0 + ended.length == probe.r0:
+            held.add("latency on the next burst")
+        lines.append("  latency probe on carrier %d burst %d, r0 %d, after a burst of %d of %d records"
+                     % (probe.carrier, probe.number, probe.r0, len(ended.records) if ended else 0,
+                        ended.length if ended else 0))
+
+    wanted = set(getattr(script, "missing_kinds", ()))
+    if wanted - held:
+        raise ValueError("%s: no missing beat %s" % (script.name, ", ".join(sorted(wanted - held))))
+    MISSING_HELD[script.name] = (held, groups)
+    lines.append("  kinds: %s; read groups %s" % (", ".join(sorted(held)), " ".join(str(g) for g in sorted(groups))))
+    return lines
+
+
+# The runs of one carrier count together must hold every kind of round and
+# reach every read group.
+def check_missing_cover(names):
+    held = set()
+    groups = set()
+    for name in names:
+        kinds, reached = MISSING_HELD[name]
+        held |= kinds
+        groups |= reached
+    lacking = [kind for kind in MISSING_KINDS if kind not in held]
+    unreached = [g for g in range((CARRIERS + 3) // 4) if g not in groups]
+    if lacking or unreached:
+        raise ValueError("missing beats: no run holds %s, read groups %s unreached"
+                         % (", ".join(lacking) or "nothing", unreached))
+    return "missing beats at %d carriers: every kind of round held, read groups 0 to %d reached" % (
+        CARRIERS, (CARRIERS + 3) // 4 - 1)
+
+
+# Ten carriers, one a kind of round, spread over the read groups from the
+# highest one down, with light traffic so that each burst leaves on time.
+def run_missing_beat(s):
+    s.description = ("second beats missing outside bursts, in the round before a start (used and unused), in a "
+                     "preamble, at the end of a preamble, at a later estimate, in the payload, twice in one burst "
+                     "and after the end (used and unused), one kind a carrier")
+    s.generator = "model/gen_cases.py on the model of eco/fix1.patch"
+    s.verify = verify_missing_beat
+    s.missing_kinds = ("outside", "before start, used", "before start, unused", "preamble", "preamble end",
+                       "later estimate", "payload", "twice in one burst", "after end, unused",
+                       "next burst at r0 + B")
+    first = 4 * ((CARRIERS - 1) // 4)
+    c = [(first + 7 * i) % CARRIERS for i in range(10)]
+    plan = [(4, c[0], 16, 64), (100, c[0], 16, 64),
+            (40, c[1], 16, 64),
+            (40, c[2], 24, 64),
+            (10, c[3], 32, 64),
+            (10, c[4], 16, 64), (74, c[4], 16, 64),
+            (4, c[5], 8, 150),
+            (12, c[6], 16, 80), (92, c[6], 16, 64),
+            (14, c[7], 24, 96),
+            (6, c[8], 16, 64), (100, c[8], 16, 64),
+            (8, c[9], 16, 64)]
+    plan = sort_plan(plan)
+    s.signal[(c[1], 0)] = {"delta": 0.1}
+    s.signal[(c[2], 0)] = {"delta": 0.6}
+    s.signal[(c[5], 0)] = {"delta": 0.3}
+    s.signal[(c[8], 0)] = {"delta": 0.2}
+    s.signal[(c[9], 0)] = {"delta": 0.7}
+    s.start()
+    s.align(2048)
+    s.config([params_word(4, 12)] + uw_words(0x5B38E1C6))
+    s.config(plan_table(plan) + [commit_word(len(plan))])
+    s.flush_config()
+    s.align(2048)
+    s.short = {90: {c[0]: 0}, 39: {c[1]: 1, c[2]: 0}, 20: {c[3]: 1}, 25: {c[4]: 1}, 139: {c[5]: 1},
+               52: {c[6]: 1}, 54: {c[7]: 1}, 84: {c[7]: 0}, 70: {c[8]: 1}, 72: {c[9]: 1}}
+    s.until(100 + 64 + 4)
+
+
+# Every carrier busy, and out_ready low for 24 rounds from round 56, so the
+# FIFO fills and every burst lags several rounds behind its words when the
+# beats go missing in rounds 66 to 79.
+def run_missing_beat_traffic(s):
+    s.description = ("second beats missing in mid-traffic on eight carriers while out_ready is low for 24 rounds "
+                     "and every burst waits behind a full FIFO")
+    s.generator = "model/gen_cases.py on the model of eco/fix1.patch"
+    s.verify = verify_missing_beat
+    s.missing_kinds = ("outside", "before start, used", "before start, unused", "preamble", "preamble end",
+                       "payload", "twice in one burst", "after end, unused", "next burst at r0 + B")
+    s.lag_rounds = 30
+    s.gap_rate = 0.02
+    first = 4 * ((CARRIERS - 1) // 4)
+    k = [(first + 1 + 3 * i) % CARRIERS for i in range(8)]
+    plan = [(50, k[0], 24, 64), (114, k[0], 16, 64),
+            (20, k[1], 16, 80), (100, k[1], 24, 64),
+            (12, k[2], 16, 64), (96, k[2], 16, 64),
+            (6, k[3], 32, 66), (76, k[3], 16, 64),
+            (64, k[4], 32, 64), (128, k[4], 16, 64),
+            (8, k[5], 16, 64), (78, k[5], 16, 70),
+            (40, k[6], 8, 100), (140, k[6], 16, 64),
+            (4, k[7], 16, 64), (90, k[7], 16, 64)]
+    rng = random.Random(43)
+    for carrier in range(CARRIERS):
+        if carrier in k:
+            continue
+        start = 2 + rng.randint(0, 12)
+        while start < 150:
+            length = rng.randint(64, 80)
+            plan.append((start, carrier, rng.choice((8, 16, 24, 32)), length))
+            start += length + rng.randint(0, 4)
+    plan = sort_plan(plan)
+    s.signal[(k[2], 0)] = {"delta": 0.15}
+    s.signal[(k[3], 1)] = {"delta": 0.1}
+    s.signal[(k[5], 1)] = {"delta": 0.6}
+    s.start()
+    s.align(2048)
+    s.config([params_word(3, 13)] + uw_words(0x1D7C4A93))
+    s.config(plan_table(plan) + [commit_word(len(plan))])
+    s.flush_config()
+    s.align(2048)
+    s.short = {73: {k[0]: 1}, 75: {k[1]: 1, k[3]: 1}, 76: {k[2]: 1}, 70: {k[4]: 0}, 77: {k[5]: 1},
+               66: {k[6]: 1}, 79: {k[6]: 0}, 78: {k[7]: 1}}
+    s.until(56)
+    s.dec_hold(int(24 * ROUND_BEATS * 0.947 / 1.333), 1, 0, anchor=s.cycle())
+    s.dec_hold(1, 1, 1)
+    s.until(max(s0 + b for s0, _, _, b in plan) + 4)
+
+
+# The known case: estimate 0 missing, and the carrier's next burst at
+# r0 + B with the latency probe, nothing else running.
+def run_missing_beat_latency(s):
+    s.description = ("second beat missing in the last preamble round of a burst, then the carrier's next burst "
+                     "at once, alone, for the latency")
+    s.generator = "model/gen_cases.py on the model of eco/fix1.patch"
+    s.verify = verify_missing_beat
+    s.missing_kinds = ("preamble end", "next burst at r0 + B", "latency on the next burst")
+    carrier = 4 * ((CARRIERS - 1) // 4) + 2
+    s.start()
+    s.align(2048)
+    s.config([params_word(2, 14)] + uw_words(0xC61E93B5))
+    s.config(plan_table([(8, carrier, 16, 64), (72, carrier, 32, 64)]) + [commit_word(2)])
+    s.flush_config()
+    s.align(2048)
+    s.short = {8 + 15: {carrier: 1}}
+    s.until(72 + 64 + 4)
+    s.latency_carrier = carrier
+    s.latency_ordinal = 1
+    s.signal[(carrier, 1)] = {"delta": 0.45}
+
+
+# A burst ended by a payload round without beats two rounds before its end,
+# and the carrier's next burst at once with the latency probe.
+def run_missing_beat_next(s):
+    s.description = ("both beats missing two rounds before the end of a burst, then the carrier's next burst "
+                     "at once, alone, for the latency")
+    s.generator = "model/gen_cases.py on the model of eco/fix1.patch"
+    s.verify = verify_missing_beat
+    s.missing_kinds = ("payload", "next burst at r0 + B", "latency on the next burst")
+    carrier = 4 * ((CARRIERS - 1) // 4) + 3
+    s.start()
+    s.align(2048)
+    s.config([params_word(3, 12)] + uw_words(0x8A4F27D1))
+    s.config(plan_table([(8, carrier, 16, 64), (72, carrier, 8, 64)]) + [commit_word(2)])
+    s.flush_config()
+    s.align(2048)
+    s.short = {8 + 62: {carrier: 0}}
+    s.until(72 + 64 + 4)
+    s.latency_carrier = carrier
+    s.latency_ordinal = 1
+    s.signal[(carrier, 1)] = {"delta": 0.7}
+
+
 RUNS = [
     ("workload", run_workload, 101),
     ("single_burst", run_single_burst, 102),
@@ -1074,6 +1403,15 @@ RUNS = [
 FIX1_RUNS = [
     ("uw_threshold", run_uw_threshold, 113),
     ("params_mid_burst", run_params_mid_burst, 114),
+]
+
+# Expected records of bursts whose carrier misses a second beat, by release
+# 1.2's model, whose outcome is the rule of release 3.3.
+FIX2_RUNS = [
+    ("missing_beat", run_missing_beat, 119),
+    ("missing_beat_traffic", run_missing_beat_traffic, 120),
+    ("missing_beat_latency", run_missing_beat_latency, 121),
+    ("missing_beat_next", run_missing_beat_next, 122),
 ]
 
 
@@ -1145,9 +1483,16 @@ def classify(script, bank):
         if burst.cut:
             mode = MODE_PREFIX
             reasons.append("ALIGN")
-        if len(burst.records) < burst.length and not (burst.killed or burst.cut):
+        if len(burst.records) < burst.length and not (burst.killed or burst.cut or ended_early(script, bank, burst)):
             mode = MODE_PREFIX
             reasons.append("stream ends")
+
+        # The bench counts an exact burst as done at its last record, which a
+        # burst without records never sends. Such a burst is written as a
+        # prefix of nothing, which admits no record either.
+        if not burst.records and mode == MODE_EXACT and ended_early(script, bank, burst):
+            mode = MODE_PREFIX
+            reasons.append("missing beat, no record")
         exposed = [index + 1 for index, (_, low, high, _) in enumerate(script.groups) if first <= high and last >= low]
         kinds = set(script.groups[index - 1][0] for index in exposed)
         if exposed and mode == MODE_EXACT:
@@ -1205,7 +1550,7 @@ def write_case(directory, script, bank, modes):
     params[4] = 0xFFFFFFFF
     params[5] = 0xFFFFFFFF
     if script.latency_carrier is not None:
-        index = next(i for i, b in enumerate(bank.bursts) if b.carrier == script.latency_carrier)
+        index = [i for i, b in enumerate(bank.bursts) if b.carrier == script.latency_carrier][script.latency_ordinal]
         params[4] = bank.bursts[index].preamble_end_cycle
         params[5] = index
     params[6] = 12000
@@ -1269,7 +1614,7 @@ def generate(name, function, seed, directory, verbose=False):
     modes = classify(script, bank_final)
     check_keys(bank_final, modes)
     for burst, (mode, _, _) in zip(bank_final.bursts, modes):
-        if mode == MODE_EXACT and len(burst.records) != burst.length:
+        if mode == MODE_EXACT and len(burst.records) != burst.length and not ended_early(script, bank_final, burst):
             raise ValueError("%s: exact burst without all records" % name)
     checked = script.verify(script, bank_final) if script.verify else []
     write_case(directory, script, bank_final, modes)
@@ -1292,13 +1637,16 @@ def main():
     arguments = parser.parse_args()
     set_carriers(arguments.carriers)
     selected = arguments.runs or [name for name, _, _ in RUNS]
-    known = [name for name, _, _ in RUNS + FIX1_RUNS]
+    known = [name for name, _, _ in RUNS + FIX1_RUNS + FIX2_RUNS]
     unknown = [name for name in selected if name not in known]
     if unknown:
         parser.error("no run named %s" % ", ".join(unknown))
-    for name, function, seed in RUNS + FIX1_RUNS:
+    for name, function, seed in RUNS + FIX1_RUNS + FIX2_RUNS:
         if name in selected:
             print(generate(name, function, seed, os.path.join(arguments.out, name), arguments.verbose))
+    fix2 = [name for name, _, _ in FIX2_RUNS]
+    if all(name in selected for name in fix2):
+        print(check_missing_cover(fix2))
 
 
 if __name__ == "__main__":

@@ -675,6 +675,17 @@ def runs():
         ("config_plan", run_config_plan, 203),
         ("high_tags", run_high_tags, 217),
         ("overrun_next", run_overrun_next, 218),
+    ] + missing_beat_runs()
+
+
+# Release 3.3's runs of missing second beats. They pick their carriers from
+# the count, so at 20 the highest read group (carriers 16 to 19) comes first.
+def missing_beat_runs():
+    return [
+        ("missing_beat", released("missing_beat"), 219),
+        ("missing_beat_traffic", released("missing_beat_traffic"), 220),
+        ("missing_beat_latency", released("missing_beat_latency"), 221),
+        ("missing_beat_next", released("missing_beat_next"), 222),
     ]
 
 
@@ -767,6 +778,9 @@ def main():
             missing.append(name)
     if missing:
         print("runs with no record on carriers 16 to 19: %s" % ", ".join(missing))
+    fix2 = [name for name, _, _ in missing_beat_runs()]
+    if all(name in selected for name in fix2):
+        print(cases.check_missing_cover(fix2))
 
 
 if __name__ == "__main__":
