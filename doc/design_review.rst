@@ -8,7 +8,7 @@ later review of the plan, L1 to L23 from reviews of the signed-off layout,
 P1 to P8 from a review of the spare cell plan before its script was written,
 F1 to F6 from the review of the threshold fix, G1 to G10 from the review
 of the 1.2 GHz grade, and D1 to D4 and N1 to N4 from the reviews of the
-20-carrier derivative.
+20-carrier derivative, and M1 to M7 from the review of the missing-beat fix.
 The last column names the testbench run (``+test=NAME``), assertion or flow run
 that covers the finding. Its state is in ``tb/pending`` and
 ``signoff/pending``.
@@ -833,3 +833,91 @@ runs below are the derivative's.
        judged on release 1.2's 16-carrier RTL, synthesized on the kit as
        updated at 947 and 833 ps with and without it.
      - run 039; ``scripts/path_classes.tcl`` on run 035
+
+Missing-beat fix review
+-----------------------
+
+One reader who had no part in the fix got the requirements and the plan's
+section on it (Missing second beat) before the RTL patch was final, and
+worked cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A burst lags 127 rounds behind ``newest`` (the decoder stalled) on
+       word 172 when round 300 misses its second beat. A 7-bit cut word
+       (300 mod 128 = 44) equals the head's word 172 mod 128, and the
+       burst ends although every word it reads exists.
+     - high
+     - The cut word has 8 bits. The missing word is at most ``newest`` + 1
+       and the head's word at least ``newest`` - 127, so they lie at most
+       128 apart and cannot alias.
+     - the plan's argument (Missing second beat, Logic). No case brings a
+       missing beat to the window edge: a burst that far behind is also
+       exposed to the overrun, and the cases check it as a prefix only
+   * - M2
+     - An entry is taken in the last cycle of round 40, which is also the
+       cycle that marks round 40 as missing. If the take's clear wins, or
+       the context counts as taken only from the next cycle, its
+       ``start_cut`` is lost and symbol 0 reads the missing word.
+     - high
+     - The take sets ``start_cut`` from the mark of the same cycle, and the
+       opening context counts from the take's own cycle. The plan states
+       it.
+     - ``+test=missing_beat_edges`` where the take could be placed there
+       (``tests/README.rst``); otherwise the listed survivor of the fix's
+       mutants
+   * - M3
+     - The plan assumed that every context is taken in the round before its
+       start. With three contexts full in round 159, a take delayed to a
+       later round would miss the marks of the rounds in between.
+     - medium
+     - An entry that finds three contexts is dropped, never delayed
+       (``interface.rst``, Frame plan). The plan states it.
+     - the scheduler's assertion on an entry for a full carrier, in every
+       run
+   * - M4
+     - With N = 12 a round is 24 cycles. If estimate 0 reached the
+       scheduler after the next round ended, a miss in that round could
+       set ``lost`` for a head still waiting for estimate 0.
+     - medium
+     - An estimate reaches the scheduler about ten cycles after its beat,
+       less than any round at N of 12 to 20, and a head waiting at switch j
+       while estimate j + 1 goes missing is 128 rounds behind and ended by
+       the overrun first. The plan states both.
+     - ``+test=missing_beat`` (later estimate), ``+test=missing_beat_edges``
+   * - M5
+     - The specification now states the outcome of a missing beat, and the
+       1.056 GHz block does not meet it, while the requirements accept the
+       work when both configurations pass sign-off.
+     - medium
+     - The 1.056 GHz block's base layers were released with release 1.1,
+       so a fix there must be metal only, and the spares cannot hold it.
+       The specification states the erratum for that block, whose
+       configurations keep release 1.2's bench and sign off against it.
+     - ``signoff/str_bank_fix1.toml`` in the release run; Erratum E1 in
+       ``integration.rst``
+   * - M6
+     - Dropping ``lost`` saves three flops of each carrier's 30, not six,
+       and the 384 flops given for the smallest form belonged to no form
+       the plan described.
+     - low
+     - Recomputed with the 8-bit cut word: 33 flops a carrier (528), and
+       30 (480) for the smallest form, 8.6 times the 56 spare flops within
+       reach.
+     - the plan's section, the spare count on release 1.2's routed block
+   * - M7
+     - "Release 1.2's copy", "release 3.2's RTL" and "the 1.2 GHz grade"
+       were not tied to a configuration, so a verifier could not tell what
+       the patch applies to.
+     - low
+     - The plan names the copy (the RTL with ``eco/fix1.patch``) and the
+       two configurations built from it.
+     - the plan's section

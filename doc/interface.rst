@@ -55,7 +55,8 @@ Rounds and pairing
 
 Each carrier runs at four samples a symbol, so it needs two beats a symbol. The
 channelizer sends its beats in rounds of 2N counted beats, one round a symbol
-period, and every round holds exactly two beats of every carrier, in any order.
+period, and every round should hold exactly two beats of every carrier, in any
+order. Missing beats below says what happens when a carrier misses one.
 One carrier may therefore take consecutive beats. Gaps (``in_valid`` = 0) may
 fall anywhere.
 
@@ -77,7 +78,7 @@ fall anywhere.
   I2, ``[23:16]`` Q2, ``[15:8]`` I3, ``[7:0]`` Q3. Sample i of carrier c (from the
   alignment, i = 4r + j) is sample j of the word of round r.
 - If a carrier's second beat does not arrive in a round, no word is written for
-  it in that round.
+  it in that round. Its first beat, if any, still counts in the estimate.
 
 The superframe length L (1 to 2048 symbols) comes with ``ALIGN``. Round r lies
 in superframe f = floor(r / L) at superframe symbol s = r mod L.
@@ -354,6 +355,62 @@ Bits           Field
 Records of one burst leave in order of k. Records of different bursts may
 interleave in any order.
 
+Missing beats
+-------------
+
+A carrier misses its second beat in a round when the round's 2N counted beats
+hold only one beat of it, or none, because other carriers take third beats.
+Its word of that round is then missing, and so is estimate j of a burst when
+the carrier misses its second beat in round r0 + P - 1 + 128j. Symbol k uses
+the word of round w when one of its samples n - 1 to n + 2 lies in that word.
+
+A burst sends its records in order of k up to its first symbol that uses a
+missing word or a missing estimate, and then ends. The records sent are a
+prefix of its records, as for a window overrun, and the prefix is empty where
+estimate 0 is missing. Every other burst, of the same carrier or another, is
+sent in full and as early as if the beat had come, so the latency bound still
+holds. When every carrier sends two beats in every round, nothing changes.
+
+In a burst's first P + 127 symbols, where no later estimate has moved them,
+symbol k lies at n = 4(r0 + k) + m with m = tau_0 >> 10, so the word of round
+r0 + i is first used by symbol i - 1 when m is 2 or 3, and by symbol i when m
+is 0 or 1. The outcome of a missing second beat of carrier c in round r:
+
+==========================================  =====================================================
+Round r                                     Outcome
+==========================================  =====================================================
+Outside every burst of c, and no symbol     None.
+of an earlier burst uses its word
+Round before a burst starts (r0 - 1)        Symbol 0 uses that word when m is 0, so the burst
+                                            sends no record. With m of 1 to 3 it is sent in full.
+Preamble round r0 + i, i < P - 1            Estimate 0 is formed without the missing beat's
+                                            terms. The burst ends before the first symbol that
+                                            uses word r0 + i.
+Last preamble round (r0 + P - 1)            Estimate 0 is missing: no record.
+Round of a later estimate                   Estimate j is missing: the burst ends at symbol
+(r0 + P - 1 + 128j, j >= 1)                 P - 1 + 128j, or earlier at the first symbol that
+                                            uses the missing word.
+Payload round                               The burst ends before the first symbol that uses the
+                                            missing word.
+After the burst (r0 + B or later)           The burst ends before its first symbol that uses
+                                            the word, if any. Its last symbols use the word of
+                                            round r0 + B when they lie far enough ahead.
+Twice in one burst                          The first missing word or estimate that the burst
+                                            reaches decides. Later ones change nothing.
+==========================================  =====================================================
+
+A burst that ends early frees its context once its last round has passed, so
+the carrier's next burst may start at r0 + B, as usual, and is sent in full.
+A round may hold missing beats of several carriers. Each carrier's bursts
+follow the rule on their own.
+
+Releases up to 3.2 hold a burst whose estimate 0 is missing as its carrier's
+head context until the next ``ALIGN``, and stall a burst on a missing word
+until its window overrun, which can delay or drop the carrier's later bursts.
+Release 3.3 is the first with the rule above in the 1.2 GHz grade and the
+20-carrier derivative. The 1.056 GHz block keeps the old behaviour
+(``doc/integration.rst``, Erratum E1).
+
 Throughput and latency
 ----------------------
 
@@ -399,6 +456,9 @@ Window overrun                                  A burst whose next symbol would 
                                                 word is abandoned: its remaining records are
                                                 not sent, so the records sent are a prefix.
 Fourth burst of one carrier                     Entry dropped (three contexts).
+A carrier misses its second beat                Bursts that use the missing word or estimate
+                                                end before the first symbol that uses it; the
+                                                rest are sent in full (see Missing beats).
 ==============================================  ================================================
 
 Resets

@@ -1292,3 +1292,120 @@ along its height, north along its west half and south along its east half.
 After the tree the chain is ordered by leaves like the others. Its wire
 is now 399 um in the grade and 439 um in the derivative as placed, and 402
 and 506 um as routed; the per-chain figures are in the run record.
+
+Missing second beat (release 3.3)
+---------------------------------
+
+A carrier that misses its second beat in a round has no word for that round,
+and where the round is an estimate round of its burst, no estimate.
+``interface.rst`` (Missing beats) states the outcome: a burst sends its
+records up to its first symbol that uses a missing word or a missing estimate,
+and every other burst is sent in full and on time. The model's records already
+follow this rule, since it builds a symbol only from words and estimates that
+exist. Release 3.2's RTL does not, in three ways:
+
+- A burst whose estimate 0 is missing never starts issue, so it holds its
+  carrier's head context until the next ``ALIGN``, and none of the carrier's
+  later bursts leave.
+- A missing word resets the carrier's count of contiguous words (``run``), so
+  every word before it becomes unreadable. A burst that still has symbols on
+  those words, whether it needs the missing word or not, stalls until its
+  window overrun 128 rounds later, and the carrier's next burst waits behind
+  it.
+- A burst whose estimate j (j >= 1) is missing waits at the estimate switch
+  until its window overrun.
+
+Logic
+~~~~~
+
+The fix is in ``str_scheduler``, in each carrier's context ring.
+``eco/fix2.patch`` carries it as a patch on release 1.2's copy, the RTL with
+``eco/fix1.patch`` applied from which the 1.2 GHz grade (``str_bank_1200``)
+and the 20-carrier derivative (``str_bank_n20``) have been built since
+releases 2.0 and 3.0. A missing
+second beat is seen at the end of its round, where ingress's
+``round_incomplete`` marks every carrier without its second beat.
+
+- ``run`` counts rounds since ``ALIGN`` (saturating at 128), a missing round
+  included, instead of resetting. A word before a missing one stays readable.
+- Each of the three context slots gets ``cut_valid`` and ``cut_word`` (8
+  bits), the first missing word after the slot was taken, ``start_cut``, set
+  when the word of the round before its start is missing, and ``lost``, set
+  when the carrier misses its second beat in an estimate round of the burst
+  that the estimator is running on that slot. A slot clears its flags when
+  an entry is taken into it, except that an entry taken in the very cycle
+  that ends a round with the missing beat gets ``start_cut`` at once.
+  ``ALIGN`` and a core reset empty the ring as before, and a flag left in an
+  empty slot is never read, since every ending condition needs a valid head.
+- At a missing second beat in round g, the context taken in that round (its
+  start is g + 1) gets ``start_cut``. Every older valid context without a cut
+  gets ``cut_word`` = g. The estimator's context gets ``lost`` if g is one of
+  its estimate rounds (``mode_estimate``).
+- The head burst ends (``done_now``) when its next symbol's low or high word
+  equals ``cut_word``, when it has no estimate and ``lost`` is set, when it
+  waits at an estimate switch with ``lost`` set, and, at the moment it would
+  start issue, when ``start_cut`` is set and tau_0 is below 1024, since
+  symbol 0 then starts in the word before the start.
+- An ended burst frees its slot once the estimator has left it, at the end of
+  its last round or when the carrier's next burst starts, as for a window
+  overrun.
+
+Each ending condition is exact, so the RTL sends the model's records and the
+cases check each burst's record count, not only its order.
+
+- Words of one burst are used without a gap: symbols step 2 to 6 samples and
+  read four, so no word between a burst's first and last is skipped. The
+  first missing word at or after the burst's start is therefore the first
+  that it would read, if it reads one at all. A missing word after its last
+  used word is never reached, and the burst is sent in full.
+- Only the word before the start may be missing without being used, and
+  ``start_cut`` holds it apart, so ``cut_word`` still takes a later missing
+  word of the same burst.
+- A context taken after round g starts at g + 2 or later and never reads the
+  word of round g.
+- A symbol that uses a missing word is never ready before the cut is set,
+  because the word is newer than ``newest`` until a later round completes, and
+  the cut is set at the end of the missing round itself.
+- Eight bits suffice. When the cut is set, the missing word is at most
+  ``newest`` + 1, and the head's word is at least ``newest`` - 127, beyond
+  which the window overrun ends the burst, so the two lie at most 128 apart
+  and cannot alias modulo 256. Seven bits would alias at exactly 128, which
+  the plan's review found (``design_review.rst``, M1).
+- With every second beat present, no slot is ever marked, ``run`` counts as
+  before, and the RTL behaves as release 3.2's.
+
+Two timings are assumed, and both hold by construction. An entry is taken
+in the round before its start or not at all: one that finds three contexts
+is dropped (``interface.rst``, Frame plan). An estimate reaches the scheduler
+about ten cycles after the beat that completes it (``Latency`` above), less
+than a round of 2N beats, so ``lost`` is only ever set for the estimate that
+the head is or will be waiting for. A head at switch j whose estimate j + 1
+is missing would be 128 rounds behind and is ended by the window overrun
+first.
+
+The fix adds 33 flops to each carrier (three slots of ``cut_valid``, eight
+bits of ``cut_word``, ``start_cut`` and ``lost``), 528 at 16 carriers and
+660 at 20, and the comparators and the head's selects. The 1.2 GHz grade and
+the 20-carrier derivative are rebuilt from the copy with both patches.
+
+Metal-only fix of the 1.056 GHz block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's base layers carry 48 spare groups, 96 spare flops and 624
+spare logic cells, of which release 1.2's threshold fix uses five gates. The
+logic above needs per carrier 33 flops within the 40 um spare reach of that
+carrier's context registers, which the placement spreads along the south
+band (carriers 0 to 8, 10, 13 to 15) and the north band (9, 11, 12). In
+release 1.2's routed block (run 030) each carrier has 10 to 16 unused spare
+flops within the reach of some of its context registers, 56 distinct ones
+over all carriers, against 528 needed.
+
+We looked for smaller logic that still gives the specified outcome. Storing
+the missing word once per carrier instead of per slot fails where a word
+goes missing while an older context still reads before an earlier missing
+word. Dropping ``lost`` and ending any burst that waits for an estimate
+while it holds a cut saves three flops a carrier, and the rule allows the
+shorter prefixes that this sends, but it still needs 30 flops a carrier, 480
+in all, 8.6 times the spare flops within reach. The 1.056 GHz block
+therefore keeps release 1.2's behaviour as an erratum
+(``integration.rst``, Erratum E1), and no base layer changes.
