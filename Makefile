@@ -46,6 +46,7 @@ FLOORPLAN_INPUTS = $(FLOW_CONFIG) $(FLOW_HOOKS) flow/config.mk flow/cells.mk flo
 include eco/eco.mk
 include eco/fix1_source.mk
 include eco/fix1.mk
+include eco/fix2_source.mk
 include flow/grade_1200.mk
 include flow/n20.mk
 -include tb/n20.mk
