@@ -1107,10 +1107,9 @@ MISSING_KINDS = ("outside", "before start, used", "before start, unused", "pream
 MISSING_HELD = {}
 
 
-# For each symbol of a burst, its estimate and the rounds whose words hold
-# samples n - 1 to n + 2, up to the first symbol whose estimate is missing,
-# which comes with no rounds.
-def symbol_rounds(burst, missing):
+# For each symbol of a burst, its estimate and its unwrapped sample index n,
+# up to the first symbol whose estimate is missing, which comes with none.
+def symbol_samples(burst, missing):
     position = None
     previous = None
     for k in range(burst.length):
@@ -1127,8 +1126,17 @@ def symbol_rounds(burst, missing):
         else:
             position += 4096 + ((tau - previous + 2048) & 4095) - 2048
         previous = tau
-        n = position >> 10
-        yield k, j, set((n + offset) >> 2 for offset in (-1, 0, 1, 2))
+        yield k, j, position >> 10
+
+
+def taps_rounds(n):
+    return set((n + offset) >> 2 for offset in (-1, 0, 1, 2))
+
+
+# The same with the rounds whose words hold samples n - 1 to n + 2.
+def symbol_rounds(burst, missing):
+    for k, j, n in symbol_samples(burst, missing):
+        yield k, j, None if n is None else taps_rounds(n)
 
 
 def spec_count(burst, missing):
@@ -1383,6 +1391,143 @@ def run_missing_beat_next(s):
     s.signal[(carrier, 1)] = {"delta": 0.7}
 
 
+# The edges of the rule that need a burst placed on purpose. Each check
+# finds its situation among the bursts from the specification alone.
+def verify_missing_edges(script, bank):
+    lines = verify_missing_beat(script, bank)
+    found = {}
+
+    def note(name, text):
+        found.setdefault(name, text)
+
+    for burst in bank.bursts:
+        missing = set(missing_rounds(script, bank, burst.carrier, burst.timeline))
+        samples = list(symbol_samples(burst, missing))
+        count = spec_count(burst, missing)
+        tau = burst.estimates.get(0)
+        label = "carrier %d burst %d (r0 %d, B %d)" % (burst.carrier, burst.number, burst.r0, burst.length)
+        later = sorted(r for r in missing if burst.r0 <= r < burst.r0 + burst.length)
+
+        # Start word missing, m = 1
+        if burst.r0 - 1 in missing and tau is not None and 1024 <= tau < 2048 and count == burst.length:
+            note("tau_0 from 1024 to 2047", "%s, tau_0 %d: sent in full" % (label, tau))
+
+        # Start word unused, later word missing
+        if burst.r0 - 1 in missing and tau is not None and tau >= 1024 and count < burst.length:
+            n = samples[count][2]
+            if n is not None and taps_rounds(n) & set(later):
+                note("later word after an unused start word",
+                     "%s, tau_0 %d, words %d and %s: %d records" % (
+                         label, tau, burst.r0 - 1, ", ".join(str(r) for r in later), count))
+
+        # Estimate missing, own word unused
+        for j in range(1, (burst.length - burst.preamble) // 128 + 1):
+            round_j = burst.r0 + burst.preamble - 1 + 128 * j
+            switch = burst.preamble - 1 + 128 * j
+            if round_j not in missing or count != switch:
+                continue
+            n = samples[switch - 1][2] + 4
+            moved = n - 4 * (burst.r0 + switch)
+            after = [b for b in bank.bursts if b.carrier == burst.carrier and b.timeline == burst.timeline
+                     and b.r0 == burst.r0 + burst.length]
+            if max(taps_rounds(n)) < round_j and after and len(after[0].records) == after[0].length:
+                note("estimate missing, word unused",
+                     "%s, estimate %d missing: symbol %d at n = 4(r0 + k) %+d reads up to word %d, "
+                     "next burst at r0 + B in full" % (label, j, switch, moved, max(taps_rounds(n))))
+
+        # Missing word first read low
+        if count < burst.length and samples[count][2] is not None:
+            n = samples[count][2]
+            low = (n - 1) >> 2
+            if low in missing and (n - 1) & 3 and count > 0 and low not in taps_rounds(samples[count - 1][2]):
+                j = samples[count][1]
+                change = ((burst.estimates[j] - burst.estimates.get(j - 1, 0) + 2048) & 4095) - 2048
+                note("missing word first read as the low word",
+                     "%s: symbol %d at n = %d, sample %d of word %d, estimate %d moved by %+d" % (
+                         label, count, n, (n - 1) & 3, low, j, change))
+
+        # Take as the round ends
+        start = bank.timeline_starts.get(burst.timeline)
+        if burst.r0 == 1 and 0 in missing and tau is not None and tau < 1024 and count == 0 and start is not None:
+            beats = script.cycles[start + 1:start + 1 + ROUND_BEATS]
+            counted = all(valid and (data >> 32 & 0x1F) < CARRIERS and not (data >> 37 & 1 and data >> 28 & 0xF == 4)
+                          for _, valid, data in beats)
+            if counted and burst.address == ROUND_BEATS - 1:
+                note("take in the last cycle of the round",
+                     "%s, tau_0 %d: entry at address %d, round 0 of %d beats without a gap" % (
+                         label, tau, burst.address, ROUND_BEATS))
+
+    # Slot taken again, word g + 256
+    for burst in bank.bursts:
+        missing = set(missing_rounds(script, bank, burst.carrier, burst.timeline))
+        own = [b for b in bank.bursts if b.carrier == burst.carrier and b.timeline == burst.timeline]
+        index = own.index(burst)
+        count = spec_count(burst, missing)
+        if index + 3 >= len(own) or count == burst.length:
+            continue
+        fourth = own[index + 3]
+        n = dict((k, n) for k, _, n in symbol_samples(burst, missing))[count]
+        reached = sorted(taps_rounds(n) & missing) if n is not None else []
+        if not reached or fourth.number != (burst.number + 3) & 7:
+            continue
+        word = reached[0] + 256
+        used = any(n is not None and word in taps_rounds(n) for _, _, n in symbol_samples(fourth, missing))
+        if used and spec_count(fourth, missing) == fourth.length:
+            note("slot taken again",
+                 "carrier %d: burst %d ends at word %d, burst %d in the same context reads word %d in full"
+                 % (burst.carrier, burst.number, reached[0], fourth.number, word))
+
+    wanted = ("tau_0 from 1024 to 2047", "later word after an unused start word", "slot taken again",
+              "estimate missing, word unused", "missing word first read as the low word",
+              "take in the last cycle of the round")
+    absent = [name for name in wanted if name not in found]
+    if absent:
+        raise ValueError("%s: no %s" % (script.name, "; no ".join(absent)))
+    lines += ["  %s: %s" % (name, found[name]) for name in wanted]
+    return lines
+
+
+# Six edges of the rule, one burst each. Every carrier has an entry at
+# symbol 1 behind one at symbol 0, so the walk of round 0 holds 2N entries,
+# and round 0 follows the ALIGN without a gap. In simulation the last entry
+# is then taken in the cycle that ends round 0.
+def run_missing_beat_edges(s):
+    s.description = ("second beats missing where only a placed burst shows the rule: before a start at m = 1, "
+                     "before a start and again later, a slot taken again 256 rounds on, an estimate missing "
+                     "after the symbols moved back, a word first read as the low word, and before a start "
+                     "whose entry is taken as the round ends")
+    s.generator = "model/gen_cases.py on the model of eco/fix1.patch"
+    s.verify = verify_missing_edges
+    s.missing_kinds = ("before start, used", "before start, unused", "payload", "later estimate",
+                       "next burst at r0 + B", "latency on the next burst")
+    first = 4 * ((CARRIERS - 1) // 4)
+    c = [(first + 7 * i) % CARRIERS for i in range(5)]
+    last = CARRIERS - 1
+    rng = random.Random(47)
+    lengths = {c[1]: 80, c[3]: 392, c[4]: 266}
+    plan = [(0, carrier, 8, 64) for carrier in range(CARRIERS)]
+    plan += [(1, carrier, 8 if carrier in c + [last] else rng.choice((8, 16, 24, 32)), lengths.get(carrier, 64))
+             for carrier in range(CARRIERS)]
+    plan += [(65, c[2], 8, 64), (129, c[2], 8, 64), (193, c[2], 8, 76), (393, c[3], 8, 64)]
+    plan = sort_plan(plan)
+    s.signal[(c[0], 0)] = {"delta": 0.38}
+    s.signal[(c[1], 0)] = {"delta": 0.55}
+    s.signal[(c[3], 0)] = {"delta": 0.07, "rate": -0.0032}
+    s.signal[(c[3], 1)] = {"delta": 0.6}
+    s.signal[(c[4], 0)] = {"delta": 0.9, "rate": 0.0034}
+    s.signal[(last, 0)] = {"delta": 0.12}
+    s.start()
+    s.align(2048)
+    s.config([params_word(6, 12)] + uw_words(0x4E1B96D3))
+    s.config(plan_table(plan) + [commit_word(len(plan))])
+    s.flush_config()
+    s.align(2048)
+    s.short = {0: {c[0]: 1, c[1]: 1, last: 1}, 30: {c[1]: 1}, 10: {c[2]: 1}, 392: {c[3]: 1}, 265: {c[4]: 1}}
+    s.until(393 + 64 + 4)
+    s.latency_carrier = c[3]
+    s.latency_ordinal = 1
+
+
 RUNS = [
     ("workload", run_workload, 101),
     ("single_burst", run_single_burst, 102),
@@ -1412,7 +1557,11 @@ FIX2_RUNS = [
     ("missing_beat_traffic", run_missing_beat_traffic, 120),
     ("missing_beat_latency", run_missing_beat_latency, 121),
     ("missing_beat_next", run_missing_beat_next, 122),
+    ("missing_beat_edges", run_missing_beat_edges, 123),
 ]
+
+# The runs that together hold every kind of round
+MISSING_COVER = ("missing_beat", "missing_beat_traffic", "missing_beat_latency", "missing_beat_next")
 
 
 # BUILD
@@ -1644,9 +1793,8 @@ def main():
     for name, function, seed in RUNS + FIX1_RUNS + FIX2_RUNS:
         if name in selected:
             print(generate(name, function, seed, os.path.join(arguments.out, name), arguments.verbose))
-    fix2 = [name for name, _, _ in FIX2_RUNS]
-    if all(name in selected for name in fix2):
-        print(check_missing_cover(fix2))
+    if all(name in selected for name in MISSING_COVER):
+        print(check_missing_cover(MISSING_COVER))
 
 
 if __name__ == "__main__":

@@ -686,6 +686,7 @@ def missing_beat_runs():
         ("missing_beat_traffic", released("missing_beat_traffic"), 220),
         ("missing_beat_latency", released("missing_beat_latency"), 221),
         ("missing_beat_next", released("missing_beat_next"), 222),
+        ("missing_beat_edges", released("missing_beat_edges"), 223),
     ]
 
 
@@ -778,9 +779,8 @@ def main():
             missing.append(name)
     if missing:
         print("runs with no record on carriers 16 to 19: %s" % ", ".join(missing))
-    fix2 = [name for name, _, _ in missing_beat_runs()]
-    if all(name in selected for name in fix2):
-        print(cases.check_missing_cover(fix2))
+    if all(name in selected for name in cases.MISSING_COVER):
+        print(cases.check_missing_cover(cases.MISSING_COVER))
 
 
 if __name__ == "__main__":
