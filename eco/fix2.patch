@@ -43,7 +43,7 @@
  
      // RING CONTROL
      always_ff @(posedge clk) begin
-@@ -384,6 +398,45 @@
+@@ -384,6 +398,52 @@
        end
      end
  
@@ -78,18 +78,25 @@
 +      end
 +    end
 +
-+    always_ff @(posedge clk) begin
-+      for (int s = 0; s < 3; s++) begin
-+        if (gap & ~cut_valid[s]) begin
-+          cut_word[s] <= round_q[7:0];
-+        end
++    for (genvar s = 0; s < 3; s++) begin : g_cut
++      logic cut_clk;
++
++      str_clock_gate u_cut_gate (
++        .clk         (clk),
++        .enable      (gap & ~cut_valid[s]),
++        .test_enable (scan_en),
++        .gated_clk   (cut_clk)
++      );
++
++      always_ff @(posedge cut_clk) begin
++        cut_word[s] <= round_q[7:0];
 +      end
 +    end
 +
      // ISSUE STATE
      logic [11:0] first_tau;
      logic [21:0] init_position;
-@@ -400,6 +453,14 @@
+@@ -400,6 +460,14 @@
      assign offset = position[11:10];
      assign word_high = word_low + 10'(offset != 2'd0);
  
@@ -104,7 +111,7 @@
      str_clock_gate u_issue_gate (
        .clk         (clk),
        .enable      (init | switch_step | grant_here | rst),
-@@ -441,10 +502,8 @@
+@@ -441,10 +509,8 @@
      always_ff @(posedge clk) begin
        if (rst | align) begin
          run <= '0;
