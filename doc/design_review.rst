@@ -871,9 +871,9 @@ worked cases through it.
      - The take sets ``start_cut`` from the mark of the same cycle, and the
        opening context counts from the take's own cycle. The plan states
        it.
-     - ``+test=missing_beat_edges`` where the take could be placed there
-       (``tests/README.rst``); otherwise the listed survivor of the fix's
-       mutants
+     - ``+test=missing_beat_edges`` (an entry taken in the cycle that ends
+       round 0, which misses its second beat), and the grade's fault
+       ``missing_beat/start_cut_not_at_take.patch``
    * - M3
      - The plan assumed that every context is taken in the round before its
        start. With three contexts full in round 159, a take delayed to a
@@ -893,6 +893,8 @@ worked cases through it.
        while estimate j + 1 goes missing is 128 rounds behind and ended by
        the overrun first. The plan states both.
      - ``+test=missing_beat`` (later estimate), ``+test=missing_beat_edges``
+       (estimate 3 missing), the grade's faults ``no_lost_first`` and
+       ``no_estimate_missing``
    * - M5
      - The specification now states the outcome of a missing beat, and the
        1.056 GHz block does not meet it, while the requirements accept the
