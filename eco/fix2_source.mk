@@ -16,6 +16,8 @@ FIX2_INPUTS  = $(FIX1_SRC) $(FIX2_PATCH) eco/fix2_source.mk $(addprefix tests/ca
 FIX2_RTL     = $(addprefix $(FIX2_SRC)/,$(RTL))
 FIX2_THREADS = 4
 
+$(FIX2_RTL): $(FIX2_SRC)/design.json
+
 .PHONY: fix2-source fix2-inputs fix2-cases fix2-bench
 
 # The bench runs of release 1.2's copy, as its design.json names them.

@@ -1,5 +1,5 @@
 # 1.2 GHZ GRADE
-# A new implementation of release 1.2's function with core_clk at 833 ps, on
+# A new implementation of release 3.3's function with core_clk at 833 ps, on
 # the kit as updated, in the 1.056 GHz grade's slot. It runs the frozen
 # block's rules in a make of its own, which takes the grade's sources,
 # constraints, settings and build folder from its command line, so the
@@ -7,7 +7,7 @@
 GRADE_DIR       = build/grade_1200
 GRADE_BUILD     = $(GRADE_DIR)/flow
 GRADE_DESIGN    = $(GRADE_DIR)/design.json
-GRADE_RTL      := $(FIX_RTL)
+GRADE_RTL      := $(FIX2_RTL)
 GRADE_RESULTS   = $(GRADE_BUILD)/orfs/results/asap7/$(TOP)/base
 GRADE_DEF       = $(GRADE_BUILD)/$(TOP)_final.def
 GRADE_VIEWS     = $(GRADE_DIR)/views
@@ -38,18 +38,18 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) KIT_P
         grade-checks grade-check-banned grade-check-context grade-check-floorplan grade-ci-flow grade-equivalence grade-picture
 
 # SOURCES
-# Release 1.2's patched copy (eco/fix1_source.mk), with the grade's clock
-# and flow in its design.json.
+# Release 3.3's copy, release 1.2's with eco/fix2.patch (eco/fix2_source.mk),
+# with the grade's clock and flow in its design.json.
 grade-source: $(GRADE_DESIGN)
 
-$(GRADE_DESIGN): $(FIX_SRC)/design.json flow/grade_1200.mk
+$(GRADE_DESIGN): $(FIX2_SRC)/design.json flow/grade_1200.mk
 	@mkdir -p $(@D)
 	python3 -c "import json, sys; \
 	  design = json.load(open(sys.argv[1])); \
 	  design['clocks'][0].update(period_ns=$(GRADE_PERIOD_PS) / 1000, target_ns=$(GRADE_PERIOD_PS) / 1000); \
 	  design['flow'] = {'config': 'flow/config_1200.mk', 'sdc': ['$(FUNC_SDC)']}; \
 	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $< $@
-	@echo "$@: core_clk $(GRADE_PERIOD_PS) ps, release 1.2 sources in $(FIX_SRC)"
+	@echo "$@: core_clk $(GRADE_PERIOD_PS) ps, release 3.3 sources in $(FIX2_SRC)"
 
 # KIT AS UPDATED
 # A copy of the platform, each file a link to the installed kit's but for
@@ -80,7 +80,8 @@ grade-views: grade-final
 # OWN CHECKS
 # The frozen block's own checks on the grade's build, with its RTL, SDC and
 # the kit update's extraction, then the banned cells and the timing model
-# in a top level at 833 ps. Each runs whatever the others give. The scan
+# in a top level at 833 ps, and the latency check on the bursts that follow
+# a missing second beat. Each runs whatever the others give. The scan
 # shift and the floorplan check read the routed netlist and DEF, since the
 # chains are ordered again once the tree is built (flow/scan_order.tcl).
 grade-checks: grade-platform
@@ -90,7 +91,10 @@ grade-checks: grade-platform
 	for check in grade-check-banned grade-check-context; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "$$failed of 3 groups of the grade's own checks failed"; \
+	for run in missing_beat_latency missing_beat_next; do \
+	  $(GRADE_MAKE) check-latency LATENCY_CASE=tests/cases/$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of 5 groups of the grade's own checks failed"; \
 	[ $$failed -eq 0 ]
 
 grade-check-banned:

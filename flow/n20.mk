@@ -1,5 +1,5 @@
 # 20-CARRIER DERIVATIVE
-# Release 1.2's function at 20 carriers, a new implementation on the kit as
+# Release 3.3's function at 20 carriers, a new implementation on the kit as
 # updated. It runs the frozen block's rules in a make of its own, as the 1.2
 # GHz grade does, with its top, sources, settings and build folder on the
 # command line, so the released configurations build exactly as before.
@@ -7,12 +7,12 @@ N20_DIR      ?= build/n20
 N20_TOP       = str_bank_n20
 N20_BUILD     = $(N20_DIR)/flow
 N20_DESIGN    = $(N20_DIR)/design.json
-N20_RTL      := $(FIX_RTL) rtl/str_bank_n20.sv
+N20_RTL      := $(FIX2_RTL) rtl/str_bank_n20.sv
 N20_RESULTS   = $(N20_BUILD)/orfs/results/asap7/$(N20_TOP)/base
 N20_DEF       = $(N20_BUILD)/$(N20_TOP)_final.def
 N20_VIEWS     = $(N20_DIR)/views
 N20_PLATFORM  = $(N20_DIR)/platform
-N20_LAYOUT_SOURCE ?= fix1-source
+N20_LAYOUT_SOURCE ?= fix2-source
 N20_SPARE_GROUPS = 55
 N20_CHECKS    = check-latency check-vt check-scan check-xprop check-floorplan check-clock-tree check-spares \
                 check-pin-order
@@ -64,7 +64,8 @@ n20-views: n20-final
 # OWN CHECKS
 # The frozen block's own checks on the derivative's build, with the pin
 # order held to release 1.0's frame in place of its positions, then the
-# banned cells and the timing model in a top level. The scan shift and the
+# banned cells, the timing model in a top level, and the latency check on
+# the bursts that follow a missing second beat. The scan shift and the
 # floorplan check read the routed netlist and DEF, since the chains are
 # ordered again once the tree is built (flow/scan_order.tcl).
 n20-checks: n20-platform
@@ -74,7 +75,10 @@ n20-checks: n20-platform
 	for check in n20-check-banned n20-check-context; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "$$failed of 3 groups of the derivative's own checks failed"; \
+	for run in missing_beat_latency missing_beat_next; do \
+	  $(N20_MAKE) check-latency LATENCY_CASE=tests/cases/n20/$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of 5 groups of the derivative's own checks failed"; \
 	[ $$failed -eq 0 ]
 
 n20-check-banned:
@@ -99,7 +103,7 @@ n20-signoff: n20-source n20-views
 
 # CI
 ci-n20: n20-source
-	signoff run signoff/$(N20_TOP).toml --only lock,design,bench -j $(FLOW_THREADS) --out $(N20_DIR)/signoff-bench
+	signoff run signoff/$(N20_TOP).toml --only lock,design,bench,faults -j $(FLOW_THREADS) --out $(N20_DIR)/signoff-bench
 
 n20-check-floorplan: n20-place
 	$(N20_MAKE) check-floorplan

@@ -111,8 +111,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # FAULTS
 # The design review's hazards, planted in the frozen RTL and carried into
-# release 1.2's copy by the grade's build, and the old threshold rule in the
-# copy itself (tests/faults/README.rst).
+# release 3.3's copy by the grade's build, the old threshold rule planted in
+# release 1.2's copy and carried the same way, and release 3.2's scheduler
+# planted in release 3.3's copy (tests/faults/README.rst).
 [[fault]]
 patch = "tests/faults/read_in_write_cycle.patch"
 build = "make grade-source"
@@ -135,6 +136,65 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/threshold_zero_searches.patch"
+build = "make grade-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat_holds_head.patch"
+fails = "bench"
+
+# Mutants of the missing-beat fix, each killed by the missing-beat cases
+# (tests/faults/README.rst).
+[[fault]]
+patch = "tests/faults/missing_beat/cut_every_gap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/cut_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/lost_any_round.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/no_estimate_missing.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/no_lost_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/no_reached.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/no_start_cut.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/opening_cut_too.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/reached_high_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/reached_low_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/run_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/start_cut_not_at_take.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/start_tau_2048.patch"
 fails = "bench"
 
 # POWER

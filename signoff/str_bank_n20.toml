@@ -106,8 +106,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # FAULTS
 # The design review's hazards, planted in the frozen RTL and carried into
-# release 1.2's copy by the derivative's build, and the old threshold rule
-# in the copy itself (tests/faults/README.rst).
+# release 3.3's copy by the derivative's build, the old threshold rule planted in
+# release 1.2's copy and carried the same way, and release 3.2's scheduler
+# planted in release 3.3's copy (tests/faults/README.rst).
 [[fault]]
 patch = "tests/faults/read_in_write_cycle.patch"
 build = "make n20-source"
@@ -130,6 +131,11 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/threshold_zero_searches.patch"
+build = "make n20-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat_holds_head.patch"
 fails = "bench"
 
 # POWER

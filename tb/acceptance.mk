@@ -45,10 +45,12 @@ $(ACCEPT_DIR)/cases.ok: $(FIX1_SRC)/design.json scripts/acceptance_cases.py mode
 	touch $@
 
 # BENCHES
-# The frozen bench on the frozen RTL, release 1.2's bench on its RTL, and
-# the same bench with the derivative's top and carrier count.
+# The frozen bench on the frozen RTL, release 1.2's bench on its RTL, release
+# 3.3's on the grade's, and the same bench with the derivative's top and
+# carrier count.
 ACCEPT_FROZEN_BIN = $(ACCEPT_DIR)/str_bank/Vstr_bank_tb
 ACCEPT_FIX1_BIN   = $(ACCEPT_DIR)/fix1/Vstr_bank_tb
+ACCEPT_FIX2_BIN   = $(ACCEPT_DIR)/fix2/Vstr_bank_tb
 
 $(ACCEPT_FROZEN_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TOP)
 	@mkdir -p $(@D)
@@ -63,6 +65,13 @@ $(ACCEPT_FIX1_BIN): $(FIX1_SRC)/design.json $(BENCH_MODELS)
 	  $$(python3 -c "import json; print(' '.join(json.load(open('$(FIX1_SRC)/design.json'))['files']))") \
 	  $(BENCH_MODELS) $(FIX1_SRC)/tb/str_bank_tb.sv > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
+$(ACCEPT_FIX2_BIN): $(FIX2_SRC)/design.json $(BENCH_MODELS)
+	@mkdir -p $(@D)
+	verilator --binary --timing --assert -Wno-fatal -j $(N20_THREADS) --top-module str_bank_tb \
+	  -Mdir $(@D)/obj -o ../Vstr_bank_tb \
+	  $$(python3 -c "import json; print(' '.join(json.load(open('$(FIX2_SRC)/design.json'))['files']))") \
+	  $(BENCH_MODELS) $(FIX2_SRC)/tb/str_bank_tb.sv > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
 # RUNS
 acceptance-str_bank: $(ACCEPT_DIR)/cases.ok $(ACCEPT_FROZEN_BIN)
 	python3 scripts/check_acceptance.py --binary $(ACCEPT_FROZEN_BIN) --frozen-bench --period 0.947 \
@@ -72,8 +81,8 @@ acceptance-fix1: $(ACCEPT_DIR)/cases.ok $(ACCEPT_FIX1_BIN)
 	python3 scripts/check_acceptance.py --binary $(ACCEPT_FIX1_BIN) --period 0.947 \
 	  --log-dir $(ACCEPT_DIR)/fix1/runs --at $(ACCEPT_CASES)/n16/ready_704 --below $(ACCEPT_CASES)/n16/ready_696
 
-acceptance-grade: $(ACCEPT_DIR)/cases.ok $(ACCEPT_FIX1_BIN)
-	python3 scripts/check_acceptance.py --binary $(ACCEPT_FIX1_BIN) --period 0.833 \
+acceptance-grade: $(ACCEPT_DIR)/cases.ok $(ACCEPT_FIX2_BIN)
+	python3 scripts/check_acceptance.py --binary $(ACCEPT_FIX2_BIN) --period 0.833 \
 	  --log-dir $(ACCEPT_DIR)/grade_1200 --at $(ACCEPT_CASES)/grade_1200/ready_800 \
 	  --below $(ACCEPT_CASES)/grade_1200/ready_792
 

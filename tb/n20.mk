@@ -1,5 +1,5 @@
 # 20-CARRIER DERIVATIVE: SOURCES, CASES AND BENCH
-# Release 1.2's copy (eco/fix1_source.mk) under the top str_bank_n20, with
+# Release 3.3's copy (eco/fix2_source.mk) under the top str_bank_n20, with
 # the derivative's own cases in tests/cases/n20. The bench is the copy's,
 # given the top and carrier count as defines.
 N20_DIR        ?= build/n20
@@ -9,8 +9,9 @@ N20_CASES       = tests/cases/n20
 N20_BENCH_DIR   = build/bench_n20
 N20_DEFINES     = STR_TOP=str_bank_n20 NUM_CARRIERS=20
 N20_RUNS        = workload single_burst consecutive aligned,config_plan backpressure \
-                  core_reset,uw_threshold,params_mid_burst dec_reset long_drift boundary dense_walk,high_tags \
-                  estimate_queue,overrun_next plan_lead,burst_lengths
+                  core_reset,uw_threshold,params_mid_burst dec_reset long_drift boundary,missing_beat_edges \
+                  dense_walk,high_tags,missing_beat,missing_beat_traffic \
+                  estimate_queue,overrun_next,missing_beat_latency,missing_beat_next plan_lead,burst_lengths
 N20_INPUTS      = rtl/str_bank_n20.sv scripts/n20_cases.py scripts/latency_cases.py tb/n20.mk $(N20_CASES)
 N20_THREADS     = 4
 
@@ -29,15 +30,15 @@ $(N20_STAGE)/inputs.sha256: n20-inputs
 n20-inputs:
 
 # SOURCE
-# Release 1.2's generator writes every case again at 20 carriers, and each
-# must equal the committed one. design.json then names release 1.2's RTL
+# Release 3.3's generator writes every case again at 20 carriers, and each
+# must equal the committed one. design.json then names release 3.3's RTL
 # with the derivative's top last, the copy's bench with the defines, and the
 # derivative's runs.
-$(N20_SOURCE): $(FIX1_SRC)/design.json $(N20_STAGE)/inputs.sha256
+$(N20_SOURCE): $(FIX2_SRC)/design.json $(N20_STAGE)/inputs.sha256
 	rm -rf $(N20_STAGE)/cases
-	python3 scripts/n20_cases.py --model $(FIX1_SRC)/model --out $(N20_STAGE)/cases > $(N20_STAGE)/cases.log 2>&1 \
+	python3 scripts/n20_cases.py --model $(FIX2_SRC)/model --out $(N20_STAGE)/cases > $(N20_STAGE)/cases.log 2>&1 \
 	  || { tail -5 $(N20_STAGE)/cases.log; exit 1; }
-	python3 scripts/latency_cases.py --model $(FIX1_SRC)/model --carriers 20 --out $(N20_STAGE)/cases/check_latency \
+	python3 scripts/latency_cases.py --model $(FIX2_SRC)/model --carriers 20 --out $(N20_STAGE)/cases/check_latency \
 	  >> $(N20_STAGE)/cases.log 2>&1 || { tail -5 $(N20_STAGE)/cases.log; exit 1; }
 	@diff -r $(N20_CASES) $(N20_STAGE)/cases > $(N20_STAGE)/cases.diff \
 	  && echo "n20-source: $$(ls $(N20_STAGE)/cases | wc -l) case folders equal to the committed ones" \
@@ -51,15 +52,15 @@ $(N20_SOURCE): $(FIX1_SRC)/design.json $(N20_STAGE)/inputs.sha256
 	  bench['data'] = ['$(N20_CASES)']; \
 	  bench['plusargs'] = {'test=' + run: '+test=%s +cases=$(N20_CASES)' % run for run in sys.argv[4].split()}; \
 	  design['flow'] = {'config': 'flow/config_n20.mk', 'sdc': ['constraints/func.sdc']}; \
-	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(FIX1_SRC)/design.json $@ '$(N20_DEFINES)' '$(N20_RUNS)'
+	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(FIX2_SRC)/design.json $@ '$(N20_DEFINES)' '$(N20_RUNS)'
 	@echo "$@: top str_bank_n20, $(words $(N20_RUNS)) bench runs on $(N20_CASES)"
 
 n20-source: $(N20_SOURCE)
 
-# The committed cases of the derivative, from release 1.2's generator.
-n20-cases: $(FIX1_SRC)/design.json
-	python3 scripts/n20_cases.py --model $(FIX1_SRC)/model --out $(N20_CASES)
-	python3 scripts/latency_cases.py --model $(FIX1_SRC)/model --carriers 20 --out $(N20_CASES)/check_latency
+# The committed cases of the derivative, from release 3.3's generator.
+n20-cases: $(FIX2_SRC)/design.json
+	python3 scripts/n20_cases.py --model $(FIX2_SRC)/model --out $(N20_CASES)
+	python3 scripts/latency_cases.py --model $(FIX2_SRC)/model --carriers 20 --out $(N20_CASES)/check_latency
 
 # BENCH ON RTL
 N20_BENCH_BIN = $(N20_BENCH_DIR)/rtl/Vstr_bank_tb
@@ -71,7 +72,7 @@ $(N20_BENCH_BIN): $(N20_SOURCE) $(BENCH_MODELS)
 	@mkdir -p $(@D)
 	verilator --binary --timing --assert -Wno-fatal -j $(N20_THREADS) --top-module str_bank_tb \
 	  $(addprefix -D,$(N20_DEFINES)) -Mdir $(@D)/obj -o ../Vstr_bank_tb \
-	  $(n20_files) $(BENCH_MODELS) $(FIX1_SRC)/tb/str_bank_tb.sv > $(@D)/build.log 2>&1 \
+	  $(n20_files) $(BENCH_MODELS) $(FIX2_SRC)/tb/str_bank_tb.sv > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
 # Each run as sign-off runs it, with the core period last. A run passes on
@@ -103,14 +104,14 @@ N20_FAULTS  = alias-samples count-config early-switch
 
 n20-bad-inputs: $(N20_BENCH_BIN)
 	@mkdir -p $(N20_BAD_DIR)
-	python3 scripts/n20_cases.py --model $(FIX1_SRC)/model --out $(N20_BAD_DIR) --lead-beats 32 > $(N20_BAD_DIR)/cases.log
+	python3 scripts/n20_cases.py --model $(FIX2_SRC)/model --out $(N20_BAD_DIR) --lead-beats 32 > $(N20_BAD_DIR)/cases.log
 	@for fault in $(N20_FAULTS); do \
-	  python3 scripts/n20_cases.py --model $(FIX1_SRC)/model --out $(N20_BAD_DIR) --fault $$fault >> $(N20_BAD_DIR)/cases.log \
+	  python3 scripts/n20_cases.py --model $(FIX2_SRC)/model --out $(N20_BAD_DIR) --fault $$fault >> $(N20_BAD_DIR)/cases.log \
 	    || { echo "n20-bad-inputs: the case of $$fault was not written"; exit 1; }; \
 	done
 	@failed=0; \
 	for fault in $(N20_FAULTS); do \
-	  if python3 scripts/n20_cases.py --model $(FIX1_SRC)/model --out $(N20_BAD_DIR)/checked --fault $$fault --checked \
+	  if python3 scripts/n20_cases.py --model $(FIX2_SRC)/model --out $(N20_BAD_DIR)/checked --fault $$fault --checked \
 	    > $(N20_BAD_DIR)/checked_$$fault.log 2>&1; then \
 	    echo "generator with $$fault: passes, but must fail"; failed=$$((failed + 1)); \
 	  else echo "generator with $$fault: fails as it must, $$(tail -1 $(N20_BAD_DIR)/checked_$$fault.log | cut -c1-100)"; fi; \
@@ -138,7 +139,7 @@ n20-netlist-bench: n20-source
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(CHECK_CELL_MODELS)
 	@mkdir -p $(dir $(N20_DEFINES_FILE))
 	@printf '`define %s %s\n' $(subst =, ,$(N20_DEFINES)) > $(N20_DEFINES_FILE)
-	$(call run_netlist_bench,$(N20_GATES),$(N20_NETLIST),$(N20_DEFINES_FILE) $(FIX1_SRC)/tb/str_bank_tb.sv,$(N20_CASES),$(N20_NETLIST_RUNS))
+	$(call run_netlist_bench,$(N20_GATES),$(N20_NETLIST),$(N20_DEFINES_FILE) $(FIX2_SRC)/tb/str_bank_tb.sv,$(N20_CASES),$(N20_NETLIST_RUNS))
 
 # LATENCY AT 20 CARRIERS
 # The probe bench on the derivative's RTL, on single_burst (carrier 18)
