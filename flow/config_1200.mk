@@ -39,8 +39,19 @@ export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/tools/layer_parasitics.tcl
 # timing repair (flow/scan_order.tcl).
 export SCAN_TREE_ORDER = 1
 
+# The register trunk and the SRAM clock group keep four spacings on M4 to
+# M7: the estimates price them without neighbours, and at two spacings the
+# router ran signal wires beside them (flow/sram_clock.tcl, runs/046).
+export CLOCK_TRUNK_SPACING = 4
+
 # ROUTING
 # The repair on the global routes aims for 40 ps of setup slack
 # (flow/grt_setup_margin.tcl).
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_ROOT)/flow/grt_setup_margin.tcl
 export GRT_SETUP_SLACK_MARGIN = 40
+
+# Clock nets are routed globally on M6 and M7, where the router lays the
+# long ones in the end. From M4 the global-route estimate, on which the
+# last hold repair runs, clocked the SRAMs early and read their inputs'
+# hold above sign-off (runs/046).
+export MIN_CLK_ROUTING_LAYER = M6

@@ -176,7 +176,18 @@ foreach clock {core_clk dec_clk} {
 # clusters; the leaf nets keep the default rule, since their pins crowd M1
 # and M2.
 create_ndr -name clock_double_space -spacing *2
+
+# CLOCK_TRUNK_SPACING widens the rule on M4 to M7 for the register trunk
+# and the SRAM group: the estimates price a spaced net without neighbours,
+# and at two spacings the router ran signal wires two tracks from these
+# runs of 60 to 310 um (runs/046).
+set trunk_rule ""
+if {[info exists ::env(CLOCK_TRUNK_SPACING)] && $::env(CLOCK_TRUNK_SPACING) ne ""} {
+  set trunk_rule clock_trunk_space
+  create_ndr -name $trunk_rule -spacing [list M1:M3 *2 M4:M7 *$::env(CLOCK_TRUNK_SPACING)]
+}
 set ruled 0
+set trunk_ruled 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -193,9 +204,19 @@ foreach net [$block getNets] {
       set leaf 1
     }
   }
-  if {$driven && !$leaf} {
-    assign_ndr -ndr clock_double_space -net [$net getName]
-    incr ruled
+  if {!$driven || $leaf} {
+    continue
   }
+  set name [$net getName]
+  if {$trunk_rule ne "" && ([string match core_clk_trunk_* $name] || [string match sram_clk_* $name])} {
+    assign_ndr -ndr $trunk_rule -net $name
+    incr trunk_ruled
+  } else {
+    assign_ndr -ndr clock_double_space -net $name
+  }
+  incr ruled
 }
 puts "non-default rule on $ruled clock nets"
+if {$trunk_rule ne ""} {
+  puts "$trunk_rule at $::env(CLOCK_TRUNK_SPACING) spacings on $trunk_ruled trunk nets"
+}
