@@ -4,8 +4,8 @@ HOLD_PARASITICS ?=
 HOLD_SIGNOFF    ?= build/signoff/$(TOP)
 HOLD_ENV = LAYER_PARASITICS_FILE=$(if $(HOLD_PARASITICS),$(CURDIR)/$(HOLD_PARASITICS)) SIGNOFF_MODE=func
 
-.PHONY: hold-trace hold-correlation hold-table grade-hold-trace n20-hold-trace grade-hold-correlation \
-        n20-hold-correlation hold-bad-inputs
+.PHONY: hold-trace hold-correlation hold-path hold-table grade-hold-trace n20-hold-trace grade-hold-correlation \
+        n20-hold-correlation grade-hold-path n20-hold-path hold-bad-inputs
 
 hold-trace: $(RESULTS)/6_final.odb
 	rm -rf $(HOLD_DIR)/trace && mkdir -p $(HOLD_DIR)
@@ -28,6 +28,23 @@ hold-correlation: $(FLOW_BUILD)/$(TOP)_final.def
 	python3 scripts/hold_correlation.py --signoff $(HOLD_SIGNOFF)/timing/func/FF/sta.tsv \
 	  --name 'global-route estimate' $(HOLD_DIR)/grt.txt --name 'routing tool extraction' $(HOLD_DIR)/routed.txt \
 	  --name 'report after routing' $(HOLD_DIR)/report.txt | tee $(HOLD_DIR)/correlation.txt
+
+# One endpoint's path, stage by stage, under the global-route estimate and
+# under sign-off's extraction (HOLD_PATH_TO names the pins).
+hold-path: $(FLOW_BUILD)/$(TOP)_final.def
+	@[ -n "$(HOLD_PATH_TO)" ] || { echo "hold-path: give HOLD_PATH_TO=PIN"; exit 1; }
+	mkdir -p $(HOLD_DIR)
+	ESTIMATE_DB=$(RESULTS)/5_1_grt.odb ESTIMATE=global_routing PATH_TO='$(HOLD_PATH_TO)' $(HOLD_ENV) \
+	  $(call run_layout_script,scripts/hold_path.tcl,$(HOLD_DIR)/path_grt.log)
+	ESTIMATE_DB=$(RESULTS)/6_final.odb ESTIMATE=spef ESTIMATE_SPEF=$(CURDIR)/$(FLOW_BUILD)/$(TOP)_final.spef \
+	  PATH_TO='$(HOLD_PATH_TO)' $(HOLD_ENV) $(call run_layout_script,scripts/hold_path.tcl,$(HOLD_DIR)/path_spef.log)
+	@echo "hold-path: $(HOLD_DIR)/path_grt.log, $(HOLD_DIR)/path_spef.log"
+
+grade-hold-path: grade-platform
+	$(GRADE_MAKE) hold-path HOLD_PARASITICS=tools/layer_parasitics.tcl
+
+n20-hold-path: n20-platform
+	$(N20_MAKE) hold-path HOLD_PARASITICS=tools/layer_parasitics.tcl
 
 grade-hold-trace: grade-platform
 	$(GRADE_MAKE) hold-trace HOLD_PARASITICS=tools/layer_parasitics.tcl
