@@ -7,12 +7,15 @@ EQCHECK ?= eqcheck
 # the RTL instantiates stay.
 SYNTH_DONT_USE = $(FLOW_DONT_USE) SDFH*_ASAP7* ICG*_ASAP7*
 
+# Synthesis weighs timing and area (balanced), or area first (area).
+SYNTH_GOAL ?= balanced
+
 # $(call run_synthesis,TOP,FILES,SDC,OUTDIR)
 define run_synthesis
 mkdir -p $(4)
 SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' \
 SYNTH_LIBS='$(SYNTH_LIBS)' \
-SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_GOAL=$(SYNTH_GOAL) \
 NUM_CORES=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(SYNTH) --run-record $(4)/run.json tools/synth.tcl $(4) > $(4)/synth.log 2>&1 \
   || { tail -30 $(4)/synth.log; exit 1; }

@@ -25,7 +25,13 @@ read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -stages $out/stages -removed $out/removed.txt
+# With SYNTH_GOAL at area the build weighs area first and searches the
+# sized cells longest, in four times the run time.
+set options {}
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) eq "area"} {
+  set options {-effort max -goal area}
+}
+synthesize {*}$options -stages $out/stages -removed $out/removed.txt
 
 report_results
 report_cell_usage -flat
