@@ -12,7 +12,9 @@ GRADE_RESULTS   = $(GRADE_BUILD)/orfs/results/asap7/$(TOP)/base
 GRADE_DEF       = $(GRADE_BUILD)/$(TOP)_final.def
 GRADE_VIEWS     = $(GRADE_DIR)/views
 GRADE_PERIOD_PS = 833
-GRADE_SPARE_GROUPS = 61
+# With the missing-beat fix's registers, and a second group in the west end
+# column beside the FIFO macros, the flow lays 62 groups, were 61 (runs/046).
+GRADE_SPARE_GROUPS = 62
 GRADE_PLATFORM  = $(GRADE_DIR)/platform
 
 # The banned list is read when a recipe runs, after eco-kit has derived it.
@@ -25,10 +27,13 @@ GRADE_PLATFORM  = $(GRADE_DIR)/platform
 # FIFO macros to find room (flow/spares.tcl). The SRAM clock may lead by at
 # most 120 ps, since the plan macros' write paths had 42 ps of setup slack
 # at a 93 ps lead.
+# The outline is the 1.056 GHz grade's, so synthesis weighs area first to
+# hold the starting utilization within a point of 53% with the missing-beat
+# fix's registers (runs/046).
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) KIT_PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/config_1200.mk FLOW_HOOKS='flow/frame_pins.tcl flow/frame_pins_placed.tcl flow/dont_use.tcl tools/layer_parasitics.tcl' \
   PLATFORM_DIR=$(CURDIR)/$(GRADE_PLATFORM) CORE_PERIOD=$(GRADE_PERIOD_PS) \
-  SPARE_REACH_MARGIN=1.0 SPARE_PASS_MACROS=1 SPARE_GROUPS=$(GRADE_SPARE_GROUPS) \
+  SPARE_REACH_MARGIN=1.0 SPARE_PASS_MACROS=1 SPARE_GROUPS=$(GRADE_SPARE_GROUPS) SYNTH_GOAL=area \
   RTL='$(GRADE_RTL)' CHECK_RTL='$(GRADE_RTL)' \
   VIEWS=$(GRADE_VIEWS) CHECK_DIR=$(GRADE_DIR)/checks XPROP_DIR=$(GRADE_DIR)/checks/xprop \
   CLOCK_DIR=$(GRADE_DIR)/checks/clock CLOCK_SRAM_LEAD_MAX=120 \

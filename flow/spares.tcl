@@ -313,6 +313,32 @@ proc find_spot {x y band_y0 band_y1 interval {share 2}} {
 # SPARE_PASS_MACROS set, such a group may move up to a whole interval along
 # its line, past the macro, to the nearest place that holds it.
 set pass_macros [expr {[info exists ::env(SPARE_PASS_MACROS)] && $::env(SPARE_PASS_MACROS)}]
+
+# A band's end group that must pass a macro leaves the registers between
+# that macro and the core's end with only the end column's group, so the
+# column's half on that band gets a second group at the band's edge.
+if {$pass_macros} {
+  foreach {end_x x0 x1} [list $first_x $core_x0 $row_x0 $last_x $row_x1 $core_x1] {
+    if {$x1 - $x0 < $group_width_um} {
+      continue
+    }
+    foreach slot $slots {
+      lassign $slot band kind x y y0 y1 interval
+      if {$kind ne "base" || abs($x - $end_x) > 1e-6 || [find_spot $x $y $y0 $y1 $interval] ne ""} {
+        continue
+      }
+      if {$band eq "south"} {
+        set edge [list $row_y0 $row_y0 $row_centre]
+      } else {
+        set edge [list $row_y1 $row_centre $row_y1]
+      }
+      lassign $edge edge_y edge_y0 edge_y1
+      lappend slots [list $band end [expr {($x0 + $x1) / 2}] $edge_y $edge_y0 $edge_y1 [expr {$x1 - $x0}]]
+      utl::info FLW 64 [format "spare group of the %s band at x %.1f um must pass a macro, so the end column gets a second group" \
+        $band $x]
+    }
+  }
+}
 set band_index [dict create north 0 south 0]
 set manifest {}
 set groups {}
