@@ -1528,6 +1528,75 @@ def run_missing_beat_edges(s):
     s.latency_ordinal = 1
 
 
+
+# Six bursts back to back on one carrier of each read group. The first
+# three end on a missing word or estimate, one in each slot of the carrier's
+# context ring, and the last three take those slots again. The third misses
+# a beat in its last round, the round before the fourth starts, and the
+# sixth reads that word 256 rounds on, when it holds new samples.
+def run_missing_beat_ring(s):
+    s.description = ("six bursts back to back on carriers 0, 5, 9, 14 and 18, with second beats missing in a "
+                     "payload round of the first, the last preamble round of the second and the last round of "
+                     "the third, and the sixth over that word 256 rounds on")
+    s.generator = "model/gen_cases.py on the model of eco/fix1.patch"
+    s.verify = verify_missing_beat
+    s.missing_kinds = ("payload", "preamble end", "next burst at r0 + B")
+    carriers = [0, 5, 9, 14, 18][:(CARRIERS + 3) // 4]
+    lengths = [64, 64, 64, 64, 64, 140]
+    plan = []
+    s.short = {}
+    for index, carrier in enumerate(carriers):
+        first = 4 + 3 * index
+        start = first
+        for length in lengths:
+            plan.append((start, carrier, 16, length))
+            start += length
+        s.short.setdefault(first + 40, {})[carrier] = 1
+        s.short.setdefault(first + 64 + 15, {})[carrier] = 1
+        s.short.setdefault(first + 128 + 63, {})[carrier] = 1
+    s.start()
+    s.align(2048)
+    s.config([params_word(3, 12)] + uw_words(0x3C95E16B))
+    s.config(plan_table(sort_plan(plan)) + [commit_word(len(plan))])
+    s.flush_config()
+    s.align(2048)
+    s.until(4 + 3 * (len(carriers) - 1) + sum(lengths) + 4)
+
+
+# Every carrier misses its second beat in the round before a burst whose
+# first symbol does not read that word (tau_0 above 1024). Its estimate
+# comes eight rounds after another carrier's, below 1024, so the estimate
+# bus holds a value that would end the burst while it waits. Even carriers
+# are the waiting ones first, odd carriers next.
+def run_missing_beat_start(s):
+    s.description = ("second beat missing in the round before a burst that does not use it, on every carrier, "
+                     "while another carrier's estimate below 1024 is the last one formed")
+    s.generator = "model/gen_cases.py on the model of eco/fix1.patch"
+    s.verify = verify_missing_beat
+    s.missing_kinds = ("before start, unused",)
+    pairs = CARRIERS // 2
+    plan = []
+    s.short = {}
+    base = 20
+    for phase in range(2):
+        waiting = [c for c in range(CARRIERS) if c % 2 == phase]
+        others = [c for c in range(CARRIERS) if c % 2 != phase]
+        for index, (carrier, other) in enumerate(zip(waiting, others)):
+            start = base + 4 * index
+            plan.append((start, carrier, 16, 64))
+            plan.append((start, other, 8, 64))
+            s.short.setdefault(start - 1, {})[carrier] = 1
+            s.signal[(carrier, phase)] = {"delta": 0.6}
+            s.signal[(other, phase)] = {"delta": 0.1}
+        base += 4 * pairs + 72
+    s.start()
+    s.align(2048)
+    s.config([params_word(3, 12)] + uw_words(0x72D4A1E9))
+    s.config(plan_table(sort_plan(plan)) + [commit_word(len(plan))])
+    s.flush_config()
+    s.align(2048)
+    s.until(base + 4)
+
 RUNS = [
     ("workload", run_workload, 101),
     ("single_burst", run_single_burst, 102),
@@ -1558,6 +1627,8 @@ FIX2_RUNS = [
     ("missing_beat_latency", run_missing_beat_latency, 121),
     ("missing_beat_next", run_missing_beat_next, 122),
     ("missing_beat_edges", run_missing_beat_edges, 123),
+    ("missing_beat_ring", run_missing_beat_ring, 124),
+    ("missing_beat_start", run_missing_beat_start, 125),
 ]
 
 # The runs that together hold every kind of round

@@ -687,42 +687,9 @@ def missing_beat_runs():
         ("missing_beat_latency", released("missing_beat_latency"), 221),
         ("missing_beat_next", released("missing_beat_next"), 222),
         ("missing_beat_edges", released("missing_beat_edges"), 223),
-        ("missing_beat_ring", run_missing_beat_ring, 224),
+        ("missing_beat_ring", released("missing_beat_ring"), 224),
+        ("missing_beat_start", released("missing_beat_start"), 225),
     ]
-
-
-# Six bursts back to back on one carrier of each read group. The first
-# three end on a missing word or estimate, one in each slot of the carrier's
-# context ring, and the last three take those slots again. The third misses
-# a beat in its last round, the round before the fourth starts, and the
-# sixth reads that word 256 rounds on, when it holds new samples.
-def run_missing_beat_ring(s):
-    s.description = ("six bursts back to back on carriers 0, 5, 9, 14 and 18, with second beats missing in a "
-                     "payload round of the first, the last preamble round of the second and the last round of "
-                     "the third, and the sixth over that word 256 rounds on")
-    s.verify = cases.verify_missing_beat
-    s.missing_kinds = ("payload", "preamble end", "before start, used", "before start, unused",
-                       "next burst at r0 + B")
-    carriers = [0, 5, 9, 14, 18]
-    lengths = [64, 64, 64, 64, 64, 140]
-    plan = []
-    s.short = {}
-    for index, carrier in enumerate(carriers):
-        first = 4 + 3 * index
-        start = first
-        for length in lengths:
-            plan.append((start, carrier, 16, length))
-            start += length
-        s.short.setdefault(first + 40, {})[carrier] = 1
-        s.short.setdefault(first + 64 + 15, {})[carrier] = 1
-        s.short.setdefault(first + 128 + 63, {})[carrier] = 1
-    s.start()
-    s.align(2048)
-    s.config([cases.params_word(3, 12)] + cases.uw_words(0x3C95E16B))
-    s.config(cases.plan_table(cases.sort_plan(plan)) + [cases.commit_word(len(plan))])
-    s.flush_config()
-    s.align(2048)
-    s.until(4 + 3 * (len(carriers) - 1) + sum(lengths) + 4)
 
 
 # COUNTS

@@ -9,7 +9,7 @@ N20_CASES       = tests/cases/n20
 N20_BENCH_DIR   = build/bench_n20
 N20_DEFINES     = STR_TOP=str_bank_n20 NUM_CARRIERS=20
 N20_RUNS        = workload single_burst consecutive aligned,config_plan backpressure \
-                  core_reset,uw_threshold,params_mid_burst long_drift boundary,missing_beat_edges \
+                  core_reset,uw_threshold,params_mid_burst long_drift,missing_beat_start boundary,missing_beat_edges \
                   dense_walk,high_tags,missing_beat,missing_beat_traffic dec_reset,missing_beat_ring \
                   estimate_queue,overrun_next,missing_beat_latency,missing_beat_next plan_lead,burst_lengths
 N20_INPUTS      = rtl/str_bank_n20.sv scripts/n20_cases.py scripts/latency_cases.py tb/n20.mk $(N20_CASES)
