@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 reviews that had no part in writing it. Each finding below came with a failing
 case worked through the plan: R1 to R11 from the first review, S1 to S5 from a
-later review of the plan, L1 to L23 from reviews of the signed-off layout,
+later review of the plan, L1 to L26 from reviews of the signed-off layout,
 P1 to P8 from a review of the spare cell plan before its script was written,
 F1 to F6 from the review of the threshold fix, G1 to G10 from the review
 of the 1.2 GHz grade, and D1 to D4 and N1 to N4 from the reviews of the
@@ -441,6 +441,44 @@ reads a block before it accepts it.
        399 and 439 um in the grade and the derivative as placed, 402 and
        506 um as routed.
      - run 043 (per-chain table), run 044
+   * - L24
+     - SRAM-input hold is estimated optimistically: the global-route
+       estimate on which the last repair runs read it above sign-off by up
+       to 63 ps, and by 4.4 to 7.1 ps at the derivative's binding
+       endpoints, more than the 5 ps margin covers.
+     - low
+     - Traced on the derivative's ``u_window.g_buffer[1]`` ``addr_in[5]``
+       (``make n20-hold-path``): the estimate clocked the SRAM 6.5 ps
+       early on the SRAM group's nets, which the global route held on M4
+       and the router laid on M6 and M7 at twice the spacing, and priced
+       the flop's output net 36% heavier. Both flows now route clock nets
+       globally from M6 and keep the register trunk and the SRAM clock
+       group at four spacings on M4 to M7. At the SRAM inputs that the
+       estimate puts under 20 ps it now reads -4.5 to +3.1 ps from
+       sign-off in the derivative and +0.05 ps at the grade's one such
+       pin, within the 5 ps margin.
+     - run 046 (trace and correlation tables, ``make n20-hold-correlation``
+       and ``make grade-hold-correlation``), run 047
+   * - L25
+     - ``runs/signoff/034-own-checks.txt`` held command lines naming the
+       layout tool and its installed path outside ``tools/``.
+     - low
+     - The excerpts of runs 022 to 044 keep no command line.
+       ``scripts/excerpt.py`` (``make excerpt``) writes every excerpt since
+       and leaves command lines out; it fails on a log that has nothing
+       left to keep.
+     - ``make excerpt-bad-inputs`` (``tests/cases/excerpt``), the excerpts
+       of runs 046 and 047
+   * - L26
+     - The opening comments of release 3.2's new scripts summarized their
+       outputs and steps, and run 043's record was 651 lines.
+     - low (style)
+     - Each opening comment is cut to its section label and the one reason
+       an engineer would not expect. Run 043's record keeps its
+       paragraphs, trace table and before-and-after table in 342 lines,
+       and its per-estimate correlation tables moved to
+       ``runs/signoff/043-hold-correlation.txt``.
+     - the scripts of release 3.2 as committed, ``runs/043-hold-repair.rst``
 
 Spare cell review
 -----------------

@@ -484,3 +484,64 @@ group at SS and FF (``make n20-check-context``, run 043, on a top timed at
 947 ps):
 
 .. include:: context_n20.rst
+
+Release 3.3
+-----------
+
+Release 3.3 specifies what a carrier that misses its second beat in a round
+does to its bursts (``interface.rst``, Missing beats): only the bursts that
+use the missing word or estimate end early, and every other burst is sent in
+full and on time. The 1.2 GHz grade and the 20-carrier derivative carry the
+rule. They are built again from release 1.2's copy with ``eco/fix2.patch``
+(``make grade-views``, ``make n20-views``), so every mask of theirs is new.
+The 1.056 GHz block keeps release 1.2's layout (Erratum E1 below).
+
+==========================  ==============================  ==========================================
+Configuration               Views the chip takes            Masks
+==========================  ==============================  ==========================================
+``str_bank_fix1``,          ``build/fix1/views``, release   base layers of release 1.1, M1 to M4 and
+1.056 GHz, 16 carriers      1.2's, unchanged                V1 to V3 of release 1.2; none new
+``str_bank_1200``,          ``build/grade_1200/views``,     every layer of
+1.2 GHz grade               release 3.3                     ``build/grade_1200/views/str_bank.gds``, new
+``str_bank_n20``,           ``build/n20/views``, release    every layer of
+20 carriers                 3.3                             ``build/n20/views/str_bank_n20.gds``, new
+==========================  ==============================  ==========================================
+
+Each views folder holds the files of the Views table above, named after
+its top. The chip's 64-carrier hub takes four copies of ``str_bank_fix1``,
+its 2.4 GS/s variant four of ``str_bank_1200``, and its 80-carrier variant
+four of ``str_bank_n20``.
+
+Erratum E1 (1.056 GHz block)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.056 GHz block keeps release 1.2's behaviour, and the chip keeps its
+fixed block's views and masks (``build/fix1/views``, Release 1.2 above). No
+base layer changes.
+
+- Behaviour. If a carrier misses its second beat in the last round of a
+  burst's preamble, that burst sends nothing and holds the carrier's head
+  context until the next ``ALIGN``, so none of the carrier's later bursts
+  leave. A missing word that a burst still reads, or a missing later
+  estimate, stalls that burst until its window overrun, 128 rounds later,
+  and the carrier's next burst waits behind it. Any burst of that carrier
+  still reading words before the missing one stalls too. Other carriers are
+  not affected.
+- Why not in metal. The fix needs 33 flops a carrier next to the carrier's
+  context registers, 528 in all, and the block's spare groups hold 96 spare
+  flops, of which 56 lie within the 40 um reach of some context register
+  (``plan.rst``, Missing second beat). The form of the logic with the
+  fewest flops that we found needs 480.
+- Workaround. The chip's logic between the channelizer and the bank counts
+  each carrier's beats in every round, as the bank does (2N counted beats a
+  round from ``ALIGN``, tags of N or more not counted). It replaces a
+  carrier's third or later beat in a round with a ``NOP`` configuration beat
+  tagged with a carrier that has fewer than two beats so far in that round.
+  The bank drops third beats anyway, and the ``NOP`` takes the place of the
+  short carrier's beat with two zero samples, so every carrier gets its two
+  beats in every round and no word goes missing. The affected symbols of
+  that carrier are interpolated from zero samples for one round, and the
+  burst goes on. When a third beat arrives, some other carrier always has
+  fewer than two beats so far, but it may be one whose second beat is still
+  to come. That beat then becomes its third and is replaced in turn, so a
+  round with one missing beat can zero one beat of several carriers.

@@ -76,3 +76,7 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 043,signoff,43394,9802,48405,53.4,1.56,66.7,0,8.1,,0,grade trial 6 (chain ends by last flop within 150 um) whole sign-off with --record: SIGNOFF PASS 29 checks; 909 hold buffers (0.093 a scan flop); 132.35 mW; drop 1.78%; own checks pass with context within 1.42 ps
 043,signoff,50472,11722,56792,52.2,1.27,98.3,0,6.5,,0,derivative trial 6 whole sign-off with --record: SIGNOFF PASS 29 checks; 1442 hold buffers (0.123 a scan flop); 138.70 mW; drop 1.89%; own checks pass with context within 2.97 ps; placed chain 13 ends 97.9 um from its pin (was 190.7 in the first official build)
 044,signoff,50472,11722,56792,52.2,1.27,98.3,0,6.5,,0,make signoff at commit c8d10b7 from an empty build folder in 90 min: SIGNOFF PASS for str_bank (30) str_bank_eco (31) str_bank_fix1 (31) str_bank_1200 (30) and str_bank_n20 (30) under --release; record 17 of 17 each; every own check passes (context within 3.0 ps everywhere); acceptance passes; signoff/pending empty; release 3.2
+046,signoff,45637,10330,50751,54.3,1.43,60.5,0,8.0,,0,grade of release 3.3 first build (fix2 RTL; clock nets routed globally from M6; trunk and SRAM clock group at four spacings) whole sign-off with --record: SIGNOFF PASS 29 checks; 132.99 mW; own floorplan check failed: utilization 54.3% and a register's second spare group at 34.40 um
+046,signoff,53547,12382,56832,53.1,0.78,76.9,0,8.3,,0,derivative of release 3.3 (same flow changes) whole sign-off with --record: SIGNOFF FAIL on mutants only (25 of 30 caught against 26); 1404 hold buffers (0.113 a scan flop); 138.70 mW; own checks pass
+046,signoff,43930,10330,48531,53.9,2.57,54.7,0,8.1,,0,grade rebuilt with synthesis for area and a second west end-column spare group: SIGNOFF PASS 29 checks with --record; 978 hold buffers (0.095 a scan flop); 132.15 mW; drop 1.88%; own checks pass (62 spare groups; second group within 33.26 um); bench coverage and mutants recorded again with --only after missing_beat_ring and missing_beat_start (28 of 30 and 19 of 20 caught)
+046,signoff,53547,12382,56832,53.1,0.78,76.9,0,8.3,,0,derivative with missing_beat_ring and missing_beat_start: SIGNOFF PASS 29 checks with --record (27 of 30 and 18 of 20 mutants caught); drop 1.73%; own checks pass
