@@ -128,7 +128,9 @@ Survivors that remain, none in the fix's logic:
   enable stuck at 1, carrier 16's head compare for an estimate push,
   carrier 2's estimate slot activity, carrier 13's second tau on a pop.
 
-None was argued unreachable here, and no test was written for them.
+The derivative's five are release 3.2's, argued in ``tests/README.rst``
+against release 3.2's RTL. The grade's three were not argued, and no test
+was written for them.
 
 Records against release 3.2
 ---------------------------
