@@ -773,6 +773,14 @@ fixed pins, below). With the flops free of chains strung across the core
 during placement, setup at SS rose to +48.4 ps, hold at FF is +5.7 ps, the
 drop 1.74%, and 61 spare groups fit the placed control logic (run 041).
 
+Release 3.3 adds the missing-beat fix's 528 flops and their logic to the
+same outline. Synthesized balanced, as before, that put the starting
+utilization at 54.3%, so the grade now synthesizes for area and starts at
+53.9%, within the point that the floorplan check allows. The south band's
+first spare group cannot stand beside the FIFO macros and passes them, so
+the west end column takes a second group at the band's edge, and every
+register has two groups within 33.3 um (run 046).
+
 20-carrier derivative (release 3.0)
 -----------------------------------
 
