@@ -488,8 +488,8 @@ group at SS and FF (``make n20-check-context``, run 043, on a top timed at
 Release 3.3
 -----------
 
-Release 3.3 specifies what a carrier that misses its second beat in a round
-does to its bursts (``interface.rst``, Missing beats): only the bursts that
+Release 3.3 (commit ``3acfc89``, run 047) specifies what a carrier that
+misses its second beat in a round does to its bursts (``interface.rst``, Missing beats): only the bursts that
 use the missing word or estimate end early, and every other burst is sent in
 full and on time. The 1.2 GHz grade and the 20-carrier derivative carry the
 rule. They are built again from release 1.2's copy with ``eco/fix2.patch``

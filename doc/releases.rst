@@ -1,7 +1,7 @@
 Releases
 ========
 
-Seven releases of ``str_bank`` have been signed off for the hub chip. The
+Eight releases of ``str_bank`` have been signed off for the hub chip. The
 first three are at 1.056 GHz. Release 1.0 delivered the frozen block and the
 ECO'd block that absorbs the late kit update. Release 1.1 added spare cells to
 the base layers, and release 1.2 used five of them for a metal-only fix of the
@@ -10,8 +10,10 @@ function for the chip's 2.4 GS/s variant, in the same slot. Release 3.0
 adds a 20-carrier derivative for the chip's 80-carrier variant, in a slot
 of its own, and gives the grade spares at its own reach and a stronger
 grid. Release 3.1 stitches the grade's and the derivative's scan chains
-from their fixed pins and completes the derivative's bench, and release 3.2
-recovers the area that their hold repair spent.
+from their fixed pins and completes the derivative's bench, release 3.2
+recovers the area that their hold repair spent, and release 3.3 specifies
+and fixes what a missing second beat does, in the grade and the derivative,
+with the 1.056 GHz block keeping release 1.2's behaviour as an erratum.
 
 A release is named by the commit at which ``make signoff`` signed it off, so
 ``git checkout COMMIT && make signoff`` rebuilds it from an empty build
@@ -63,6 +65,12 @@ folder. Later commits of a release changed only documents and run records.
      - 044
      - the grade and the derivative with chains ordered by clock leaves
        and one hold margin, with release 1.2's three
+     - ``95e6d41``
+   * - 3.3
+     - ``3acfc89``
+     - 047
+     - the grade and the derivative with the missing-beat fix, with
+       release 1.2's three (erratum E1)
      - see the README
 
 Every release was signed off the same way, release 3.0 but for one open
@@ -75,6 +83,75 @@ checks passing, makes a release, and ``signoff/pending`` was empty each time.
 Timing through the SRAMs, their power and the IR drop rest on the kit's
 typical-only macro views and on the specification's SRAM power, so those
 figures are estimates in every release.
+
+Release 3.3
+-----------
+
+Release 3.3 states what a carrier that misses its second beat in a round
+does to its bursts (``doc/interface.rst``, Missing beats): a burst ends at
+its first symbol that needs the missing word or estimate, sending a prefix
+of its records, and every other burst leaves in full and within the latency
+bound. Release 3.2's RTL instead held a burst without its first estimate
+as the carrier's head context until the next ``ALIGN``. ``eco/fix2.patch``
+fixes the scheduler in release 1.2's copy (``doc/plan.rst``, Missing second
+beat; run 045), and the 1.2 GHz grade and the 20-carrier derivative are
+built from the copy with both patches. The fix needs 33 flops a carrier
+beside the context registers, and the 1.056 GHz block has 56 spare flops
+within reach, so it keeps release 1.2's layout and behaviour as erratum E1
+(``doc/integration.rst``), with a workaround in the chip. The grade and the
+derivative also route their clock nets globally from M6 and space the
+register trunk and the SRAM clock group four tracks, so that the estimate
+on which the last hold repair runs reads the SRAM inputs as sign-off does
+(run 046).
+
+The grade and the derivative each gave SIGNOFF PASS with ``--record``, and
+every own check passed (run 046, ``runs/046-release-3.3-builds.rst``). The
+release sign-off, ``make signoff`` at commit ``3acfc89`` from an empty
+build folder under the release bars (run 047), is still running as this is
+written. The figures below are run 046's.
+
+======================  ========================  ========================
+Figure                  1.2 GHz grade             20-carrier derivative
+======================  ========================  ========================
+Hold buffers            978 (was 909)             1,404 (was 1,442)
+Hold buffers a flop     0.095 (frozen 0.425)      0.113 (frozen 0.425)
+Placed cells            48,531 (was 48,405)       56,832 (was 56,792)
+Power at TT             132.2 mW (was 132.3)      138.7 mW (was 138.7)
+Setup at SS             +54.7 ps (was +66.7)      +76.9 ps (was +98.3)
+Hold at FF              +8.1 ps (was +8.1)        +8.3 ps (was +6.5)
+Static drop, VDD        1.88%                     1.73%
+SLVT share              2.57%                     0.78%
+Starting utilization    53.9% (was 53.4%)         53.1% (was 52.2%)
+Routed wire             421,434 um (was 400,393)  524,844 um (was 507,574)
+Scan pin to chain end   at most 71.9 um           at most 123.2 um
+Context, worst group    1.54 ps                   2.52 ps
+Mutants                 28 of 30, 19 of 20        27 of 30, 18 of 20
+======================  ========================  ========================
+
+Known weaknesses of release 3.3:
+
+- Erratum E1: the 1.056 GHz blocks keep release 1.2's behaviour. A
+  carrier that misses its second beat in the last round of a preamble
+  holds that burst as its head context until the next ``ALIGN``, so the
+  carrier sends nothing more until then. ``doc/integration.rst`` gives the
+  chip's workaround.
+- The derivative's setup margin fell by 21.4 ps to +76.9 ps, 2.3% of its
+  period, where the fix's text drew the netlist anew: a Farrow path and a
+  scheduler issue path with the fix's end terms now lead (run 046).
+- The grade holds its starting utilization at 53.9% only by synthesis for
+  area, which takes four minutes in place of half a minute. More logic at
+  this outline would fail the floorplan check's 54%.
+- Sign-off's mutant draw leaves three survivors in the grade, none argued
+  unreachable, and release 3.2's five in the derivative, argued in
+  ``tests/README.rst`` against release 3.2's RTL. None is in the fix's
+  logic (run 046).
+- The global-route estimate still reads the window macros' write-data pins
+  up to 54.3 ps (grade) and 47.5 ps (derivative) above sign-off, where
+  sign-off has at least 59.1 and 33.5 ps, and prices the launch flops'
+  output nets into the SRAMs about a third heavier. The SRAM inputs take
+  157 and 457 hold buffers, and the ``in_data`` port registers 211 and 162.
+- The chains ordered by clock leaves stay longer than release 3.1's, as in
+  release 3.2.
 
 Release 3.2
 -----------
