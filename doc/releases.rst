@@ -1,8 +1,8 @@
 Releases
 ========
 
-Eight releases of ``str_bank`` have been signed off for the hub chip. The
-first three are at 1.056 GHz. Release 1.0 delivered the frozen block and the
+Seven releases of ``str_bank`` have been signed off for the hub chip, and
+release 3.3 is in its release sign-off. The first three are at 1.056 GHz. Release 1.0 delivered the frozen block and the
 ECO'd block that absorbs the late kit update. Release 1.1 added spare cells to
 the base layers, and release 1.2 used five of them for a metal-only fix of the
 unique-word threshold. Release 2.0 adds a 1.2 GHz grade of release 1.2's
