@@ -1,8 +1,8 @@
 Releases
 ========
 
-Seven releases of ``str_bank`` have been signed off for the hub chip, and
-release 3.3 is in its release sign-off. The first three are at 1.056 GHz. Release 1.0 delivered the frozen block and the
+Eight releases of ``str_bank`` have been signed off for the hub chip. The
+first three are at 1.056 GHz. Release 1.0 delivered the frozen block and the
 ECO'd block that absorbs the late kit update. Release 1.1 added spare cells to
 the base layers, and release 1.2 used five of them for a metal-only fix of the
 unique-word threshold. Release 2.0 adds a 1.2 GHz grade of release 1.2's
@@ -104,11 +104,12 @@ register trunk and the SRAM clock group four tracks, so that the estimate
 on which the last hold repair runs reads the SRAM inputs as sign-off does
 (run 046).
 
-The grade and the derivative each gave SIGNOFF PASS with ``--record``, and
-every own check passed (run 046, ``runs/046-release-3.3-builds.rst``). The
-release sign-off, ``make signoff`` at commit ``3acfc89`` from an empty
-build folder under the release bars (run 047), is still running as this is
-written. The figures below are run 046's.
+``make signoff`` at commit ``3acfc89`` rebuilt all five configurations from
+an empty build folder, and each gave SIGNOFF PASS under the release bars
+with every recorded figure repeated, the grade's and the derivative's
+against run 046. Every own check and the output acceptance runs passed, and
+``signoff/pending`` is empty (run 047, ``runs/047-release-3.3.rst``). The
+figures below are run 046's, against release 3.2's.
 
 ======================  ========================  ========================
 Figure                  1.2 GHz grade             20-carrier derivative

@@ -80,3 +80,4 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 046,signoff,53547,12382,56832,53.1,0.78,76.9,0,8.3,,0,derivative of release 3.3 (same flow changes) whole sign-off with --record: SIGNOFF FAIL on mutants only (25 of 30 caught against 26); 1404 hold buffers (0.113 a scan flop); 138.70 mW; own checks pass
 046,signoff,43930,10330,48531,53.9,2.57,54.7,0,8.1,,0,grade rebuilt with synthesis for area and a second west end-column spare group: SIGNOFF PASS 29 checks with --record; 978 hold buffers (0.095 a scan flop); 132.15 mW; drop 1.88%; own checks pass (62 spare groups; second group within 33.26 um); bench coverage and mutants recorded again with --only after missing_beat_ring and missing_beat_start (28 of 30 and 19 of 20 caught)
 046,signoff,53547,12382,56832,53.1,0.78,76.9,0,8.3,,0,derivative with missing_beat_ring and missing_beat_start: SIGNOFF PASS 29 checks with --record (27 of 30 and 18 of 20 mutants caught); drop 1.73%; own checks pass
+047,signoff,53547,12382,56832,53.1,0.78,76.9,0,8.3,,0,make signoff at commit 3acfc89 from an empty build folder in 216 min: SIGNOFF PASS for str_bank (30) str_bank_eco (31) str_bank_fix1 (31) str_bank_1200 (30) and str_bank_n20 (30) under --release; record 17 of 17 each; every own check passes (context within 2.52 ps); acceptance passes; signoff/pending empty; release 3.3 (the derivative views built by a second make beside the run)

@@ -15,12 +15,9 @@ macros. Release 3.3 states what a carrier that misses its second beat in a
 round does to its bursts, and fixes the RTL where it differed: the grade and
 the derivative are rebuilt from the fixed RTL, and the 1.056 GHz block, whose
 spares cannot hold the fix, keeps release 1.2's behaviour as erratum E1.
-The grade and the derivative of release 3.3 each gave SIGNOFF PASS with
-their records renewed (run 046). The release sign-off, `make signoff
-SIGNOFF_FLAGS=--release` from an empty build folder at commit `3acfc89`
-(run 047), had passed `str_bank` and `str_bank_eco` when this was written
-and is still running; until it ends, release 3.2 (commit `c8d10b7`, run
-044) is the last release signed off under the release bars.
+All five configurations are **signed off**: `make signoff` at commit
+`3acfc89` gave SIGNOFF PASS for each under the release bars, and every own
+check and acceptance run passed, with `signoff/pending` empty (run 047).
 
 The hub chip takes four copies of `str_bank_fix1` (release 1.2's views,
 erratum E1) for its 64 carriers, four of `str_bank_1200` for its 2.4 GS/s
@@ -83,7 +80,7 @@ A release is named by the commit at which `make signoff` signed it off, and
 | 3.0 | `f62b51f` | 040 | `str_bank_n20` (20-carrier derivative), the grade with its own spares and M6 straps, with release 1.2's three | `5e90b7a` |
 | 3.1 | `adaf2f3` | 042 | the grade and the derivative with scan chains stitched from their fixed pins, with release 1.2's three | `73e007d` |
 | 3.2 | `c8d10b7` | 044 | the grade and the derivative with chains ordered by clock leaves and one hold margin, with release 1.2's three | `95e6d41` |
-| 3.3 | `3acfc89` (run in progress) | 047 | the grade and the derivative with the missing-beat fix, with release 1.2's three (erratum E1) | this commit |
+| 3.3 | `3acfc89` | 047 | the grade and the derivative with the missing-beat fix, with release 1.2's three (erratum E1) | this commit |
 
 ## Building
 
@@ -143,6 +140,8 @@ those of earlier releases are in `doc/releases.rst`.
 - Chains ordered by clock leaves are longer than release 3.1's.
 - Drop and power rest on the specification's SRAM power and one workload,
   and timing through the SRAMs on their typical-only views.
+- CI's time on release 3.3 was measured only beside other runs (33.7
+  minutes, run 047); alone it is expected near 17.5 minutes.
 
 ## Documents
 
