@@ -42,10 +42,11 @@ acceptance runs passed for all four benches
 run 046's (``runs/046-release-3.3-builds.rst``, Records against release
 3.2), and the 1.056 GHz blocks' are release 1.2's.
 
-``make ci`` was not run beside this release run. ``.ci/run`` in a fresh
-clone with an empty ``HOME`` passed 17 of 17 at commit ``f30b2b6``, which
-differs from ``3acfc89`` only in run records and documents, in 33.7
-minutes beside the derivative's and the grade's record runs. It was not
-timed alone on this release. At release 3.2 it took 13.8 minutes alone,
-and the grade's synthesis for area adds about 3.5 minutes, so CI is
-expected near 17.5 minutes, within the 20 asked, but that is not measured.
+``.ci/run`` in a fresh clone with an empty ``HOME`` passed 17 of 17 at
+commit ``fa14d03`` (this run's record, with no change to the build) in
+28.1 minutes alone, over the 20 minutes that CI aims at. At commit
+``f30b2b6`` it had passed in 33.7 minutes beside the grade's and the
+derivative's record runs. At release 3.2 it took 13.8 minutes alone on an
+earlier machine, on which the release run took 90 minutes against 216
+here; the grade's synthesis for area adds about 3.5 minutes of its own.
+CI was not cut down to fit; this stays open.

@@ -140,8 +140,10 @@ those of earlier releases are in `doc/releases.rst`.
 - Chains ordered by clock leaves are longer than release 3.1's.
 - Drop and power rest on the specification's SRAM power and one workload,
   and timing through the SRAMs on their typical-only views.
-- CI's time on release 3.3 was measured only beside other runs (33.7
-  minutes, run 047); alone it is expected near 17.5 minutes.
+- `make ci` passes but took 28.1 minutes alone on this machine (run 047),
+  over the 20 that it aims at. The grade's synthesis for area adds about
+  3.5 minutes; the rest is this machine, on which the release run took
+  216 minutes against release 3.2's 90.
 
 ## Documents
 
