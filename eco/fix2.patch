@@ -15,7 +15,7 @@
  
      // Estimator state
      logic             est_active;
-@@ -285,6 +291,12 @@
+@@ -285,6 +291,13 @@
      logic       free;
      logic       init;
      logic       notice;
@@ -25,10 +25,11 @@
 +    logic       reached;
 +    logic       first_missing;
 +    logic       estimate_missing;
++    logic       unestimated;
      logic [2:0] slot_valid;
  
      always_comb begin
-@@ -305,11 +317,13 @@
+@@ -305,11 +318,13 @@
      assign pop = switch_step;
      assign overflow = push & (estimates[push_slot] == 2'd2) & ~(pop & push_head);
      assign last = k == head_length - 11'd1;
@@ -43,7 +44,7 @@
  
      // RING CONTROL
      always_ff @(posedge clk) begin
-@@ -384,6 +398,52 @@
+@@ -384,6 +399,55 @@
        end
      end
  
@@ -75,6 +76,9 @@
 +            lost[s] <= 1'b1;
 +          end
 +        end
++        if (~rst & unestimated & (est_slot == 2'(s))) begin
++          lost[s] <= 1'b1;
++        end
 +      end
 +    end
 +
@@ -96,7 +100,7 @@
      // ISSUE STATE
      logic [11:0] first_tau;
      logic [21:0] init_position;
-@@ -400,6 +460,14 @@
+@@ -400,6 +464,14 @@
      assign offset = position[11:10];
      assign word_high = word_low + 10'(offset != 2'd0);
  
@@ -111,7 +115,7 @@
      str_clock_gate u_issue_gate (
        .clk         (clk),
        .enable      (init | switch_step | grant_here | rst),
-@@ -441,10 +509,8 @@
+@@ -441,10 +513,8 @@
      always_ff @(posedge clk) begin
        if (rst | align) begin
          run <= '0;
@@ -123,3 +127,16 @@
        end
      end
  
+@@ -533,6 +603,12 @@
+     assign mode_estimate[c] = (est_rel >= 11'(est_preamble) - 11'd1) & (since_preamble == 7'd0);
+     assign mode_slot[c] = est_slot;
+ 
++    // The estimator leaves a burst before its last preamble round where P is
++    // 0, B is below P or the next burst starts first, so estimate 0 never
++    // comes. The burst is then marked as if that estimate were missing.
++    assign unestimated = round_end & est_active & (pending | take_ok | (est_rel + 11'd1 >= est_length))
++                         & (est_rel < 11'(est_preamble) - 11'd1);
++
+     // ASSERTIONS
+ `ifndef SYNTHESIS
+     // An entry that finds three contexts is dropped and leaves them as they are.

@@ -7,11 +7,12 @@ FIX2_SRC     = build/fix2/src
 FIX2_STAGE   = build/fix2/function-source
 FIX2_PATCH   = eco/fix2.patch
 FIX2_NEW    ?= missing_beat missing_beat_traffic missing_beat_latency missing_beat_next missing_beat_edges \
-               missing_beat_ring missing_beat_start
+               missing_beat_ring missing_beat_start missing_beat_later no_estimate_entries
 # Sign-off takes twelve bench runs at most, and release 1.2's copy has
 # twelve, so each new case joins a run as RUN:CASE.
 FIX2_JOIN   ?= dense_walk:missing_beat,missing_beat_traffic estimate_queue:missing_beat_latency,missing_beat_next \
-               boundary:missing_beat_edges dec_reset:missing_beat_ring long_drift:missing_beat_start
+               boundary:missing_beat_edges dec_reset:missing_beat_ring long_drift:missing_beat_start \
+               consecutive:missing_beat_later,no_estimate_entries
 FIX2_RUNS    = $(FIX1_RUNS) $(FIX2_NEW)
 FIX2_INPUTS  = $(FIX1_SRC) $(FIX2_PATCH) eco/fix2_source.mk $(addprefix tests/cases/,$(FIX2_NEW))
 FIX2_RTL     = $(addprefix $(FIX2_SRC)/,$(RTL))
@@ -40,9 +41,10 @@ endef
 $(FIX2_STAGE)/inputs.sha256: fix2-inputs $(FIX1_SRC)/design.json
 	@mkdir -p $(@D)
 	@for path in $(FIX2_INPUTS); do [ -e $$path ] || { echo "fix2-source: missing $$path"; exit 1; }; done
-	@find $(FIX2_INPUTS) -type f ! -name '*.pyc' | LC_ALL=C sort > $@.files
-	@xargs sha256sum < $@.files > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@list=$@.files.$$$$; sums=$@.new.$$$$; \
+	find $(FIX2_INPUTS) -type f ! -name '*.pyc' | LC_ALL=C sort > $$list && xargs sha256sum < $$list > $$sums; \
+	status=$$?; rm -f $$list; [ $$status -eq 0 ] || { rm -f $$sums; exit 1; }; \
+	cmp -s $$sums $@ && rm $$sums || mv $$sums $@
 
 fix2-inputs:
 
@@ -71,6 +73,7 @@ $(FIX2_SRC)/design.json: $(FIX2_STAGE)/inputs.sha256
 	  sys.exit('fix2-source: no run %s to join' % ', '.join(missing) if missing else 0)" \
 	  $(FIX2_STAGE)/src/design.json $(FIX2_STAGE)/design.json '$(FIX2_JOIN)'
 	mv $(FIX2_STAGE)/design.json $(FIX2_STAGE)/src/design.json
+	$(call keep_dates,$(FIX2_STAGE)/src,$(FIX2_SRC))
 	rm -rf $(FIX2_SRC)
 	mv $(FIX2_STAGE)/src $(FIX2_SRC)
 	@echo "$@: release 1.2's copy with $(FIX2_PATCH), $(words $(FIX2_NEW)) new bench runs"

@@ -112,7 +112,7 @@ class Transmission:
                 indices.append(0 if k % 2 == 0 else 2)
             elif k < self.preamble + 16:
                 step = self.unique_word >> (2 * (k - self.preamble)) & 3
-                indices.append((indices[-1] + step) & 3)
+                indices.append(((indices[-1] if indices else 0) + step) & 3)
             else:
                 indices.append(rng.randrange(4))
         return indices
@@ -1597,6 +1597,73 @@ def run_missing_beat_start(s):
     s.align(2048)
     s.until(base + 4)
 
+# A carrier misses its second beat in the last preamble round of a burst,
+# and its later bursts, one of them beside a full burst of the next carrier,
+# must leave in full. Another carrier misses one in the payload of a burst
+# whose symbol 1 does not read that word (m = 2), so that burst sends
+# symbols 0 and 1, and the carrier's next burst leaves in full.
+def run_missing_beat_later(s):
+    s.description = ("second beat missing in the last preamble round of a burst, with two later bursts of that "
+                     "carrier, and in the payload of a burst with m = 2, with a later burst of that carrier")
+    s.generator = "model/gen_cases.py on the model of eco/fix1.patch"
+    s.verify = verify_missing_beat
+    s.missing_kinds = ("preamble end", "preamble")
+    held = CARRIERS - 3
+    beside = CARRIERS - 2
+    cut = 2
+    plan = [(20, held, 20, 100), (20, beside, 20, 100), (200, held, 20, 64), (450, held, 20, 64),
+            (450, beside, 20, 64), (80, cut, 8, 200), (280, cut, 8, 64)]
+    s.signal[(cut, 0)] = {"delta": 0.6}
+    s.start()
+    for index, value in enumerate(plan_table(sort_plan(plan)) + [commit_word(len(plan))]):
+        tag = CARRIERS + index % (32 - CARRIERS)
+        s.emit(1, 1 << 37 | tag << 32 | value)
+    s.align(2048)
+    s.short = {20 + 20 - 1: {held: 1}, 80 + 3: {cut: 1}}
+    s.until(450 + 64 + 4)
+
+
+# Every burst is sent in full but those whose estimate 0 cannot come.
+def verify_unestimated(script, bank):
+    lines = []
+    for burst in bank.bursts:
+        unestimated = burst.preamble == 0 or burst.length < burst.preamble
+        expected = 0 if unestimated else burst.length
+        if 0 in burst.estimates and unestimated:
+            raise ValueError("%s: carrier %d burst %d: estimate 0 formed" % (script.name, burst.carrier, burst.number))
+        if len(burst.records) != expected:
+            raise ValueError("%s: carrier %d burst %d (r0 %d, P %d, B %d): %d records, not %d"
+                             % (script.name, burst.carrier, burst.number, burst.r0, burst.preamble, burst.length,
+                                len(burst.records), expected))
+        lines.append("  carrier %2d burst %d, r0 %3d P %2d B %3d: %3d records"
+                     % (burst.carrier, burst.number, burst.r0, burst.preamble, burst.length, expected))
+    return lines
+
+
+# Three carriers start with an entry whose last preamble round lies outside
+# the burst (P = 0, B below P, and B one below P = 64), and each has two
+# legal bursts after it. Other carriers start legal bursts at the same
+# symbols, and one has P = B = 64, whose estimate round is its last round.
+def run_no_estimate_entries(s):
+    s.description = ("entries with P = 0, B = 10 below P = 20, and B = 63 below P = 64, each followed by two "
+                     "legal bursts of its carrier, beside legal bursts that start at the same symbols")
+    s.generator = "model/gen_cases.py on the model of eco/fix1.patch"
+    s.verify = verify_unestimated
+    base = 0 if CARRIERS == 16 else 16
+    bad = [base, base + 1, base + 2]
+    others = [(base + 3 + index) % CARRIERS for index in range(4)]
+    plan = [(10, bad[0], 0, 64), (76, bad[0], 25, 64), (376, bad[0], 25, 64),
+            (17, bad[1], 20, 10), (83, bad[1], 25, 64), (383, bad[1], 25, 64),
+            (24, bad[2], 64, 63), (90, bad[2], 25, 64), (390, bad[2], 25, 64),
+            (10, others[0], 16, 64), (17, others[1], 16, 64), (24, others[2], 16, 64), (30, others[3], 64, 64)]
+    s.start()
+    s.align(2048)
+    s.config([params_word(3, 12)] + uw_words(0x6A1D93C5))
+    s.config(plan_table(sort_plan(plan)) + [commit_word(len(plan))])
+    s.flush_config()
+    s.align(2048)
+    s.until(390 + 64 + 4)
+
 RUNS = [
     ("workload", run_workload, 101),
     ("single_burst", run_single_burst, 102),
@@ -1629,6 +1696,8 @@ FIX2_RUNS = [
     ("missing_beat_edges", run_missing_beat_edges, 123),
     ("missing_beat_ring", run_missing_beat_ring, 124),
     ("missing_beat_start", run_missing_beat_start, 125),
+    ("missing_beat_later", run_missing_beat_later, 126),
+    ("no_estimate_entries", run_no_estimate_entries, 127),
 ]
 
 # The runs that together hold every kind of round

@@ -302,7 +302,10 @@ class Bank:
             self.walk += 1
 
     def _take(self, start, carrier_index, preamble, length, address):
-        if carrier_index >= self.carriers_count or not 2 <= preamble <= 64 or length < max(preamble, 64):
+        # An entry with P = 0 or B below P is taken, but its estimate 0 never
+        # comes, so it sends no record.
+        unestimated = preamble == 0 or length < preamble
+        if carrier_index >= self.carriers_count or not (unestimated or 2 <= preamble <= 64 and length >= 64):
             self.warn("entry at %d out of range" % address)
             return
         r0 = self.round + 1

@@ -678,8 +678,9 @@ def runs():
     ] + missing_beat_runs()
 
 
-# Release 3.3's runs of missing second beats. They pick their carriers from
-# the count, so at 20 the highest read group (carriers 16 to 19) comes first.
+# The runs of missing second beats and of entries without estimate 0. They
+# pick their carriers from the count, so at 20 the highest read group
+# (carriers 16 to 19) comes first.
 def missing_beat_runs():
     return [
         ("missing_beat", released("missing_beat"), 219),
@@ -689,6 +690,8 @@ def missing_beat_runs():
         ("missing_beat_edges", released("missing_beat_edges"), 223),
         ("missing_beat_ring", released("missing_beat_ring"), 224),
         ("missing_beat_start", released("missing_beat_start"), 225),
+        ("missing_beat_later", released("missing_beat_later"), 226),
+        ("no_estimate_entries", released("no_estimate_entries"), 227),
     ]
 
 

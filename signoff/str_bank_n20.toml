@@ -138,6 +138,16 @@ fails = "bench"
 patch = "tests/faults/missing_beat_holds_head.patch"
 fails = "bench"
 
+# The missing-beat fix without its rule for entries whose estimate 0
+# cannot come, and with that rule one round too wide.
+[[fault]]
+patch = "tests/faults/missing_beat/no_unestimated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/unestimated_estimate_round.patch"
+fails = "bench"
+
 # POWER
 # Feed points where the hub chip's bumps land on the M9 straps, derived from
 # the bump array over the derivative's die, not copied from the 16-carrier

@@ -8,7 +8,7 @@ N20_STAGE       = $(N20_DIR)/function-source
 N20_CASES       = tests/cases/n20
 N20_BENCH_DIR   = build/bench_n20
 N20_DEFINES     = STR_TOP=str_bank_n20 NUM_CARRIERS=20
-N20_RUNS        = workload single_burst consecutive aligned,config_plan backpressure \
+N20_RUNS        = workload single_burst consecutive,missing_beat_later,no_estimate_entries aligned,config_plan backpressure \
                   core_reset,uw_threshold,params_mid_burst long_drift,missing_beat_start boundary,missing_beat_edges \
                   dense_walk,high_tags,missing_beat,missing_beat_traffic dec_reset,missing_beat_ring \
                   estimate_queue,overrun_next,missing_beat_latency,missing_beat_next plan_lead,burst_lengths
@@ -23,9 +23,10 @@ N20_THREADS     = 4
 $(N20_STAGE)/inputs.sha256: n20-inputs
 	@mkdir -p $(@D)
 	@for path in $(N20_INPUTS); do [ -e $$path ] || { echo "n20-source: missing $$path"; exit 1; }; done
-	@find $(N20_INPUTS) -type f ! -name '*.pyc' | LC_ALL=C sort > $@.files
-	@xargs sha256sum < $@.files > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@list=$@.files.$$$$; sums=$@.new.$$$$; \
+	find $(N20_INPUTS) -type f ! -name '*.pyc' | LC_ALL=C sort > $$list && xargs sha256sum < $$list > $$sums; \
+	status=$$?; rm -f $$list; [ $$status -eq 0 ] || { rm -f $$sums; exit 1; }; \
+	cmp -s $$sums $@ && rm $$sums || mv $$sums $@
 
 n20-inputs:
 
