@@ -48,6 +48,7 @@ include eco/fix1_source.mk
 include eco/fix1.mk
 include eco/fix2_source.mk
 include flow/grade_1200.mk
+include flow/fix2.mk
 include flow/n20.mk
 -include tb/n20.mk
 
@@ -173,12 +174,12 @@ check-floorplan: $(FLOORPLAN_DEF)
 # CI
 # Sources, bench, coverage and mutants, the flow through placement with its
 # checks, equivalence of the placed netlist with the RTL, the early sign-off
-# checks on its DEF, the floorplan check, the bench of release 1.2's
-# changed copy, and the same steps for the 1.2 GHz grade and the 20-carrier
+# checks on its DEF and the floorplan check, the same steps for the 1.056
+# GHz block with the missing-beat rule, the 1.2 GHz grade and the 20-carrier
 # derivative but for coverage and mutants, and the hold trace's parsers on
-# their bad inputs. Every step runs, and the last
-# line counts them.
-CI_STEPS = ci-sources ci-flow equivalence early check-floorplan ci-fix1 \
+# their bad inputs. Every step runs, and the last line counts them.
+CI_STEPS = ci-sources ci-flow equivalence early check-floorplan \
+           ci-fix2 fix2-ci-flow fix2-equivalence fix2-early fix2-check-floorplan \
            ci-grade grade-ci-flow grade-equivalence grade-early grade-check-floorplan \
            ci-n20 n20-ci-flow n20-equivalence n20-early n20-check-floorplan hold-bad-inputs
 
@@ -241,22 +242,26 @@ $(VIEWS)/$(TOP).lef: $(RESULTS)/6_final.odb flow/views.tcl flow/mode_sdc.tcl $(F
 	ls -l $(VIEWS)
 
 # SIGN-OFF
-# From an empty build folder to GDS, the ECO, the threshold fix, the 1.2
-# GHz grade and the 20-carrier derivative, then the whole sign-off run of each configuration under the release bars, which
-# compare its figures with runs/signoff.csv, our own checks and the output
-# acceptance runs of every configuration. Each runs whatever the others
-# give, and any failing fails.
-SIGNOFF_FLAGS ?= --release
+# From an empty build folder: the sources and platforms of every
+# configuration, then the frozen block, the 1.056 GHz block with the
+# missing-beat rule, the 1.2 GHz grade and the 20-carrier derivative to their
+# views, two builds at a time, then the whole sign-off run of each
+# configuration under the release bars, which compare its figures with
+# runs/signoff.csv, our own checks and the output acceptance runs. Each runs
+# whatever the others give, and any failing fails. Every build keeps
+# FLOW_THREADS, so the results are those of a build alone.
+SIGNOFF_FLAGS  ?= --release
+SIGNOFF_BUILDS ?= 2
 
 signoff:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory place final views
+	$(MAKE) --no-print-directory fix2-design fix2-platform grade-source grade-platform n20-source n20-platform
+	$(MAKE) --no-print-directory -j $(SIGNOFF_BUILDS) place final views fix2-views grade-views n20-views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory context-check || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory fix1-signoff || status=1; \
+	$(MAKE) --no-print-directory fix2-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory n20-signoff || status=1; \
 	$(MAKE) --no-print-directory acceptance || status=1; \

@@ -26,15 +26,26 @@ rm -rf $(1)/model/__pycache__
 patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) < $(FIX1_PATCH)
 endef
 
+# $(call keep_dates,NEW,OLD): a file of the new copy that equals the old
+# one keeps its date, so the layout is redone on a change of content only.
+define keep_dates
+@if [ -d $(2) ]; then \
+  (cd $(1) && find . -type f ! -name design.json) | while read -r file; do \
+    cmp -s $(1)/$$file $(2)/$$file && touch -r $(2)/$$file $(1)/$$file; \
+  done; true; \
+fi
+endef
+
 # INPUTS
 # The checksums of every input, rewritten only when one of them changes, so
 # that the copy is remade on a change of content.
 $(FIX1_STAGE)/inputs.sha256: fix1-inputs
 	@mkdir -p $(@D)
 	@for path in $(FIX1_INPUTS); do [ -e $$path ] || { echo "fix1-source: missing $$path"; exit 1; }; done
-	@find $(FIX1_INPUTS) -type f ! -name '*.pyc' | LC_ALL=C sort > $@.files
-	@xargs sha256sum < $@.files > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@list=$@.files.$$$$; sums=$@.new.$$$$; \
+	find $(FIX1_INPUTS) -type f ! -name '*.pyc' | LC_ALL=C sort > $$list && xargs sha256sum < $$list > $$sums; \
+	status=$$?; rm -f $$list; [ $$status -eq 0 ] || { rm -f $$sums; exit 1; }; \
+	cmp -s $$sums $@ && rm $$sums || mv $$sums $@
 
 fix1-inputs:
 
@@ -49,6 +60,7 @@ $(FIX1_SRC)/design.json: $(FIX1_STAGE)/inputs.sha256
 	  > $(FIX1_STAGE)/cases.log 2>&1 || { tail -5 $(FIX1_STAGE)/cases.log; exit 1; }
 	python3 eco/fix1_copy.py --copy $(FIX1_STAGE)/src --frozen-cases tests/cases --changed $(FIX1_CHANGED) \
 	  --at $(FIX1_SRC)
+	$(call keep_dates,$(FIX1_STAGE)/src,$(FIX1_SRC))
 	rm -rf $(FIX1_SRC)
 	mv $(FIX1_STAGE)/src $(FIX1_SRC)
 

@@ -1,9 +1,10 @@
 # 1.2 GHZ GRADE
-# A new implementation of release 3.3's function with core_clk at 833 ps, on
-# the kit as updated, in the 1.056 GHz grade's slot. It runs the frozen
-# block's rules in a make of its own, which takes the grade's sources,
+# A new implementation of the function of eco/fix2.patch with core_clk at
+# 833 ps, on the kit as updated, in the 1.056 GHz grade's slot. It runs the
+# frozen block's rules in a make of its own, which takes the grade's sources,
 # constraints, settings and build folder from its command line, so the
-# released configurations build exactly as before.
+# frozen block builds exactly as before. The 1.056 GHz block with the
+# missing-beat rule runs these rules with its own period (flow/fix2.mk).
 GRADE_DIR       = build/grade_1200
 GRADE_BUILD     = $(GRADE_DIR)/flow
 GRADE_DESIGN    = $(GRADE_DIR)/design.json
@@ -16,6 +17,7 @@ GRADE_PERIOD_PS = 833
 # column beside the FIFO macros, the flow lays 62 groups, were 61 (runs/046).
 GRADE_SPARE_GROUPS = 62
 GRADE_PLATFORM  = $(GRADE_DIR)/platform
+GRADE_TOML      = signoff/$(TOP)_1200.toml
 
 # The banned list is read when a recipe runs, after eco-kit has derived it.
 # The kit update is always derived from the installed platform, never from
@@ -43,8 +45,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) KIT_P
         grade-checks grade-check-banned grade-check-context grade-check-floorplan grade-ci-flow grade-equivalence grade-picture
 
 # SOURCES
-# Release 3.3's copy, release 1.2's with eco/fix2.patch (eco/fix2_source.mk),
-# with the grade's clock and flow in its design.json.
+# Release 1.2's copy with eco/fix2.patch (eco/fix2_source.mk), with the
+# grade's clock and flow in its design.json.
 grade-source: $(GRADE_DESIGN)
 
 $(GRADE_DESIGN): $(FIX2_SRC)/design.json flow/grade_1200.mk
@@ -54,7 +56,7 @@ $(GRADE_DESIGN): $(FIX2_SRC)/design.json flow/grade_1200.mk
 	  design['clocks'][0].update(period_ns=$(GRADE_PERIOD_PS) / 1000, target_ns=$(GRADE_PERIOD_PS) / 1000); \
 	  design['flow'] = {'config': 'flow/config_1200.mk', 'sdc': ['$(FUNC_SDC)']}; \
 	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $< $@
-	@echo "$@: core_clk $(GRADE_PERIOD_PS) ps, release 3.3 sources in $(FIX2_SRC)"
+	@echo "$@: core_clk $(GRADE_PERIOD_PS) ps, sources in $(FIX2_SRC)"
 
 # KIT AS UPDATED
 # A copy of the platform, each file a link to the installed kit's but for
@@ -112,7 +114,7 @@ grade-check-context: grade-platform
 # The whole run on the grade's routed block, then its own checks.
 grade-signoff: grade-views
 	@status=0; \
-	signoff run signoff/$(TOP)_1200.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(GRADE_DIR)/signoff || status=1; \
+	signoff run $(GRADE_TOML) -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(GRADE_DIR)/signoff || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) grade-checks || status=1; \
 	exit $$status
 
@@ -122,7 +124,7 @@ grade-signoff: grade-views
 # on its placed DEF, and its placed design against the floorplan and scan
 # targets.
 ci-grade: grade-source
-	signoff run signoff/$(TOP)_1200.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(GRADE_DIR)/signoff-bench
+	signoff run $(GRADE_TOML) --only lock,design,bench -j $(FLOW_THREADS) --out $(GRADE_DIR)/signoff-bench
 
 grade-check-floorplan: grade-place
 	$(GRADE_MAKE) check-floorplan
@@ -134,7 +136,7 @@ grade-equivalence: grade-place
 	$(GRADE_MAKE) equivalence
 
 grade-early: grade-place
-	signoff run signoff/$(TOP)_1200.toml --early $(GRADE_BUILD)/$(TOP)_placed.def -j $(FLOW_THREADS) \
+	signoff run $(GRADE_TOML) --early $(GRADE_BUILD)/$(TOP)_placed.def -j $(FLOW_THREADS) \
 	  --out $(GRADE_DIR)/signoff-early
 
 # PICTURE

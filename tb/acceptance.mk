@@ -1,8 +1,9 @@
 # OUTPUT ACCEPTANCE
 # The workload with out_ready high in a share of dec_clk cycles, at the
 # decoder's stated acceptance and one cycle in 125 below it, for each
-# configuration: 70.4% for the frozen block, release 1.2's copy and the
-# 20-carrier derivative, 80% for the 1.2 GHz grade at 833 ps. The cases
+# configuration: 70.4% for the frozen block, the 1.056 GHz block with the
+# missing-beat rule and the 20-carrier derivative, 80% for the 1.2 GHz grade
+# at 833 ps. Release 1.2's copy keeps its run (acceptance-fix1). The cases
 # run longer than the released workload and are measured from a later
 # superframe, because the backlog built by the first bursts settles slowly
 # when the decoder only just keeps up.
@@ -12,7 +13,7 @@ ACCEPT_RELEASE = model/gen_cases.py of release 1.2 (eco/fix1.patch)
 ACCEPT_LONG16  = --superframes 11 --first-mark 5
 ACCEPT_LONG20  = --superframes 9 --first-mark 4
 
-.PHONY: acceptance acceptance-cases acceptance-str_bank acceptance-fix1 acceptance-grade acceptance-n20 \
+.PHONY: acceptance acceptance-cases acceptance-str_bank acceptance-fix1 acceptance-fix2 acceptance-grade acceptance-n20 \
         acceptance-bad-inputs
 
 # $(call accept_cases,OUT,MODEL,GENERATOR,OPTIONS,CASES)
@@ -45,9 +46,10 @@ $(ACCEPT_DIR)/cases.ok: $(FIX1_SRC)/design.json scripts/acceptance_cases.py mode
 	touch $@
 
 # BENCHES
-# The frozen bench on the frozen RTL, release 1.2's bench on its RTL, release
-# 3.3's on the grade's, and the same bench with the derivative's top and
-# carrier count.
+# The frozen bench on the frozen RTL, release 1.2's bench on its RTL, the
+# bench of the copy with eco/fix2.patch on its RTL, which the 1.056 GHz block
+# with the missing-beat rule and the grade share, and the same bench with
+# the derivative's top and carrier count.
 ACCEPT_FROZEN_BIN = $(ACCEPT_DIR)/str_bank/Vstr_bank_tb
 ACCEPT_FIX1_BIN   = $(ACCEPT_DIR)/fix1/Vstr_bank_tb
 ACCEPT_FIX2_BIN   = $(ACCEPT_DIR)/fix2/Vstr_bank_tb
@@ -81,6 +83,10 @@ acceptance-fix1: $(ACCEPT_DIR)/cases.ok $(ACCEPT_FIX1_BIN)
 	python3 scripts/check_acceptance.py --binary $(ACCEPT_FIX1_BIN) --period 0.947 \
 	  --log-dir $(ACCEPT_DIR)/fix1/runs --at $(ACCEPT_CASES)/n16/ready_704 --below $(ACCEPT_CASES)/n16/ready_696
 
+acceptance-fix2: $(ACCEPT_DIR)/cases.ok $(ACCEPT_FIX2_BIN)
+	python3 scripts/check_acceptance.py --binary $(ACCEPT_FIX2_BIN) --period 0.947 \
+	  --log-dir $(ACCEPT_DIR)/fix2/runs --at $(ACCEPT_CASES)/n16/ready_704 --below $(ACCEPT_CASES)/n16/ready_696
+
 acceptance-grade: $(ACCEPT_DIR)/cases.ok $(ACCEPT_FIX2_BIN)
 	python3 scripts/check_acceptance.py --binary $(ACCEPT_FIX2_BIN) --period 0.833 \
 	  --log-dir $(ACCEPT_DIR)/grade_1200 --at $(ACCEPT_CASES)/grade_1200/ready_800 \
@@ -92,7 +98,7 @@ acceptance-n20: $(ACCEPT_DIR)/cases.ok $(N20_BENCH_BIN)
 
 acceptance:
 	@failed=0; \
-	for target in acceptance-str_bank acceptance-fix1 acceptance-grade acceptance-n20; do \
+	for target in acceptance-str_bank acceptance-fix2 acceptance-grade acceptance-n20; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
 	done; \
 	echo "$$failed of 4 configurations failed the output acceptance runs"; \

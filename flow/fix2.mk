@@ -1,0 +1,18 @@
+# 1.056 GHZ BLOCK WITH THE MISSING-BEAT RULE
+# str_bank_fix2 is the function of eco/fix2.patch built anew at 947 ps on
+# the kit as updated, in the frozen block's slot. It runs the grade's rules
+# with its own period, spare count, build folder and sign-off configuration,
+# so the outline, pins and macros are the frame's, as in the grade.
+FIX2_DIR          = build/fix2/block
+FIX2_PERIOD_PS    = 947
+FIX2_SPARE_GROUPS = 62
+FIX2_TARGETS      = fix2-design fix2-platform fix2-place fix2-final fix2-views fix2-signoff fix2-checks ci-fix2 fix2-ci-flow \
+                    fix2-equivalence fix2-early fix2-check-floorplan fix2-picture
+
+FIX2_BLOCK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) GRADE_DIR=$(FIX2_DIR) \
+  GRADE_PERIOD_PS=$(FIX2_PERIOD_PS) GRADE_SPARE_GROUPS=$(FIX2_SPARE_GROUPS) GRADE_TOML=signoff/$(TOP)_fix2.toml
+
+.PHONY: $(FIX2_TARGETS)
+
+$(FIX2_TARGETS):
+	$(FIX2_BLOCK_MAKE) $(patsubst grade-design,grade-source,$(patsubst ci-fix2,ci-grade,$(subst fix2-,grade-,$@)))
