@@ -54,7 +54,8 @@ include flow/n20.mk
 
 # SPARE CELLS
 # Placed after the first global placement (flow/spares.tcl), within a reach
-# derived from the slow corner's Liberty and the kit update's wire values.
+# derived from the slow corner's Liberty and the kit update's wire values,
+# at the core period or at SPARE_REACH_PERIOD (ps) where a build names one.
 export SPARE_GROUP    = $(CURDIR)/flow/spare_group.txt
 export SPARE_REACH    = $(CURDIR)/$(FLOW_BUILD)/spares/reach.tcl
 export SPARE_MANIFEST = $(CURDIR)/$(FLOW_BUILD)/spares/groups.txt
@@ -63,7 +64,8 @@ SPARE_REACH_SDC = $(FUNC_SDC)
 
 $(SPARE_REACH): scripts/spare_reach.py $(SPARE_GROUP) $(ECO_KIT)/swaps.tcl $(SPARE_REACH_SDC)
 	mkdir -p $(dir $@)
-	python3 scripts/spare_reach.py --liberty $(call kit_libs,LVT,SS) --group $(SPARE_GROUP) \
+	$(if $(SPARE_REACH_PERIOD),CORE_PERIOD=$(SPARE_REACH_PERIOD)) \
+	  python3 scripts/spare_reach.py --liberty $(call kit_libs,LVT,SS) --group $(SPARE_GROUP) \
 	  --rc $(ECO_KIT)/setRC.tcl --sdc $(SPARE_REACH_SDC) --out $@ > $(FLOW_BUILD)/spares/reach.log \
 	  || { cat $(FLOW_BUILD)/spares/reach.log; exit 1; }
 	grep FIGURE $(FLOW_BUILD)/spares/reach.log

@@ -16,6 +16,7 @@ GRADE_PERIOD_PS = 833
 # With the missing-beat fix's registers, and a second group in the west end
 # column beside the FIFO macros, the flow lays 62 groups, were 61 (runs/046).
 GRADE_SPARE_GROUPS = 62
+GRADE_SPARE_PERIOD_PS = $(GRADE_PERIOD_PS)
 GRADE_PLATFORM  = $(GRADE_DIR)/platform
 GRADE_TOML      = signoff/$(TOP)_1200.toml
 
@@ -35,7 +36,8 @@ GRADE_TOML      = signoff/$(TOP)_1200.toml
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) KIT_PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/config_1200.mk FLOW_HOOKS='flow/frame_pins.tcl flow/frame_pins_placed.tcl flow/dont_use.tcl tools/layer_parasitics.tcl' \
   PLATFORM_DIR=$(CURDIR)/$(GRADE_PLATFORM) CORE_PERIOD=$(GRADE_PERIOD_PS) \
-  SPARE_REACH_MARGIN=1.0 SPARE_PASS_MACROS=1 SPARE_GROUPS=$(GRADE_SPARE_GROUPS) SYNTH_GOAL=area \
+  SPARE_REACH_MARGIN=1.0 SPARE_PASS_MACROS=1 SPARE_GROUPS=$(GRADE_SPARE_GROUPS) \
+  SPARE_REACH_PERIOD=$(GRADE_SPARE_PERIOD_PS) SYNTH_GOAL=area \
   RTL='$(GRADE_RTL)' CHECK_RTL='$(GRADE_RTL)' \
   VIEWS=$(GRADE_VIEWS) CHECK_DIR=$(GRADE_DIR)/checks XPROP_DIR=$(GRADE_DIR)/checks/xprop \
   CLOCK_DIR=$(GRADE_DIR)/checks/clock CLOCK_SRAM_LEAD_MAX=120 \
