@@ -13,9 +13,9 @@ N20_DEF       = $(N20_BUILD)/$(N20_TOP)_final.def
 N20_VIEWS     = $(N20_DIR)/views
 N20_PLATFORM  = $(N20_DIR)/platform
 N20_LAYOUT_SOURCE ?= fix2-source
-# With the missing-beat fix's registers the flow lays 57 groups, were 55
-# (runs/046).
-N20_SPARE_GROUPS = 57
+# With the missing-beat fix's logic the flow lays 58 groups, were 57 in
+# release 3.3 (runs/048).
+N20_SPARE_GROUPS = 58
 N20_CHECKS    = check-latency check-vt check-scan check-xprop check-floorplan check-clock-tree check-spares \
                 check-pin-order
 

@@ -59,6 +59,21 @@ str_bank_fix1,setup_slack_ns,0.058412
 str_bank_fix1,synth_cells,43745
 str_bank_fix1,timed_endpoints,52320
 str_bank_fix1,wire_length_um,392677
+str_bank_fix2,bench_latency_port_cycles,30
+str_bank_fix2,bench_out_symbols_per_cycle,0.5
+str_bank_fix2,cell_area_um2,8212.42
+str_bank_fix2,core_area_um2,35922.8
+str_bank_fix2,die_area_um2,36956.2
+str_bank_fix2,excepted_endpoints,84
+str_bank_fix2,exceptions,11
+str_bank_fix2,hold_slack_ns,0.006589
+str_bank_fix2,max_delays_ns,0.947
+str_bank_fix2,period_ns,0.947
+str_bank_fix2,power_mw,117.178
+str_bank_fix2,setup_slack_ns,0.073485
+str_bank_fix2,synth_cells,43534
+str_bank_fix2,timed_endpoints,55104
+str_bank_fix2,wire_length_um,422287
 str_bank_n20,bench_latency_port_cycles,29
 str_bank_n20,bench_out_symbols_per_cycle,0.5
 str_bank_n20,cell_area_um2,9785.5
