@@ -16,19 +16,19 @@ str_bank,timed_endpoints,52320
 str_bank,wire_length_um,390779
 str_bank_1200,bench_latency_port_cycles,30
 str_bank_1200,bench_out_symbols_per_cycle,0.5
-str_bank_1200,cell_area_um2,8209.49
+str_bank_1200,cell_area_um2,8288.48
 str_bank_1200,core_area_um2,35922.8
 str_bank_1200,die_area_um2,36956.2
 str_bank_1200,excepted_endpoints,84
 str_bank_1200,exceptions,11
-str_bank_1200,hold_slack_ns,0.008056
+str_bank_1200,hold_slack_ns,0.008019
 str_bank_1200,max_delays_ns,0.833
 str_bank_1200,period_ns,0.833
-str_bank_1200,power_mw,132.154
-str_bank_1200,setup_slack_ns,0.054727
-str_bank_1200,synth_cells,43930
+str_bank_1200,power_mw,132.641
+str_bank_1200,setup_slack_ns,0.058051
+str_bank_1200,synth_cells,44075
 str_bank_1200,timed_endpoints,55104
-str_bank_1200,wire_length_um,421434
+str_bank_1200,wire_length_um,434121
 str_bank_eco,bench_latency_port_cycles,30
 str_bank_eco,bench_out_symbols_per_cycle,0.5
 str_bank_eco,cell_area_um2,7984.66
@@ -76,16 +76,16 @@ str_bank_fix2,timed_endpoints,55104
 str_bank_fix2,wire_length_um,422287
 str_bank_n20,bench_latency_port_cycles,29
 str_bank_n20,bench_out_symbols_per_cycle,0.5
-str_bank_n20,cell_area_um2,9785.5
+str_bank_n20,cell_area_um2,9844.97
 str_bank_n20,core_area_um2,44349.7
 str_bank_n20,die_area_um2,45496.9
 str_bank_n20,excepted_endpoints,84
 str_bank_n20,exceptions,11
-str_bank_n20,hold_slack_ns,0.008344
+str_bank_n20,hold_slack_ns,0.00724
 str_bank_n20,max_delays_ns,0.947
 str_bank_n20,period_ns,0.947
-str_bank_n20,power_mw,138.698
-str_bank_n20,setup_slack_ns,0.076857
-str_bank_n20,synth_cells,53547
+str_bank_n20,power_mw,138.887
+str_bank_n20,setup_slack_ns,0.094943
+str_bank_n20,synth_cells,53807
 str_bank_n20,timed_endpoints,66066
-str_bank_n20,wire_length_um,524844
+str_bank_n20,wire_length_um,531883
