@@ -938,12 +938,11 @@ worked cases through it.
        1.056 GHz block does not meet it, while the requirements accept the
        work when both configurations pass sign-off.
      - medium
-     - The 1.056 GHz block's base layers were released with release 1.1,
-       so a fix there must be metal only, and the spares cannot hold it.
-       The specification states the erratum for that block, whose
-       configurations keep release 1.2's bench and sign off against it.
-     - ``signoff/str_bank_fix1.toml`` in the release run; Erratum E1 in
-       ``integration.rst``
+     - The spares of the 1.056 GHz block's released base layers cannot
+       hold the fix, so that block is built anew from the fixed copy
+       (``str_bank_fix2``, release 4.0) in the same slot.
+     - ``signoff/str_bank_fix2.toml`` in the release run, with
+       ``+test=missing_beat_later`` and the grade's missing-beat faults
    * - M6
      - Dropping ``lost`` saves three flops of each carrier's 30, not six,
        and the 384 flops given for the smallest form belonged to no form

@@ -207,7 +207,10 @@ Entry bits     Field
   entries taken for c since the core reset, starting at 0. A dropped entry
   uses up its number.
 - The bank does not check P and B. An entry outside the limits above is taken
-  as it is; its records are not specified.
+  as it is and uses its burst number; its records are not specified. One with
+  P = 0 or B below P never gets estimate 0, so it sends no record and frees
+  its context once its last round has passed. The carrier's other bursts keep
+  every rule.
 
 Timing estimate
 ---------------
@@ -403,13 +406,6 @@ A burst that ends early frees its context once its last round has passed, so
 the carrier's next burst may start at r0 + B, as usual, and is sent in full.
 A round may hold missing beats of several carriers. Each carrier's bursts
 follow the rule on their own.
-
-Releases up to 3.2 hold a burst whose estimate 0 is missing as its carrier's
-head context until the next ``ALIGN``, and stall a burst on a missing word
-until its window overrun, which can delay or drop the carrier's later bursts.
-Release 3.3 is the first with the rule above in the 1.2 GHz grade and the
-20-carrier derivative. The 1.056 GHz block keeps the old behaviour
-(``doc/integration.rst``, Erratum E1).
 
 Throughput and latency
 ----------------------

@@ -1301,8 +1301,8 @@ After the tree the chain is ordered by leaves like the others. Its wire
 is now 399 um in the grade and 439 um in the derivative as placed, and 402
 and 506 um as routed; the per-chain figures are in the run record.
 
-Missing second beat (release 3.3)
----------------------------------
+Missing second beat
+-------------------
 
 A carrier that misses its second beat in a round has no word for that round,
 and where the round is an estimate round of its burst, no estimate.
@@ -1310,7 +1310,7 @@ and where the round is an estimate round of its burst, no estimate.
 records up to its first symbol that uses a missing word or a missing estimate,
 and every other burst is sent in full and on time. The model's records already
 follow this rule, since it builds a symbol only from words and estimates that
-exist. Release 3.2's RTL does not, in three ways:
+exist. Release 3.2's RTL does not, in four ways:
 
 - A burst whose estimate 0 is missing never starts issue, so it holds its
   carrier's head context until the next ``ALIGN``, and none of the carrier's
@@ -1322,6 +1322,9 @@ exist. Release 3.2's RTL does not, in three ways:
   it.
 - A burst whose estimate j (j >= 1) is missing waits at the estimate switch
   until its window overrun.
+- An entry with P = 0 or B below P has its last preamble round outside the
+  burst, so its estimate 0 never comes and it holds the head context as in
+  the first case, although every beat arrives.
 
 Logic
 ~~~~~
@@ -1349,6 +1352,10 @@ second beat is seen at the end of its round, where ingress's
   start is g + 1) gets ``start_cut``. Every older valid context without a cut
   gets ``cut_word`` = g. The estimator's context gets ``lost`` if g is one of
   its estimate rounds (``mode_estimate``).
+- ``lost`` is also set when the estimator leaves the slot's burst before its
+  last preamble round, at the end of the burst's last round (P = 0 or B
+  below P) or when the carrier's next burst starts first. Estimate 0 can then
+  never come, so the burst ends as if it were missing.
 - The head burst ends (``done_now``) when its next symbol's low or high word
   equals ``cut_word``, when it has no estimate and ``lost`` is set, when it
   waits at an estimate switch with ``lost`` set, and, at the moment it would
@@ -1393,11 +1400,12 @@ first.
 
 The fix adds 33 flops to each carrier (three slots of ``cut_valid``, eight
 bits of ``cut_word``, ``start_cut`` and ``lost``), 528 at 16 carriers and
-660 at 20, and the comparators and the head's selects. The 1.2 GHz grade and
-the 20-carrier derivative are rebuilt from the copy with both patches.
+660 at 20, and the comparators and the head's selects. The 1.056 GHz block
+(``str_bank_fix2``), the 1.2 GHz grade and the 20-carrier derivative are
+built from the copy with both patches.
 
-Metal-only fix of the 1.056 GHz block
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+1.056 GHz block
+~~~~~~~~~~~~~~~
 
 Release 1.1's base layers carry 48 spare groups, 96 spare flops and 624
 spare logic cells, of which release 1.2's threshold fix uses five gates. The
@@ -1414,6 +1422,12 @@ goes missing while an older context still reads before an earlier missing
 word. Dropping ``lost`` and ending any burst that waits for an estimate
 while it holds a cut saves three flops a carrier, and the rule allows the
 shorter prefixes that this sends, but it still needs 30 flops a carrier, 480
-in all, 8.6 times the spare flops within reach. The 1.056 GHz block
-therefore keeps release 1.2's behaviour as an erratum
-(``integration.rst``, Erratum E1), and no base layer changes.
+in all, 8.6 times the spare flops within reach.
+
+The 1.056 GHz block is therefore built anew, as ``str_bank_fix2``: the copy
+with both patches, synthesized and laid out at 947 ps on the kit as updated
+by the grade's flow (``flow/fix2.mk``), in the frozen block's slot. Its
+outline, pins and macro placement are release 1.0's frame, which
+``check-frame`` holds, its spares are laid by the grade's rule at the 40 um
+reach, and every mask is new. The kit update ECO and the metal-only
+threshold fix of the frozen routed block are no longer needed for it.

@@ -209,18 +209,19 @@ change what the chip reads. ``fix1-check-views-bad-input`` must see that
 comparison fail on a copy of the views with one byte changed and one view
 removed.
 
-Missing-beat fix (release 3.3)
-------------------------------
+Missing-beat fix
+----------------
 
-Release 3.3 specifies the outcome of a carrier that misses its second beat
-in a round (``doc/interface.rst``, Missing beats) and changes the scheduler
-to give it (``doc/plan.rst``, Missing second beat). ``fix2.patch`` carries
+``doc/interface.rst`` (Missing beats) specifies the outcome of a carrier that
+misses its second beat in a round, and of an entry whose estimate 0 cannot
+come (Frame plan). The scheduler gives it (``doc/plan.rst``, Missing second
+beat). ``fix2.patch`` carries
 the change as a patch on release 1.2's copy, and ``fix2_source.mk`` applies
 it to a copy of ``build/fix1/src`` in ``build/fix2/src`` whenever the
 content of release 1.2's copy, the patch or a new case changes. The copy's
 generator writes the new cases again, and each must equal the committed
 one. Sign-off takes twelve bench runs, and release 1.2's copy has twelve, so
-the five new cases join three of them (``FIX2_JOIN``).
+the nine new cases join six of them (``FIX2_JOIN``).
 
 ==========================  ==================================================
 Make target                 Result
@@ -231,10 +232,14 @@ Make target                 Result
 ``fix2-bench``              the copy's twelve bench runs on its RTL
 ==========================  ==================================================
 
-The 1.2 GHz grade and the 20-carrier derivative are built from this copy.
-The 1.056 GHz blocks are not: their base layers were released with release
-1.1, and the change needs 33 flops a carrier beside the context registers,
-against 56 spare flops within reach in release 1.2's routed block. There is
-no ``str_bank_fix2`` configuration, the fixed block stays as release 1.2
-left it, and ``doc/integration.rst`` gives the erratum (E1) and the chip's
-workaround.
+The 1.056 GHz block that the chip takes (``str_bank_fix2``), the 1.2 GHz
+grade and the 20-carrier derivative are built from this copy. The change
+needs 33 flops a carrier beside the context registers, against 56 spare
+flops within reach in release 1.2's routed block, so it cannot be made in
+metal. ``str_bank_fix2`` is instead a new layout at 947 ps on the kit as
+updated, in the frozen block's slot (``flow/fix2.mk``, ``make fix2-views``,
+``signoff/str_bank_fix2.toml``).
+
+The kit update ECO and the metal-only threshold fix above are no longer
+built by ``make signoff`` or CI. Their scripts stay here, and ``make
+signoff`` at commit ``3acfc89`` (release 3.3) builds and signs them off.

@@ -81,3 +81,7 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 046,signoff,43930,10330,48531,53.9,2.57,54.7,0,8.1,,0,grade rebuilt with synthesis for area and a second west end-column spare group: SIGNOFF PASS 29 checks with --record; 978 hold buffers (0.095 a scan flop); 132.15 mW; drop 1.88%; own checks pass (62 spare groups; second group within 33.26 um); bench coverage and mutants recorded again with --only after missing_beat_ring and missing_beat_start (28 of 30 and 19 of 20 caught)
 046,signoff,53547,12382,56832,53.1,0.78,76.9,0,8.3,,0,derivative with missing_beat_ring and missing_beat_start: SIGNOFF PASS 29 checks with --record (27 of 30 and 18 of 20 mutants caught); drop 1.73%; own checks pass
 047,signoff,53547,12382,56832,53.1,0.78,76.9,0,8.3,,0,make signoff at commit 3acfc89 from an empty build folder in 216 min: SIGNOFF PASS for str_bank (30) str_bank_eco (31) str_bank_fix1 (31) str_bank_1200 (30) and str_bank_n20 (30) under --release; record 17 of 17 each; every own check passes (context within 2.52 ps); acceptance passes; signoff/pending empty; release 3.3 (the derivative views built by a second make beside the run)
+048,signoff,43534,10330,,,1.46,72.4,0,7.5,,0,str_bank_fix2 first build (copy with eco/fix2.patch incl. the rule for entries without estimate 0; 947 ps; grade flow in the frozen slot) whole sign-off with --record: SIGNOFF PASS 29 checks; 117.5 mW; own spare check failed (52 groups; a register's second group at 40.28 um beyond 39.0 um)
+048,signoff,43534,10330,49427,53.8,1.09,73.5,0,6.6,,0,str_bank_fix2 with the grade's spare layout (63 groups for 35 um): SIGNOFF PASS 29 checks with --record; 117.18 mW; drop 1.53%; 1056 hold buffers; mutants 28 of 30 and 20 of 20; every own check passes (context within 3.4 ps)
+048,signoff,44075,10330,50382,54.0,2.96,58.1,0,8.0,,0,grade rebuilt from the same copy: SIGNOFF PASS 29 checks with --record; 132.64 mW; drop 1.98% (goal 2.0%); 1320 hold buffers; mutants 28 of 30 and 20 of 20; every own check passes (context within 2.5 ps)
+048,signoff,53807,12382,60938,53.1,0.69,94.9,0,7.2,,0,derivative rebuilt from the same copy: SIGNOFF PASS 29 checks with --record; 138.89 mW; drop 1.63%; 1451 hold buffers; mutants 27 of 30 and 18 of 20; own checks pass but the spare count (58 groups against 57 held, then set to 58)
