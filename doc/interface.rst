@@ -205,7 +205,10 @@ Entry bits     Field
   output port free, three are enough.
 - Every entry taken for carrier c gets a burst number, a 3-bit count of the
   entries taken for c since the core reset, starting at 0. A dropped entry
-  uses up its number.
+  uses up its number. An ``ALIGN`` that arrives while a round's entries are
+  being taken (one a cycle, from that round's first counted beat, or from the
+  ``ALIGN`` for round 0) ends the walk. Entries already taken keep their
+  numbers. The others are not taken and use none.
 - The bank does not check P and B. An entry outside the limits above is taken
   as it is and uses its burst number; its records are not specified. One with
   P = 0 or B below P never gets estimate 0, so it sends no record and frees
@@ -413,7 +416,7 @@ Throughput and latency
 - The bank takes two samples a cycle without stalling and, with ``out_ready``
   high, sends every record of a fully booked plan, on average one symbol every
   two core cycles. The decoder side must accept records at that rate on
-  average: 528 M records/s at 1.056 GHz and 600 M records/s in the 1.2 GHz
+  average over every 300 ``dec_clk`` cycles: 528 M records/s at 1.056 GHz and 600 M records/s in the 1.2 GHz
   grade, which is 70.4% and 80% of the ``dec_clk`` cycles at 750 MHz. A
   decoder that accepts less fills the FIFO and holds back issue, and a burst
   that falls 128 rounds behind its carrier's newest word is abandoned (Window
@@ -421,9 +424,12 @@ Throughput and latency
 - The first record of a burst is written into the output FIFO at most 32 core
   cycles after the last beat of its preamble is at the input port, when no other
   burst is waiting.
-- Symbols are issued against output credit: the FIFO holds 128 records, and no
-  symbol is issued for which no FIFO entry is sure to be free. A full FIFO
-  therefore never drops a record.
+- A record written into an empty FIFO is at ``out_valid`` from the fourth
+  ``dec_clk`` edge after the write, or the fifth where the pointer resolves
+  late in its synchronizer.
+- Symbols are issued against output credit: the FIFO holds 128 records and the
+  output registers two more, and no symbol is issued for which no FIFO entry
+  is sure to be free. A full FIFO therefore never drops a record.
 
 Cases where requests meet
 -------------------------
@@ -466,6 +472,8 @@ cycles of its own clock. At power-up both must be low together for at least 8
 ``dec_clk`` cycles, so that the two sides of the output FIFO start from a known
 handshake. Both clocks must run during a reset and for 24 ``dec_clk`` cycles
 after the later one ends, which covers the handshake between the FIFO's sides.
+A pin that changes within the setup or hold window of its clock's edge may
+count at that edge or the next, so each count below may be one edge later.
 
 - Core reset alone: every plan, context, accumulator and configuration value is
   cleared, and the bank waits for ``ALIGN``. The output FIFO is emptied on both
@@ -479,8 +487,10 @@ after the later one ends, which covers the handshake between the FIFO's sides.
   synchronized reset is active, from the second rising edge at which
   ``dec_rst_n`` is low, so no record leaves while the read side is in reset.
 - After a core reset, ``out_valid`` falls once the handshake request has
-  crossed, at most 4 ``dec_clk`` edges after the core side's synchronized reset
-  is active. Records already in the FIFO may still be read until then.
+  crossed, at most 5 ``dec_clk`` edges after the core side's synchronized reset
+  is active, or 6 where the request resolves late in its synchronizer. Records
+  already in the FIFO may still be read until then, and a record can still be
+  transferred at the last of those edges.
 - In both cases ``out_valid`` then stays 0 until a record written after the
   handshake arrives, and a record from before the handshake is never sent after
   it. The first transfer can happen at the first ``dec_clk`` edge where
