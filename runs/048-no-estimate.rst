@@ -143,6 +143,12 @@ Also seen
   under unique names, so that two makes can check them at once. A copy made
   again keeps the dates of unchanged files, so new cases no longer start
   synthesis again.
+- Read from the RTL after the builds: an entry with B = 0 and P = 1 is not
+  marked. The estimator runs one round for it, its estimate 0 comes, and it
+  issues symbols past its end until it waits at the first estimate switch,
+  which only the window overrun ends, so the carrier's next burst waits too.
+  The specification states the rule for P = 0 and for B of 1 to P - 1 only.
+  This was not simulated.
 - The rule's case of a next burst that starts first needs overlapping
   bursts of one carrier, which the plan's rules forbid. No case holds it,
   and a mutant that drops it would survive.
