@@ -35,13 +35,13 @@ New cases
 join the ``consecutive`` run at 16 and 20 carriers. Each run alone, with the
 copy's bench (``runs/signoff/048-cases-on-older-rtl.txt``):
 
-==========================  ======================  ======================  ==============
+==========================  ======================  =======================  ==============
 RTL                         ``missing_beat_later``  ``no_estimate_entries``  Carriers
-==========================  ======================  ======================  ==============
-Release 1.2 (fix1 copy)     FAIL, 4 checks          FAIL, 7 checks          16
-Release 3.3 (``3acfc89``)   PASS                    FAIL, 7 checks          16 and 20
-This fix                    PASS                    PASS                    16 and 20
-==========================  ======================  ======================  ==============
+==========================  ======================  =======================  ==============
+Release 1.2 (fix1 copy)     FAIL, 4 checks          FAIL, 7 checks           16
+Release 3.3 (``3acfc89``)   PASS                    FAIL, 7 checks           16 and 20
+This fix                    PASS                    PASS                     16 and 20
+==========================  ======================  =======================  ==============
 
 On release 1.2's RTL the bursts of carrier 13 at rounds 200 and 450 and the
 m = 2 burst of carrier 2 send nothing. On both older RTLs the six legal
