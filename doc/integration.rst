@@ -9,29 +9,27 @@ chip's bump array. The ports and their protocol are in ``interface.rst``.
 Configurations
 --------------
 
-Five configurations of the block are built and signed off from this
-repository:
+Four configurations of the block are built and signed off from this
+repository. The last three share one function, release 1.2's with the
+missing-beat rule (``eco/fix2.patch``), and are built on the kit as updated.
 
 - The frozen block, from the RTL through synthesis, layout and sign-off
   (``make final views``, ``signoff/str_bank.toml``). It is the baseline.
-- The ECO'd block, the frozen routed block after the kit update
-  (``make eco eco-views``, ``signoff/str_bank_eco.toml``). It has no banned
-  cell and meets every target under the kit update's extraction.
+- The 1.056 GHz block, ``str_bank_fix2``, built at 947 ps in the frozen
+  block's slot (``make fix2-views``, ``signoff/str_bank_fix2.toml``,
+  1.056 GHz block below), for the chip's 64-carrier hub.
+- The 1.2 GHz grade, built at 833 ps in the same slot (``make
+  grade-views``, ``signoff/str_bank_1200.toml``, 1.2 GHz grade below), for
+  the chip's 2.4 GS/s variant.
+- The 20-carrier derivative, built at 947 ps in a slot of its own (``make
+  n20-views``, ``signoff/str_bank_n20.toml``, 20-carrier derivative below),
+  for the chip's 80-carrier variant.
 
-- The fixed block, the ECO'd block after release 1.2's metal-only fix of
-  the unique-word threshold (``make fix1 fix1-views``,
-  ``signoff/str_bank_fix1.toml``, Release 1.2 below).
-- The 1.2 GHz grade, release 1.2's function built anew at 833 ps on the kit
-  as updated (``make grade-views``, ``signoff/str_bank_1200.toml``, 1.2 GHz
-  grade below), for the chip's 2.4 GS/s variant.
-- The 20-carrier derivative, release 1.2's function at 20 carriers built
-  anew on the kit as updated (``make n20-views``,
-  ``signoff/str_bank_n20.toml``, 20-carrier derivative below), for the
-  chip's 80-carrier variant.
-
-The chip takes the fixed block's views from release 1.2 on, and took the
-ECO'd block's views in release 1.1 (the README's table of releases names
-each release's commit and run). Both were signed off
+Releases 1.1 to 3.3 gave the chip the 1.056 GHz block as the frozen routed
+block after the kit update ECO (``str_bank_eco``) and, from release 1.2, a
+metal-only fix of it (``str_bank_fix1``, Release 1.2 below). Those scripts
+stay in ``eco/`` and run at commit ``3acfc89``, and the figures below that
+name runs 026 to 030 are of those blocks. Every configuration is signed off
 at SS (0.63 V, 100 C) and FF with 5% OCV on cells and nets, 10% on the SRAMs,
 whose only timing view is typical, and clock uncertainty of 28 ps
 (``core_clk``) and 40 ps (``dec_clk``) for setup and 8 ps for hold. Timing
@@ -42,8 +40,9 @@ stock block of the kit shows.
 Views
 -----
 
-``make eco-views`` writes the ECO'd block's views into ``build/eco/views``, and
-``make views`` the frozen block's into ``build/views``. Each timing view is
+``make fix2-views`` writes the views of the 1.056 GHz block that the chip
+takes into ``build/fix2/block/views``, and ``make views`` the frozen block's
+into ``build/views``. Each timing view is
 written in a session with one corner loaded, and from an SDC without the port
 driving cells, because a model written with several corners or with the driver
 counted into its arcs misstates hold at the chip.
@@ -55,8 +54,8 @@ File                                Contents
 ``str_bank.lef``                    abstract
 ``str_bank.v``                      netlist, without taps and fill
 ``str_bank_slow.lib``, ``_fast``    timing models at SS and FF, functional mode
-``str_bank_slow.spef``, ``_fast``   parasitics (the ECO'd block's with the kit
-                                    update's RC rules)
+``str_bank_slow.spef``, ``_fast``   parasitics (all but the frozen block's with
+                                    the kit update's RC rules)
 ``str_bank_func.sdc``, ``_shift``   constraints of each mode behind the tree
 ``str_bank_spares.csv``             spare cells (Spare cells below)
 ``str_bank_spare_groups.csv``       spare groups with their nearest clock and
@@ -354,7 +353,7 @@ register (``plan.rst``, Threshold fix). For the chip:
 ---------------------------
 
 The chip's variant with a 2.4 GS/s channelizer takes the 1.2 GHz grade, a
-new implementation of release 1.2's function with ``core_clk`` at 833 ps,
+new implementation of ``str_bank_fix2``'s function with ``core_clk`` at 833 ps,
 built on the kit as updated (``make grade-views``,
 ``signoff/str_bank_1200.toml``). Its views are in ``build/grade_1200/views``,
 with the same files as the table under Views. It fills the same slot: the
@@ -416,7 +415,7 @@ at 833 ps):
 -----------------------------------
 
 The chip's 80-carrier variant takes the 20-carrier derivative,
-``str_bank_n20``: release 1.2's function at 20 carriers, built from
+``str_bank_n20``: ``str_bank_fix2``'s function at 20 carriers, built from
 synthesis on the kit as updated (``make n20-views``,
 ``signoff/str_bank_n20.toml``). Its views are in ``build/n20/views``, named
 after its top (``str_bank_n20.gds``, ``.lef``, ``.v``, ``_slow.lib`` and so
@@ -485,63 +484,79 @@ group at SS and FF (``make n20-check-context``, run 043, on a top timed at
 
 .. include:: context_n20.rst
 
-Release 3.3
+1.056 GHz block (release 4.0)
+-----------------------------
+
+The chip's 64-carrier hub takes ``str_bank_fix2``: release 1.2's function
+with the missing-beat rule (``interface.rst``, Missing beats and Frame plan),
+built from synthesis at 947 ps on the kit as updated by the grade's flow
+(``make fix2-views``, ``signoff/str_bank_fix2.toml``). Its views are in
+``build/fix2/block/views``, with the same files and names as the table under
+Views. It fills the frozen block's slot: the die, the pins (side, order,
+position, layer and size), the 20 macros, the M8 and M9 grid with the M9
+straps under the same bumps, and the routing rules above the block are
+release 1.0's, which ``check-frame`` and the macro check hold. The ports, formats, clocks and
+protocol are unchanged. Every mask is new. What differs for the chip from
+release 1.2's views:
+
+==========================  ===============================  ===============================
+Item                        1.056 GHz block (release 1.2)    ``str_bank_fix2``
+==========================  ===============================  ===============================
+Missing beats, entries      held a carrier's later bursts    the rule of ``interface.rst``
+without estimate 0
+Port registers' mean        344 ps ``core_clk``, 129 ps      337 ps ``core_clk``, 133 ps
+arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (run 048)
+``core_clk`` insertion, SS  334 to 359 ps                    326 to 354 ps
+SRAM lead, ``core_clk`` SS  84 to 103 ps                     81 to 105 ps
+Power on the workload, TT   117.0 mW                         117.2 mW, 99.9 mW of it macros
+Static drop, VDD and VSS    2.26% and 1.20%                  1.53% and 1.08%
+Spare groups, reach         48, 40 um                        63, 35 um
+SLVT share                  0.91%                            1.09%
+Masks                       release 1.1's base layers        every layer new
+==========================  ===============================  ===============================
+
+The figures are from the block's whole sign-off and ``make fix2-checks``
+(run 048). Power and drop rest on the stated SRAM power (2.0, 1.0 and 1.2
+mW) and on the typical-only SRAM views, so they are estimates.
+
+- Clocks. The chip's tree delivers ``core_clk`` to the block's pin about
+  337 ps at SS ahead of the registers at the other end of its port paths, 7
+  ps less than for release 1.2's block, and ``dec_clk`` 133 ps ahead, 4 ps
+  more. Clock slew is at most 56 ps at SS on both clocks.
+- Drop. The block keeps its 2.5% share of the 3% a rail, with the grade's
+  VDD straps on M6 over the south band, and its sign-off holds the drop to
+  2.0% with a goal. The chip's 0.5% share and current are as for release
+  1.2's block.
+- Spare cells. The groups are the grade's, laid for its 35 um reach, so a
+  fix adds less than the 47 ps that the 40 um reach allows at 947 ps. Every
+  register has two complete groups within 34 um. The block ships its own
+  spare list and group table, and release 1.2's spare state does not carry
+  over.
+
+The timing model agrees with the flat block within 3.4 ps on every
+port group at SS and FF (``make fix2-checks``, run 048, on a top timed at
+947 ps):
+
+.. include:: context_fix2.rst
+
+Release 4.0
 -----------
 
-Release 3.3 (commit ``3acfc89``, run 047) specifies what a carrier that
-misses its second beat in a round does to its bursts (``interface.rst``, Missing beats): only the bursts that
-use the missing word or estimate end early, and every other burst is sent in
-full and on time. The 1.2 GHz grade and the 20-carrier derivative carry the
-rule. They are built again from release 1.2's copy with ``eco/fix2.patch``
-(``make grade-views``, ``make n20-views``), so every mask of theirs is new.
-The 1.056 GHz block keeps release 1.2's layout (Erratum E1 below).
+Release 4.0 (run 049) gives every configuration that the chip takes the
+missing-beat rule and the rule for entries whose estimate 0 cannot come.
 
-==========================  ==============================  ==========================================
-Configuration               Views the chip takes            Masks
-==========================  ==============================  ==========================================
-``str_bank_fix1``,          ``build/fix1/views``, release   base layers of release 1.1, M1 to M4 and
-1.056 GHz, 16 carriers      1.2's, unchanged                V1 to V3 of release 1.2; none new
-``str_bank_1200``,          ``build/grade_1200/views``,     every layer of
-1.2 GHz grade               release 3.3                     ``build/grade_1200/views/str_bank.gds``, new
-``str_bank_n20``,           ``build/n20/views``, release    every layer of
-20 carriers                 3.3                             ``build/n20/views/str_bank_n20.gds``, new
-==========================  ==============================  ==========================================
+==========================  ===============================  ==========================================
+Configuration               Views the chip takes             Masks
+==========================  ===============================  ==========================================
+``str_bank_fix2``,          ``build/fix2/block/views``,      every layer of
+1.056 GHz, 16 carriers      release 4.0                      ``build/fix2/block/views/str_bank.gds``, new
+``str_bank_1200``,          ``build/grade_1200/views``,      every layer of
+1.2 GHz grade               release 4.0                      ``build/grade_1200/views/str_bank.gds``, new
+``str_bank_n20``,           ``build/n20/views``, release     every layer of
+20 carriers                 4.0                              ``build/n20/views/str_bank_n20.gds``, new
+==========================  ===============================  ==========================================
 
 Each views folder holds the files of the Views table above, named after
-its top. The chip's 64-carrier hub takes four copies of ``str_bank_fix1``,
+its top. The chip's 64-carrier hub takes four copies of ``str_bank_fix2``,
 its 2.4 GS/s variant four of ``str_bank_1200``, and its 80-carrier variant
 four of ``str_bank_n20``.
-
-Erratum E1 (1.056 GHz block)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The 1.056 GHz block keeps release 1.2's behaviour, and the chip keeps its
-fixed block's views and masks (``build/fix1/views``, Release 1.2 above). No
-base layer changes.
-
-- Behaviour. If a carrier misses its second beat in the last round of a
-  burst's preamble, that burst sends nothing and holds the carrier's head
-  context until the next ``ALIGN``, so none of the carrier's later bursts
-  leave. A missing word that a burst still reads, or a missing later
-  estimate, stalls that burst until its window overrun, 128 rounds later,
-  and the carrier's next burst waits behind it. Any burst of that carrier
-  still reading words before the missing one stalls too. Other carriers are
-  not affected.
-- Why not in metal. The fix needs 33 flops a carrier next to the carrier's
-  context registers, 528 in all, and the block's spare groups hold 96 spare
-  flops, of which 56 lie within the 40 um reach of some context register
-  (``plan.rst``, Missing second beat). The form of the logic with the
-  fewest flops that we found needs 480.
-- Workaround. The chip's logic between the channelizer and the bank counts
-  each carrier's beats in every round, as the bank does (2N counted beats a
-  round from ``ALIGN``, tags of N or more not counted). It replaces a
-  carrier's third or later beat in a round with a ``NOP`` configuration beat
-  tagged with a carrier that has fewer than two beats so far in that round.
-  The bank drops third beats anyway, and the ``NOP`` takes the place of the
-  short carrier's beat with two zero samples, so every carrier gets its two
-  beats in every round and no word goes missing. The affected symbols of
-  that carrier are interpolated from zero samples for one round, and the
-  burst goes on. When a third beat arrives, some other carrier always has
-  fewer than two beats so far, but it may be one whose second beat is still
-  to come. That beat then becomes its third and is replaced in turn, so a
-  round with one missing beat can zero one beat of several carriers.

@@ -85,3 +85,4 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 048,signoff,43534,10330,49427,53.8,1.09,73.5,0,6.6,,0,str_bank_fix2 with the grade's spare layout (63 groups for 35 um): SIGNOFF PASS 29 checks with --record; 117.18 mW; drop 1.53%; 1056 hold buffers; mutants 28 of 30 and 20 of 20; every own check passes (context within 3.4 ps)
 048,signoff,44075,10330,50382,54.0,2.96,58.1,0,8.0,,0,grade rebuilt from the same copy: SIGNOFF PASS 29 checks with --record; 132.64 mW; drop 1.98% (goal 2.0%); 1320 hold buffers; mutants 28 of 30 and 20 of 20; every own check passes (context within 2.5 ps)
 048,signoff,53807,12382,60938,53.1,0.69,94.9,0,7.2,,0,derivative rebuilt from the same copy: SIGNOFF PASS 29 checks with --record; 138.89 mW; drop 1.63%; 1451 hold buffers; mutants 27 of 30 and 18 of 20; own checks pass but the spare count (58 groups against 57 held, then set to 58)
+049,signoff,43534,10330,49427,53.8,1.09,73.5,0,6.6,,0,figures of str_bank_fix2; make signoff at commit 29a4dbf from an empty build folder in 85 min (builds two at a time): SIGNOFF PASS for str_bank (30) str_bank_fix2 (30) str_bank_1200 (30) and str_bank_n20 (30) under --release; record 17 of 17 each; every own check passes (context within 3.4 ps); acceptance passes; signoff/pending empty; release 4.0

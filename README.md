@@ -6,64 +6,61 @@ the channelizer in its own SRAM, estimates each burst's symbol timing from
 its preamble (Oerder and Meyr), interpolates the symbols with a cubic Farrow
 filter, marks the unique word and sends them to the burst decoder array
 through a two-clock FIFO. It has 20 SRAM macros and about 50,000 placed
-cells, and the hub chip places four copies. Release 1.2 runs at 1.056 GHz.
-The 1.2 GHz grade (`str_bank_1200`, release 2.0) is the same function built
-anew at 833 ps on the kit as updated, for the same slot. The 20-carrier
-derivative (`str_bank_n20`, release 3.0) is the same function at 20
-carriers and 1.056 GHz, for an 80-carrier hub, in a slot of its own with 24
-macros. Release 3.3 states what a carrier that misses its second beat in a
-round does to its bursts, and fixes the RTL where it differed: the grade and
-the derivative are rebuilt from the fixed RTL, and the 1.056 GHz block, whose
-spares cannot hold the fix, keeps release 1.2's behaviour as erratum E1.
-All five configurations are **signed off**: `make signoff` at commit
-`3acfc89` gave SIGNOFF PASS for each under the release bars, and every own
-check and acceptance run passed, with `signoff/pending` empty (run 047).
+cells, and the hub chip places four copies.
 
-The hub chip takes four copies of `str_bank_fix1` (release 1.2's views,
-erratum E1) for its 64 carriers, four of `str_bank_1200` for its 2.4 GS/s
-variant, and four of `str_bank_n20` for its 80-carrier variant
-(`doc/integration.rst`, Release 3.3).
+The chip takes three configurations of one function, release 1.2's with the
+rule for missing beats and for entries whose estimate 0 cannot come
+(`doc/interface.rst`): the 1.056 GHz block `str_bank_fix2`, built anew on
+the kit as updated in the frozen block's slot (release 4.0), the 1.2 GHz
+grade `str_bank_1200` in the same slot, and the 20-carrier derivative
+`str_bank_n20` in a slot of its own. The frozen block `str_bank` stays as
+the baseline. All four are **signed off**: `make signoff` at commit
+`29a4dbf` gave SIGNOFF PASS for each under the release bars, and every
+own check and acceptance run passed, with `signoff/pending` empty (run 049).
 
-![Floorplan of the 20-carrier derivative](doc/n20_floorplan.png)
+The hub chip takes four copies of `str_bank_fix2` for its 64 carriers, four
+of `str_bank_1200` for its 2.4 GS/s variant, and four of `str_bank_n20` for
+its 80-carrier variant. Their views are in `build/fix2/block/views`,
+`build/grade_1200/views` and `build/n20/views`, and every mask of the three
+is new in release 4.0 (`doc/integration.rst`, Release 4.0).
 
-*Floorplan of the 20-carrier derivative (run 046), 426.60 by 106.65 um: one
-macro row of ten window pairs and the plan pair reaching both ends of the
-core, the FIFO pair at the south-west, the pins in release 1.0's order, the
-`core_clk` trunk and the 57 spare groups (`make n20-picture`). The 1.056 GHz
-blocks and the grade keep the 384.48 by 96.12 um slot
-(`doc/grade_floorplan.png`).*
+![Floorplan of the 1.056 GHz block](doc/fix2_floorplan.png)
+
+*Floorplan of `str_bank_fix2` (run 048), 384.48 by 96.12 um: the macro row
+of the 16 window buffers and the plan pair, the FIFO pair at the south-west,
+the 142 pins of release 1.0's frame, the `core_clk` trunk and the 63 spare
+groups (`make fix2-picture`). The grade keeps the same slot, and the
+derivative's is in `doc/n20_floorplan.png`.*
 
 ## Targets
 
-| Target | Specification's limit | 1.056 GHz block (release 1.2, runs 030 and 047) | 1.2 GHz grade (runs 046 and 047) | 20-carrier derivative (runs 046 and 047) | Where measured |
+| Target | Specification's limit | 1.056 GHz block `str_bank_fix2` (runs 048 and 049) | 1.2 GHz grade (runs 048 and 049) | 20-carrier derivative (runs 048 and 049) | Where measured |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 947 ps (grade 833 ps), 28 ps uncertainty | +58.4 ps | +54.7 ps | +76.9 ps | sign-off slack |
+| Core clock, setup at SS with 5% OCV | 947 ps (grade 833 ps), 28 ps uncertainty | +73.5 ps | +58.1 ps | +94.9 ps | sign-off slack |
 | Decoder clock, setup at SS | 1,333 ps, 40 ps uncertainty | met | met | met | sign-off slack |
-| Hold at FF (and every corner) | 8 ps uncertainty | +9.8 ps | +8.1 ps | +8.3 ps | sign-off slack |
-| Input and output delays | 360 ps in, 600 ps out | met | met, model within 1.6 ps of flat | met, model within 2.6 ps of flat | sign-off slack, own context check |
+| Hold at FF (and every corner) | 8 ps uncertainty | +6.6 ps | +8.0 ps | +7.2 ps | sign-off slack |
+| Input and output delays | 360 ps in, 600 ps out | met, model within 3.4 ps of flat | met, model within 2.5 ps of flat | met, model within 2.5 ps of flat | sign-off slack, own context check |
 | Scan ports in shift mode | 4 ns tester budget | met | met | met | sign-off slack, shift mode |
-| Scan pin to chain end | 160 um (ours, `doc/plan.rst`) | 158.1 um | 71.9 um | 123.2 um | own check `check-floorplan` |
-| SLVT share | at most 28% of cells | 0.91% | 2.57% | 0.78% | own check `check-vt` |
-| Static IR drop, each rail | 3% (block's share 2.5%) | 2.26% | 1.88% | 1.73% | sign-off ir and goals |
+| Scan pin to chain end | 160 um (ours, `doc/plan.rst`) | 75.4 um | 82.5 um | 123.4 um | own check `check-floorplan` |
+| SLVT share | at most 28% of cells | 1.09% | 2.96% | 0.69% | own check `check-vt` |
+| Static IR drop, each rail | 3% (block's share 2.5%) | 1.53% | 1.98% | 1.63% | sign-off ir and goals |
 | Latency, last window sample to first FIFO write | at most 32 core cycles | 25 | 25 | 25 | own check `check-latency` |
 | Output rate, fully booked plan | at least 0.5 symbols a cycle | 0.500 | 0.500 | 0.500 | bench `workload`, sign-off goals |
 | Decoder acceptance | 70.4% of `dec_clk` (grade 80%) | 0.500 at 70.4% | 0.500 at 80% | 0.500 at 70.4% | own runs `make acceptance` |
-| Die area, pins, macros | the slot of each | 36,956 um2 | 36,956 um2, frame unchanged | 45,497 um2, release 1.0's pin order, 24 macros | sign-off limits and goals, own checks `check-frame`, `check-pin-order` |
+| Die area, pins, macros | the slot of each | 36,956 um2, frame unchanged | 36,956 um2, frame unchanged | 45,497 um2, release 1.0's pin order, 24 macros | sign-off limits and goals, own checks `check-frame`, `check-pin-order` |
 | Signal layers | M1 to M7 | met | met | met | sign-off routing |
 | Banned instances | 0 | 0 | 0 | 0 | own check `check_banned.py` |
 
 The drop takes the specification's SRAM power (2.0, 1.0 and 1.2 mW for the
 window buffer, plan and FIFO macros, and 2.28, 1.14 and 1.37 mW for the
 grade). Timing through the SRAMs, their power and the drop rest on
-typical-only macro views, so they are estimates. The grade's and the
-derivative's figures are release 3.3's, built from the fixed RTL (run 046)
-and repeated by run 047. Against release 3.2 they have 48,531 and 56,832
-placed cells (+0.3% and +0.1%), 132.2 and 138.7 mW on the workload (-0.2%
-and 0.0%), and 978 and 1,404 hold buffers (0.095 and 0.113 a scan flop,
-against the frozen block's 0.425). The derivative's setup margin fell by
-21.4 ps, 2.3% of its period, where the fix drew the netlist anew (run 046). The
-grade synthesizes for area to keep its starting utilization at 53.9% in
-the fixed slot.
+typical-only macro views, so they are estimates. The figures are run 048's
+records, which run 049 repeated. `str_bank_fix2` has 49,427 placed
+cells and 117.2 mW on the workload, against release 1.2's block's
+53,252 and 117.0 mW. The grade and the derivative have 50,382 and
+60,938 placed cells and 132.6 and 138.9 mW, against release
+3.3's 48,531 and 56,832 and 132.2 and 138.7 mW. The frozen block's figures
+are release 1.2's (`doc/releases.rst`).
 
 ## Releases
 
@@ -80,21 +77,26 @@ A release is named by the commit at which `make signoff` signed it off, and
 | 3.0 | `f62b51f` | 040 | `str_bank_n20` (20-carrier derivative), the grade with its own spares and M6 straps, with release 1.2's three | `5e90b7a` |
 | 3.1 | `adaf2f3` | 042 | the grade and the derivative with scan chains stitched from their fixed pins, with release 1.2's three | `73e007d` |
 | 3.2 | `c8d10b7` | 044 | the grade and the derivative with chains ordered by clock leaves and one hold margin, with release 1.2's three | `95e6d41` |
-| 3.3 | `3acfc89` | 047 | the grade and the derivative with the missing-beat fix, with release 1.2's three (erratum E1) | this commit |
+| 3.3 | `3acfc89` | 047 | the grade and the derivative with the missing-beat fix, with release 1.2's three | `0494bd6` |
+| 4.0 | `29a4dbf` | 049 | `str_bank_fix2` (the 1.056 GHz block built anew with the missing-beat rule), the grade and the derivative with the rule for entries without estimate 0, and the frozen block | this commit |
+
+The kit update ECO (`str_bank_eco`) and the metal-only threshold fix
+(`str_bank_fix1`) were the chip's 1.056 GHz views up to release 3.3. Their
+scripts stay in `eco/` (`make eco`, `make fix1` and their views and
+sign-off), outside `make signoff` and CI, and run at commit `3acfc89`.
 
 ## Building
 
 ```
-make ci             # what CI runs: source and bench sign-off, flow through placement, equivalence, early checks, the fix's, the grade's and the derivative's
+make ci             # what CI runs: source and bench sign-off, flow through placement, equivalence, early checks, for the frozen block, str_bank_fix2, the grade and the derivative
 make                # the flow through placement
 make final          # on to the routed block and its GDS
 make views          # the frozen block's views: GDS, LEF, Liberty, netlist, SPEF, SDC
-make eco            # the kit update ECO on the frozen routed block
-make eco-views      # the ECO'd block's views
-make fix1           # release 1.2's metal-only threshold fix
-make fix1-views     # the fixed block's views, which the chip takes
-make signoff        # from an empty build folder: sign-off and own checks of all five configurations
-make bench          # the testbench runs on the RTL
+make fix2-views     # the 1.056 GHz block's routed block and views, which the chip takes (fix2-place, fix2-final before it)
+make fix2-signoff   # its sign-off and own checks
+make signoff        # from an empty build folder: sign-off and own checks of all four configurations
+make bench          # the testbench runs on the frozen RTL
+make fix2-bench     # the testbench runs on the RTL of str_bank_fix2 and the grade
 make checks         # the project's own checks on the frozen block
 make acceptance     # the output acceptance runs of every configuration
 make grade-views    # the 1.2 GHz grade's routed block and views (grade-place, grade-final before it)
@@ -116,41 +118,46 @@ Icarus Verilog and Python 3.
 
 ## Open points
 
-`signoff/pending` is empty. These weaknesses of release 3.3 are known;
+`signoff/pending` is empty. These weaknesses of release 4.0 are known;
 those of earlier releases are in `doc/releases.rst`.
 
-- Erratum E1: the 1.056 GHz blocks keep release 1.2's behaviour. If a
-  carrier misses its second beat in the last round of a preamble, that
-  burst holds the carrier's head context until the next `ALIGN`, and the
-  carrier sends nothing more until then. The chip's workaround is in
-  `doc/integration.rst`, since the spares within reach hold 56 of the
-  fix's 528 flops.
-- The derivative's setup margin fell by 21.4 ps to +76.9 ps, 2.3% of its
-  period and more than the 2% that the release aimed for. A Farrow path
-  and a scheduler issue path lead, 0.3 ps apart (run 046).
-- The grade keeps its starting utilization within the floorplan check only
-  by synthesis for area (53.9% against 54%).
-- Sign-off's mutant draw leaves three survivors in the grade, none argued
-  unreachable, and release 3.2's five in the derivative (`tests/README.rst`),
-  none in the fix's logic.
-- The last repair's estimate reads the window macros' write-data pins up
-  to 54 ps above sign-off where sign-off has 33 ps or more. The SRAM
-  inputs and the `in_data` port registers still take 157 and 211 hold
-  buffers in the grade, 457 and 162 in the derivative.
+- The grade's static drop is 1.98% against the 2.0% that its sign-off goal
+  holds, and its starting utilization 54.0% against the floorplan check's
+  54%, even with synthesis for area (release 3.3: 1.88% and 53.9%).
+- Against release 3.3 the grade has 3.8% and the derivative 7.2% more placed
+  cells, where synthesis added 0.3% and 0.5%. Hold buffers rose from 978 to
+  1,320 and from 1,404 to 1,451. The rest of the rise was not traced (run
+  048).
+- `str_bank_fix2` lays the grade's 63 spare groups, for a 35 um reach,
+  because at its own 40 um reach the spare rule left a 31 um gap where a
+  group moved off the FIFO macros. The rule itself is unchanged.
+- Sign-off's mutant draw leaves two survivors in `str_bank_fix2` and in the
+  grade (a CORDIC bit and carrier 0's `push_slot[1]`) and five in the
+  derivative, none argued (run 048).
+- An entry with B = 0 and P = 1 still gets estimate 0 from round r0, since
+  the estimator runs one round for it. Read from the RTL, it then issues
+  symbols past its end and waits at the first estimate switch until the
+  window overrun, which delays the carrier's next burst. No case holds it,
+  and the specification leaves such an entry out of the rule.
+- The rule's case of a next burst that starts before a burst's last
+  preamble round needs overlapping bursts of one carrier, which the plan
+  forbids. No case holds it, so a mutant that drops it would survive.
+- The last repair's estimate read the window macros' write-data pins up to
+  54 ps above sign-off in release 3.3. This was not measured again.
 - Chains ordered by clock leaves are longer than release 3.1's.
 - Drop and power rest on the specification's SRAM power and one workload,
   and timing through the SRAMs on their typical-only views.
-- `make ci` passes but took 28.1 minutes alone on this machine (run 047),
-  over the 20 that it aims at. The grade's synthesis for area adds about
-  3.5 minutes; the rest is this machine, on which the release run took
-  216 minutes against release 3.2's 90.
+- The kit update ECO and the metal-only threshold fix are not built at this
+  commit. They run at `3acfc89`.
+- `make ci` passed 21 of 21 in 20.5 minutes beside two sign-off runs (run
+  048), at about the 20 minutes that it aims at.
 
 ## Documents
 
 - `doc/plan.rst`: the implementation's specification and budgets, the 1.2 GHz grade's and the 20-carrier derivative's among them
 - `doc/interface.rst`: ports, formats and every case where requests meet
 - `doc/integration.rst`: what the hub chip needs from each copy
-- `doc/releases.rst`: releases 1.0 to 3.3 and the known weaknesses
+- `doc/releases.rst`: releases 1.0 to 4.0 and the known weaknesses
 - `doc/design_review.rst`: review findings and the runs that cover them
-- `tests/README.rst`, `eco/README.rst`: own checks, the ECO and the fix
+- `tests/README.rst`, `eco/README.rst`: own checks, the ECO and the fixes
 - `runs/`: the runs table, run records and sign-off excerpts
