@@ -1,8 +1,7 @@
-# RELEASE 3.3 SOURCES
+# MISSING-BEAT SOURCES
 # Release 1.2's patched copy with eco/fix2.patch applied on top, in
-# build/fix2/src. The 1.2 GHz grade and the 20-carrier derivative are built
-# from it. The 1.056 GHz blocks keep release 1.2's copy (doc/integration.rst,
-# Erratum E1).
+# build/fix2/src. str_bank_fix2, the 1.2 GHz grade and the 20-carrier
+# derivative are built from it.
 FIX2_SRC     = build/fix2/src
 FIX2_STAGE   = build/fix2/function-source
 FIX2_PATCH   = eco/fix2.patch

@@ -30,8 +30,8 @@ The kit update ECO and the metal-only threshold fix were not built; their
 last sign-off is run 047 at commit ``3acfc89``. No locked limit was found
 to misstate the requirements.
 
-``make ci`` was not run again at this commit. At ``85267f1``, whose code is
-this commit's but for the two record files and the derivative's spare count,
-it passed 21 of 21 steps in 20.5 minutes beside the record runs (run 048).
+``.ci/run`` from a fresh clone with an empty HOME, at commit ``ef557f9``
+(this release's code with its documents), passed 21 of 21 steps in 19.3
+minutes with nothing beside it.
 
 Excerpts: ``runs/signoff/049-release.txt``.

@@ -111,9 +111,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # FAULTS
 # The design review's hazards, planted in the frozen RTL and carried into
-# release 3.3's copy by the grade's build, the old threshold rule planted in
-# release 1.2's copy and carried the same way, and release 3.2's scheduler
-# planted in release 3.3's copy (tests/faults/README.rst).
+# the copy with eco/fix2.patch by the grade's build, the old threshold rule planted in
+# release 1.2's copy and carried the same way, and release 1.2's scheduler
+# planted in the copy (tests/faults/README.rst).
 [[fault]]
 patch = "tests/faults/read_in_write_cycle.patch"
 build = "make grade-source"

@@ -1,5 +1,5 @@
 # 20-CARRIER DERIVATIVE: SOURCES, CASES AND BENCH
-# Release 3.3's copy (eco/fix2_source.mk) under the top str_bank_n20, with
+# The copy with eco/fix2.patch (eco/fix2_source.mk) under the top str_bank_n20, with
 # the derivative's own cases in tests/cases/n20. The bench is the copy's,
 # given the top and carrier count as defines.
 N20_DIR        ?= build/n20

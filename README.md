@@ -149,8 +149,8 @@ those of earlier releases are in `doc/releases.rst`.
   and timing through the SRAMs on their typical-only views.
 - The kit update ECO and the metal-only threshold fix are not built at this
   commit. They run at `3acfc89`.
-- `make ci` passed 21 of 21 in 20.5 minutes beside two sign-off runs (run
-  048), at about the 20 minutes that it aims at.
+- `make ci` passed 21 of 21 in 19.3 minutes alone at commit `ef557f9`
+  (run 049), within the 20 minutes that it aims at but with little room.
 
 ## Documents
 
