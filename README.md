@@ -134,12 +134,11 @@ those of earlier releases are in `doc/releases.rst`.
 - Sign-off's mutant draw leaves two survivors in `str_bank_fix2` and in the
   grade (a CORDIC bit and carrier 0's `push_slot[1]`) and five in the
   derivative, none argued (run 048).
-- In release 4.0 an entry with B = 0 and P = 1 still gets estimate 0 from
-  round r0, since the estimator runs one round for it, and holds its
-  carrier's next burst. Commit `47fbf2b` mends it (no estimate is made for
-  B = 0, and the burst is marked) with a case that release 4.0's RTL fails.
-  That commit is not yet signed off: its builds, records and release run
-  (release 4.1, runs 050 and 051) were started after release 4.0.
+- An entry with B = 0 and P = 1 still gets estimate 0 from round r0, since
+  the estimator runs one round for it. Read from the RTL, it then issues
+  symbols past its end and waits at the first estimate switch until the
+  window overrun, which delays the carrier's next burst. No case holds it,
+  and the specification leaves such an entry out of the rule.
 - The rule's case of a next burst that starts before a burst's last
   preamble round needs overlapping bursts of one carrier, which the plan
   forbids. No case holds it, so a mutant that drops it would survive.
