@@ -151,10 +151,10 @@ Known weaknesses of release 4.0:
   grade and five in the derivative, none in the rule's new logic and none
   argued.
 - An entry with B = 0 and P = 1 still gets estimate 0, since the estimator
-  runs one round for it. Read from the RTL, it issues symbols past its end
-  and waits at the first estimate switch until the window overrun, which
-  delays the carrier's next burst. No case holds it, and the specification
-  leaves such an entry out of the rule.
+  runs one round for it. It issues symbols past its end and holds the
+  carrier's next burst (run 050). The specification leaves such an entry
+  out of the rule. A mend was reverted because the grade's starting
+  utilization then failed the floorplan check.
 - The rule's case of a burst whose carrier's next burst starts before its
   last preamble round needs overlapping bursts, which the plan forbids, and
   no case holds it.

@@ -148,7 +148,7 @@ Also seen
   issues symbols past its end until it waits at the first estimate switch,
   which only the window overrun ends, so the carrier's next burst waits too.
   The specification states the rule for P = 0 and for B of 1 to P - 1 only.
-  This was not simulated.
+  Run 050 simulated it and tried a mend.
 - The rule's case of a next burst that starts first needs overlapping
   bursts of one carrier, which the plan's rules forbid. No case holds it,
   and a mutant that drops it would survive.

@@ -135,10 +135,13 @@ those of earlier releases are in `doc/releases.rst`.
   grade (a CORDIC bit and carrier 0's `push_slot[1]`) and five in the
   derivative, none argued (run 048).
 - An entry with B = 0 and P = 1 still gets estimate 0 from round r0, since
-  the estimator runs one round for it. Read from the RTL, it then issues
-  symbols past its end and waits at the first estimate switch until the
-  window overrun, which delays the carrier's next burst. No case holds it,
-  and the specification leaves such an entry out of the rule.
+  the estimator runs one round for it. It then issues symbols past its end
+  and holds its carrier's next burst (release 4.0's RTL failed such a case
+  with 130 check failures, run 050). The specification leaves such an entry
+  out of the rule. A mend passed the bench and its faults at both carrier
+  counts, but with it the grade's synthesis put its starting utilization
+  past the floorplan check's 54%, so it was reverted (commits `47fbf2b`
+  and `3a783a1`, run 050).
 - The rule's case of a next burst that starts before a burst's last
   preamble round needs overlapping bursts of one carrier, which the plan
   forbids. No case holds it, so a mutant that drops it would survive.
