@@ -152,8 +152,9 @@ those of earlier releases are in `doc/releases.rst`.
   and timing through the SRAMs on their typical-only views.
 - The kit update ECO and the metal-only threshold fix are not built at this
   commit. They run at `3acfc89`.
-- `make ci` passed 21 of 21 in 19.3 minutes alone at commit `ef557f9`
-  (run 049), within the 20 minutes that it aims at but with little room.
+- `make ci` passed 21 of 21 in 17.7 minutes alone at commit `817c10a` (19.3
+  at `ef557f9`, run 049), within the 20 minutes that it aims at but with
+  little room.
 
 ## Documents
 
