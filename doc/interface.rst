@@ -205,10 +205,12 @@ Entry bits     Field
   output port free, three are enough.
 - Every entry taken for carrier c gets a burst number, a 3-bit count of the
   entries taken for c since the core reset, starting at 0. A dropped entry
-  uses up its number. An ``ALIGN`` that arrives while a round's entries are
-  being taken (one a cycle, from that round's first counted beat, or from the
-  ``ALIGN`` for round 0) ends the walk. Entries already taken keep their
-  numbers. The others are not taken and use none.
+  uses up its number. The walk reaches one entry a cycle, whether it takes it
+  or not. It begins two cycles after the round's first counted beat, or, for
+  round 0 after an ``ALIGN`` with L above 1, in the cycle after that
+  ``ALIGN``. An ``ALIGN`` ends the walk. Entries reached before the
+  ``ALIGN``'s cycle keep their numbers, and so does the entry of that cycle
+  where the ``ALIGN`` has L = 1. The others are not taken and use none.
 - The bank does not check P and B. An entry outside the limits above is taken
   as it is and uses its burst number; its records are not specified. One with
   P = 0, or with B of 1 to P - 1, never gets estimate 0, so it sends no record
