@@ -127,15 +127,20 @@
        end
      end
  
-@@ -533,6 +603,12 @@
-     assign mode_estimate[c] = (est_rel >= 11'(est_preamble) - 11'd1) & (since_preamble == 7'd0);
+@@ -530,9 +600,16 @@
+     assign mode_active[c] = est_active;
+     assign mode_first[c] = est_rel == 11'd0;
+     assign mode_preamble[c] = est_rel < 11'(est_preamble);
+-    assign mode_estimate[c] = (est_rel >= 11'(est_preamble) - 11'd1) & (since_preamble == 7'd0);
++    assign mode_estimate[c] = (est_rel >= 11'(est_preamble) - 11'd1) & (since_preamble == 7'd0) & (est_length != 11'd0);
      assign mode_slot[c] = est_slot;
  
 +    // The estimator leaves a burst before its last preamble round where P is
 +    // 0, B is below P or the next burst starts first, so estimate 0 never
-+    // comes. The burst is then marked as if that estimate were missing.
++    // comes. The burst is then marked as if that estimate were missing. With
++    // B = 0 the estimator still runs one round, in which no estimate is made.
 +    assign unestimated = round_end & est_active & (pending | take_ok | (est_rel + 11'd1 >= est_length))
-+                         & (est_rel < 11'(est_preamble) - 11'd1);
++                         & ((est_rel < 11'(est_preamble) - 11'd1) | (est_length == 11'd0));
 +
      // ASSERTIONS
  `ifndef SYNTHESIS

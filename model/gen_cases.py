@@ -1640,29 +1640,42 @@ def verify_unestimated(script, bank):
     return lines
 
 
-# Three carriers start with an entry whose last preamble round lies outside
-# the burst (P = 0, B below P, and B one below P = 64), and each has two
-# legal bursts after it. Other carriers start legal bursts at the same
-# symbols, and one has P = B = 64, whose estimate round is its last round.
+# Four carriers start with an entry whose last preamble round lies outside
+# the burst (P = 0, B below P, B one below P = 64, and B = 0 with P = 1),
+# and each has two legal bursts after it. Other carriers start legal bursts
+# at the same symbols, and one has P = B = 64, whose estimate round is its
+# last round. That carrier sends its second beat last in that round, so its
+# estimate comes after the round ends, and the carrier with B = 0 sends both
+# beats first in its round r0, so that an estimate made there would come
+# before the round ends.
 def run_no_estimate_entries(s):
-    s.description = ("entries with P = 0, B = 10 below P = 20, and B = 63 below P = 64, each followed by two "
-                     "legal bursts of its carrier, beside legal bursts that start at the same symbols")
+    s.description = ("entries with P = 0, B = 10 below P = 20, B = 63 below P = 64, and B = 0 with P = 1, each "
+                     "followed by two legal bursts of its carrier, beside legal bursts that start at the same symbols")
     s.generator = "model/gen_cases.py on the model of eco/fix1.patch"
     s.verify = verify_unestimated
     base = 0 if CARRIERS == 16 else 16
-    bad = [base, base + 1, base + 2]
+    bad = [base, base + 1, base + 2, (base + 7) % CARRIERS]
     others = [(base + 3 + index) % CARRIERS for index in range(4)]
     plan = [(10, bad[0], 0, 64), (76, bad[0], 25, 64), (376, bad[0], 25, 64),
             (17, bad[1], 20, 10), (83, bad[1], 25, 64), (383, bad[1], 25, 64),
             (24, bad[2], 64, 63), (90, bad[2], 25, 64), (390, bad[2], 25, 64),
+            (30, bad[3], 1, 0), (96, bad[3], 25, 64), (396, bad[3], 25, 64),
             (10, others[0], 16, 64), (17, others[1], 16, 64), (24, others[2], 16, 64), (30, others[3], 64, 64)]
+    s.late = {30 + 64 - 1: [others[3]]}
+
+    def first_beats(script):
+        slots = [c for c in range(CARRIERS) if c != bad[3] for _ in range(2)]
+        script.rng.shuffle(slots)
+        return [bad[3], bad[3]] + slots
     s.start()
     s.align(2048)
     s.config([params_word(3, 12)] + uw_words(0x6A1D93C5))
     s.config(plan_table(sort_plan(plan)) + [commit_word(len(plan))])
     s.flush_config()
     s.align(2048)
-    s.until(390 + 64 + 4)
+    s.until(30)
+    s.one_round(order=first_beats)
+    s.until(396 + 64 + 4)
 
 RUNS = [
     ("workload", run_workload, 101),
@@ -1779,9 +1792,9 @@ def classify(script, bank):
         # The bench counts an exact burst as done at its last record, which a
         # burst without records never sends. Such a burst is written as a
         # prefix of nothing, which admits no record either.
-        if not burst.records and mode == MODE_EXACT and ended_early(script, bank, burst):
+        if not burst.records and mode == MODE_EXACT:
             mode = MODE_PREFIX
-            reasons.append("missing beat, no record")
+            reasons.append("missing beat, no record" if ended_early(script, bank, burst) else "no record")
         exposed = [index + 1 for index, (_, low, high, _) in enumerate(script.groups) if first <= high and last >= low]
         kinds = set(script.groups[index - 1][0] for index in exposed)
         if exposed and mode == MODE_EXACT:

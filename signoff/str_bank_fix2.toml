@@ -201,6 +201,14 @@ fails = "bench"
 patch = "tests/faults/missing_beat/unestimated_estimate_round.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/missing_beat/empty_burst_estimated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/empty_burst_unmarked.patch"
+fails = "bench"
+
 # POWER
 # Feed points where the hub chip's bumps land on the M9 straps. The chip
 # places its regular bump array so that the columns, 25 um apart with VSS and

@@ -139,13 +139,22 @@ patch = "tests/faults/missing_beat_holds_head.patch"
 fails = "bench"
 
 # The missing-beat fix without its rule for entries whose estimate 0
-# cannot come, and with that rule one round too wide.
+# cannot come, with that rule one round too wide, and without either of
+# its two terms for B = 0.
 [[fault]]
 patch = "tests/faults/missing_beat/no_unestimated.patch"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/missing_beat/unestimated_estimate_round.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/empty_burst_estimated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/missing_beat/empty_burst_unmarked.patch"
 fails = "bench"
 
 # POWER
