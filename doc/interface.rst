@@ -213,9 +213,9 @@ Entry bits     Field
   where the ``ALIGN`` has L = 1. The others are not taken and use none.
 - The bank does not check P and B. An entry outside the limits above is taken
   as it is and uses its burst number; its records are not specified. One with
-  P = 0, or with B of 1 to P - 1, never gets estimate 0, so it sends no record
-  and frees its context once its last round has passed, and the carrier's
-  other bursts keep every rule.
+  P = 0 or with B below P never gets estimate 0, so it sends no record and
+  frees its context once its last round has passed, and the carrier's other
+  bursts keep every rule.
 
 Timing estimate
 ---------------

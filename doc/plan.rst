@@ -1356,8 +1356,8 @@ second beat is seen at the end of its round, where ingress's
   last preamble round, at the end of the burst's last round (P = 0 or B
   below P) or when the carrier's next burst starts first. Estimate 0 can then
   never come, so the burst ends as if it were missing. The estimator still
-  runs one round for an entry with B = 0, so one with B = 0 and P = 1 gets
-  its estimate 0 and is not marked.
+  runs one round for an entry with B = 0, so ``mode_estimate`` needs B above
+  0, and that burst is marked at the end of its one round whatever P is.
 - The head burst ends (``done_now``) when its next symbol's low or high word
   equals ``cut_word``, when it has no estimate and ``lost`` is set, when it
   waits at an estimate switch with ``lost`` set, and, at the moment it would
