@@ -6,12 +6,12 @@ FIX2_SRC     = build/fix2/src
 FIX2_STAGE   = build/fix2/function-source
 FIX2_PATCH   = eco/fix2.patch
 FIX2_NEW    ?= missing_beat missing_beat_traffic missing_beat_latency missing_beat_next missing_beat_edges \
-               missing_beat_ring missing_beat_start missing_beat_later no_estimate_entries
+               missing_beat_ring missing_beat_start missing_beat_later no_estimate_entries empty_burst_next
 # Sign-off takes twelve bench runs at most, and release 1.2's copy has
 # twelve, so each new case joins a run as RUN:CASE.
 FIX2_JOIN   ?= dense_walk:missing_beat,missing_beat_traffic estimate_queue:missing_beat_latency,missing_beat_next \
                boundary:missing_beat_edges dec_reset:missing_beat_ring long_drift:missing_beat_start \
-               consecutive:missing_beat_later,no_estimate_entries
+               consecutive:missing_beat_later,no_estimate_entries,empty_burst_next
 FIX2_RUNS    = $(FIX1_RUNS) $(FIX2_NEW)
 FIX2_INPUTS  = $(FIX1_SRC) $(FIX2_PATCH) eco/fix2_source.mk $(addprefix tests/cases/,$(FIX2_NEW))
 FIX2_RTL     = $(addprefix $(FIX2_SRC)/,$(RTL))

@@ -1677,6 +1677,24 @@ def run_no_estimate_entries(s):
     s.one_round(order=first_beats)
     s.until(396 + 64 + 4)
 
+# An entry with B = 0 and P = 1 for carrier 0, whose carrier has two legal
+# bursts after it, beside a legal burst of carrier 15 that starts at the
+# same symbol. The plan is written and committed before the ALIGN, and every
+# round is complete.
+def run_empty_burst_next(s):
+    s.description = ("an entry with B = 0 and P = 1 on carrier 0, followed by two legal bursts of that carrier, "
+                     "beside a burst of carrier 15 at the same start, with the plan committed before ALIGN")
+    s.generator = "model/gen_cases.py on the model of eco/fix1.patch"
+    s.verify = verify_unestimated
+    plan = [(10, 0, 1, 0), (10, 15, 32, 100), (76, 0, 45, 64), (376, 0, 57, 64)]
+    s.start()
+    words = [params_word(3, 12)] + plan_table(sort_plan(plan)) + [commit_word(len(plan))]
+    for index, value in enumerate(words):
+        tag = CARRIERS + index % (32 - CARRIERS)
+        s.emit(1, 1 << 37 | tag << 32 | value)
+    s.align(2048)
+    s.until(376 + 64 + 4)
+
 RUNS = [
     ("workload", run_workload, 101),
     ("single_burst", run_single_burst, 102),
@@ -1711,6 +1729,7 @@ FIX2_RUNS = [
     ("missing_beat_start", run_missing_beat_start, 125),
     ("missing_beat_later", run_missing_beat_later, 126),
     ("no_estimate_entries", run_no_estimate_entries, 127),
+    ("empty_burst_next", run_empty_burst_next, 128),
 ]
 
 # The runs that together hold every kind of round

@@ -692,6 +692,7 @@ def missing_beat_runs():
         ("missing_beat_start", released("missing_beat_start"), 225),
         ("missing_beat_later", released("missing_beat_later"), 226),
         ("no_estimate_entries", released("no_estimate_entries"), 227),
+        ("empty_burst_next", released("empty_burst_next"), 228),
     ]
 
 

@@ -8,7 +8,7 @@ N20_STAGE       = $(N20_DIR)/function-source
 N20_CASES       = tests/cases/n20
 N20_BENCH_DIR   = build/bench_n20
 N20_DEFINES     = STR_TOP=str_bank_n20 NUM_CARRIERS=20
-N20_RUNS        = workload single_burst consecutive,missing_beat_later,no_estimate_entries aligned,config_plan backpressure \
+N20_RUNS        = workload single_burst consecutive,missing_beat_later,no_estimate_entries,empty_burst_next aligned,config_plan backpressure \
                   core_reset,uw_threshold,params_mid_burst long_drift,missing_beat_start boundary,missing_beat_edges \
                   dense_walk,high_tags,missing_beat,missing_beat_traffic dec_reset,missing_beat_ring \
                   estimate_queue,overrun_next,missing_beat_latency,missing_beat_next plan_lead,burst_lengths
