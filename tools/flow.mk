@@ -10,10 +10,12 @@ SYNTH_DONT_USE = $(FLOW_DONT_USE) SDFH*_ASAP7* ICG*_ASAP7*
 # Synthesis weighs timing and area (balanced), or area first (area).
 SYNTH_GOAL ?= balanced
 
-# $(call run_synthesis,TOP,FILES,SDC,OUTDIR)
+# $(call run_synthesis,TOP,FILES,SDC,OUTDIR). With SYNTH_CORE_PERIOD set,
+# synthesis reads the constraints with that core period (ps) in place of
+# CORE_PERIOD, which every later step keeps.
 define run_synthesis
 mkdir -p $(4)
-SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' \
+$(if $(SYNTH_CORE_PERIOD),CORE_PERIOD=$(SYNTH_CORE_PERIOD)) SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' \
 SYNTH_LIBS='$(SYNTH_LIBS)' \
 SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_GOAL=$(SYNTH_GOAL) \
 NUM_CORES=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
