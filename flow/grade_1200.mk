@@ -13,9 +13,16 @@ GRADE_RESULTS   = $(GRADE_BUILD)/orfs/results/asap7/$(TOP)/base
 GRADE_DEF       = $(GRADE_BUILD)/$(TOP)_final.def
 GRADE_VIEWS     = $(GRADE_DIR)/views
 GRADE_PERIOD_PS = 833
-# With the missing-beat fix's registers, and a second group in the west end
-# column beside the FIFO macros, the flow lays 62 groups, were 61 (runs/046).
-GRADE_SPARE_GROUPS = 62
+# Synthesis reads the constraints at 870 ps. The outline is the 1.056 GHz
+# grade's, and at 833 ps synthesis for area put the starting utilization at
+# 54.04% with the rule for entries with B = 0, past the floorplan check's
+# 53% +/- 1 point; at 870 ps it is 53.92%. Layout and sign-off keep 833 ps,
+# and the routed grade had 58 ps of setup slack where synthesis at 833 ps
+# met its own estimate with 1 ps to spare (runs/051).
+GRADE_SYNTH_PERIOD_PS = 870
+# The groups follow the placed control logic. With the netlist synthesized
+# at 870 ps the flow lays 65 groups (runs/051).
+GRADE_SPARE_GROUPS = 65
 GRADE_SPARE_PERIOD_PS = $(GRADE_PERIOD_PS)
 GRADE_PLATFORM  = $(GRADE_DIR)/platform
 GRADE_TOML      = signoff/$(TOP)_1200.toml
@@ -35,7 +42,7 @@ GRADE_TOML      = signoff/$(TOP)_1200.toml
 # fix's registers (runs/046).
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) KIT_PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/config_1200.mk FLOW_HOOKS='flow/frame_pins.tcl flow/frame_pins_placed.tcl flow/dont_use.tcl tools/layer_parasitics.tcl' \
-  PLATFORM_DIR=$(CURDIR)/$(GRADE_PLATFORM) CORE_PERIOD=$(GRADE_PERIOD_PS) \
+  PLATFORM_DIR=$(CURDIR)/$(GRADE_PLATFORM) CORE_PERIOD=$(GRADE_PERIOD_PS) SYNTH_CORE_PERIOD=$(GRADE_SYNTH_PERIOD_PS) \
   SPARE_REACH_MARGIN=1.0 SPARE_PASS_MACROS=1 SPARE_GROUPS=$(GRADE_SPARE_GROUPS) \
   SPARE_REACH_PERIOD=$(GRADE_SPARE_PERIOD_PS) SYNTH_GOAL=area \
   RTL='$(GRADE_RTL)' CHECK_RTL='$(GRADE_RTL)' \

@@ -13,9 +13,9 @@ N20_DEF       = $(N20_BUILD)/$(N20_TOP)_final.def
 N20_VIEWS     = $(N20_DIR)/views
 N20_PLATFORM  = $(N20_DIR)/platform
 N20_LAYOUT_SOURCE ?= fix2-source
-# With the missing-beat fix's logic the flow lays 58 groups, were 57 in
-# release 3.3 (runs/048).
-N20_SPARE_GROUPS = 58
+# The groups follow the placed control logic: 57 in release 3.3, 58 in
+# release 4.0 and 56 with the rule for entries with B = 0 (runs/051).
+N20_SPARE_GROUPS = 56
 N20_CHECKS    = check-latency check-vt check-scan check-xprop check-floorplan check-clock-tree check-spares \
                 check-pin-order
 
