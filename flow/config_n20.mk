@@ -74,6 +74,12 @@ export CLOCK_TRUNK_SPACING = 4
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_ROOT)/flow/grt_setup_margin.tcl
 export GRT_SETUP_SLACK_MARGIN = 40
 
+# Each design repair fixes slew to 10% under the limit. Two write-data nets
+# of the window macros, each from one buffer to six macros along the row,
+# met the 320 ps limit by the repair's estimate and read 323.9 ps at
+# sign-off's extraction (runs/051).
+export SLEW_MARGIN = 10
+
 # Clock nets are routed globally on M6 and M7, where the router lays the
 # long ones in the end. From M4 the global-route estimate, on which the
 # last hold repair runs, clocked the SRAMs early and read their inputs'

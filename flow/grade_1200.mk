@@ -16,7 +16,7 @@ GRADE_PERIOD_PS = 833
 # Synthesis reads the constraints at 870 ps. The outline is the 1.056 GHz
 # grade's, and at 833 ps synthesis for area put the starting utilization at
 # 54.04% with the rule for entries with B = 0, past the floorplan check's
-# 53% +/- 1 point; at 870 ps it is 53.92%. Layout and sign-off keep 833 ps,
+# 53% +/- 1 point; at 870 ps it is 53.91%. Layout and sign-off keep 833 ps,
 # and the routed grade had 58 ps of setup slack where synthesis at 833 ps
 # met its own estimate with 1 ps to spare (runs/051).
 GRADE_SYNTH_PERIOD_PS = 870
