@@ -781,6 +781,12 @@ first spare group cannot stand beside the FIFO macros and passes them, so
 the west end column takes a second group at the band's edge, and every
 register has two groups within 33.3 um (run 046).
 
+Release 4.1 adds the terms for entries with B = 0 (Missing second beat,
+below). Synthesized for area at 833 ps, the grade then started at 54.04%,
+past that point, so its synthesis reads the constraints at 870 ps, where
+it starts at 53.91%. Layout, repair and sign-off keep 833 ps, and the
+routed grade keeps its setup slack (run 051).
+
 20-carrier derivative (release 3.0)
 -----------------------------------
 

@@ -221,7 +221,7 @@ it to a copy of ``build/fix1/src`` in ``build/fix2/src`` whenever the
 content of release 1.2's copy, the patch or a new case changes. The copy's
 generator writes the new cases again, and each must equal the committed
 one. Sign-off takes twelve bench runs, and release 1.2's copy has twelve, so
-the nine new cases join six of them (``FIX2_JOIN``).
+the ten new cases join six of them (``FIX2_JOIN``).
 
 ==========================  ==================================================
 Make target                 Result

@@ -86,3 +86,9 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 048,signoff,44075,10330,50382,54.0,2.96,58.1,0,8.0,,0,grade rebuilt from the same copy: SIGNOFF PASS 29 checks with --record; 132.64 mW; drop 1.98% (goal 2.0%); 1320 hold buffers; mutants 28 of 30 and 20 of 20; every own check passes (context within 2.5 ps)
 048,signoff,53807,12382,60938,53.1,0.69,94.9,0,7.2,,0,derivative rebuilt from the same copy: SIGNOFF PASS 29 checks with --record; 138.89 mW; drop 1.63%; 1451 hold buffers; mutants 27 of 30 and 18 of 20; own checks pass but the spare count (58 groups against 57 held, then set to 58)
 049,signoff,43534,10330,49427,53.8,1.09,73.5,0,6.6,,0,figures of str_bank_fix2; make signoff at commit 29a4dbf from an empty build folder in 85 min (builds two at a time): SIGNOFF PASS for str_bank (30) str_bank_fix2 (30) str_bank_1200 (30) and str_bank_n20 (30) under --release; record 17 of 17 each; every own check passes (context within 3.4 ps); acceptance passes; signoff/pending empty; release 4.0
+051,synthesis,44317,10330,,54.0,,,,,,,grade's synthesis for area at 833 ps with the rule for entries with B = 0: 19339.2 um2 by the floorplan check's count; starting utilization 54.04% past the check's 53% +/- 1 (release 4.0's RTL: 44095 cells; 53.97%)
+051,synthesis,43766,10330,,53.9,,,,,,,grade synthesized at 870 ps (900 ps: 43722 cells 53.90%; 947 ps: 43342 cells 53.84%): 19294.1 um2; starting utilization 53.91%; laid out and signed off at 833 ps
+051,signoff,43746,10330,49604,53.9,2.43,54.6,0,7.6,,0,grade with the rule for entries with B = 0 (synthesis at 870 ps): SIGNOFF PASS 29 checks with --record; 132.64 mW; drop 1.74%; 909 hold buffers; 65 spare groups; mutants 28 of 30 and 20 of 20; own checks pass (context within 1.9 ps)
+051,signoff,43646,10330,49597,53.9,1.30,70.7,0,7.8,,0,str_bank_fix2 with the rule for entries with B = 0: SIGNOFF PASS 29 checks with --record; 117.24 mW; drop 1.70%; 1123 hold buffers; 62 spare groups; mutants 28 of 30 and 20 of 20; own checks pass (context within 2.0 ps); worst slew 312.4 ps of 320
+051,signoff,53583,12382,,53.1,,109.4,0,8.2,,0,derivative with the rule for entries with B = 0: SIGNOFF FAIL in electrical only (slew 323.9 and 323.8 ps against 320 ps on two window write-data nets); rebuilt with SLEW_MARGIN = 10
+051,signoff,53583,12382,59877,53.1,1.10,101.7,0,8.2,,0,derivative rebuilt with SLEW_MARGIN = 10: SIGNOFF PASS 29 checks with --record; 138.87 mW; drop 1.70%; worst slew 249.9 ps; 1257 hold buffers; 56 spare groups; mutants 27 of 30 and 18 of 20; own checks pass (context within 3.0 ps)
