@@ -369,18 +369,18 @@ Item                        1.056 GHz block (release 1.2)    1.2 GHz grade
 ``core_clk`` period         947 ps                           833 ps
 Reset and crossing bound    one core period, 947 ps          one core period, 833 ps
 Decoder's acceptance        70.4% of ``dec_clk`` cycles      80% of ``dec_clk`` cycles
-Port registers' mean        344 ps ``core_clk``, 129 ps      334 ps ``core_clk``, 156 ps
-arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (run 043)
-``core_clk`` insertion, SS  334 to 359 ps                    317 to 349 ps
-SRAM lead, ``core_clk`` SS  84 to 103 ps                     73 to 92 ps
-Power on the workload, TT   117.0 mW                         132.3 mW, 112.8 mW of it macros
-Static drop, VDD and VSS    2.26% and 1.20%                  1.78% and 1.16%
-Spare groups, reach         48, 40 um                        61, 35 um
+Port registers' mean        344 ps ``core_clk``, 129 ps      349 ps ``core_clk``, 132 ps
+arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (run 051)
+``core_clk`` insertion, SS  334 to 359 ps                    341 to 361 ps
+SRAM lead, ``core_clk`` SS  84 to 103 ps                     92 to 110 ps
+Power on the workload, TT   117.0 mW                         132.6 mW, 112.8 mW of it macros
+Static drop, VDD and VSS    2.26% and 1.20%                  1.74% and 1.17%
+Spare groups, reach         48, 40 um                        65, 35 um
 Current per rail            about 165 mA                     about 189 mA
-SLVT share                  0.91%                            1.56%
+SLVT share                  0.91%                            2.43%
 ==========================  ===============================  ===============================
 
-The grade's figures are from its whole sign-off (run 043) and ``make
+The grade's figures are from its whole sign-off (run 051) and ``make
 grade-checks`` on the same build. Power and drop rest on the stated SRAM
 power, scaled by 1200/1056 (2.28, 1.14 and 1.37 mW), and on the typical-only
 SRAM views, so they are estimates.
@@ -394,19 +394,19 @@ SRAM views, so they are estimates.
 - Decoder. The bank sends 600 M records/s on average with a fully booked
   plan, so the decoder array must accept at least 80% of ``dec_clk``
   cycles at 750 MHz, against 70.4% for the 1.056 GHz block.
-- Clocks. The chip's tree delivers ``core_clk`` to the block's pin about 334
-  ps at SS ahead of the registers at the other end of its port paths, 10 ps
-  less than for the 1.056 GHz block, and ``dec_clk`` 156 ps ahead, 27 ps
-  more, because the grade's ``dec_clk`` insertion at SS is 155 to 157 ps
-  against 128 to 132 ps. Clock slew is at most 56 ps at SS on both clocks.
+- Clocks. The chip's tree delivers ``core_clk`` to the block's pin about 349
+  ps at SS ahead of the registers at the other end of its port paths, 5 ps
+  more than for release 1.2's 1.056 GHz block, and ``dec_clk`` 132 ps
+  ahead, 3 ps more; the grade's ``dec_clk`` insertion at SS is 132 to 133
+  ps. Clock slew is at most 56 ps at SS on both clocks.
 - Spare cells. The grade lays its groups by the same rule at its own
   reach, 35 um, at which a fix adds at most 83 ps (10% of 833 ps) to its
-  path. Every register has two complete groups within 34 um. The groups
+  path. Every register has two complete groups within 33 um. The groups
   stand where the rule puts them on the grade's own placement, so the grade
   ships its own spare list and group table.
 
-The timing model agrees with the flat block within 1.5 ps on every port
-group at SS and FF (``make grade-check-context``, run 043, on a top timed
+The timing model agrees with the flat block within 1.9 ps on every port
+group at SS and FF (``make grade-check-context``, run 051, on a top timed
 at 833 ps):
 
 .. include:: context_1200.rst
@@ -433,16 +433,16 @@ Macros                      20                               24 (20 window buffe
 Signal pins                 release 1.0's frame              release 1.0's sides and order,
                                                              north and south scaled by 1.110,
                                                              west kept in the bands
-Scan chains                 15 of about 650 flops and one    15 of 754 to 780 flops and one
+Scan chains                 15 of about 650 flops and one    15 of 808 to 823 flops and one
                             of 170 (``dec_clk``)             of 170 (``dec_clk``)
-Port registers' mean        344 ps ``core_clk``, 129 ps      357 ps ``core_clk``, 168 ps
-arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (own check, run 043)
-``core_clk`` insertion, SS  334 to 359 ps                    348 to 371 ps
-Power on the workload, TT   117.0 mW                         138.7 mW, 119.8 mW of it macros
-Static drop, VDD and VSS    2.26% and 1.20%                  1.89% and 1.30%
+Port registers' mean        344 ps ``core_clk``, 129 ps      360 ps ``core_clk``, 188 ps
+arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (own check, run 051)
+``core_clk`` insertion, SS  334 to 359 ps                    351 to 373 ps
+Power on the workload, TT   117.0 mW                         138.9 mW, 119.8 mW of it macros
+Static drop, VDD and VSS    2.26% and 1.20%                  1.70% and 1.31%
 Current per rail            about 165 mA                     about 198 mA
-Spare groups, reach         48, 40 um                        55, 40 um
-SLVT share                  0.91%                            1.27%
+Spare groups, reach         48, 40 um                        56, 40 um
+SLVT share                  0.91%                            1.10%
 ==========================  ===============================  ===============================
 
 Power and drop rest on the stated SRAM power (2.0, 1.0 and 1.2 mW, 44.4 mW
@@ -476,15 +476,15 @@ is sign-off's at TT on the derivative's own workload at 20 carriers.
 - Spare cells. The groups follow release 1.1's rule at 947 ps, with no
   macro-row end columns (the row reaches the core's ends) and one group in
   the gap between the FIFO macros. Every register has two complete groups
-  within 38.8 um. The derivative ships its own spare list and group table.
+  within 39.1 um. The derivative ships its own spare list and group table.
 
 The timing model agrees with the flat block within 3.0 ps on every port
-group at SS and FF (``make n20-check-context``, run 043, on a top timed at
+group at SS and FF (``make n20-check-context``, run 051, on a top timed at
 947 ps):
 
 .. include:: context_n20.rst
 
-1.056 GHz block (release 4.0)
+1.056 GHz block (release 4.1)
 -----------------------------
 
 The chip's 64-carrier hub takes ``str_bank_fix2``: release 1.2's function
@@ -504,25 +504,25 @@ Item                        1.056 GHz block (release 1.2)    ``str_bank_fix2``
 ==========================  ===============================  ===============================
 Missing beats, entries      held a carrier's later bursts    the rule of ``interface.rst``
 without estimate 0
-Port registers' mean        344 ps ``core_clk``, 129 ps      337 ps ``core_clk``, 133 ps
-arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (run 048)
-``core_clk`` insertion, SS  334 to 359 ps                    326 to 354 ps
-SRAM lead, ``core_clk`` SS  84 to 103 ps                     81 to 105 ps
+Port registers' mean        344 ps ``core_clk``, 129 ps      347 ps ``core_clk``, 129 ps
+arrival at SS               ``dec_clk`` (run 026)            ``dec_clk`` (run 051)
+``core_clk`` insertion, SS  334 to 359 ps                    335 to 362 ps
+SRAM lead, ``core_clk`` SS  84 to 103 ps                     85 to 109 ps
 Power on the workload, TT   117.0 mW                         117.2 mW, 99.9 mW of it macros
-Static drop, VDD and VSS    2.26% and 1.20%                  1.53% and 1.08%
-Spare groups, reach         48, 40 um                        63, 35 um
-SLVT share                  0.91%                            1.09%
+Static drop, VDD and VSS    2.26% and 1.20%                  1.70% and 1.08%
+Spare groups, reach         48, 40 um                        62, 35 um
+SLVT share                  0.91%                            1.30%
 Masks                       release 1.1's base layers        every layer new
 ==========================  ===============================  ===============================
 
 The figures are from the block's whole sign-off and ``make fix2-checks``
-(run 048). Power and drop rest on the stated SRAM power (2.0, 1.0 and 1.2
+(run 051). Power and drop rest on the stated SRAM power (2.0, 1.0 and 1.2
 mW) and on the typical-only SRAM views, so they are estimates.
 
 - Clocks. The chip's tree delivers ``core_clk`` to the block's pin about
-  337 ps at SS ahead of the registers at the other end of its port paths, 7
-  ps less than for release 1.2's block, and ``dec_clk`` 133 ps ahead, 4 ps
-  more. Clock slew is at most 56 ps at SS on both clocks.
+  347 ps at SS ahead of the registers at the other end of its port paths, 3
+  ps more than for release 1.2's block, and ``dec_clk`` 129 ps ahead, as
+  for that block. Clock slew is at most 61 ps at SS on both clocks.
 - Drop. The block keeps its 2.5% share of the 3% a rail, with the grade's
   VDD straps on M6 over the south band, and its sign-off holds the drop to
   2.0% with a goal. The chip's 0.5% share and current are as for release
@@ -533,27 +533,30 @@ mW) and on the typical-only SRAM views, so they are estimates.
   spare list and group table, and release 1.2's spare state does not carry
   over.
 
-The timing model agrees with the flat block within 3.4 ps on every
-port group at SS and FF (``make fix2-checks``, run 048, on a top timed at
+The timing model agrees with the flat block within 2.0 ps on every
+port group at SS and FF (``make fix2-checks``, run 051, on a top timed at
 947 ps):
 
 .. include:: context_fix2.rst
 
-Release 4.0
+Release 4.1
 -----------
 
-Release 4.0 (run 049) gives every configuration that the chip takes the
-missing-beat rule and the rule for entries whose estimate 0 cannot come.
+Release 4.1 (run 052) gives every configuration that the chip takes the
+missing-beat rule and the rule for entries whose estimate 0 cannot come,
+P = 0 or any B below P. Each is laid out anew in its slot, with the same
+frame, pins and macro placement as in release 4.0, so every mask is new
+again.
 
 ==========================  ===============================  ==========================================
 Configuration               Views the chip takes             Masks
 ==========================  ===============================  ==========================================
 ``str_bank_fix2``,          ``build/fix2/block/views``,      every layer of
-1.056 GHz, 16 carriers      release 4.0                      ``build/fix2/block/views/str_bank.gds``, new
+1.056 GHz, 16 carriers      release 4.1                      ``build/fix2/block/views/str_bank.gds``, new
 ``str_bank_1200``,          ``build/grade_1200/views``,      every layer of
-1.2 GHz grade               release 4.0                      ``build/grade_1200/views/str_bank.gds``, new
+1.2 GHz grade               release 4.1                      ``build/grade_1200/views/str_bank.gds``, new
 ``str_bank_n20``,           ``build/n20/views``, release     every layer of
-20 carriers                 4.0                              ``build/n20/views/str_bank_n20.gds``, new
+20 carriers                 4.1                              ``build/n20/views/str_bank_n20.gds``, new
 ==========================  ===============================  ==========================================
 
 Each views folder holds the files of the Views table above, named after

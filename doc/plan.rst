@@ -785,7 +785,7 @@ Release 4.1 adds the terms for entries with B = 0 (Missing second beat,
 below). Synthesized for area at 833 ps, the grade then started at 54.04%,
 past that point, so its synthesis reads the constraints at 870 ps, where
 it starts at 53.91%. Layout, repair and sign-off keep 833 ps, and the
-routed grade keeps its setup slack (run 051).
+routed grade has +54.6 ps of setup slack at SS (run 051).
 
 20-carrier derivative (release 3.0)
 -----------------------------------

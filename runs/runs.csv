@@ -92,3 +92,4 @@ eco-025,signoff,43836,9802,52388,57.1,0.91,58.4,0,9.8,,0,kit update ECO on run 0
 051,signoff,43646,10330,49597,53.9,1.30,70.7,0,7.8,,0,str_bank_fix2 with the rule for entries with B = 0: SIGNOFF PASS 29 checks with --record; 117.24 mW; drop 1.70%; 1123 hold buffers; 62 spare groups; mutants 28 of 30 and 20 of 20; own checks pass (context within 2.0 ps); worst slew 312.4 ps of 320
 051,signoff,53583,12382,,53.1,,109.4,0,8.2,,0,derivative with the rule for entries with B = 0: SIGNOFF FAIL in electrical only (slew 323.9 and 323.8 ps against 320 ps on two window write-data nets); rebuilt with SLEW_MARGIN = 10
 051,signoff,53583,12382,59877,53.1,1.10,101.7,0,8.2,,0,derivative rebuilt with SLEW_MARGIN = 10: SIGNOFF PASS 29 checks with --record; 138.87 mW; drop 1.70%; worst slew 249.9 ps; 1257 hold buffers; 56 spare groups; mutants 27 of 30 and 18 of 20; own checks pass (context within 3.0 ps)
+052,signoff,43646,10330,49597,53.9,1.30,70.7,0,7.8,,0,figures of str_bank_fix2; make signoff at commit 3e96f44 from an empty build folder in 92 min (builds two at a time): SIGNOFF PASS for str_bank (30) str_bank_fix2 (30) str_bank_1200 (30) and str_bank_n20 (30) under --release; record 17 of 17 each; every own check passes; acceptance passes; signoff/pending empty; release 4.1

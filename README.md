@@ -9,41 +9,41 @@ through a two-clock FIFO. It has 20 SRAM macros and about 50,000 placed
 cells, and the hub chip places four copies.
 
 The chip takes three configurations of one function, release 1.2's with the
-rule for missing beats and for entries whose estimate 0 cannot come
-(`doc/interface.rst`): the 1.056 GHz block `str_bank_fix2`, built anew on
-the kit as updated in the frozen block's slot (release 4.0), the 1.2 GHz
+rule for missing beats and for entries whose estimate 0 cannot come, P = 0
+or any B below P (`doc/interface.rst`): the 1.056 GHz block `str_bank_fix2`,
+built anew on the kit as updated in the frozen block's slot, the 1.2 GHz
 grade `str_bank_1200` in the same slot, and the 20-carrier derivative
 `str_bank_n20` in a slot of its own. The frozen block `str_bank` stays as
-the baseline. All four are **signed off**: `make signoff` at commit
-`29a4dbf` gave SIGNOFF PASS for each under the release bars, and every
-own check and acceptance run passed, with `signoff/pending` empty (run 049).
+the baseline. All four are **signed off** (release 4.1): `make signoff` at
+commit `3e96f44` gave SIGNOFF PASS for each under the release bars, and every
+own check and acceptance run passed, with `signoff/pending` empty (run 052).
 
 The hub chip takes four copies of `str_bank_fix2` for its 64 carriers, four
 of `str_bank_1200` for its 2.4 GS/s variant, and four of `str_bank_n20` for
 its 80-carrier variant. Their views are in `build/fix2/block/views`,
 `build/grade_1200/views` and `build/n20/views`, and every mask of the three
-is new in release 4.0 (`doc/integration.rst`, Release 4.0).
+is new in release 4.1 (`doc/integration.rst`, Release 4.1).
 
 ![Floorplan of the 1.056 GHz block](doc/fix2_floorplan.png)
 
-*Floorplan of `str_bank_fix2` (run 048), 384.48 by 96.12 um: the macro row
+*Floorplan of `str_bank_fix2` (run 051), 384.48 by 96.12 um: the macro row
 of the 16 window buffers and the plan pair, the FIFO pair at the south-west,
-the 142 pins of release 1.0's frame, the `core_clk` trunk and the 63 spare
+the 142 pins of release 1.0's frame, the `core_clk` trunk and the 62 spare
 groups (`make fix2-picture`). The grade keeps the same slot, and the
 derivative's is in `doc/n20_floorplan.png`.*
 
 ## Targets
 
-| Target | Specification's limit | 1.056 GHz block `str_bank_fix2` (runs 048 and 049) | 1.2 GHz grade (runs 048 and 049) | 20-carrier derivative (runs 048 and 049) | Where measured |
+| Target | Specification's limit | 1.056 GHz block `str_bank_fix2` (runs 051 and 052) | 1.2 GHz grade (runs 051 and 052) | 20-carrier derivative (runs 051 and 052) | Where measured |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 947 ps (grade 833 ps), 28 ps uncertainty | +73.5 ps | +58.1 ps | +94.9 ps | sign-off slack |
+| Core clock, setup at SS with 5% OCV | 947 ps (grade 833 ps), 28 ps uncertainty | +70.7 ps | +54.6 ps | +101.7 ps | sign-off slack |
 | Decoder clock, setup at SS | 1,333 ps, 40 ps uncertainty | met | met | met | sign-off slack |
-| Hold at FF (and every corner) | 8 ps uncertainty | +6.6 ps | +8.0 ps | +7.2 ps | sign-off slack |
-| Input and output delays | 360 ps in, 600 ps out | met, model within 3.4 ps of flat | met, model within 2.5 ps of flat | met, model within 2.5 ps of flat | sign-off slack, own context check |
+| Hold at FF (and every corner) | 8 ps uncertainty | +7.8 ps | +7.6 ps | +8.2 ps | sign-off slack |
+| Input and output delays | 360 ps in, 600 ps out | met, model within 2.0 ps of flat | met, model within 1.9 ps of flat | met, model within 3.0 ps of flat | sign-off slack, own context check |
 | Scan ports in shift mode | 4 ns tester budget | met | met | met | sign-off slack, shift mode |
-| Scan pin to chain end | 160 um (ours, `doc/plan.rst`) | 75.4 um | 82.5 um | 123.4 um | own check `check-floorplan` |
-| SLVT share | at most 28% of cells | 1.09% | 2.96% | 0.69% | own check `check-vt` |
-| Static IR drop, each rail | 3% (block's share 2.5%) | 1.53% | 1.98% | 1.63% | sign-off ir and goals |
+| Scan pin to chain end | 160 um (ours, `doc/plan.rst`) | 110.6 um | 65.6 um | 120.8 um | own check `check-floorplan` |
+| SLVT share | at most 28% of cells | 1.30% | 2.43% | 1.10% | own check `check-vt` |
+| Static IR drop, each rail | 3% (block's share 2.5%) | 1.70% | 1.74% | 1.70% | sign-off ir and goals |
 | Latency, last window sample to first FIFO write | at most 32 core cycles | 25 | 25 | 25 | own check `check-latency` |
 | Output rate, fully booked plan | at least 0.5 symbols a cycle | 0.500 | 0.500 | 0.500 | bench `workload`, sign-off goals |
 | Decoder acceptance | 70.4% of `dec_clk` (grade 80%) | 0.500 at 70.4% | 0.500 at 80% | 0.500 at 70.4% | own runs `make acceptance` |
@@ -54,12 +54,12 @@ derivative's is in `doc/n20_floorplan.png`.*
 The drop takes the specification's SRAM power (2.0, 1.0 and 1.2 mW for the
 window buffer, plan and FIFO macros, and 2.28, 1.14 and 1.37 mW for the
 grade). Timing through the SRAMs, their power and the drop rest on
-typical-only macro views, so they are estimates. The figures are run 048's
-records, which run 049 repeated. `str_bank_fix2` has 49,427 placed
+typical-only macro views, so they are estimates. The figures are run 051's
+records, which run 052 repeated. `str_bank_fix2` has 49,597 placed
 cells and 117.2 mW on the workload, against release 1.2's block's
-53,252 and 117.0 mW. The grade and the derivative have 50,382 and
-60,938 placed cells and 132.6 and 138.9 mW, against release
-3.3's 48,531 and 56,832 and 132.2 and 138.7 mW. The frozen block's figures
+53,252 and 117.0 mW. The grade and the derivative have 49,604 and
+59,877 placed cells and 132.6 and 138.9 mW, against release
+4.0's 50,382 and 60,938 and 132.6 and 138.9 mW. The frozen block's figures
 are release 1.2's (`doc/releases.rst`).
 
 ## Releases
@@ -78,7 +78,8 @@ A release is named by the commit at which `make signoff` signed it off, and
 | 3.1 | `adaf2f3` | 042 | the grade and the derivative with scan chains stitched from their fixed pins, with release 1.2's three | `73e007d` |
 | 3.2 | `c8d10b7` | 044 | the grade and the derivative with chains ordered by clock leaves and one hold margin, with release 1.2's three | `95e6d41` |
 | 3.3 | `3acfc89` | 047 | the grade and the derivative with the missing-beat fix, with release 1.2's three | `0494bd6` |
-| 4.0 | `29a4dbf` | 049 | `str_bank_fix2` (the 1.056 GHz block built anew with the missing-beat rule), the grade and the derivative with the rule for entries without estimate 0, and the frozen block | this commit |
+| 4.0 | `29a4dbf` | 049 | `str_bank_fix2` (the 1.056 GHz block built anew with the missing-beat rule), the grade and the derivative with the rule for entries without estimate 0, and the frozen block | `fb451e6` |
+| 4.1 | `3e96f44` | 052 | `str_bank_fix2`, the grade and the derivative with the rule for entries with B = 0, each laid out anew, and the frozen block | this commit |
 
 The kit update ECO (`str_bank_eco`) and the metal-only threshold fix
 (`str_bank_fix1`) were the chip's 1.056 GHz views up to release 3.3. Their
@@ -118,30 +119,26 @@ Icarus Verilog and Python 3.
 
 ## Open points
 
-`signoff/pending` is empty. These weaknesses of release 4.0 are known;
+`signoff/pending` is empty. These weaknesses of release 4.1 are known;
 those of earlier releases are in `doc/releases.rst`.
 
-- The grade's static drop is 1.98% against the 2.0% that its sign-off goal
-  holds, and its starting utilization 54.0% against the floorplan check's
-  54%, even with synthesis for area (release 3.3: 1.88% and 53.9%).
-- Against release 3.3 the grade has 3.8% and the derivative 7.2% more placed
-  cells, where synthesis added 0.3% and 0.5%. Hold buffers rose from 978 to
-  1,320 and from 1,404 to 1,451. The rest of the rise was not traced (run
-  048).
-- `str_bank_fix2` lays the grade's 63 spare groups, for a 35 um reach,
-  because at its own 40 um reach the spare rule left a 31 um gap where a
-  group moved off the FIFO macros. The rule itself is unchanged.
+- The grade synthesizes at 870 ps, not at its 833 ps clock, so that its
+  starting utilization stays within the floorplan check's point: 53.91%
+  against 54.04% at 833 ps (run 051). It has 0.09 points left, so any logic
+  added to the grade's outline needs area found elsewhere.
+- `str_bank_fix2`'s worst slew is 312.4 ps against the 320 ps limit, on a
+  write-data net of the window macros. The derivative's design repair aims
+  10% under the limit since two such nets read 323.9 ps at sign-off (run
+  051); `str_bank_fix2` and the grade repair to the limit itself.
+- Against release 3.3 the grade has 2.2% and the derivative 5.4% more
+  placed cells, while their hold buffers fell from 978 to 909 and from
+  1,404 to 1,257 (run 051). The rise was not traced.
+- `str_bank_fix2` lays the grade's spare rule, for a 35 um reach (62
+  groups), because at its own 40 um reach the rule left a 31 um gap where a
+  group moved off the FIFO macros (run 048). The rule itself is unchanged.
 - Sign-off's mutant draw leaves two survivors in `str_bank_fix2` and in the
   grade (a CORDIC bit and carrier 0's `push_slot[1]`) and five in the
-  derivative, none argued (run 048).
-- An entry with B = 0 and P = 1 still gets estimate 0 from round r0, since
-  the estimator runs one round for it. It then issues symbols past its end
-  and holds its carrier's next burst (release 4.0's RTL failed such a case
-  with 130 check failures, run 050). The specification leaves such an entry
-  out of the rule. A mend passed the bench and its faults at both carrier
-  counts, but with it the grade's synthesis put its starting utilization
-  past the floorplan check's 54%, so it was reverted (commits `47fbf2b`
-  and `3a783a1`, run 050).
+  derivative, none argued (run 051).
 - The rule's case of a next burst that starts before a burst's last
   preamble round needs overlapping bursts of one carrier, which the plan
   forbids. No case holds it, so a mutant that drops it would survive.
@@ -152,16 +149,17 @@ those of earlier releases are in `doc/releases.rst`.
   and timing through the SRAMs on their typical-only views.
 - The kit update ECO and the metal-only threshold fix are not built at this
   commit. They run at `3acfc89`.
-- `make ci` passed 21 of 21 in 17.7 minutes alone at commit `817c10a` (19.3
-  at `ef557f9`, run 049), within the 20 minutes that it aims at but with
-  little room.
+- `make ci` passed 21 of 21 in 20.9 minutes from a fresh clone of `3e96f44`
+  with an empty HOME, but beside the release run's sign-offs (run 052); it
+  was not timed alone against the 20 minutes that it aims at (17.7 alone at
+  `817c10a`, before `empty_burst_next` joined three bench runs).
 
 ## Documents
 
 - `doc/plan.rst`: the implementation's specification and budgets, the 1.2 GHz grade's and the 20-carrier derivative's among them
 - `doc/interface.rst`: ports, formats and every case where requests meet
 - `doc/integration.rst`: what the hub chip needs from each copy
-- `doc/releases.rst`: releases 1.0 to 4.0 and the known weaknesses
+- `doc/releases.rst`: releases 1.0 to 4.1 and the known weaknesses
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `tests/README.rst`, `eco/README.rst`: own checks, the ECO and the fixes
 - `runs/`: the runs table, run records and sign-off excerpts
