@@ -164,6 +164,8 @@ Known weaknesses of release 4.1:
 - The estimate of the SRAM write-data pins against sign-off was not
   measured again.
 - The chains ordered by clock leaves stay longer than release 3.1's.
+- ``make ci`` takes 22.6 minutes alone, over the 20 minutes that it aims
+  at (run 052).
 
 Release 4.0
 -----------

@@ -34,6 +34,8 @@ to misstate the requirements.
 of 21 steps in 20.9 minutes, beside the release run's grade and derivative
 sign-offs, so the figure is not one of CI alone. In that clone the sign-off
 command found no locked limits beside the checkout and reported its lock
-check as not applicable.
+check as not applicable. Run again alone from a fresh clone of ``5feed84``
+(this release's code with its documents), it passed 21 of 21 in 22.6
+minutes, over the 20 minutes that CI aims at.
 
 Excerpts: ``runs/signoff/052-release.txt``.

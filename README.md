@@ -149,10 +149,11 @@ those of earlier releases are in `doc/releases.rst`.
   and timing through the SRAMs on their typical-only views.
 - The kit update ECO and the metal-only threshold fix are not built at this
   commit. They run at `3acfc89`.
-- `make ci` passed 21 of 21 in 20.9 minutes from a fresh clone of `3e96f44`
-  with an empty HOME, but beside the release run's sign-offs (run 052); it
-  was not timed alone against the 20 minutes that it aims at (17.7 alone at
-  `817c10a`, before `empty_burst_next` joined three bench runs).
+- `make ci` passes 21 of 21 but takes 22.6 minutes alone from a fresh clone
+  of `5feed84` with an empty HOME, over the 20 minutes that it aims at (17.7
+  at `817c10a`; 20.9 beside the release run, run 052). The rise came with
+  this release's builds and the case `empty_burst_next`, and was not traced
+  step by step.
 
 ## Documents
 
